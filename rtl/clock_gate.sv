@@ -1,0 +1,16 @@
+// Integrated clock gate; test_en is scan_en, so shift reaches every gated register
+module clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic test_en,
+  output logic gated_clk
+);
+
+  ICGx1_ASAP7_75t_R u_icg (
+    .CLK(clk),
+    .ENA(enable),
+    .SE(test_en),
+    .GCLK(gated_clk)
+  );
+
+endmodule
