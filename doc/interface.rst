@@ -241,9 +241,9 @@ Where requests meet
      - REGION takes effect at the next batch start after the core holds it.
        BIN_LIMIT and BATCH_LIMIT take effect at a record that depends on the
        handshake's timing; the order is free. BIN_LIMIT never changes a result.
-       A verifying bench writes BATCH_LIMIT only between batches, with the
-       input idle, and waits for the handshake (read the register twice a few
-       ``pclk`` cycles apart, or wait 8 ``pclk`` cycles).
+       A verifying bench writes BATCH_LIMIT with the input idle for at least
+       64 cycles and waits 8 ``pclk`` cycles for the handshake before the
+       next beat; the limit then applies from the next record.
    * - CTRL.ENABLE cleared during a batch
      - ``tri_ready`` falls within 8 ``pclk`` cycles; work already taken
        finishes and its regions drain.

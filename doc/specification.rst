@@ -111,8 +111,9 @@ A batch ends:
   batch holds ``BATCH_LIMIT`` records or more;
 - only once when both happen on one record.
 
-Valid records after a ``last`` in the same beat are dropped, take no index and
-count as protocol errors. Records after a batch end caused by BATCH_LIMIT alone
+Everything after the first ``last`` of a beat is discarded: valid records
+there take no index and count as protocol errors, and a later ``last`` in the
+same beat ends nothing. Records after a batch end caused by BATCH_LIMIT alone
 belong to the next batch, which starts within the same beat. A beat without
 valid records and without ``last`` changes nothing. A batch that ends without
 any record that produced an entry (an empty batch) still returns a full region
@@ -319,7 +320,10 @@ Drain
 The drain reads the banks in raster order. A pixel row of the region uses four
 lanes, each for two tiles, so the drain reads four banks at a time: for region
 row ``y``, with ``ty = y / 4`` and ``py = y % 4``, it reads pixels 0 to 3 of
-tiles ``tx`` = 0 to 3 in four cycles, then those of tiles 4 to 7. Each word
+tiles ``tx`` = 0 to 3 in four cycles, then those of tiles 4 to 7. A beat is
+one tile's four pixels, which all sit in one bank, so four beats complete
+together every four cycles and the output buffer turns them back into one beat
+a cycle. Each word
 whose first-write bit is clear is returned as four 0xFFFF samples, and the bit
 is cleared. A pixel untouched in a batch therefore never returns an older
 batch's index, nor the unknown contents of a bank after power-up.

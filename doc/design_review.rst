@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it, in two rounds. Each row gives the failing case, its severity, the
+fix now in the specification (or the reason for none) and the bench run or
+flow run that covers it. Bench runs are named by their ``+test`` plusarg.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - R1
+     - A pixel written in batch 0 and untouched in batch 1 returns batch 0's
+       index in region 1; after power-up, uncovered pixels return the bank's
+       unknown contents.
+     - high
+     - The drain returns 0xFFFF for a pixel whose first-write bit is clear and
+       clears the bit; the bits reset to 0.
+     - ``review`` (pixel covered in one batch, not the next; first region
+       after reset)
+   * - R2
+     - One-triangle batches back to back on the same word in different lanes:
+       the merge can't tell the batches apart.
+     - high
+     - ``in_batch_end`` goes to all lanes and comes back as
+       ``out_batch_end``; the next batch is dispatched only after the previous
+       region's drain; region origin is kept per bin set.
+     - ``review``
+   * - R3
+     - At a lane latency of 13 the credit loop is about 19 cycles, so 8
+       credits give 3.4 triangles a cycle.
+     - high
+     - Merge queue depth is ``LANE_LATENCY + 5``, the whole one-pixel credit
+       loop (see S3).
+     - ``workload`` (``triangles_per_kcycle`` and
+       ``pair_triangles_per_kcycle`` at least 4000)
+   * - R4
+     - At a region boundary the next batch waits for the 256-cycle drain, so
+       back-to-back regions run at about 3.3 triangles a cycle.
+     - medium
+     - None: the banks hold exactly one region. The requirement conditions the
+       rate on triangle shape alone, so it is read within a region; the
+       boundary cost is measured and reported.
+     - ``workload`` (``train_triangles_per_kcycle``)
+   * - R5
+     - ``cov_ready`` held low across two short batches lets a later batch
+       write words that an earlier region has not returned.
+     - high
+     - Removed with R2: the banks hold one batch at a time.
+     - ``review``, ``stall``
+   * - R6
+     - ``rst_n`` falls just before an edge with a beat being taken; the beat
+       is counted by the cluster but cleared in the engine.
+     - high
+     - The handshake outputs fall from registers a cycle before the core
+       clears (see S2); a core reset loses all work in flight by definition.
+       The core reset is synchronized into ``pclk`` for PSLVERR.
+     - ``reset_core``
+   * - R7
+     - BIN_LIMIT written, then ``presetn`` pulsed: the APB side reads 256 while
+       the core keeps 16; ``presetn`` during a snapshot tears the next read.
+     - high
+     - Either reset clears both halves of every handshake; settings are sent
+       again after either reset and ``tri_ready`` stays low until the core
+       holds them.
+     - ``reset_apb``, ``reset_both``
+   * - R8
+     - Vertices (65535, 0), (0, 65535), (0, 0) at REGION (65, 64), tile
+       (0, 0): a 26-bit clamp wraps and marks 63 outside samples covered.
+     - high
+     - C is clamped to ``[-2^23, 2^23 - 1]``; signs stay exact and sums fit
+       in 25 bits.
+     - lane bench ``fullrange``, ``review``
+   * - R9
+     - A batch's tail drains with the next region's origin; a dropped
+       ``last`` record doesn't end its batch; ``last`` and BATCH_LIMIT on one
+       record end it twice; a limit written below the count never fires.
+     - medium
+     - Region origin and batch end kept per bin set; limits compare with "or
+       more"; the sample formula uses ``RX = 32*REGION.x``.
+     - ``review``, ``limits``
+   * - R10
+     - The first lane cut puts about 1.67 ns in one stage and leaves two
+       stages far from full.
+     - high
+     - The cut follows a gate-depth table, products in carry-save across a
+       boundary, row-base add folded into the sample test.
+     - placed-lane stage slack in the run records; stage-balance script on the
+       routed lane
+   * - R11
+     - The top's storage and hold buffers bring it near 29,000 cells against
+       16,000.
+     - medium
+     - Only control state is reset, queue depth follows the final latency,
+       macros are clocked early for hold; the planned size is corrected from
+       the first synthesis.
+     - first synthesis cell counts in the run records
+   * - R12
+     - Lanes and macros alone take 53.7% of a 110,000 um2 outline, and the
+       lane row doesn't fit the width.
+     - medium
+     - Outline recomputed from measured areas after synthesis.
+     - floorplan check script
+   * - R13
+     - When ``cov_ready`` falls, several beats of words are in flight from
+       banks up to 400 um away, with no room for them.
+     - high
+     - Registered stall with an output buffer of the drain pipeline's depth.
+     - ``random``, ``stall``; ``region_drain_cycles`` in ``workload``
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - A record dropped for holding no sample: if "accepted" means not
+       dropped, every later index of the batch shifts by one and the cluster
+       shades the wrong triangle.
+     - high
+     - Every valid record up to its batch's end takes an index and counts
+       toward BATCH_LIMIT, dropped ones included.
+     - ``review``; model test
+   * - S2
+     - ``tri_ready`` and ``cov_valid`` fall asynchronously with ``rst_n``,
+       possibly just before the cluster's clock edge, outside any timed path.
+     - high
+     - ``rst_n`` is synchronized in both edges; the handshake registers clear
+       first, the rest of the core a cycle later.
+     - ``reset_core`` (outputs change only at edges)
+   * - S3
+     - One-pixel triangles in tiles (0,0), (1,0), (0,1) and (1,1) send every
+       record of a pair to one lane; six credits give 2.4 triangles a cycle.
+     - high
+     - Queue depth covers the whole one-pixel loop (``LANE_LATENCY + 5``).
+     - ``workload`` (``pair_triangles_per_kcycle`` at least 4000)
+   * - S4
+     - With 2048-beat batches the region is fully covered early and the banks
+       sit idle in the measured window.
+     - medium
+     - The workload batch is 480 beats and every triangle wins one uncovered
+       sample in each of two pixels, so every bank writes every cycle.
+     - ``workload``
+   * - S5
+     - The top's IR budget counts only the SRAMs, not the eight lanes' current.
+     - medium
+     - The top's drop analysis adds each lane's own routed power as its
+       macro power (the sign-off default for a hardened block).
+     - top sign-off ``ir`` (not run yet)
+   * - S6
+     - ``last`` on a record without ``valid`` is undefined, and one reading
+       never returns the region.
+     - medium
+     - ``last`` ends the batch whether or not ``valid`` is set; an empty batch
+       returns 256 beats of 0xFFFF.
+     - ``review``
