@@ -5,7 +5,7 @@ package cov_pkg;
   localparam int ROWS = 8;
 
   // lane latency, input port register to output port register
-  localparam int LANE_LATENCY = 6;
+  localparam int LANE_LATENCY = 5;
 
   // merge queue depth: dispatch register, lane, merge register, pixel write and credit return,
   // so that one lane can take a one-pixel record every cycle
