@@ -1,0 +1,4 @@
+# Setup repair on the placed netlist, ahead of legalization, so that placed
+# timing counts the scan flops and the registers' real loads
+estimate_parasitics -placement
+repair_timing_helper -setup

@@ -1,0 +1,56 @@
+# Coverage lane, hardened once and placed eight times at the top
+FLOW_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = cov_lane
+export DESIGN_NICKNAME = cov_lane
+export PLATFORM = asap7
+
+# Netlist and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cov_pkg.sv $(PROJECT_DIR)/rtl/clock_gate.sv \
+                       $(sort $(wildcard $(PROJECT_DIR)/rtl/cov_lane*.sv))
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/cov_lane/synth/cov_lane.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/cov_lane.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Libraries: the slow corner sizes the netlist, both corners are repaired
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+# The outline is computed in floorplan.tcl from the netlist with its scan
+# flops, at LANE_UTILIZATION and close to the planned 45 x 125 um.
+export LANE_UTILIZATION = 58
+export LANE_ASPECT = 2.78
+export LANE_MARGIN_X = 0.54
+export LANE_MARGIN_Y = 1.08
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(FLOW_DIR)/cov_lane/pdn.tcl
+
+# Scan: two chains on clk, stitched by location after global placement
+export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# Repair and clock tree
+# Port budgets follow the tree, so the SDC is read again after it and the
+# setup repair of the tree step runs from the hook.
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

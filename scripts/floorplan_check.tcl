@@ -1,0 +1,233 @@
+# Floorplan and scan targets of a level, on its floorplan or placed DEF.
+# LEVEL names the level, STAGE is floorplan or place, DEF the layout, and
+# CASE an optional script that alters the layout first (tests/cases).
+set level $::env(LEVEL)
+set stage $::env(STAGE)
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# Targets
+set targets(cov_lane) {
+  utilization 58.0 aspect 2.78 aspect_tolerance 0.35 chains 2
+  min_layer {M1 M2} max_layer M5 supply_layer M5 pin_layer M5
+}
+set targets(cov_engine) {
+  utilization 53.0 aspect 0.625 aspect_tolerance 0.03 chains 5
+  min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
+}
+array set target $targets($level)
+
+set failures 0
+proc check {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass: $text"
+  } else {
+    puts "FAIL: $text"
+    incr failures
+  }
+}
+
+# Flow settings of the level
+set settings [dict create]
+set config [open flow/$level/config.mk]
+foreach line [split [read $config] \n] {
+  if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
+    dict set settings $name [string trim $value]
+  }
+}
+close $config
+
+# Layout
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+if {$level eq "cov_engine"} {
+  read_lef $platform/lef/fakeram_256x128.lef
+  read_lef $platform/lef/fakeregfile_128x64.lef
+  read_lef build/cov_lane/cov_lane.lef
+}
+read_def $::env(DEF)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(CASE)]} {
+  source $::env(CASE)
+}
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+proc box_area {box} {
+  expr {[microns [$box dx]] * [microns [$box dy]]}
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+puts [format "%s %s: die %.3f x %.3f um, core %.3f x %.3f um" $level $stage \
+  [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]]]
+
+# Routing layers
+check [expr {[dict get $settings MIN_ROUTING_LAYER] in $target(min_layer)}] \
+  "lowest signal layer [dict get $settings MIN_ROUTING_LAYER]"
+check [expr {[dict get $settings MAX_ROUTING_LAYER] eq $target(max_layer)}] \
+  "highest signal layer [dict get $settings MAX_ROUTING_LAYER], target $target(max_layer)"
+
+# Outline
+set aspect [expr {double([$core dy]) / [$core dx]}]
+check [expr {abs($aspect - $target(aspect)) <= $target(aspect_tolerance)}] \
+  [format "core height over width %.3f, target %.3f" $aspect $target(aspect)]
+
+# Utilization at the floorplan: cells and macros over the core, taps aside
+if {$stage eq "floorplan"} {
+  set used 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[string match TAPCELL* [$master getName]]} {
+      continue
+    }
+    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
+  set utilization [expr {100.0 * $used / [box_area $core]}]
+  check [expr {abs($utilization - $target(utilization)) <= 1.0}] \
+    [format "utilization %.1f%%, target %.1f%%" $utilization $target(utilization)]
+}
+
+# Signal pins: lane pins on its south edge, top pins on the edges of the order file
+set pin_faults {}
+set pin_count 0
+if {$level eq "cov_engine"} {
+  set sides [dict create]
+  set order [open constraints/cov_engine.pins]
+  foreach line [split [read $order] \n] {
+    if {[llength $line] == 2} {
+      dict set sides [lindex $line 0] [lindex $line 1]
+    }
+  }
+  close $order
+}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    continue
+  }
+  incr pin_count
+  set name [$bterm getName]
+  set edge south
+  if {$level eq "cov_engine"} {
+    set edge [expr {[dict exists $sides $name] ? [dict get $sides $name] : "none"}]
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      switch $edge {
+        south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
+        north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+        default { set on_edge 0 }
+      }
+      if {!$on_edge || $layer ni $target(pin_layer)} {
+        lappend pin_faults "$name ($layer)"
+      }
+    }
+  }
+}
+check [expr {[llength $pin_faults] == 0}] \
+  "$pin_count signal pins on their edges and layers[expr {[llength $pin_faults] ? ": not [lrange $pin_faults 0 9]" : ""}]"
+
+# Supply pins on the supply layer, and nothing above it
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set layers {}
+  if {$net ne "NULL"} {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          lappend layers [[$box getTechLayer] getName]
+        }
+      }
+    }
+  }
+  set layers [lsort -unique $layers]
+  check [expr {$layers eq $target(supply_layer)}] "$net_name pins on [expr {[llength $layers] ? $layers : "no layer"}], target $target(supply_layer)"
+}
+
+# Placement and scan chains
+if {$stage eq "place"} {
+  set unplaced 0
+  foreach inst [$block getInsts] {
+    if {![$inst isPlaced]} {
+      incr unplaced
+    }
+  }
+  check [expr {$unplaced == 0}] "every instance placed ($unplaced not)"
+
+  # A chain runs from a scan_in port through SI pins to a scan_out port.
+  # Buffers and inverters on the way are followed.
+  proc next_flops {net} {
+    set found {}
+    set out ""
+    set queue [list $net]
+    while {[llength $queue]} {
+      set queue [lassign $queue net]
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+          set out [$bterm getName]
+        }
+      }
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SI"} {
+          lappend found $inst
+        } elseif {[regexp {^(BUF|INV|HB)} $master] && [$iterm getIoType] eq "INPUT"} {
+          foreach output [$inst getITerms] {
+            if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+              lappend queue [$output getNet]
+            }
+          }
+        }
+      }
+    }
+    list $found $out
+  }
+
+  set chains 0
+  set stitched 0
+  set chain_faults {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {![string match scan_in* $name] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    lassign [next_flops [$bterm getNet]] flops out
+    if {[llength $flops] == 0} {
+      continue
+    }
+    set length 0
+    while {[llength $flops] == 1 && $length < 100000} {
+      incr length
+      lassign [next_flops [[[lindex $flops 0] findITerm QN] getNet]] flops out
+    }
+    if {[llength $flops] != 0 || $out eq ""} {
+      lappend chain_faults "$name breaks after $length flops"
+      continue
+    }
+    incr chains
+    incr stitched $length
+    puts "Chain $name to $out: $length flops"
+  }
+  set scan_flops 0
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      incr scan_flops
+    }
+  }
+  check [expr {$chains == $target(chains) && [llength $chain_faults] == 0}] \
+    "$chains scan chains, target $target(chains) [join $chain_faults {, }]"
+  check [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on a chain"
+}
+
+if {$failures} {
+  puts "floorplan_check: $failures targets missed"
+  exit 1
+}
+puts "floorplan_check: every target met"
