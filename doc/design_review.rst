@@ -86,7 +86,9 @@ First round
        record end it twice; a limit written below the count never fires.
      - medium
      - Region origin and batch end kept per bin set; limits compare with "or
-       more"; the sample formula uses ``RX = 32*REGION.x``.
+       more", and BATCH_LIMIT is taken at the batch start with REGION, so a
+       write never lands below the count of the batch it governs; the sample
+       formula uses ``RX = 32*REGION.x``.
      - ``review``, ``limits``
    * - R10
      - The first lane cut puts about 1.67 ns in one stage and leaves two

@@ -238,12 +238,11 @@ Where requests meet
    * - Two triangles on one sample
      - The earlier in batch order owns it, whatever lane timing does.
    * - APB write of a setting during a batch
-     - REGION takes effect at the next batch start after the core holds it.
-       BIN_LIMIT and BATCH_LIMIT take effect at a record that depends on the
-       handshake's timing; the order is free. BIN_LIMIT never changes a result.
-       A verifying bench writes BATCH_LIMIT with the input idle for at least
-       64 cycles and waits 8 ``pclk`` cycles for the handshake before the
-       next beat; the limit then applies from the next record.
+     - REGION and BATCH_LIMIT take effect at the next batch start after the
+       core holds them. BIN_LIMIT takes effect at a cycle that depends on the
+       handshake's timing, and never changes a result. A verifying bench
+       writes a setting with the input idle for at least 64 cycles and waits
+       8 ``pclk`` cycles for the handshake before the next beat.
    * - CTRL.ENABLE cleared during a batch
      - ``tri_ready`` falls within 8 ``pclk`` cycles; work already taken
        finishes and its regions drain.

@@ -120,9 +120,11 @@ any record that produced an entry (an empty batch) still returns a full region
 of 256 beats, all samples 0xFFFF.
 
 Index 0xFFFF means no triangle, so a batch holds at most 65,535 records and
-BATCH_LIMIT (1 to 65,535) caps it there. A batch's region origin is the REGION
-value that the core holds when the batch's first record, or its ending
-``last``, is numbered.
+BATCH_LIMIT (1 to 65,535) caps it there. A batch's region origin and its
+BATCH_LIMIT are the values that the core holds when the batch's first record,
+or its ending ``last``, is numbered. A BATCH_LIMIT written during a batch
+therefore governs the next batch, and never lands below the count of the
+batch it applies to.
 
 Sample positions
 ~~~~~~~~~~~~~~~~

@@ -310,6 +310,7 @@ class Engine:
         self.open = False
         self.count = 0
         self.batch_region = (0, 0)
+        self.batch_count_limit = 65535
         self.records = []
         self.entries = []
 
@@ -342,6 +343,7 @@ class Engine:
         if not self.open:
             self.open = True
             self.batch_region = self.region_xy()
+            self.batch_count_limit = self.batch_limit
 
     def _end_batch(self):
         region_x, region_y = self.batch_region
@@ -381,7 +383,7 @@ class Engine:
                     for tx, ty in tiles:
                         self.entries.append((index, record['tri'], tx, ty,
                                              8 * region_x + tx, 8 * region_y + ty))
-                if record['last'] or self.count >= self.batch_limit:
+                if record['last'] or self.count >= self.batch_count_limit:
                     self._end_batch()
             elif record['last']:
                 self._open_batch()

@@ -375,14 +375,16 @@ def review():
     assert not case.engine.open
     case.apb(REG_BATCH_LIMIT, 65535)
 
-    # R9: BATCH_LIMIT written below the count ends the batch at the next record
+    # R9: BATCH_LIMIT is taken at the batch start, so a value written below the
+    # count of the open batch governs the next batch only
     for b in range(3):
         case.beat([rec(tile_pixel(b, r, r, b)) for r in range(4)])
     case.idle(64)
     case.apb(REG_BATCH_LIMIT, 4, inside_batch=True)
-    case.beat([rec(tile_pixel(5, 5)), rec(tile_pixel(6, 5)), rec(tile_pixel(6, 5, 1, 1)), rec(tile_pixel(7, 5))])
-    case.beat([rec(tile_pixel(0, 6)), nothing(), nothing(), nothing()])
-    assert case.engine.batch_sizes[-2:] == [13, 4] and not case.engine.open
+    case.beat([rec(tile_pixel(5, 5)), rec(tile_pixel(6, 5)), rec(tile_pixel(6, 5, 1, 1)), rec(tile_pixel(7, 5), last=1)])
+    assert case.engine.batch_sizes[-1] == 16 and not case.engine.open
+    case.beat([rec(tile_pixel(0, 6)), rec(tile_pixel(1, 6)), rec(tile_pixel(2, 6)), rec(tile_pixel(3, 6))])
+    assert case.engine.batch_sizes[-1] == 4 and not case.engine.open
     case.apb(REG_BATCH_LIMIT, 65535)
 
     # R9: REGION is taken at the batch start, also from an ending last without valid

@@ -108,8 +108,10 @@ engine = Engine()
 engine.beat(pack_beat([pack_record((0, 0, 16, 0, 0, 16))] * 4))
 engine.apb_write(0x00C, 2)
 engine.beat(pack_beat([pack_record((0, 0, 16, 0, 0, 16))] * 2))
-check('BATCH_LIMIT below the count ends the batch at the next record',
-      engine.batch_sizes == [5] and engine.count == 1)
+engine.beat(pack_beat([pack_record((0, 0, 16, 0, 0, 16), last=1)]))
+engine.beat(pack_beat([pack_record((0, 0, 16, 0, 0, 16))] * 3))
+check('BATCH_LIMIT written below the count governs the next batch only',
+      engine.batch_sizes == [7, 2] and engine.count == 1)
 
 engine = Engine()
 engine.beat(pack_beat([pack_record((0, 0, 16, 0, 0, 16))]))
