@@ -20,3 +20,20 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # pnr_script SCRIPT: a plain OpenROAD Tcl script in the place and route tool
 pnr_script = $(PNR) -exit -no_splash -threads $(THREADS) $(1)
+
+# Equivalence with the RTL
+# Liberty of every cell that layout may use, at the slow corner
+EQUIVALENCE_LIBS = $(sort $(foreach vt,RVT LVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+
+# equivalence LEVEL,NETLIST,RUN,SOURCES,CLOCKS,CONSTANTS,REMOVED_PORTS
+# eqcheck refuses a path through a symbolic link, and build/ is one, so RUN is
+# resolved first. The status is eqcheck's own, of which only 0 passes.
+equivalence = run=$$(realpath -m $(3)) && rm -rf $$run && mkdir -p $$run/inputs && \
+  $(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(THREADS) --ignore-assertions \
+    $(if $(7),--remove-port $(7)) --findings $$run/inputs/findings.txt \
+    -o $$run/inputs/reference.v $(4) > $$run/reference.log 2>&1 && \
+  cp $(2) $$run/inputs/netlist.v && cp -r build/$(1)/synth/stages $$run/inputs/stages && \
+  tclsh tools/eqcheck_job.tcl $(1) '$(5)' '$(6)' $(THREADS) $(EQUIVALENCE_LIBS) > $$run/job.yaml && \
+  start=$$SECONDS && (cd $$run && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
+  grep -ho "Verdict: [^:]*" $$run/run.log 2>/dev/null; \
+  echo "equivalence $(1): exit $$status after $$((SECONDS - start)) s in $$run"; (exit $$status)
