@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
 
 # Hook scripts that both levels share
 FLOW_HOOKS = flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
-             flow/common/post_cts.tcl
+             flow/common/repair_mode.tcl flow/common/post_cts.tcl
 
 LANE_RTL ?= rtl/cov_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/cov_lane*.sv))
 ENGINE_RTL ?= rtl/cov_pkg.sv $(filter-out rtl/cov_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -77,10 +77,22 @@ early-$(1): build/$(1)/3_place.def
 endef
 
 $(eval $(call level,cov_lane,$(LANE_RTL),))
-$(eval $(call level,cov_engine,$(ENGINE_RTL),constraints/cov_engine.pins))
+# The top's floorplan takes the pin order and the lane's views
+LANE_VIEWS = build/cov_lane/cov_lane.lef $(foreach corner,slow typical fast,build/cov_lane/cov_lane_$(corner).lib)
+$(eval $(call level,cov_engine,$(ENGINE_RTL),constraints/cov_engine.pins $(LANE_VIEWS)))
+
+# The top's placed timing reads the macros' and the slow lane's Liberty
+build/cov_engine/timing/%: export EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+  build/cov_lane/cov_lane_slow.lib
+
+# Picture of the placed top
+ENGINE_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) build/cov_lane/cov_lane.lef
+build/cov_engine/place.png: build/cov_engine/3_place.def flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ LEFS="$(ENGINE_LEFS)" \
+	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 
 # Lane views for the top: abstract, and a timing model of each corner
-lane-views: build/cov_lane/cov_lane.lef $(foreach corner,slow typical fast,build/cov_lane/cov_lane_$(corner).lib)
+lane-views: $(LANE_VIEWS)
 build/cov_lane/cov_lane.lef build/cov_lane/cov_lane_slow.lib &: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane.sdc flow/common/write_views.tcl
 	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SDC=constraints/cov_lane.sdc \
 	  LIB=build/cov_lane/cov_lane_slow.lib LEF=build/cov_lane/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
@@ -93,3 +105,92 @@ check-cases: build/cov_lane/3_place.def
 	! CASE=tests/cases/floorplan_check/lane_pin_north.tcl DEF=$< STAGE=place LEVEL=cov_lane \
 	  $(call pnr_script,scripts/floorplan_check.tcl)
 
+
+# Checks after placement
+
+LANE_SCAN_OUTPUTS = scan_out
+LANE_CONTROL_PORTS = clk rst_n scan_en scan_in* scan_out*
+STAGE_SLACK_LIMITS = 0 178
+ENGINE_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane/cov_lane_slow.lib
+CHECK_SCRIPTS = scripts/read_design.tcl
+
+.PHONY: equivalence-cov_lane check-equivalence-fails stage-slack-cov_lane check-stage-slack-fails \
+        latency-cov_lane fanout-cov_lane check-flow-check-fails check-lane-rules-fails
+
+# Placed netlist, and a copy without the scan outputs, which the RTL ties to 0
+build/cov_lane/netlist/place.v: $(cov_lane_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
+build/cov_lane/netlist/place_functional.v: $(cov_lane_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< NETLIST=$@ REMOVE_PORTS='$(LANE_SCAN_OUTPUTS)*' $(call pnr_script,flow/common/write_netlist.tcl)
+
+# Equivalence of the placed lane with its RTL, functional mode
+equivalence-cov_lane: build/cov_lane/equivalence/passed
+build/cov_lane/equivalence/passed: build/cov_lane/netlist/place_functional.v build/cov_lane/netlist/place.v \
+                                   $(LANE_RTL) tools/eqcheck_job.tcl tools/tools.mk
+	$(call equivalence,cov_lane,$<,build/cov_lane/equivalence,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS))
+	touch $@
+
+# The same check on a copy with one gate changed must fail as not equal (1)
+check-equivalence-fails: build/cov_lane/netlist/place_functional.v $(LANE_RTL)
+	tclsh tests/cases/equivalence/swap_gate.tcl $< build/cov_lane/netlist/swapped_gate.v
+	$(call equivalence,cov_lane,build/cov_lane/netlist/swapped_gate.v,build/cov_lane/equivalence_swapped,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS)); \
+	  test $$? -eq 1
+
+# Constraints, macros and supplies of each placed level in both modes
+define flow_checks
+flow-check-$(1): build/$(1)/checks/flow_func.log build/$(1)/checks/flow_shift.log
+build/$(1)/checks/flow_%.log: $$($(1)_RESULTS)/3_place.odb constraints/$(1).sdc scripts/flow_check.tcl $(CHECK_SCRIPTS)
+	mkdir -p $$(dir $$@)
+	LEVEL=$(1) MODE=$$* DATABASE=$$< SDC=constraints/$(1).sdc $$(call pnr_script,scripts/flow_check.tcl) | tee $$@
+
+# Share of SLVT cells
+slvt-$(1): build/$(1)/checks/slvt_share.log
+build/$(1)/checks/slvt_share.log: $$($(1)_RESULTS)/3_place.odb scripts/slvt_share.tcl $(CHECK_SCRIPTS)
+	mkdir -p $$(dir $$@)
+	DATABASE=$$< $$(call pnr_script,scripts/slvt_share.tcl) | tee $$@
+.PHONY: flow-check-$(1) slvt-$(1)
+endef
+$(foreach level,cov_lane cov_engine,$(eval $(call flow_checks,$(level))))
+build/cov_engine/checks/%: export EXTRA_LIBS = $(ENGINE_EXTRA_LIBS)
+
+# The flow check must fail on a name that matches nothing, an open supply pin
+# and overlapping cells
+check-flow-check-fails: $(cov_lane_RESULTS)/3_place.odb
+	mkdir -p build/cov_lane/checks
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc EXTRA_SDC=tests/cases/flow_check/unmatched_port.sdc \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_unmatched_port.log
+	grep "FAIL: func: every constraint" build/cov_lane/checks/fails_unmatched_port.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc CASE=tests/cases/flow_check/supply_open.tcl \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_supply_open.log
+	grep -A1 "FAIL: .* supply pins" build/cov_lane/checks/fails_supply_open.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc CASE=tests/cases/flow_check/cell_overlap.tcl \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_cell_overlap.log
+	grep "FAIL: legal placement" build/cov_lane/checks/fails_cell_overlap.log
+
+# Worst setup slack of each lane stage
+stage-slack-cov_lane: build/cov_lane/checks/stage_slack.log
+build/cov_lane/checks/stage_slack.log: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane.sdc scripts/stage_slack.tcl $(CHECK_SCRIPTS)
+	mkdir -p $(dir $@)
+	LIMITS='$(STAGE_SLACK_LIMITS)' DATABASE=$< SDC=constraints/cov_lane.sdc $(call pnr_script,scripts/stage_slack.tcl) | tee $@
+
+# A band of 0 to 10 ps must leave stages out
+check-stage-slack-fails: $(cov_lane_RESULTS)/3_place.odb
+	! LIMITS='0 10' DATABASE=$< SDC=constraints/cov_lane.sdc $(call pnr_script,scripts/stage_slack.tcl)
+
+# Lane latency and register fanout
+latency-cov_lane: build/cov_lane/checks/latency.log
+build/cov_lane/checks/latency.log: $(cov_lane_RESULTS)/3_place.odb scripts/lane_latency.tcl $(CHECK_SCRIPTS)
+	mkdir -p $(dir $@)
+	CONTROL_PORTS='$(LANE_CONTROL_PORTS)' DATABASE=$< $(call pnr_script,scripts/lane_latency.tcl) | tee $@
+fanout-cov_lane: build/cov_lane/checks/fanout.log
+build/cov_lane/checks/fanout.log: $(cov_lane_RESULTS)/3_place.odb scripts/register_fanout.tcl $(CHECK_SCRIPTS)
+	mkdir -p $(dir $@)
+	DATABASE=$< $(call pnr_script,scripts/register_fanout.tcl) | tee $@
+
+# Each lane rule must fail on a small lane that breaks it
+check-lane-rules-fails:
+	for script in lane_latency register_fanout slvt_share; do \
+	  ! NETLIST=tests/cases/lane_checks/bad_lane.v TOP=bad_lane $(call pnr_script,scripts/$$script.tcl) || exit 1; \
+	done

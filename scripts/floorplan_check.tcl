@@ -13,6 +13,7 @@ set targets(cov_lane) {
 set targets(cov_engine) {
   utilization 53.0 aspect 0.625 aspect_tolerance 0.03 chains 5
   min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
+  lanes 8 min_row 14.0
 }
 array set target $targets($level)
 
@@ -63,6 +64,15 @@ proc box_area {box} {
 
 set die [$block getDieArea]
 set core [$block getCoreArea]
+
+# Rows cut round the top's macros no longer span its core, which is the die
+# less the margins of the flow settings
+if {[dict exists $settings ENGINE_MARGIN_X]} {
+  set margin_x [expr {round([dict get $settings ENGINE_MARGIN_X] * $dbu)}]
+  set margin_y [expr {round([dict get $settings ENGINE_MARGIN_Y] * $dbu)}]
+  set core [odb::new_Rect [expr {[$die xMin] + $margin_x}] [expr {[$die yMin] + $margin_y}] \
+    [expr {[$die xMax] - $margin_x}] [expr {[$die yMax] - $margin_y}]]
+}
 puts [format "%s %s: die %.3f x %.3f um, core %.3f x %.3f um" $level $stage \
   [microns [$die dx]] [microns [$die dy]] [microns [$core dx]] [microns [$core dy]]]
 
@@ -90,6 +100,95 @@ if {$stage eq "floorplan"} {
   set utilization [expr {100.0 * $used / [box_area $core]}]
   check [expr {abs($utilization - $target(utilization)) <= 1.0}] \
     [format "utilization %.1f%%, target %.1f%%" $utilization $target(utilization)]
+}
+
+# Macros of the top: lanes in one row along the north edge, lane 0 at the
+# west, channels no wider than the target and free of cells, each pair's
+# SRAMs under it with their pin edges facing, banks under their own lanes
+if {$level eq "cov_engine"} {
+  proc instances_of {master_name pattern} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName] -> key]} {
+        dict set found $key $inst
+      }
+    }
+    return $found
+  }
+  set lanes [instances_of cov_lane {g_slice\\?\[(\d+)\\?\]\.u_lane}]
+  set srams [instances_of fakeram_256x128 {u_bin_([ab]\d)\.u_macro}]
+  set banks [instances_of fakeregfile_128x64 {g_slice\\?\[(\d+)\\?\]\.u_bank}]
+  check [expr {[dict size $lanes] == $target(lanes) && [dict size $srams] == 8 && [dict size $banks] == 8}] \
+    "[dict size $lanes] lanes, [dict size $srams] batch SRAMs, [dict size $banks] banks"
+
+  set row_faults {}
+  set channels {}
+  for {set lane 0} {$lane < [dict size $lanes]} {incr lane} {
+    set box [[dict get $lanes $lane] getBBox]
+    if {[$box yMax] != [$core yMax] || [[dict get $lanes $lane] getOrient] ne "R0"} {
+      lappend row_faults "lane $lane off the north edge or turned"
+    }
+    if {$lane > 0} {
+      set west [[dict get $lanes [expr {$lane - 1}]] getBBox]
+      set gap [microns [expr {[$box xMin] - [$west xMax]}]]
+      if {$gap <= 0 || $gap > $target(channel)} {
+        lappend row_faults [format "channel %d is %.3f um" $lane $gap]
+      }
+      lappend channels [list [$west xMax] [$box yMin] [$box xMin] [$box yMax]]
+    }
+  }
+  check [expr {[llength $row_faults] == 0}] \
+    "lanes in one row on the north edge from lane 0 in the west, channels up to $target(channel) um[expr {[llength $row_faults] ? ": [lrange $row_faults 0 4]" : ""}]"
+
+  set crowded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        incr crowded
+      }
+    }
+  }
+  check [expr {$crowded == 0}] "$crowded cells in the lane channels"
+
+  # Pins of the memories are on their west edge in R0
+  set slice_faults {}
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set sram_a [dict get $srams a$pair]
+    set sram_b [dict get $srams b$pair]
+    set west_lane [[dict get $lanes [expr {2 * $pair}]] getBBox]
+    set east_lane [[dict get $lanes [expr {2 * $pair + 1}]] getBBox]
+    if {[$sram_a getOrient] ne "MY" || [$sram_b getOrient] ne "R0" ||
+        [[$sram_a getBBox] xMax] >= [[$sram_b getBBox] xMin]} {
+      lappend slice_faults "SRAMs of pair $pair do not face each other"
+    }
+    if {[[$sram_a getBBox] xMin] < [$west_lane xMin] || [[$sram_b getBBox] xMax] > [$east_lane xMax]} {
+      lappend slice_faults "SRAMs of pair $pair outside its lanes"
+    }
+    foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] orient {R0 MY} {
+      set bank [dict get $banks $lane]
+      set lane_box [[dict get $lanes $lane] getBBox]
+      if {[$bank getOrient] ne $orient || [[$bank getBBox] xMin] < [$lane_box xMin] ||
+          [[$bank getBBox] xMax] > [$lane_box xMax]} {
+        lappend slice_faults "bank $lane turned or off its lane"
+      }
+    }
+  }
+  check [expr {[llength $slice_faults] == 0}] \
+    "SRAM pairs face each other under their lanes, banks under their own lanes[expr {[llength $slice_faults] ? ": [lrange $slice_faults 0 4]" : ""}]"
+
+  # Row pieces beside macros that are too short for a tap
+  set short 0
+  foreach row [$block getRows] {
+    if {[microns [[$row getBBox] dx]] < $target(min_row)} {
+      incr short
+    }
+  }
+  check [expr {$short == 0}] "$short rows shorter than $target(min_row) um"
 }
 
 # Signal pins: lane pins on its south edge, top pins on the edges of the order file

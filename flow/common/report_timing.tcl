@@ -18,6 +18,6 @@ puts "Mode $::env(MODE), slow corner, placed"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1
-report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay max -group_path_count 10 -format summary
 report_checks -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators

@@ -1,11 +1,19 @@
 # Scan stitching by location, after the first global placement. SCAN_CHAINS
 # lists a clock port, a scan input and a scan output for each chain. The flops
-# of one clock are split west to east into its chains, and each chain runs up
+# of one clock are split west to east into its chains, and each chain runs
+# away from the edge of the scan pins (SCAN_PORT_EDGE, south unless set) up
 # its western half and back down its eastern half, so that it starts and ends
-# near the south edge where the scan pins are.
+# near them.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(2.7 * $dbu)}]
+set from_north [expr {[info exists ::env(SCAN_PORT_EDGE)] && $::env(SCAN_PORT_EDGE) eq "north"}]
+
+# A chain must not end on a synchronizer's first stage, whose output may feed
+# its second stage and nothing else. SCAN_SYNCHRONIZER_FIRST names those
+# flops, and each is followed in its chain by the other flop of its own
+# synchronizer.
+set synchronizer_first [expr {[info exists ::env(SCAN_SYNCHRONIZER_FIRST)] ? $::env(SCAN_SYNCHRONIZER_FIRST) : ""}]
 
 # Clock port behind a clock pin, through buffers, inverters and clock gates
 proc clock_port {net} {
@@ -94,6 +102,27 @@ foreach clock [lsort [array names chains]] {
   set flops [lmap item [lsort -integer -index 0 [lmap flop $by_clock($clock) {
     list [lindex [$flop getLocation] 0] $flop
   }]] { lindex $item 1 }]
+
+  # Second stages leave the order and return behind their first stages
+  set seconds [dict create]
+  if {$synchronizer_first ne ""} {
+    foreach flop $flops {
+      set name [$flop getName]
+      if {![string match $synchronizer_first $name]} {
+        continue
+      }
+      set prefix [string range $name 0 [string last . $name]]
+      set others [lmap other $flops {
+        expr {$other ne $flop && [string first $prefix [$other getName]] == 0 ? $other : [continue]}
+      }]
+      if {[llength $others] != 1} {
+        error "scan_stitch: $name has [llength $others] other flops in its synchronizer"
+      }
+      dict set seconds $flop [lindex $others 0]
+    }
+    set second_flops [dict values $seconds]
+    set flops [lmap flop $flops { expr {$flop in $second_flops ? [continue] : $flop} }]
+  }
   set count [llength $chains($clock)]
   set total [llength $flops]
 
@@ -103,8 +132,11 @@ foreach clock [lsort [array names chains]] {
     set last [expr {($chain + 1) * $total / $count - 1}]
     set members [lrange $flops $first $last]
     set middle [expr {[llength $members] / 2}]
-    set path [concat [snake [lrange $members 0 [expr {$middle - 1}]] $band] \
-                     [snake [lrange $members $middle end] $band 1]]
+    set path [concat [snake [lrange $members 0 [expr {$middle - 1}]] $band $from_north] \
+                     [snake [lrange $members $middle end] $band [expr {!$from_north}]]]
+    set path [concat {*}[lmap flop $path {
+      expr {[dict exists $seconds $flop] ? [list $flop [dict get $seconds $flop]] : [list $flop]}
+    }]]
 
     # SI of each flop from the one before, the first from the scan input
     set previous [port_net $block $scan_in]

@@ -1,0 +1,84 @@
+# Coverage engine top, with eight cov_lane partitions and 16 memories
+FLOW_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = cov_engine
+export DESIGN_NICKNAME = cov_engine
+export PLATFORM = asap7
+
+# Netlist and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cov_pkg.sv \
+                       $(filter-out $(PROJECT_DIR)/rtl/cov_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/cov_engine/synth/cov_engine.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/cov_engine.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Macros: the kit's memories and the lane's abstract and timing views
+MEMORY_NAMES = fakeram_256x128 fakeregfile_128x64
+LANE_VIEWS = $(PROJECT_DIR)/build/cov_lane
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(memory).lef) \
+                         $(LANE_VIEWS)/cov_lane.lef
+MEMORY_LIBS = $(foreach memory,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_slow.lib
+
+# Libraries: the slow corner sizes the netlist, both corners are repaired
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_fast.lib
+
+# Floorplan
+# The outline is computed in floorplan.tcl from the netlist with its scan
+# flops and the macros' outlines. Lanes, memories and banks are placed by
+# macros.tcl, then the pins by pins.tcl, which draws the lanes' scan ports
+# over their lanes, and port_bands.tcl fences the port registers along the
+# south edge. Rows are cut by tapcell.tcl.
+export ENGINE_UTILIZATION = 53
+export ENGINE_ASPECT = 0.625
+export ENGINE_MARGIN_X = 1.08
+export ENGINE_MARGIN_Y = 2.16
+export ENGINE_CHANNEL = 9.99
+export ENGINE_LANE_GAP = 24.03
+export ENGINE_MUX_WIDTH = 20.034
+export ENGINE_ROW_HALO = 2.16
+export ENGINE_ROW_MIN_WIDTH = 14
+export ENGINE_PORT_BAND = 2.7
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cov_engine/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_engine/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cov_engine/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/cov_engine/post_macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/cov_engine/tapcell.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PDN_TCL = $(FLOW_DIR)/cov_engine/pdn.tcl
+
+# Scan: four chains on clk and one on pclk, stitched by location after global
+# placement. The scan pins are on the north edge, so chains start and end
+# there, and a synchronizer's second stage always follows its first.
+export SCAN_CHAINS = clk scan_in[16] scan_out[16] clk scan_in[17] scan_out[17] \
+                     clk scan_in[18] scan_out[18] clk scan_in[19] scan_out[19] \
+                     pclk scan_in[20] scan_out[20]
+export SCAN_PORT_EDGE = north
+export SCAN_SYNCHRONIZER_FIRST = *u_sync_*.stage1*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+
+# Placement
+# Placement and its repair time the functional mode. Read without a mode, the
+# constraints would time test_mode into the lanes' resets at the core clock.
+export REPAIR_MODE = func
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/repair_mode.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# Repair and clock tree
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl

@@ -1,0 +1,110 @@
+# Macro placement from the data flow. The lanes stand in one row along the
+# north edge, lane 0 at the west. Under each lane pair k its batch SRAMs A_k
+# and B_k face each other across the write and read mux, and each lane's bank
+# sits outside them, under its own lane, with its pins turned away from the
+# SRAM. The south band is left to the input, binner and drain logic.
+set block [ord::get_db_block]
+set site_width 0.054
+set row_height 0.270
+
+proc microns {value} {
+  expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]}
+}
+
+# Instances of a master, keyed by the index that the pattern takes from the name
+proc macros_of {master_name pattern} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $master_name} {
+      continue
+    }
+    if {![regexp $pattern [$inst getName] -> key]} {
+      error "macros: [$inst getName] does not match $pattern"
+    }
+    dict set found $key $inst
+  }
+  return $found
+}
+
+proc snap {value grid {mode round}} {
+  set steps [expr {double($value) / $grid}]
+  switch $mode {
+    floor { set steps [expr {floor($steps + 1e-6)}] }
+    ceil { set steps [expr {ceil($steps - 1e-6)}] }
+    default { set steps [expr {round($steps)}] }
+  }
+  expr {$steps * $grid}
+}
+
+proc place {inst x y orient} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+  $inst setPlacementStatus FIRM
+}
+
+set lanes [macros_of cov_lane {g_slice\\?\[(\d+)\\?\]\.u_lane}]
+set srams [macros_of fakeram_256x128 {u_bin_([ab]\d)\.u_macro}]
+set banks [macros_of fakeregfile_128x64 {g_slice\\?\[(\d+)\\?\]\.u_bank}]
+if {[dict size $lanes] != 8 || [dict size $srams] != 8 || [dict size $banks] != 8} {
+  error "macros: [dict size $lanes] lanes, [dict size $srams] SRAMs and [dict size $banks] banks, not 8 each"
+}
+
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set core_top [microns [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+
+set lane_master [[dict get $lanes 0] getMaster]
+set lane_width [microns [$lane_master getWidth]]
+set lane_height [microns [$lane_master getHeight]]
+set sram_master [[dict get $srams a0] getMaster]
+set sram_width [microns [$sram_master getWidth]]
+set sram_height [microns [$sram_master getHeight]]
+set bank_master [[dict get $banks 0] getMaster]
+set bank_width [microns [$bank_master getWidth]]
+set bank_height [microns [$bank_master getHeight]]
+
+# Lane row, centred, flush with the core's top
+set channel $::env(ENGINE_CHANNEL)
+set row_width [expr {8 * $lane_width + 7 * $channel}]
+if {$row_width > $core_width} {
+  error "macros: the lane row needs [format %.3f $row_width] um, the core is [format %.3f $core_width] um wide"
+}
+set row_left [expr {$core_left + [snap [expr {($core_width - $row_width) / 2}] $site_width floor]}]
+set lane_y [expr {$core_top - $lane_height}]
+for {set lane 0} {$lane < 8} {incr lane} {
+  set x($lane) [expr {$row_left + $lane * ($lane_width + $channel)}]
+  place [dict get $lanes $lane] $x($lane) $lane_y R0
+}
+
+# Channels and the ends of the row stay free of cells
+set lane_right [expr {$x(7) + $lane_width}]
+create_blockage -region [list $core_left $lane_y $x(0) $core_top]
+for {set lane 0} {$lane < 7} {incr lane} {
+  create_blockage -region [list [expr {$x($lane) + $lane_width}] $lane_y $x([expr {$lane + 1}]) $core_top]
+}
+create_blockage -region [list $lane_right $lane_y $core_right $core_top]
+
+# Slices under the lane pairs. The band between the lanes and the SRAMs holds
+# the dispatch and merge registers at the lanes' pins.
+set mux $::env(ENGINE_MUX_WIDTH)
+set sram_y [snap [expr {$lane_y - $::env(ENGINE_LANE_GAP) - $sram_height}] $row_height floor]
+set bank_y [snap [expr {$sram_y + $sram_height - $bank_height}] $row_height floor]
+for {set pair 0} {$pair < 4} {incr pair} {
+  set west [expr {2 * $pair}]
+  set east [expr {$west + 1}]
+  set centre [expr {$x($west) + $lane_width + $channel / 2}]
+  set sram_a_x [snap [expr {$centre - $mux / 2 - $sram_width}] $site_width]
+  set sram_b_x [snap [expr {$sram_a_x + $sram_width + $mux}] $site_width]
+
+  # SRAM pins are on the macro's west edge: A is mirrored to face B
+  place [dict get $srams a$pair] $sram_a_x $sram_y MY
+  place [dict get $srams b$pair] $sram_b_x $sram_y R0
+
+  # Banks outside the SRAMs, pins toward their own lane's half
+  place [dict get $banks $west] [snap [expr {$sram_a_x - $bank_width}] $site_width floor] $bank_y R0
+  place [dict get $banks $east] [snap [expr {$sram_b_x + $sram_width}] $site_width ceil] $bank_y MY
+}
+
+puts [format "Engine macros: lanes from x %.3f to %.3f at y %.3f, channels %.3f um, SRAMs at y %.3f, banks at y %.3f" \
+  $row_left $lane_right $lane_y $channel $sram_y $bank_y]

@@ -1,0 +1,83 @@
+include = "signoff/cov_engine.limits.toml"
+design = "designs/cov_engine.json"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cov_engine.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cov_engine.sdc"]
+
+# The kit's memory views, with the project's own models
+[[macro]]
+name = "fakeram_256x128"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib" }
+model = ["macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["macros/fakeregfile_128x64.v"]
+
+# The hardened lane: its abstract and a timing view of each corner
+[[macro]]
+name = "cov_lane"
+lef = "build/cov_lane/cov_lane.lef"
+gds = "build/cov_lane/results/asap7/cov_lane/base/6_final.gds"
+lib = { slow = "build/cov_lane/cov_lane_slow.lib", typical = "build/cov_lane/cov_lane_typical.lib", fast = "build/cov_lane/cov_lane_fast.lib" }
+model = ["rtl/cov_pkg.sv", "rtl/clock_gate.sv", "rtl/cov_lane_csa.sv", "rtl/cov_lane_products.sv", "rtl/cov_lane.sv"]
+
+# Port resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+to = ["u_reset.u_sync_*"]
+modes = ["func"]
+reason = "each port reset enters both clock domains through a two-flop synchronizer of its own"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the port resets around their synchronizers while the chains shift"
+
+# Handshakes between pclk and clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_regs.cfg_request", "u_apb.u_regs.snap_request", "u_apb.u_regs.clear_request"]
+to = ["u_apb.u_core.u_sync_*_request"]
+gated_by = ["u_apb.u_core.handshake_clear_n"]
+reason = "toggle requests of the settings, snapshot and clear handshakes, cleared by the core's own reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.u_core.cfg_acknowledge", "u_apb.u_core.snap_acknowledge", "u_apb.u_core.clear_acknowledge"]
+to = ["u_apb.u_regs.u_sync_*_ack"]
+gated_by = ["u_apb.u_regs.handshake_clear_n"]
+reason = "toggle acknowledges of the three handshakes, cleared by the APB side's own reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_regs.cfg_bundle"]
+to = ["u_apb.u_core.cfg_*"]
+reason = "settings bundle, held from the request toggle until the acknowledge returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.u_core.snapshot_*"]
+to = ["u_apb.u_regs.prdata"]
+reason = "counter snapshot, held from the acknowledge toggle until the next request"
+
+# Scan flops and chains come in after the floorplan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
+
+[files]
+synth = "build/cov_engine/synth/cov_engine.v"
+def = "build/cov_engine/3_place.def"
