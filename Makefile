@@ -128,7 +128,7 @@ build/cov_lane/netlist/place_functional.v: $(cov_lane_RESULTS)/3_place.odb flow/
 # Equivalence of the placed lane with its RTL, functional mode
 equivalence-cov_lane: build/cov_lane/equivalence/passed
 build/cov_lane/equivalence/passed: build/cov_lane/netlist/place_functional.v build/cov_lane/netlist/place.v \
-                                   $(LANE_RTL) tools/eqcheck_job.tcl tools/tools.mk
+                                   $(LANE_RTL) tools/equivalence_job.tcl tools/tools.mk
 	$(call equivalence,cov_lane,$<,build/cov_lane/equivalence,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS))
 	touch $@
 

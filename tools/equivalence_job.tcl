@@ -1,4 +1,4 @@
-# eqcheck job of one level: tclsh tools/eqcheck_job.tcl TOP CLOCKS CONSTANTS THREADS LIBRARIES..
+# eqcheck job of one level: tclsh tools/equivalence_job.tcl TOP CLOCKS CONSTANTS THREADS LIBRARIES..
 lassign $argv top clocks constants threads
 set libraries [lrange $argv 4 end]
 
