@@ -111,6 +111,15 @@ module cov_lane
   logic                  clk_s2_vertex;
   logic                  clk_s2_edge;
 
+  // As synthesized, the two lowest and the two highest bits of every operand
+  // reach well beyond the 17 products of a middle bit, up to 29 loads, so
+  // these four bits get a second register that serves the upper half of the
+  // products (bits 1:0 of a copy are operand bits 1:0, bits 3:2 are 16:15).
+  (* keep = "true" *) logic [2:0][3:0] s2_vertex_x_copy;
+  (* keep = "true" *) logic [2:0][3:0] s2_vertex_y_copy;
+  (* keep = "true" *) logic [2:0][3:0] s2_edge_a_copy;
+  (* keep = "true" *) logic [2:0][3:0] s2_edge_b_copy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       s2_valid <= 1'b0;
@@ -129,11 +138,19 @@ module cov_lane
     s2_vertex_y <= vertex_y;
     s2_index <= s1_index;
     s2_slot <= s1_slot;
+    for (int k = 0; k < 3; k++) begin
+      s2_vertex_x_copy[k] <= {vertex_x[k][16:15], vertex_x[k][1:0]};
+      s2_vertex_y_copy[k] <= {vertex_y[k][16:15], vertex_y[k][1:0]};
+    end
   end
 
   always_ff @(posedge clk_s2_edge) begin
     s2_edge_a <= edge_a;
     s2_edge_b <= edge_b;
+    for (int k = 0; k < 3; k++) begin
+      s2_edge_a_copy[k] <= {edge_a[k][16:15], edge_a[k][1:0]};
+      s2_edge_b_copy[k] <= {edge_b[k][16:15], edge_b[k][1:0]};
+    end
   end
 
   // ------------------------------------------------------------------
@@ -143,12 +160,18 @@ module cov_lane
   logic [2:0][33:0][33:0] product_rows;
   logic [2:0][1:0][33:0]  product_pair;
 
+  // operand copies: the second shares the middle bits with the first
+  function automatic logic [1:0][16:0] operand_copies(input logic [16:0] operand,
+                                                      input logic [3:0]  end_copy);
+    return {{end_copy[3:2], operand[14:2], end_copy[1:0]}, operand};
+  endfunction
+
   for (genvar k = 0; k < 3; k++) begin : gen_products
     cov_lane_products u_products (
-      .a   (s2_edge_a[k]),
-      .b   (s2_vertex_x[k]),
-      .c   (s2_edge_b[k]),
-      .d   (s2_vertex_y[k]),
+      .a   (operand_copies(s2_edge_a[k], s2_edge_a_copy[k])),
+      .b   (operand_copies(s2_vertex_x[k], s2_vertex_x_copy[k])),
+      .c   (operand_copies(s2_edge_b[k], s2_edge_b_copy[k])),
+      .d   (operand_copies(s2_vertex_y[k], s2_vertex_y_copy[k])),
       .rows(product_rows[k])
     );
 
@@ -245,7 +268,8 @@ module cov_lane
   logic [2:0][16:0]      s4_edge_b_of;
   logic [2:0]            s4_a_zero_of;
   logic [2:0]            s4_b_zero_of;
-  logic [2:0][3:0]       s4_negate_of;
+  logic [2:0][5:0]       s4_negate_of;
+  logic [2:0]            s4_edge_valid_of;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -265,9 +289,20 @@ module cov_lane
     logic        s4_a_zero;
     logic        s4_b_zero;
 
-    // The winding flag reaches every bit of C, A and B, so each edge keeps
-    // its own copies: two for C and one each for A and B.
-    (* keep = "true" *) logic [3:0] s4_negate;
+    // The winding flag reaches every bit of C', A and B, so each edge keeps
+    // its own copies, two each for C', A and B.
+    (* keep = "true" *) logic [5:0] s4_negate;
+
+    // enable of this edge's eight row gates in stage 5
+    (* keep = "true" *) logic s4_edge_valid;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        s4_edge_valid <= 1'b0;
+      end else begin
+        s4_edge_valid <= s3_valid;
+      end
+    end
 
     clock_gate u_gate_s4_edge (.clk(clk), .enable(s3_valid), .test_en(scan_en), .gated_clk(clk_s4_edge));
 
@@ -277,7 +312,7 @@ module cov_lane
       s4_edge_b <= s3_edge_b_of[k];
       s4_a_zero <= s3_edge_a_of[k] == '0;
       s4_b_zero <= s3_edge_b_of[k] == '0;
-      s4_negate <= {4{area_negative}};
+      s4_negate <= {6{area_negative}};
     end
 
     assign s4_edge_d_of[k] = s4_edge_d;
@@ -286,6 +321,7 @@ module cov_lane
     assign s4_a_zero_of[k] = s4_a_zero;
     assign s4_b_zero_of[k] = s4_b_zero;
     assign s4_negate_of[k] = s4_negate;
+    assign s4_edge_valid_of[k] = s4_edge_valid;
   end
 
   clock_gate u_gate_s4_tag (.clk(clk), .enable(s3_valid), .test_en(scan_en), .gated_clk(clk_s4_tag));
@@ -310,14 +346,15 @@ module cov_lane
     for (int k = 0; k < 3; k++) begin
       logic        negate_c_low;
       logic        negate_c_high;
-      logic        negate_a;
-      logic        negate_b;
+      logic        negate_a_low;
+      logic        negate_a_high;
+      logic        negate_b_low;
+      logic        negate_b_high;
       logic        a_sign;
       logic        b_sign;
       logic        top_left;
-      logic [33:0] c_flipped;
-      logic [1:0]  adjust;
-      logic [33:0] c_biased;
+      logic        increment;
+      logic [33:0] c_sum;
       logic [23:3] c_clamped;
       logic [16:0] a_norm;
       logic [16:0] b_norm;
@@ -330,10 +367,13 @@ module cov_lane
       logic [19:0] a_seven;
       logic [19:0] b_seven;
 
+      // copies of the winding flag by the bits they flip
       negate_c_low = s4_negate_of[k][0];
       negate_c_high = s4_negate_of[k][1];
-      negate_a = s4_negate_of[k][2];
-      negate_b = s4_negate_of[k][3];
+      negate_a_low = s4_negate_of[k][2];
+      negate_a_high = s4_negate_of[k][3];
+      negate_b_low = s4_negate_of[k][4];
+      negate_b_high = s4_negate_of[k][5];
 
       // top or left edge after the winding is normalized
       a_sign = s4_edge_a_of[k][16];
@@ -344,20 +384,20 @@ module cov_lane
         top_left = (!a_sign && !s4_a_zero_of[k]) || (s4_a_zero_of[k] && !b_sign && !s4_b_zero_of[k]);
       end
 
-      // C = -D, so C_norm = D when area2 < 0 and ~D + 1 otherwise; the bias
-      // of a non-top-left edge takes one off
-      c_flipped[16:0] = s4_edge_d_of[k][16:0] ^ {17{!negate_c_low}};
-      c_flipped[33:17] = s4_edge_d_of[k][33:17] ^ {17{!negate_c_high}};
-      adjust = {1'b0, !negate_c_low} - {1'b0, !top_left};
-      c_biased = c_flipped + {{32{adjust[1]}}, adjust};
+      // C = -D. With area2 >= 0, C' = -D - 1 + top_left = ~D + top_left.
+      // Otherwise C' = D - !top_left = ~(~D + !top_left). Both are one
+      // increment of ~D, inverted when the winding is negated, and the
+      // inversion leaves the range test on bits 33:23 as it is.
+      increment = top_left ^ negate_c_low;
+      c_sum = ~s4_edge_d_of[k] + {33'd0, increment};
 
       // A record of zero area gets the lowest C' on edge 0, which no sample
       // offset can lift to zero, so it covers nothing.
       if (k == 0 && s4_area_zero) begin
         c_clamped = 21'h100000;
-      end else if (c_biased[33:23] == '0 || c_biased[33:23] == '1) begin
-        c_clamped = c_biased[23:3];
-      end else if (c_biased[33]) begin
+      end else if (c_sum[33:23] == '0 || c_sum[33:23] == '1) begin
+        c_clamped = c_sum[23:3] ^ {{11{negate_c_high}}, {10{negate_c_low}}};
+      end else if (c_sum[33] ^ negate_c_high) begin
         c_clamped = 21'h100000;
       end else begin
         c_clamped = 21'h0fffff;
@@ -365,8 +405,8 @@ module cov_lane
       corner_value[k] = c_clamped;
 
       // multiples of the normalized A and B
-      a_norm = (s4_edge_a_of[k] ^ {17{negate_a}}) + {16'd0, negate_a};
-      b_norm = (s4_edge_b_of[k] ^ {17{negate_b}}) + {16'd0, negate_b};
+      a_norm = (s4_edge_a_of[k] ^ {{8{negate_a_high}}, {9{negate_a_low}}}) + {16'd0, negate_a_low};
+      b_norm = (s4_edge_b_of[k] ^ {{8{negate_b_high}}, {9{negate_b_low}}}) + {16'd0, negate_b_low};
       a_wide = {{3{a_norm[16]}}, a_norm};
       b_wide = {{3{b_norm[16]}}, b_norm};
       a_three = a_wide + {a_wide[18:0], 1'b0};
@@ -400,9 +440,9 @@ module cov_lane
   logic [INDEX_BITS-1:0] s5_index;
   logic [SLOT_BITS-1:0]  s5_slot;
   logic                  clk_s5_tag;
-  logic [2:0][7:0][20:0] s5_corner_of;
-  logic [2:0][7:0][19:0] s5_row_offset_of;
-  logic [2:0][7:0][19:0] s5_column_offset_of;
+  logic [2:0][7:0][1:0][20:0] s5_corner_of;
+  logic [2:0][7:0][19:0]      s5_row_offset_of;
+  logic [2:0][7:0][1:0][19:0] s5_column_offset_of;
 
   (* keep = "true" *) logic [SELECT_COPIES-1:0][SLOTS-1:0] s5_slot_select;
 
@@ -418,20 +458,22 @@ module cov_lane
 
   // Each sample row has its own copy of C' and of its row offset, and each
   // column its own offset, so that no register reaches more than 8 samples.
-  // One gate serves the three copies of an edge and row.
+  // One gate serves the three copies of an edge and row. C' of a row and the
+  // offset of a column are seen in two halves, columns or rows 0 to 3 and 4 to
+  // 7, which differ only where a bit has a second register.
   for (genvar k = 0; k < 3; k++) begin : gen_s5_edge
     for (genvar j = 0; j < 8; j++) begin : gen_row
       logic clk_s5_row;
 
       (* keep = "true" *) logic [20:0] s5_corner;
 
-      clock_gate u_gate_s5_row (.clk(clk), .enable(s4_valid), .test_en(scan_en), .gated_clk(clk_s5_row));
+      clock_gate u_gate_s5_row (.clk(clk), .enable(s4_edge_valid_of[k]), .test_en(scan_en), .gated_clk(clk_s5_row));
 
       always_ff @(posedge clk_s5_row) begin
         s5_corner <= corner_value[k];
       end
 
-      assign s5_corner_of[k][j] = s5_corner;
+      assign s5_corner_of[k][j][0] = s5_corner;
 
       if (j > 0) begin : gen_offsets
         (* keep = "true" *) logic [19:0] s5_row_offset;
@@ -442,9 +484,36 @@ module cov_lane
           s5_column_offset <= column_value[k][j];
         end
 
+        assign s5_corner_of[k][j][1] = s5_corner;
         assign s5_row_offset_of[k][j] = s5_row_offset;
-        assign s5_column_offset_of[k][j] = s5_column_offset;
+        assign s5_column_offset_of[k][j][0] = s5_column_offset;
+
+        // Synthesis feeds bits 5 and 11 of the first column offset straight
+        // into the carry logic of every sample of the column, about 25 loads
+        // each, so rows 4 to 7 read a second register of these two bits.
+        if (j == 1) begin : gen_column_copy
+          (* keep = "true" *) logic [1:0] s5_column_copy;
+
+          always_ff @(posedge clk_s5_row) begin
+            s5_column_copy <= {column_value[k][j][11], column_value[k][j][5]};
+          end
+
+          assign s5_column_offset_of[k][j][1] = {s5_column_offset[19:12], s5_column_copy[1], s5_column_offset[10:6],
+                                                 s5_column_copy[0], s5_column_offset[4:0]};
+        end else begin : gen_no_column_copy
+          assign s5_column_offset_of[k][j][1] = s5_column_offset;
+        end
       end else begin : gen_no_offsets
+        // Row 0 adds no row offset, and synthesis builds the sign of each of
+        // its samples straight from C'[19], about 35 loads, so columns 4 to
+        // 7 read a second register of that bit.
+        (* keep = "true" *) logic s5_corner_copy;
+
+        always_ff @(posedge clk_s5_row) begin
+          s5_corner_copy <= corner_value[k][19];
+        end
+
+        assign s5_corner_of[k][j][1] = {s5_corner[20], s5_corner_copy, s5_corner[18:0]};
         assign s5_row_offset_of[k][j] = '0;
         assign s5_column_offset_of[k][j] = '0;
       end
@@ -467,14 +536,16 @@ module cov_lane
   // Stage 6: sample test, covered masks, output port registers
   // ------------------------------------------------------------------
 
-  logic [2:0][7:0][21:0] row_term;
-  logic [2:0][7:0][21:0] column_term;
-  logic [63:0]           hit;
+  logic [2:0][7:0][21:0]      row_term;
+  logic [2:0][7:0][1:0][21:0] column_term;
+  logic [63:0]                hit;
 
   for (genvar k = 0; k < 3; k++) begin : gen_terms
     for (genvar n = 0; n < 8; n++) begin : gen_offset
       assign row_term[k][n] = {{2{s5_row_offset_of[k][n][19]}}, s5_row_offset_of[k][n]};
-      assign column_term[k][n] = {{2{s5_column_offset_of[k][n][19]}}, s5_column_offset_of[k][n]};
+      for (genvar h = 0; h < 2; h++) begin : gen_half
+        assign column_term[k][n][h] = {{2{s5_column_offset_of[k][n][h][19]}}, s5_column_offset_of[k][n][h]};
+      end
     end
   end
 
@@ -486,15 +557,17 @@ module cov_lane
         logic [2:0] edge_inside;
         for (int k = 0; k < 3; k++) begin
           logic [21:0] corner;
+          logic [21:0] column;
           logic [21:0] sample_sum;
           logic [21:0] sample_carry;
           logic        sample_sign;
           logic [20:0] sample_rest;
 
-          corner = {s5_corner_of[k][j][20], s5_corner_of[k][j]};
-          sample_sum = corner ^ row_term[k][j] ^ column_term[k][i];
-          sample_carry = {(corner[20:0] & row_term[k][j][20:0]) | (corner[20:0] & column_term[k][i][20:0])
-                          | (row_term[k][j][20:0] & column_term[k][i][20:0]), 1'b0};
+          corner = {s5_corner_of[k][j][i/4][20], s5_corner_of[k][j][i/4]};
+          column = column_term[k][i][j/4];
+          sample_sum = corner ^ row_term[k][j] ^ column;
+          sample_carry = {(corner[20:0] & row_term[k][j][20:0]) | (corner[20:0] & column[20:0])
+                          | (row_term[k][j][20:0] & column[20:0]), 1'b0};
           {sample_sign, sample_rest} = sample_sum + sample_carry;
           edge_inside[k] = !sample_sign;
         end

@@ -21,13 +21,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
-# The outline is computed in floorplan.tcl from the netlist with its scan
-# flops, at LANE_UTILIZATION and close to the planned 45 x 125 um.
-export LANE_UTILIZATION = 58
-export LANE_ASPECT = 2.78
-export LANE_MARGIN_X = 0.54
-export LANE_MARGIN_Y = 1.08
-export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/floorplan.tcl
+# The outline is fixed because the top is floorplanned around this abstract.
+# It was sized at 58% utilization from the first synthesis with its scan flops,
+# close to the planned 45 x 125 um, and the floorplan check reports what the
+# netlist fills now. The margins leave a band free of supply straps for the
+# pins along the south edge and stop the rails short of the sides, where their
+# ends would become supply pins.
+export DIE_AREA = 0 0 47.682 131.760
+export CORE_AREA = 0.540 1.080 47.142 130.680
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
