@@ -37,3 +37,14 @@ equivalence = run=$$(realpath -m $(3)) && rm -rf $$run && mkdir -p $$run/inputs 
   start=$$SECONDS && (cd $$run && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
   grep -ho "Verdict: [^:]*" $$run/run.log 2>/dev/null; \
   echo "equivalence $(1): exit $$status after $$((SECONDS - start)) s in $$run"; (exit $$status)
+
+# Simulation in four states, every register starting at X
+# simulate FILE_LIST,TOP,LOG: the status is the simulator's, 1 on an $$error
+simulate = start=$$(date +%s%N); \
+  $(SIM) sim -f $(1) --top $(2) --seed 1 --threads $(THREADS) $(4) > $(3) 2>&1; status=$$?; \
+  grep -v "has no time unit" $(3) | tail -n 30; \
+  echo "simulation $(2): exit $$status after $$((($$(date +%s%N) - start) / 1000000)) ms, log $(3)"; (exit $$status)
+
+# simulate_netlist FILE_LIST,TOP,LOG: a netlist on the kit's cell models,
+# whose timing blocks are left out
+simulate_netlist = $(call simulate,$(1),$(2),$(3),-nospecify)
