@@ -194,3 +194,98 @@ check-lane-rules-fails:
 	for script in lane_latency register_fanout slvt_share; do \
 	  ! NETLIST=tests/cases/lane_checks/bad_lane.v TOP=bad_lane $(call pnr_script,scripts/$$script.tcl) || exit 1; \
 	done
+
+
+# Simulation checks: scan shift and unknown states after reset
+
+CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) build/cell_models/asap7_lvt.v
+ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+MACRO_MODELS = $(foreach macro,$(ENGINE_MACROS),macros/$(macro).v)
+
+# Netlists under simulation. The top's takes the lane's for its instances.
+SIM_NETLIST_cov_lane ?= build/cov_lane/netlist/place.v
+SIM_NETLIST_cov_engine ?= build/cov_engine/simulation/place.v
+SIM_BLOCKS_cov_engine = $(SIM_NETLIST_cov_lane)
+SIM_MODELS_cov_lane = $(CELL_MODELS)
+SIM_MODELS_cov_engine = $(CELL_MODELS) $(MACRO_MODELS)
+SIM_RTL_cov_lane = $(LANE_RTL) $(ICG_MODEL)
+SIM_RTL_cov_engine = $(ENGINE_RTL) $(MACRO_MODELS) $(ICG_MODEL)
+
+# Shift mode: both clocks from one 10 ns clock, resets inactive
+SCAN_CLOCKS_cov_lane = clk
+SCAN_CLOCKS_cov_engine = clk pclk
+SCAN_SETTINGS_cov_lane = scan_en=1 rst_n=1
+SCAN_SETTINGS_cov_engine = scan_en=1 test_mode=1 rst_n=1 presetn=1
+XCHECK_TOP_cov_lane = xcheck_lane_tb
+XCHECK_TOP_cov_engine = xcheck_engine_tb
+
+# The kit models RVT cells only. An LVT cell behaves as its RVT twin, so a
+# copy of the models under the LVT names serves.
+build/cell_models/asap7_lvt.v: $(filter-out build/%,$(CELL_MODELS))
+	mkdir -p $(dir $@)
+	awk '/^`timescale/ {copy = 1} copy {print} /^`endcelldefine/ {copy = 0}' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
+
+build/cov_engine/simulation/place.v: $(cov_engine_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
+
+# scan_shift LEVEL,NETLIST,DIR: trace the chains of a netlist, then shift a
+# pattern through each of them
+scan_shift = mkdir -p $(3) && \
+  python3 scripts/scan_bench.py --top $(1) --clocks $(SCAN_CLOCKS_$(1)) --set $(SCAN_SETTINGS_$(1)) \
+    --bench $(3)/scan_shift_tb.sv $(2) $(SIM_BLOCKS_$(1)) | tee $(3)/chains.txt && \
+  printf '%s\n' $(SIM_MODELS_$(1)) $(SIM_BLOCKS_$(1)) $(2) $(3)/scan_shift_tb.sv > $(3)/files.f && \
+  $(call simulate_netlist,$(3)/files.f,scan_shift_tb,$(3)/shift.log)
+
+# xcheck_files LEVEL,SOURCES,LOG: file list of the level's reset bench, beside
+# the log
+xcheck_files = printf '%s\n' $(2) tb/$(XCHECK_TOP_$(1)).sv > $(basename $(3)).f
+
+define simulation_checks
+.PHONY: scan-sim-$(1) xcheck-$(1)
+scan-sim-$(1): build/$(1)/scan_sim/passed
+build/$(1)/scan_sim/passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) scripts/scan_bench.py tools/tools.mk
+	$$(call scan_shift,$(1),$$(SIM_NETLIST_$(1)),build/$(1)/scan_sim)
+	touch $$@
+
+# From X in every register, through the reset sequence, on the RTL and the netlist
+xcheck-$(1): build/$(1)/xcheck/rtl.passed build/$(1)/xcheck/netlist.passed
+build/$(1)/xcheck/rtl.passed: $$(SIM_RTL_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
+	mkdir -p $$(dir $$@)
+	$$(call xcheck_files,$(1),$$(SIM_RTL_$(1)),build/$(1)/xcheck/rtl.log)
+	$$(call simulate,build/$(1)/xcheck/rtl.f,$$(XCHECK_TOP_$(1)),build/$(1)/xcheck/rtl.log)
+	touch $$@
+build/$(1)/xcheck/netlist.passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
+	mkdir -p $$(dir $$@)
+	$$(call xcheck_files,$(1),$$(SIM_MODELS_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_NETLIST_$(1)),build/$(1)/xcheck/netlist.log)
+	$$(call simulate_netlist,build/$(1)/xcheck/netlist.f,$$(XCHECK_TOP_$(1)),build/$(1)/xcheck/netlist.log)
+	touch $$@
+endef
+$(foreach level,cov_lane cov_engine,$(eval $(call simulation_checks,$(level))))
+
+# The scan check must fail on two scan inputs swapped, which the trace finds,
+# and on one flop whose SE is taken from in_valid, which only the shift finds
+SCAN_FAILS = build/cov_lane/scan_sim_fails
+.PHONY: check-scan-sim-fails check-xcheck-fails
+check-scan-sim-fails: $(SIM_NETLIST_cov_lane) $(SIM_MODELS_cov_lane)
+	mkdir -p $(SCAN_FAILS)
+	tclsh tests/cases/scan_sim/swap_scan_inputs.tcl $< $(SCAN_FAILS)/swapped_inputs.v
+	! ( $(call scan_shift,cov_lane,$(SCAN_FAILS)/swapped_inputs.v,$(SCAN_FAILS)/swapped_inputs) ) > $(SCAN_FAILS)/swapped_inputs.log 2>&1
+	grep "^scan_bench: " $(SCAN_FAILS)/swapped_inputs.log
+	tclsh tests/cases/scan_sim/move_scan_enable.tcl $< $(SCAN_FAILS)/moved_enable.v in_valid
+	! ( $(call scan_shift,cov_lane,$(SCAN_FAILS)/moved_enable.v,$(SCAN_FAILS)/moved_enable) )
+	grep "scan shift: .* mismatches" $(SCAN_FAILS)/moved_enable/shift.log
+
+# The reset check must fail on a copy of the RTL without the reset of one
+# control register: s1_valid in the lane, pslverr at the top
+# xcheck_fails LEVEL,FILE,REGISTER
+define xcheck_fails
+	mkdir -p build/$(1)/xcheck/reset_dropped
+	tclsh tests/cases/xcheck/drop_reset.tcl $(2) build/$(1)/xcheck/reset_dropped/$(notdir $(2)) $(3)
+	$(call xcheck_files,$(1),$(patsubst $(2),build/$(1)/xcheck/reset_dropped/$(notdir $(2)),$(SIM_RTL_$(1))),build/$(1)/xcheck/reset_dropped.log)
+	! ( $(call simulate,build/$(1)/xcheck/reset_dropped.f,$(XCHECK_TOP_$(1)),build/$(1)/xcheck/reset_dropped.log) )
+	grep "xcheck: a control output was unknown" build/$(1)/xcheck/reset_dropped.log
+endef
+check-xcheck-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine)
+	$(call xcheck_fails,cov_lane,rtl/cov_lane.sv,s1_valid)
+	$(call xcheck_fails,cov_engine,rtl/cov_apb_regs.sv,pslverr)

@@ -363,12 +363,16 @@ def main():
     except TraceError as error:
         sys.exit(f"scan_bench: {error}")
 
-    for name, chain in chains.items():
+    for name, chain in sorted(chains.items(), key=lambda item: int(item[0].split("[")[1].rstrip("]"))):
         through = f", through {' '.join(chain['blocks'])}" if chain["blocks"] else ""
         polarity = "inverted" if chain["inverted"] else "not inverted"
         print(f"{name} -> {chain['scan_out']}: {chain['flops']} flops, {polarity}{through}")
     constants = dict(item.split("=", 1) for item in arguments.set)
-    write_bench(arguments.bench, modules[arguments.top], chains, set(arguments.clocks), constants,
+    top = modules[arguments.top]
+    for port in [*constants, *arguments.clocks]:
+        if top.direction.get(port) != "input":
+            sys.exit(f"scan_bench: {arguments.top} has no input {port}")
+    write_bench(arguments.bench, top, chains, set(arguments.clocks), constants,
                 arguments.pattern_bits, arguments.seed)
 
 
