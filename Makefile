@@ -289,3 +289,4 @@ endef
 check-xcheck-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine)
 	$(call xcheck_fails,cov_lane,rtl/cov_lane.sv,s1_valid)
 	$(call xcheck_fails,cov_engine,rtl/cov_apb_regs.sv,pslverr)
+include ci.mk
