@@ -13,7 +13,7 @@ from cov_model import (FULL_MASK, REG_BATCH_LIMIT, REG_BIN_LIMIT, REG_REGION, En
 
 ROOT = os.environ.get('CASES_DIR', os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases'))
 
-OP_END, OP_BEAT, OP_APBW, OP_IDLE, OP_MARK = 0, 1, 2, 3, 4
+OP_END, OP_BEAT, OP_APBW, OP_IDLE, OP_MARK, OP_REPEAT = 0, 1, 2, 3, 4, 5
 LANE_RECORD, LANE_END, LANE_IDLE = 1, 2, 3
 
 
@@ -87,6 +87,16 @@ class EngineCase:
         self.engine.beat(data)
         self.command(OP_BEAT, 0, data)
         self.beats += 1
+
+    def repeat(self, records, count):
+        """The same beat count times, written as one beat and a repeat command."""
+        records = list(records) + [pack_record(valid=0)] * (4 - len(records))
+        data = pack_beat(records)
+        self.beat(records)
+        for _ in range(count - 1):
+            self.engine.beat(data)
+        self.command(OP_REPEAT, count - 1)
+        self.beats += count - 1
 
     def apb(self, address, data, inside_batch=False):
         # Writes inside a batch are only placed where no taken record can still be waiting
@@ -475,6 +485,19 @@ def limits():
         case.beat([rec(whole_region(37, 90)) for _ in range(4)])
     if case.engine.open:
         case.beat([record((0,) * 6, valid=0, last=1)])
+
+    # A batch that reaches the default BATCH_LIMIT of 65,535: 65,532 records
+    # between two sample columns are dropped but take indices, the last three
+    # cover pixels with indices 65,532 to 65,534, and the fourth record of that
+    # beat opens the next batch at index 0
+    case.apb(REG_REGION, 0)
+    case.apb(REG_BATCH_LIMIT, 65535)
+    case.apb(REG_BIN_LIMIT, 256)
+    between = (5, 100, 11, 120, 8, 140)
+    case.repeat([rec(between) for _ in range(4)], 16383)
+    case.beat([rec(micro_in_tile(rng, 1, 1)), rec(micro_in_tile(rng, 6, 2)), rec(micro_in_tile(rng, 3, 7)),
+               rec(micro_in_tile(rng, 2, 2), last=1)])
+    assert case.engine.batch_sizes[-2:] == [65535, 1] and not case.engine.open
     return case
 
 
@@ -847,7 +870,9 @@ merges and drain, and directly per sample) and stops on a difference.
 Each engine case folder holds ``stim.hex``, ``expect.hex`` and
 ``counters.hex``, and the lane cases are ``lane/<case>.stim.hex`` and
 ``lane/<case>.expect.hex``. An APB write command also carries, in payload
-bits [63:32], the number of output beats expected before the write.
+bits [63:32], the number of output beats expected before the write. Command
+0x05 offers the previous beat again as many times as its argument says, which
+keeps the 16,384-beat batch of ``limits`` short.
 
 .. list-table::
    :header-rows: 1
@@ -866,7 +891,7 @@ def main():
         (random_case, 'random settings, triangle kinds, windings, dropped and straddling records, reserved bits, idle gaps'),
         (review, 'batch ends, empty batches, protocol errors, R8 vertices, settings per batch; '
                  'marks 8 and 9 bracket two short batches'),
-        (limits, 'BATCH_LIMIT 1 and 3, BIN_LIMIT 1 and 16, triangles on all 64 tiles'),
+        (limits, 'BATCH_LIMIT 1 and 3, BIN_LIMIT 1 and 16, triangles on all 64 tiles, a batch that reaches the default BATCH_LIMIT'),
         (short, 'three small batches at reset settings'),
     ]
     lane_cases = [

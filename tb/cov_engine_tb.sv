@@ -4,6 +4,7 @@
 module cov_engine_tb;
 
   localparam int STIM_LINES = 16384;
+  localparam int MAX_BEATS = 32768;
   localparam int EXPECT_LINES = 65536;
   localparam int REGION_BEATS = 256;
   localparam longint WATCHDOG_CYCLES = 400000;
@@ -15,6 +16,7 @@ module cov_engine_tb;
   localparam logic [7:0] OP_APBW = 8'h02;
   localparam logic [7:0] OP_IDLE = 8'h03;
   localparam logic [7:0] OP_MARK = 8'h04;
+  localparam logic [7:0] OP_REPEAT = 8'h05;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_REGION = 12'h004;
@@ -129,9 +131,9 @@ module cov_engine_tb;
   int open_records;
   int batch_limit;
   int open_limit;
-  int triangles_after [STIM_LINES + 64];
-  int batches_after [STIM_LINES + 64];
-  logic [23:0] prim_after [4 * STIM_LINES + 64];
+  int triangles_after [MAX_BEATS + 64];
+  int batches_after [MAX_BEATS + 64];
+  logic [23:0] prim_after [4 * MAX_BEATS + 64];
 
   // stimulus driver control
   bit stim_start = 1'b0;
@@ -482,17 +484,25 @@ module cov_engine_tb;
   task automatic drive_stim();
     logic [543:0] command;
     logic [511:0] payload;
+    logic [511:0] previous;
     bit taken;
+    previous = '0;
     for (int line = 0; line < STIM_LINES && !stim_abort; line++) begin
       command = stim[line];
       payload = command[511:0];
-      if (command[543:536] != OP_BEAT)
+      if (command[543:536] != OP_BEAT && command[543:536] != OP_REPEAT)
         tri_valid = 1'b0;
       case (command[543:536])
         OP_END:
           break;
-        OP_BEAT:
+        OP_BEAT: begin
           offer_beat(payload, taken);
+          previous = payload;
+        end
+        // the previous beat again, arg times
+        OP_REPEAT:
+          for (int copy = 0; copy < int'(command[535:512]) && !stim_abort; copy++)
+            offer_beat(previous, taken);
         OP_APBW: begin
           if (payload[63:32] != REGION_BEATS * batches_ended)
             fail($sformatf("line %0d: case expects %0d beats before the write, the batch rules give %0d",
