@@ -114,22 +114,33 @@ STAGE_SLACK_LIMITS = 0 178
 ENGINE_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane/cov_lane_slow.lib
 CHECK_SCRIPTS = scripts/read_design.tcl
 
+# The checks read the placed database, or the routed one with STAGE=final,
+# which the lane's timing checks read with sign-off's slow extraction
+STAGE ?= place
+STAGE_DATABASE = $(if $(filter final,$(STAGE)),6_final,3_place).odb
+STAGE_CHECKS = checks$(if $(filter final,$(STAGE)),/final)
+LANE_DATABASE = $(cov_lane_RESULTS)/$(STAGE_DATABASE)
+LANE_CHECKS = build/cov_lane/$(STAGE_CHECKS)
+LANE_SIGNOFF = build/so_lane_full
+LANE_SPEF = $(if $(filter final,$(STAGE)),$(LANE_SIGNOFF)/parasitics/SS.spef)
+LANE_EQUIVALENCE = build/cov_lane/equivalence$(if $(filter final,$(STAGE)),_final)
+
 .PHONY: equivalence-cov_lane check-equivalence-fails stage-slack-cov_lane check-stage-slack-fails \
         latency-cov_lane fanout-cov_lane check-flow-check-fails check-lane-rules-fails
 
-# Placed netlist, and a copy without the scan outputs, which the RTL ties to 0
-build/cov_lane/netlist/place.v: $(cov_lane_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+# Netlist of the stage, and a copy without the scan outputs, which the RTL ties to 0
+build/cov_lane/netlist/$(STAGE).v: $(LANE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
-build/cov_lane/netlist/place_functional.v: $(cov_lane_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+build/cov_lane/netlist/$(STAGE)_functional.v: $(LANE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ REMOVE_PORTS='$(LANE_SCAN_OUTPUTS)*' $(call pnr_script,flow/common/write_netlist.tcl)
 
-# Equivalence of the placed lane with its RTL, functional mode
-equivalence-cov_lane: build/cov_lane/equivalence/passed
-build/cov_lane/equivalence/passed: build/cov_lane/netlist/place_functional.v build/cov_lane/netlist/place.v \
-                                   $(LANE_RTL) tools/equivalence_job.tcl tools/tools.mk
-	$(call equivalence,cov_lane,$<,build/cov_lane/equivalence,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS))
+# Equivalence of the lane with its RTL, functional mode
+equivalence-cov_lane: $(LANE_EQUIVALENCE)/passed
+$(LANE_EQUIVALENCE)/passed: build/cov_lane/netlist/$(STAGE)_functional.v build/cov_lane/netlist/$(STAGE).v \
+                            $(LANE_RTL) tools/equivalence_job.tcl tools/tools.mk
+	$(call equivalence,cov_lane,$<,$(LANE_EQUIVALENCE),$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS))
 	touch $@
 
 # The same check on a copy with one gate changed must fail as not equal (1)
@@ -140,14 +151,14 @@ check-equivalence-fails: build/cov_lane/netlist/place_functional.v $(LANE_RTL)
 
 # Constraints, macros and supplies of each placed level in both modes
 define flow_checks
-flow-check-$(1): build/$(1)/checks/flow_func.log build/$(1)/checks/flow_shift.log
-build/$(1)/checks/flow_%.log: $$($(1)_RESULTS)/3_place.odb constraints/$(1).sdc scripts/flow_check.tcl $(CHECK_SCRIPTS)
+flow-check-$(1): build/$(1)/$(STAGE_CHECKS)/flow_func.log build/$(1)/$(STAGE_CHECKS)/flow_shift.log
+build/$(1)/$(STAGE_CHECKS)/flow_%.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) constraints/$(1).sdc scripts/flow_check.tcl $(CHECK_SCRIPTS)
 	mkdir -p $$(dir $$@)
 	LEVEL=$(1) MODE=$$* DATABASE=$$< SDC=constraints/$(1).sdc $$(call pnr_script,scripts/flow_check.tcl) | tee $$@
 
 # Share of SLVT cells
-slvt-$(1): build/$(1)/checks/slvt_share.log
-build/$(1)/checks/slvt_share.log: $$($(1)_RESULTS)/3_place.odb scripts/slvt_share.tcl $(CHECK_SCRIPTS)
+slvt-$(1): build/$(1)/$(STAGE_CHECKS)/slvt_share.log
+build/$(1)/$(STAGE_CHECKS)/slvt_share.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) scripts/slvt_share.tcl $(CHECK_SCRIPTS)
 	mkdir -p $$(dir $$@)
 	DATABASE=$$< $$(call pnr_script,scripts/slvt_share.tcl) | tee $$@
 .PHONY: flow-check-$(1) slvt-$(1)
@@ -170,22 +181,23 @@ check-flow-check-fails: $(cov_lane_RESULTS)/3_place.odb
 	grep "FAIL: legal placement" build/cov_lane/checks/fails_cell_overlap.log
 
 # Worst setup slack of each lane stage
-stage-slack-cov_lane: build/cov_lane/checks/stage_slack.log
-build/cov_lane/checks/stage_slack.log: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane.sdc scripts/stage_slack.tcl $(CHECK_SCRIPTS)
+stage-slack-cov_lane: $(LANE_CHECKS)/stage_slack.log
+$(LANE_CHECKS)/stage_slack.log: $(LANE_DATABASE) $(LANE_SPEF) constraints/cov_lane.sdc scripts/stage_slack.tcl $(CHECK_SCRIPTS)
 	mkdir -p $(dir $@)
-	LIMITS='$(STAGE_SLACK_LIMITS)' DATABASE=$< SDC=constraints/cov_lane.sdc $(call pnr_script,scripts/stage_slack.tcl) | tee $@
+	LIMITS='$(STAGE_SLACK_LIMITS)' DATABASE=$< SDC=constraints/cov_lane.sdc $(if $(LANE_SPEF),SPEF=$(LANE_SPEF)) \
+	  $(call pnr_script,scripts/stage_slack.tcl) | tee $@
 
 # A band of 0 to 10 ps must leave stages out
 check-stage-slack-fails: $(cov_lane_RESULTS)/3_place.odb
 	! LIMITS='0 10' DATABASE=$< SDC=constraints/cov_lane.sdc $(call pnr_script,scripts/stage_slack.tcl)
 
 # Lane latency and register fanout
-latency-cov_lane: build/cov_lane/checks/latency.log
-build/cov_lane/checks/latency.log: $(cov_lane_RESULTS)/3_place.odb scripts/lane_latency.tcl $(CHECK_SCRIPTS)
+latency-cov_lane: $(LANE_CHECKS)/latency.log
+$(LANE_CHECKS)/latency.log: $(LANE_DATABASE) scripts/lane_latency.tcl $(CHECK_SCRIPTS)
 	mkdir -p $(dir $@)
 	CONTROL_PORTS='$(LANE_CONTROL_PORTS)' DATABASE=$< $(call pnr_script,scripts/lane_latency.tcl) | tee $@
-fanout-cov_lane: build/cov_lane/checks/fanout.log
-build/cov_lane/checks/fanout.log: $(cov_lane_RESULTS)/3_place.odb scripts/register_fanout.tcl $(CHECK_SCRIPTS)
+fanout-cov_lane: $(LANE_CHECKS)/fanout.log
+$(LANE_CHECKS)/fanout.log: $(LANE_DATABASE) scripts/register_fanout.tcl $(CHECK_SCRIPTS)
 	mkdir -p $(dir $@)
 	DATABASE=$< $(call pnr_script,scripts/register_fanout.tcl) | tee $@
 
@@ -203,7 +215,7 @@ ICG_MODEL = $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 MACRO_MODELS = $(foreach macro,$(ENGINE_MACROS),macros/$(macro).v)
 
 # Netlists under simulation. The top's takes the lane's for its instances.
-SIM_NETLIST_cov_lane ?= build/cov_lane/netlist/place.v
+SIM_NETLIST_cov_lane ?= build/cov_lane/netlist/$(STAGE).v
 SIM_NETLIST_cov_engine ?= build/cov_engine/simulation/place.v
 SIM_BLOCKS_cov_engine = $(SIM_NETLIST_cov_lane)
 SIM_MODELS_cov_lane = $(CELL_MODELS)
@@ -290,3 +302,63 @@ check-xcheck-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine)
 	$(call xcheck_fails,cov_lane,rtl/cov_lane.sv,s1_valid)
 	$(call xcheck_fails,cov_engine,rtl/cov_apb_regs.sv,pslverr)
 include ci.mk
+
+
+# Lane: clock tree, routing and finishing
+# Each stage restarts only when its input database, settings or hooks change.
+
+LANE_RESULTS = $(cov_lane_RESULTS)
+LANE_CTS_FLOW = flow/cov_lane/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl
+LANE_ROUTE_FLOW = flow/cov_lane/route.mk
+LANE_FINISH_FLOW = flow/cov_lane/finish.mk
+LANE_CORNERS = slow fast
+
+# Detailed routing starts only within this much of setup (ps) at global route
+LANE_GRT_LEAST_SETUP = -10
+
+.PHONY: cts-cov_lane grt-cov_lane route-cov_lane final-cov_lane
+cts-cov_lane: $(LANE_RESULTS)/4_cts.odb
+grt-cov_lane: $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane/timing/grt_$(mode)_$(corner).rpt))
+route-cov_lane: $(LANE_RESULTS)/5_route.odb
+final-cov_lane: build/cov_lane/6_final.def build/cov_lane/6_final.gds \
+                $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane/timing/final_$(mode)_$(corner).rpt))
+
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb constraints/cov_lane.sdc $(LANE_CTS_FLOW)
+	$(call orfs,cov_lane,do-cts)
+
+$(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FLOW)
+	$(call orfs,cov_lane,do-5_1_grt)
+
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb build/cov_lane/timing/grt_func_slow.rpt
+	$(call orfs,cov_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb $(LANE_FINISH_FLOW)
+	$(call orfs,cov_lane,do-finish)
+
+$(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
+	$(call orfs,cov_lane,do-gds)
+
+# The stream and the sign-off read the DEF that the final report wrote
+build/cov_lane/6_final.def: $(LANE_RESULTS)/6_final.odb
+	cp $(LANE_RESULTS)/6_final.def $@
+build/cov_lane/6_final.gds: $(LANE_RESULTS)/6_final.gds
+	cp $< $@
+
+# Timing of each mode and corner at global route and on the final extraction
+build/cov_lane/timing/grt_%.rpt: $(LANE_RESULTS)/5_1_grt.odb constraints/cov_lane.sdc flow/common/report_corner_timing.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=global_routing \
+	  SDC=constraints/cov_lane.sdc $(if $(filter func_slow,$*),LEAST_SETUP=$(LANE_GRT_LEAST_SETUP)) \
+	  $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
+build/cov_lane/timing/final_%.rpt: $(LANE_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/report_corner_timing.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=$(LANE_RESULTS)/6_final.spef \
+	  SDC=constraints/cov_lane.sdc $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
+
+# Pictures of the placed levels for the run records
+build/cov_lane/place.png: build/cov_lane/3_place.def flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
+runs/%_place.png: build/%/place.png
+	convert $< -resize 800x600 -colors 64 $@
+pictures: runs/cov_lane_place.png runs/cov_engine_place.png
+.PHONY: pictures

@@ -1,0 +1,88 @@
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner (SS,
+0.63 V, 100 C) in ``func`` with 5% OCV and 27 ps setup uncertainty, from
+placement estimates unless the stage says otherwise; hold before the clock
+tree is with ideal clocks. Cells are from synthesis; utilization is at the
+floorplan and after placement. A dash means the stage did not produce the
+figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 9 10 12 9 8 9 9 6 20
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Size
+   * - `lane-place-1 <lane-place-1.rst>`_
+     - a2089df
+     - cov_lane
+     - placement
+     - -79.6
+     - -3,648
+     - -7.3
+     - \-
+     - \-
+     - 22,998 cells, 57.5% / 60%
+   * - `lane-place-2 <lane-place-1.rst>`_
+     - a2089df
+     - cov_lane
+     - placement, setup repair
+     - +16.9
+     - 0
+     - -7.3
+     - \-
+     - \-
+     - 22,998 cells, 57.5% / 60%
+   * - `lane-fanout <lane-fanout.rst>`_
+     - 7e6594a
+     - cov_lane
+     - placement
+     - +11.4
+     - 0
+     - -6.8
+     - \-
+     - \-
+     - 22,926 cells, 57.3%
+   * - `top-place-1 <top-place.rst>`_
+     - 7577588
+     - cov_engine
+     - placement, repair without a mode
+     - -114.5
+     - \-
+     - \-
+     - \-
+     - \-
+     - 46,665 cells, 53.0% / 53.5%
+   * - `top-place-2 <top-place.rst>`_
+     - 7577588
+     - cov_engine
+     - placement, func repair
+     - +36.6
+     - 0
+     - +24.8
+     - \-
+     - \-
+     - 46,665 cells, 53.0% / 53.5%
+   * - `top-place-3 <top-place.rst>`_
+     - 7e6594a
+     - cov_engine
+     - placement, new lane views
+     - +38.7
+     - 0
+     - +24.8
+     - \-
+     - \-
+     - 46,108 cells, 53.0% / 53.5%
+
+The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
+placed DEFs drawn by ``flow/common/save_image.tcl`` and reduced for the
+documents (``make pictures``, which needs ImageMagick).
