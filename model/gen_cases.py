@@ -495,9 +495,11 @@ def limits():
     case.apb(REG_BIN_LIMIT, 256)
     between = (5, 100, 11, 120, 8, 140)
     case.repeat([rec(between) for _ in range(4)], 16383)
-    case.beat([rec(micro_in_tile(rng, 1, 1)), rec(micro_in_tile(rng, 6, 2)), rec(micro_in_tile(rng, 3, 7)),
-               rec(micro_in_tile(rng, 2, 2), last=1)])
+    case.beat([rec(pixel_cover(64 * 1, 64 * 1)), rec(pixel_cover(64 * 6 + 16, 64 * 2)),
+               rec(pixel_cover(64 * 3 + 32, 64 * 7 + 48)), rec(pixel_cover(64 * 2, 64 * 2), last=1)])
     assert case.engine.batch_sizes[-2:] == [65535, 1] and not case.engine.open
+    assert any((beat >> shift) & 0xFFFF == 0xFFFE for beat in case.engine.output[-512:-256]
+               for shift in range(0, 256, 16))
     return case
 
 
