@@ -91,13 +91,14 @@ build/cov_engine/place.png: build/cov_engine/3_place.def flow/common/save_image.
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 
-# Lane views for the top: abstract, and a timing model of each corner
+# Lane views for the top: abstract, and a timing model of each corner, from
+# the routed lane and its extraction
 lane-views: $(LANE_VIEWS)
-build/cov_lane/cov_lane.lef build/cov_lane/cov_lane_slow.lib &: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane.sdc flow/common/write_views.tcl
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SDC=constraints/cov_lane.sdc \
+build/cov_lane/cov_lane.lef build/cov_lane/cov_lane_slow.lib &: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
 	  LIB=build/cov_lane/cov_lane_slow.lib LEF=build/cov_lane/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
-build/cov_lane/cov_lane_typical.lib build/cov_lane/cov_lane_fast.lib: build/cov_lane/cov_lane_%.lib: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane.sdc flow/common/write_views.tcl
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SDC=constraints/cov_lane.sdc \
+build/cov_lane/cov_lane_typical.lib build/cov_lane/cov_lane_fast.lib: build/cov_lane/cov_lane_%.lib: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
 	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
 # The floorplan check must fail on a known bad layout
@@ -320,7 +321,7 @@ LANE_GRT_LEAST_SETUP = -10
 cts-cov_lane: $(LANE_RESULTS)/4_cts.odb
 grt-cov_lane: $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane/timing/grt_$(mode)_$(corner).rpt))
 route-cov_lane: $(LANE_RESULTS)/5_route.odb
-final-cov_lane: build/cov_lane/6_final.def build/cov_lane/6_final.gds \
+final-cov_lane: build/cov_lane/6_final.def build/cov_lane/6_final.gds build/cov_lane/final.png \
                 $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane/timing/final_$(mode)_$(corner).rpt))
 
 $(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb constraints/cov_lane.sdc $(LANE_CTS_FLOW)
@@ -344,6 +345,10 @@ build/cov_lane/6_final.def: $(LANE_RESULTS)/6_final.odb
 build/cov_lane/6_final.gds: $(LANE_RESULTS)/6_final.gds
 	cp $< $@
 
+# Picture of the routed lane
+build/cov_lane/final.png: build/cov_lane/6_final.def flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
+
 # Timing of each mode and corner at global route and on the final extraction
 build/cov_lane/timing/grt_%.rpt: $(LANE_RESULTS)/5_1_grt.odb constraints/cov_lane.sdc flow/common/report_corner_timing.tcl
 	mkdir -p $(dir $@)
@@ -362,3 +367,72 @@ runs/%_place.png: build/%/place.png
 	convert $< -resize 800x600 -colors 64 $@
 pictures: runs/cov_lane_place.png runs/cov_engine_place.png
 .PHONY: pictures
+
+
+# Top: clock tree, routing and finishing
+# As for the lane, each stage restarts only when its input database, settings
+# or hooks change. The lane's views reach the top through its floorplan, and
+# the lane's stream through the top's.
+
+ENGINE_RESULTS = $(cov_engine_RESULTS)
+ENGINE_CTS_FLOW = flow/cov_engine/cts.mk flow/common/clock_wires.tcl flow/cov_engine/post_cts.tcl \
+                  flow/cov_engine/memory_lead.tcl
+ENGINE_ROUTE_FLOW = flow/cov_engine/route.mk
+ENGINE_FINISH_FLOW = flow/cov_engine/finish.mk flow/cov_engine/final_rc.tcl
+ENGINE_CORNERS = slow fast
+ENGINE_REPORTS = $(foreach mode,func shift,$(foreach corner,$(ENGINE_CORNERS),$(mode)_$(corner)))
+
+# Detailed routing starts only within this much of setup (ps) at global route
+ENGINE_GRT_LEAST_SETUP = -10
+
+# engine_libs CORNER: the macros' Liberty at a corner; the memories have only
+# a typical view
+engine_libs = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane/cov_lane_$(1).lib
+
+.PHONY: cts-cov_engine grt-cov_engine route-cov_engine final-cov_engine
+cts-cov_engine: $(foreach report,$(ENGINE_REPORTS),build/cov_engine/timing/cts_$(report).rpt)
+grt-cov_engine: $(foreach report,$(ENGINE_REPORTS),build/cov_engine/timing/grt_$(report).rpt)
+route-cov_engine: build/cov_engine/5_route.def
+final-cov_engine: build/cov_engine/6_final.def build/cov_engine/6_final.gds build/cov_engine/final.png \
+                  $(foreach report,$(ENGINE_REPORTS),build/cov_engine/timing/final_$(report).rpt)
+
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb constraints/cov_engine.sdc $(ENGINE_CTS_FLOW)
+	$(call orfs,cov_engine,do-cts)
+
+$(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_ROUTE_FLOW)
+	$(call orfs,cov_engine,do-5_1_grt)
+
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb build/cov_engine/timing/grt_func_slow.rpt
+	awk -v least=$(ENGINE_GRT_LEAST_SETUP) '/^worst slack max/ && $$4 < least { \
+	  print "global route: setup " $$4 " ps, below " least " ps"; failed = 1 } END { exit failed }' $(word 2,$^)
+	$(call orfs,cov_engine,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_FINISH_FLOW)
+	$(call orfs,cov_engine,do-finish)
+
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb build/cov_lane/6_final.gds
+	$(call orfs,cov_engine,do-gds)
+
+# The stream and the sign-off read the DEF that the final report wrote
+build/cov_engine/6_final.def: $(ENGINE_RESULTS)/6_final.odb
+	cp $(ENGINE_RESULTS)/6_final.def $@
+build/cov_engine/6_final.gds: $(ENGINE_RESULTS)/6_final.gds
+	cp $< $@
+
+# Timing of each mode and corner after the tree, at global route and on the
+# final extraction
+engine_report = mkdir -p $(dir $@) && \
+  DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=$(1) \
+  EXTRA_LIBS='$(call engine_libs,$(word 2,$(subst _, ,$*)))' SDC=constraints/cov_engine.sdc \
+  $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
+build/cov_engine/timing/cts_%.rpt: $(ENGINE_RESULTS)/4_cts.odb constraints/cov_engine.sdc flow/common/report_corner_timing.tcl
+	$(call engine_report,placement)
+build/cov_engine/timing/grt_%.rpt: $(ENGINE_RESULTS)/5_1_grt.odb constraints/cov_engine.sdc flow/common/report_corner_timing.tcl
+	$(call engine_report,global_routing)
+build/cov_engine/timing/final_%.rpt: $(ENGINE_RESULTS)/6_final.odb constraints/cov_engine.sdc flow/common/report_corner_timing.tcl
+	$(call engine_report,$(ENGINE_RESULTS)/6_final.spef)
+
+# Picture of the finished top
+build/cov_engine/final.png: build/cov_engine/6_final.def flow/common/save_image.tcl
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ LEFS="$(ENGINE_LEFS)" \
+	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl

@@ -37,9 +37,10 @@ export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export PDN_TCL = $(FLOW_DIR)/cov_lane/pdn.tcl
 
-# Scan: two chains on clk, stitched by location after global placement
+# Scan: two chains on clk, stitched by location after global placement, and
+# a buffer at each scan output
 export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_lane/post_global_place.tcl
 
 # Placement
 export PLACE_DENSITY = 0.66
@@ -47,11 +48,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
-# Repair and clock tree
-# Port budgets follow the tree, so the SDC is read again after it and the
-# setup repair of the tree step runs from the hook.
+# Repair
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+
+# Clock tree, routing and finishing. Their settings stand in files of their
+# own, so that a change there restarts the build at that stage.
+include $(FLOW_DIR)/cov_lane/cts.mk
+include $(FLOW_DIR)/cov_lane/route.mk
+include $(FLOW_DIR)/cov_lane/finish.mk
