@@ -82,6 +82,16 @@ figure.
      - \-
      - \-
      - 46,108 cells, 53.0% / 53.5%
+   * - `lane-route <lane-route.rst>`_
+     - be2b55f
+     - cov_lane
+     - GDS, whole sign-off PASS
+     - +24.8
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 22,926 cells, 25,899 placed, 63.5%
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs drawn by ``flow/common/save_image.tcl`` and reduced for the
