@@ -147,6 +147,7 @@ module cov_engine_tb;
 
   // marks
   longint mark_cycle [16];
+  realtime mark_time [16];
   int mark_beats [16];
   bit mark_armed [16];
   bit mark_seen [16];
@@ -406,6 +407,7 @@ module cov_engine_tb;
         mark_armed[id] = 1'b0;
         mark_seen[id] = 1'b1;
         mark_cycle[id] = taken_cycle;
+        mark_time[id] = $realtime;
         mark_beats[id] = beats_taken;
       end
     after_last = 1'b0;
@@ -996,6 +998,9 @@ module cov_engine_tb;
       end
     end
     $display("FIGURE triangles_per_kcycle %0d", rate[0]);
+    // the balanced window, where every bank writes, gives the power activity
+    $display("FIGURE window_start_ns %0d", longint'(mark_time[0]));
+    $display("FIGURE window_end_ns %0d", longint'(mark_time[1]));
     $display("FIGURE region_drain_cycles %0d", region_drain_max);
     $display("FIGURE train_triangles_per_kcycle %0d", rate[1]);
     $display("FIGURE random_triangles_per_kcycle %0d", rate[2]);
