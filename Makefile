@@ -122,7 +122,7 @@ STAGE_DATABASE = $(if $(filter final,$(STAGE)),6_final,3_place).odb
 STAGE_CHECKS = checks$(if $(filter final,$(STAGE)),/final)
 LANE_DATABASE = $(cov_lane_RESULTS)/$(STAGE_DATABASE)
 LANE_CHECKS = build/cov_lane/$(STAGE_CHECKS)
-LANE_SIGNOFF = build/so_lane_full
+LANE_SIGNOFF = build/signoff/cov_lane
 LANE_SPEF = $(if $(filter final,$(STAGE)),$(LANE_SIGNOFF)/parasitics/SS.spef)
 LANE_EQUIVALENCE = build/cov_lane/equivalence$(if $(filter final,$(STAGE)),_final)
 
@@ -377,13 +377,15 @@ pictures: runs/cov_lane_place.png runs/cov_engine_place.png
 ENGINE_RESULTS = $(cov_engine_RESULTS)
 ENGINE_CTS_FLOW = flow/cov_engine/cts.mk flow/common/clock_wires.tcl flow/cov_engine/post_cts.tcl \
                   flow/cov_engine/memory_lead.tcl
-ENGINE_ROUTE_FLOW = flow/cov_engine/route.mk
+ENGINE_ROUTE_FLOW = flow/cov_engine/route.mk flow/cov_engine/test_trees.tcl
 ENGINE_FINISH_FLOW = flow/cov_engine/finish.mk flow/cov_engine/final_rc.tcl
 ENGINE_CORNERS = slow fast
 ENGINE_REPORTS = $(foreach mode,func shift,$(foreach corner,$(ENGINE_CORNERS),$(mode)_$(corner)))
 
-# Detailed routing starts only within this much of setup (ps) at global route
-ENGINE_GRT_LEAST_SETUP = -10
+# Detailed routing starts only within this much of setup (ps) at global
+# route. Only the lanes' scan ports miss there, by up to 41 ps, on wires over
+# the lanes that the estimate prices over 50 ps above the extraction.
+ENGINE_GRT_LEAST_SETUP = -50
 
 # engine_libs CORNER: the macros' Liberty at a corner; the memories have only
 # a typical view
@@ -436,3 +438,26 @@ build/cov_engine/timing/final_%.rpt: $(ENGINE_RESULTS)/6_final.odb constraints/c
 build/cov_engine/final.png: build/cov_engine/6_final.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
+
+include signoff.mk
+
+# Flat timing of the routed top with the routed lanes, each mode at the slow
+# and fast corners, with the lanes' own parasitics at each instance
+flat_timing = TOP=cov_engine NETLISTS='$(LANE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.v' \
+  SPEF=$(ENGINE_RESULTS)/6_final.spef BLOCK_SPEFS='cov_lane $(LANE_RESULTS)/6_final.spef' \
+  EXTRA_LIBS='$(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)' SDC=constraints/cov_engine.sdc \
+  $(call pnr_script,scripts/flat_timing.tcl)
+
+.PHONY: flat-timing check-flat-timing-fails
+flat-timing: build/cov_engine/timing/flat_func.log build/cov_engine/timing/flat_shift.log
+build/cov_engine/timing/flat_%.log: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb constraints/cov_engine.sdc \
+                                    scripts/flat_timing.tcl
+	mkdir -p $(dir $@)
+	MODE=$* $(flat_timing) > $@
+	grep "^Flat timing: mode" $@
+
+# The same check with the core clock cut to 700 ps must fail on setup
+check-flat-timing-fails: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb
+	mkdir -p build/cov_engine/timing
+	! MODE=func EXTRA_SDC=tests/cases/flat_timing/short_period.sdc $(flat_timing) > build/cov_engine/timing/flat_short_period.log
+	grep "flat_timing: mode func fails setup" build/cov_engine/timing/flat_short_period.log

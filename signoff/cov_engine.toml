@@ -22,13 +22,24 @@ lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
 lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64.v"]
 
-# The hardened lane: its abstract and a timing view of each corner
+# The hardened lane: its abstract, stream and a timing view of each corner.
+# Its RTL is among the top's own files, so the model names none again.
 [[macro]]
 name = "cov_lane"
 lef = "build/cov_lane/cov_lane.lef"
-gds = "build/cov_lane/results/asap7/cov_lane/base/6_final.gds"
+gds = "build/cov_lane/6_final.gds"
 lib = { slow = "build/cov_lane/cov_lane_slow.lib", typical = "build/cov_lane/cov_lane_typical.lib", fast = "build/cov_lane/cov_lane_fast.lib" }
-model = ["rtl/cov_pkg.sv", "rtl/clock_gate.sv", "rtl/cov_lane_csa.sv", "rtl/cov_lane_products.sv", "rtl/cov_lane.sv"]
+model = []
+
+# Inputs that no logic reads
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "tri_data[122]", "tri_data[123]", "tri_data[124]", "tri_data[125]",
+         "tri_data[126]", "tri_data[127]", "tri_data[250]", "tri_data[251]", "tri_data[252]",
+         "tri_data[253]", "tri_data[254]", "tri_data[255]", "tri_data[378]", "tri_data[379]",
+         "tri_data[380]", "tri_data[381]", "tri_data[382]", "tri_data[383]", "tri_data[506]",
+         "tri_data[507]", "tri_data[508]", "tri_data[509]", "tri_data[510]", "tri_data[511]"]
+reason = "APB registers are word aligned, so paddr[1:0] are ignored, and each 128-bit record slot of tri_data carries a 122-bit record"
 
 # Port resets
 [[crossing]]
@@ -38,24 +49,18 @@ to = ["u_reset.u_sync_*"]
 modes = ["func"]
 reason = "each port reset enters both clock domains through a two-flop synchronizer of its own"
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode takes the port resets around their synchronizers while the chains shift"
-
 # Handshakes between pclk and clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_regs.cfg_request", "u_apb.u_regs.snap_request", "u_apb.u_regs.clear_request"]
-to = ["u_apb.u_core.u_sync_*_request"]
+to = ["u_apb.u_core.u_sync_*_request.stage1"]
 gated_by = ["u_apb.u_core.handshake_clear_n"]
 reason = "toggle requests of the settings, snapshot and clear handshakes, cleared by the core's own reset"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.u_core.cfg_acknowledge", "u_apb.u_core.snap_acknowledge", "u_apb.u_core.clear_acknowledge"]
-to = ["u_apb.u_regs.u_sync_*_ack"]
+to = ["u_apb.u_regs.u_sync_*_ack.stage1"]
 gated_by = ["u_apb.u_regs.handshake_clear_n"]
 reason = "toggle acknowledges of the three handshakes, cleared by the APB side's own reset"
 
@@ -80,4 +85,5 @@ reason = "flops are swapped for scan flops after the floorplan and stitched afte
 
 [files]
 synth = "build/cov_engine/synth/cov_engine.v"
-def = "build/cov_engine/3_place.def"
+def = "build/cov_engine/6_final.def"
+gds = "build/cov_engine/6_final.gds"

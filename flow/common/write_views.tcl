@@ -14,6 +14,10 @@ foreach vt {RVT LVT} {
     }
   }
 }
+# Macros and hardened blocks at this corner
+foreach library [expr {[info exists ::env(EXTRA_LIBS)] ? $::env(EXTRA_LIBS) : ""}] {
+  read_liberty $library
+}
 read_db $::env(DATABASE)
 set ::env(SIGNOFF_MODE) func
 source $platform/setRC.tcl

@@ -76,9 +76,13 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
-# Repair and clock tree
+# Repair
 export HOLD_SLACK_MARGIN = 15
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(FLOW_DIR)/common/post_cts.tcl
+
+# Clock tree, routing and finishing, each in a file of its own so that a
+# change there restarts the build at that stage
+include $(FLOW_DIR)/cov_engine/cts.mk
+include $(FLOW_DIR)/cov_engine/route.mk
+include $(FLOW_DIR)/cov_engine/finish.mk

@@ -88,8 +88,12 @@ create_blockage -region [list $lane_right $lane_y $core_right $core_top]
 # Slices under the lane pairs. The band between the lanes and the SRAMs holds
 # the dispatch and merge registers at the lanes' pins.
 set mux $::env(ENGINE_MUX_WIDTH)
-set sram_y [snap [expr {$lane_y - $::env(ENGINE_LANE_GAP) - $sram_height}] $row_height floor]
-set bank_y [snap [expr {$sram_y + $sram_height - $bank_height}] $row_height floor]
+# The memories' M4 pins lie on the track pitch (48 nm) from their origin, so
+# their rows are snapped to 2.16 um, which is both a whole number of tracks
+# and of rows. Off the tracks the router finds no access to them.
+set memory_grid 2.16
+set sram_y [snap [expr {$lane_y - $::env(ENGINE_LANE_GAP) - $sram_height}] $memory_grid floor]
+set bank_y [snap [expr {$sram_y + $sram_height - $bank_height}] $memory_grid floor]
 for {set pair 0} {$pair < 4} {incr pair} {
   set west [expr {2 * $pair}]
   set east [expr {$west + 1}]
@@ -101,9 +105,10 @@ for {set pair 0} {$pair < 4} {incr pair} {
   place [dict get $srams a$pair] $sram_a_x $sram_y MY
   place [dict get $srams b$pair] $sram_b_x $sram_y R0
 
-  # Banks outside the SRAMs, pins toward their own lane's half
-  place [dict get $banks $west] [snap [expr {$sram_a_x - $bank_width}] $site_width floor] $bank_y R0
-  place [dict get $banks $east] [snap [expr {$sram_b_x + $sram_width}] $site_width ceil] $bank_y MY
+  # Banks outside the SRAMs, pins toward their own lane's half. A site is
+  # left between them, because their obstructions on M1 to M3 may not abut.
+  place [dict get $banks $west] [snap [expr {$sram_a_x - $bank_width - $site_width}] $site_width floor] $bank_y R0
+  place [dict get $banks $east] [snap [expr {$sram_b_x + $sram_width + $site_width}] $site_width ceil] $bank_y MY
 }
 
 puts [format "Engine macros: lanes from x %.3f to %.3f at y %.3f, channels %.3f um, SRAMs at y %.3f, banks at y %.3f" \
