@@ -1,10 +1,11 @@
 # Memories a little ahead of the registers, for hold: they want 50 ps (55
 # derated), more than a flop's clock to output at the fast corner. The tree
 # builder balances their clock pins with the registers, each behind a leaf
-# buffer of its own (one that also clocks registers stays). That buffer's input is moved up the tree, one buffer at
-# a time, while the pin arrives later than MEMORY_CLOCK_LEAD ahead of the
-# registers' mean; a move that would bring it more than 10 ps earlier than
-# that is taken back. A buffer left without loads goes.
+# buffer of its own, and a leaf that also clocks registers stays. The leaf's
+# input is moved up the tree, one buffer at a time, while the pin arrives
+# later than MEMORY_CLOCK_LEAD ahead of the registers' mean. A move that would
+# bring it more than 10 ps earlier than that is taken back, and a buffer left
+# without loads goes.
 set block [ord::get_db_block]
 set lead $::env(MEMORY_CLOCK_LEAD)
 estimate_parasitics -placement

@@ -1,5 +1,5 @@
 # Engine hook after global routing: the buffer trees of scan_en and
-# test_mode. Both are constant in either mode, so the flow's repairs, which
+# test_mode, and the port buffers. Both are constant in either mode, so the flow's repairs, which
 # time the functional mode, leave the slew of these trees alone, and the
 # extraction found BUFx2 with 30 loads there at 350 ps, over the limit of
 # 320 ps. Each buffer of the trees with many loads is taken to BUFx6f of its
@@ -32,6 +32,40 @@ while {[llength $nets]} {
   }
 }
 puts "Test trees: $resized buffers taken to BUFx6f"
+
+# Inputs behind a buffer again. Setup repair at global route can take out a
+# port's buffer and hang its loads on the port (pwdata[27] once). Such a
+# port gets a new buffer beside its pin.
+set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set moved 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] in {clk pclk}} {
+    continue
+  }
+  set logic [lmap iterm [$net getITerms] {
+    expr {[regexp {^(BUF|INV)} [[[$iterm getInst] getMaster] getName]] ? [continue] : $iterm}
+  }]
+  if {![llength $logic]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$moved]
+  set buffered [odb::dbNet_create $block port_buffered_$moved]
+  set box [$bterm getBBox]
+  $buffer setLocation [$box xMin] [expr {min(max([$box yMin], [[$block getCoreArea] yMin]), [[$block getCoreArea] yMax] - 270)}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      $iterm disconnect
+      $iterm connect $buffered
+    }
+  }
+  incr moved
+}
+global_connect
+puts "Port buffers: $moved inputs given a buffer again"
 
 global_route -start_incremental
 detailed_placement
