@@ -63,10 +63,39 @@ module cov_reset (
   );
 
   // test bypass
-  assign port_rst_n = test_mode ? rst_n : port_sync;
-  assign core_rst_n = test_mode ? rst_n : core_delay;
-  assign core_apb_rst_n = test_mode ? presetn : core_apb_sync;
-  assign apb_rst_n = test_mode ? presetn : apb_sync;
-  assign apb_core_rst_n = test_mode ? rst_n : apb_core_sync;
+  reset_bypass u_bypass_port (
+    .test_mode(test_mode),
+    .bypass_n(rst_n),
+    .synced_n(port_sync),
+    .reset_n(port_rst_n)
+  );
+
+  reset_bypass u_bypass_core (
+    .test_mode(test_mode),
+    .bypass_n(rst_n),
+    .synced_n(core_delay),
+    .reset_n(core_rst_n)
+  );
+
+  reset_bypass u_bypass_core_apb (
+    .test_mode(test_mode),
+    .bypass_n(presetn),
+    .synced_n(core_apb_sync),
+    .reset_n(core_apb_rst_n)
+  );
+
+  reset_bypass u_bypass_apb (
+    .test_mode(test_mode),
+    .bypass_n(presetn),
+    .synced_n(apb_sync),
+    .reset_n(apb_rst_n)
+  );
+
+  reset_bypass u_bypass_apb_core (
+    .test_mode(test_mode),
+    .bypass_n(rst_n),
+    .synced_n(apb_core_sync),
+    .reset_n(apb_core_rst_n)
+  );
 
 endmodule

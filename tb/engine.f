@@ -18,8 +18,11 @@ rtl/cov_lane_csa.sv
 rtl/cov_lane_products.sv
 rtl/cov_merge.sv
 rtl/cov_reset.sv
+rtl/reset_bypass.sv
 rtl/sync_2ff.sv
 macros/fakeram_256x128.v
 macros/fakeregfile_128x64.v
 $FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_AO_RVT_TT_201020.v
+$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_INVBUF_RVT_TT_201020.v
 tb/cov_engine_tb.sv
