@@ -69,7 +69,12 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Port environment
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+# The hand-off timing views are written without the clocks' driver, because a
+# timing model would count it into every arc that the chip then times.
+if {![info exists ::env(ENGINE_VIEWS)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports {clk pclk}]
+}
 set_load 4.0 [all_outputs]
 set apb_inputs [get_ports {paddr[*] psel penable pwrite pwdata[*]}]
 set apb_outputs [get_ports {prdata[*] pready pslverr}]
