@@ -10,30 +10,30 @@ models, which have only a typical timing view, are estimates.
 Views
 -----
 
+``make handoff`` gathers every view of both levels in ``build/handoff``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 25 40 35
+   :widths: 30 70
 
    * - View
-     - Made by
-     - Notes
-   * - GDS
-     - ``make gds-cov_engine`` (the lane's GDS merged in)
-     - not built yet
-   * - LEF abstract
-     - ``make views-cov_engine``; the lane's by ``make lane-views``
-     - pins on the south edge for the streams, north edge for the rest
-   * - Liberty, slow, typical and fast
-     - each corner written in its own session, from constraints without the
-       clock port's driving cell
-     - the lane's views exist from the placed lane; the top's are not built
-       yet
-   * - Netlist, SPEF, SDC
-     - the routed database of each level, and ``constraints/``
-     - one SDC per level, the mode chosen by ``SIGNOFF_MODE``
-   * - Pin order
-     - ``constraints/cov_engine.pins``, written by ``scripts/pin_order.tcl``
-     - one line per pin: name and edge, in order from the west
+     - Source
+   * - ``cov_engine.gds``, ``cov_lane.gds``
+     - the final layouts; the lane's GDS is merged into the top's
+   * - ``cov_engine.lef``, ``cov_lane.lef``
+     - abstracts of the final layouts
+   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - timing models of the final layouts with their extraction, each corner
+       written in its own session, from constraints without the clocks'
+       driving cell
+   * - ``<level>.v``, ``<level>.spef``
+     - final netlists and the flow's extraction
+   * - ``<level>.sdc``
+     - the constraints, one file per level; ``SIGNOFF_MODE`` (``func`` or
+       ``shift``) chooses the mode
+   * - ``cov_engine.pins``
+     - pin order, written by ``scripts/pin_order.tcl``: one line per pin,
+       name and edge, in order from the west
 
 Pins and the cluster
 --------------------
