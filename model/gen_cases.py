@@ -860,9 +860,10 @@ by hand. To regenerate them from the repository root, run::
 
     python3 model/gen_cases.py
 
-The folders ``floorplan_check``, ``flow_check``, ``equivalence`` and
-``lane_checks`` are not generated. They hold the bad inputs on which the
-project's own layout, constraint, equivalence and lane checks are seen to
+The folders ``floorplan_check``, ``flow_check``, ``equivalence``,
+``lane_checks``, ``scan_sim``, ``xcheck`` and ``flat_timing`` are not
+generated. They hold the bad inputs on which the project's own layout,
+constraint, equivalence, lane, scan, reset and flat timing checks are seen to
 fail.
 
 The generator checks each region twice inside the model (through lanes,
