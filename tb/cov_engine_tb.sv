@@ -1197,6 +1197,31 @@ module cov_engine_tb;
         fail("cov_valid high after rst_n without input");
     end
 
+    // test_mode takes both resets past their synchronizers: the handshake
+    // outputs fall at the next clk edge, and after the release the settings
+    // are sent again as after any reset
+    test_mode = 1'b1;
+    avoid_clk_edge();
+    rst_n = 1'b0;
+    presetn = 1'b0;
+    psel = 1'b0;
+    penable = 1'b0;
+    @(posedge clk);
+    #(20ps);
+    if (tri_ready !== 1'b0 || cov_valid !== 1'b0)
+      fail($sformatf("test_mode: tri_ready %b cov_valid %b one edge after rst_n", tri_ready, cov_valid));
+    #(reset_length * 1ns);
+    avoid_clk_edge();
+    rst_n = 1'b1;
+    presetn = 1'b1;
+    last_release = $realtime;
+    reset_shadow();
+    clear_stall_count();
+    expect_ready("test_mode", last_release);
+    test_mode = 1'b0;
+    wait_pclk(4);
+    check_settings("after the test-mode reset");
+
     // replay
     filler_mode = 1'b0;
     restore_settings();
