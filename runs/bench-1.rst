@@ -28,6 +28,11 @@ survivors of the run of commit ``dfb764d`` on a clean checkout were:
    * - reset of ``u_merge.bank_read_enable`` stuck (engine)
      - Not testable at the ports: a read enable left high after reset reads
        the bank into a register that nothing uses until the next drain.
+   * - ``test_mode`` stuck at 0 in a reset bypass (engine, after the bypass
+       became library cells)
+     - No run set ``test_mode``. The ``reset_core`` run now resets both
+       domains in test mode; a copy of the RTL whose bypass never selects the
+       raw reset fails it (``tri_ready`` stays low).
    * - clock gate ``test_en`` inverted (lane)
      - Shows only in shift mode, where the scan shift simulation covers the
        gates; in functional mode it opens one gate that is already qualified.
