@@ -218,7 +218,7 @@ MACRO_MODELS = $(foreach macro,$(ENGINE_MACROS),macros/$(macro).v)
 
 # Netlists under simulation. The top's takes the lane's for its instances.
 SIM_NETLIST_cov_lane ?= build/cov_lane/netlist/$(STAGE).v
-SIM_NETLIST_cov_engine ?= build/cov_engine/simulation/place.v
+SIM_NETLIST_cov_engine ?= build/cov_engine/simulation/$(STAGE).v
 SIM_BLOCKS_cov_engine = $(SIM_NETLIST_cov_lane)
 SIM_MODELS_cov_lane = $(CELL_MODELS)
 SIM_MODELS_cov_engine = $(CELL_MODELS) $(MACRO_MODELS)
@@ -239,7 +239,7 @@ build/cell_models/asap7_lvt.v: $(filter-out build/%,$(CELL_MODELS))
 	mkdir -p $(dir $@)
 	awk '/^`timescale/ {copy = 1} copy {print} /^`endcelldefine/ {copy = 0}' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
 
-build/cov_engine/simulation/place.v: $(cov_engine_RESULTS)/3_place.odb flow/common/write_netlist.tcl
+build/cov_engine/simulation/$(STAGE).v: $(cov_engine_RESULTS)/$(STAGE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
 

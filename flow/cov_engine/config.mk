@@ -55,6 +55,7 @@ export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
 export PDN_TCL = $(FLOW_DIR)/cov_engine/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/cov_engine/post_pdn.tcl
 
 # Scan: four chains on clk and one on pclk, stitched by location after global
 # placement. The scan pins are on the north edge, so chains start and end

@@ -64,13 +64,16 @@ set bank_master [[dict get $banks 0] getMaster]
 set bank_width [microns [$bank_master getWidth]]
 set bank_height [microns [$bank_master getHeight]]
 
-# Lane row, centred, flush with the core's top
+# Lane row, centred, flush with the core's top. Its start is snapped to two
+# sites (108 nm, three M1 and M3 tracks), because every macro is placed from
+# it and a bank one site off that phase leaves its east pins without clean
+# access.
 set channel $::env(ENGINE_CHANNEL)
 set row_width [expr {8 * $lane_width + 7 * $channel}]
 if {$row_width > $core_width} {
   error "macros: the lane row needs [format %.3f $row_width] um, the core is [format %.3f $core_width] um wide"
 }
-set row_left [expr {$core_left + [snap [expr {($core_width - $row_width) / 2}] $site_width floor]}]
+set row_left [expr {$core_left + [snap [expr {($core_width - $row_width) / 2}] [expr {2 * $site_width}] floor]}]
 set lane_y [expr {$core_top - $lane_height}]
 for {set lane 0} {$lane < 8} {incr lane} {
   set x($lane) [expr {$row_left + $lane * ($lane_width + $channel)}]
