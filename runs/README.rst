@@ -92,6 +92,16 @@ figure.
      - 0
      - 0
      - 22,926 cells, 25,899 placed, 63.5%
+   * - `top-route <top-route.rst>`_
+     - f85ab0d
+     - cov_engine
+     - GDS, whole sign-off FAIL (6 checks)
+     - +17.7
+     - 0
+     - +8.2 (FF)
+     - 0
+     - 687
+     - 46,084 cells, 229,462 with the lanes
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs drawn by ``flow/common/save_image.tcl`` and reduced for the

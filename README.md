@@ -16,67 +16,89 @@ APB block and 16 SRAM macros. The specification is in
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size with
-their scan chains; neither is routed yet. Figures below come from commit
-`7e6594a` (layout) and `dfb764d` (bench), and the runs behind them are
-recorded in [runs/](runs/README.rst).
+The lane is **signed off**: `signoff run signoff/cov_lane.toml` gives SIGNOFF
+PASS on the routed lane (run lane-route, commit `be2b55f`, repeated at
+`0582f62`). The top is **not signed off**: its first whole run passed 24
+checks and failed six (run top-route), and the items still open are listed in
+`signoff/pending`. RTL is frozen at commit `163d0a5`; a later RTL change needs
+a reason from a report, a review or a failing test. Figures below name the run
+in [runs/](runs/README.rst) that produced them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 889 ps | lane +11.4 ps, top +38.7 ps worst setup slack, placed, slow corner, func | lane-fanout, top-place-3 |
+| Core clock, setup | 889 ps at SS with OCV and 27 ps uncertainty | lane +24.8 ps, top +17.7 ps (sign-off, func, SS) | lane-route, top-route |
+| Hold | SS and FF, 8 ps uncertainty | lane +13.3 ps, top +8.2 ps (FF) | lane-route, top-route |
+| Flat timing across the hierarchy | no negative slack | setup +19.0 ps, hold +9.7 ps (top and eight routed lanes) | top-route |
 | Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | bench `workload` |
 | Throughput, one lane per pair, one pixel | at least 4000 | 4000 | bench `workload` |
 | Region drain | at most 256 cycles | 256 | bench `workload` |
 | Back-to-back regions | reported | 3820 | bench `workload` |
 | Random tiles | reported | 1926 | bench `workload` |
-| Lane latency | constant, at most 13 cycles | 5, constant (placed netlist) | lane-fanout |
-| Stage balance | every stage 0 to 178 ps on the routed lane | 11.4 to 43.1 ps placed; routed not yet measured | lane-fanout |
-| Lane register fanout | at most 24 loads | 22 (placed) | lane-fanout |
-| SLVT share | at most 32% per level | 0% at both levels (placed) | lane-fanout, top-place-3 |
-| Starting utilization | 58% lane, 53% top | 57.3%, 53.0% | lane-fanout, top-place-3 |
-| Top outline | 1.6:1, long edge south | die 473.04 x 298.62 um (1.58:1) | top-place-3 |
-| Lane outline | | die 47.682 x 131.760 um | lane-fanout |
+| Lane latency | constant, at most 13 cycles | 5, constant (routed lane) | lane-route |
+| Stage balance | every stage 0 to 178 ps, routed lane | 24.8 to 34.2 ps | lane-route |
+| Lane register fanout | at most 24 loads | 22 (routed lane) | lane-route |
+| SLVT share | at most 32% per level | 0% at both levels | lane-route, top-route |
+| Static IR per rail | 1.0% lane, 1.5% top | 0.205% lane; top 1.15% with the new grid (6.5% before) | lane-route, top-route |
+| Power at TT | | lane 13.25 mW; top 241 mW with eight lanes and the memories' allowances | lane-route, top-route |
+| Starting utilization | 58% lane, 53% top | 57.3%, 53.0% at the floorplan | lane-fanout, top-place-3 |
+| Outline | top 1.6:1, long edge south | top die 473.04 x 298.62 um, core 470.88 x 294.30 um; lane die 47.682 x 131.760 um, core 46.602 x 129.600 um | top-place-3, lane-fanout |
 | Lane channels | at most 10 um | 9.99 um, no cells | top-place-3 |
-| Cells | about 24,000 per lane, 16,000 top | 22,926 per lane, 46,108 top (synthesis) | lane-fanout, top-place-3 |
-| Static IR | 1.0% lane, 1.5% top | not measured yet | |
-| Hold, routed timing, DRC, LVS | sign-off | not run yet | |
+| Cells | about 24,000 per lane, 16,000 top | 22,926 per lane, 46,084 top (synthesis); 229,462 in all | lane-route, top-route |
+| DRC, LVS | sign-off | lane clean; top LVS clean, DRC 687 markers on the first grid | lane-route, top-route |
+
+Clock-path slew is not limited in the constraints, so no slew script is
+needed beyond the sign-off's own clock checks.
 
 ## Closed and open
 
-Closed: specification and interface, review table, reference model and
-generated cases, RTL of every unit at full size, self-checking benches of the
-engine and the lane (all runs pass, with coverage and mutants at both levels),
-constraints by mode, synthesis, floorplan, macro and pin placement, power
-grid, scan swap and stitching, and placement of both levels through the early
-sign-off; the lane's equivalence with the RTL, flow checks, scan shift and
-four-state reset simulations.
+Closed: specification, interface and review table; reference model and
+generated cases; RTL of every unit at full size, frozen; self-checking benches
+of the engine and the lane, with coverage and mutants passing at both levels;
+constraints by mode; synthesis, floorplan, macro and pin placement, power
+grid, scan swap and stitching, clock trees, routing and GDS of both levels;
+the lane's whole sign-off; flat timing across the hierarchy; scan shift and
+four-state reset simulations; the lane's latency, stage-balance and fanout
+figures; the hand-off views (`make handoff`).
 
-Open: clock trees, routing, GDS, the hand-off views from the routed layouts,
-the whole sign-off of each level, flat timing across the hierarchy, IR drop,
-and the routed-lane stage balance. ROWS stays at 8, the planned value, which
-gave 22,926 cells per lane; ROWS = 4 was not built. The top's own size is
-46,108 cells against a plan of 16,000, under the sign-off bound of 48,000.
-Open sign-off items are listed in `signoff/pending`.
+Open: the top's sign-off (items in `signoff/pending`), its `record` row, and
+these weaknesses:
+
+- ROWS stays at 8, the planned value, which gave 22,926 cells per lane, the
+  nearest to the 24,000 estimate; ROWS = 4 was not built.
+- The top's own size is 46,084 cells against a plan of 16,000, under the
+  sign-off bound of 48,000; the merge queues and the drain buffer dominate.
+- "No lane waits for a credit" and "every bank writes every cycle" are not
+  visible at the ports, so the committed bench checks them only through the
+  throughput figures and `tri_ready`.
+- Power comes from the whole workload run, not from the balanced window, and
+  each lane counts with its own `random` run.
+- Mutant survivors that remain are listed in
+  [runs/bench-1.rst](runs/bench-1.rst).
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls). It checks the model and
-the generated cases, runs both benches through sign-off with coverage and
-mutants, takes the lane through placement with its flow checks and its
-equivalence with the RTL, runs the early sign-off of both levels, and runs the
-project's own checks, each also on a bad input.
+The test command is `make ci` (what `.ci/run` calls; 17 minutes on this
+machine). It checks the model and the generated cases, runs both benches
+through sign-off with coverage and mutants, takes the lane through placement
+with its flow checks and its equivalence with the RTL, runs the early
+sign-off of both levels, and runs the project's own checks, each also on a
+bad input.
 
-Other targets: `make place-cov_lane`, `make place-cov_engine`,
-`make timing-<level>`, `make lane-views`, `make pin-order`,
+`make signoff` rebuilds both levels to GDS, runs the sign-off of each, the
+project's own checks on the routed layouts and flat timing. `make handoff`
+gathers the views for integration in `build/handoff`. Other targets:
+`make place-<level>`, `make final-<level>`, `make timing-<level>`,
+`make lane-views`, `make pin-order`, `make flat-timing`,
 `make stage-slack-cov_lane`, `make latency-cov_lane`, `make fanout-cov_lane`,
-`make slvt-<level>`, `make scan-sim-<level>`, `make xcheck-<level>`.
-Build output goes to `build/`.
+`make slvt-<level>`, `make scan-sim-<level>`, `make xcheck-<level>`
+(`STAGE=final` for the routed layouts).
 
 The project needs the `signoff` command (the sign-off of both levels, with the
 locked limits in `signoff/*.limits.toml`), OpenROAD-flow-scripts with its
-ASAP7 platform in `$FLOW_HOME`, OpenROAD, Verilator, Python 3 and Tcl.
-Synthesis, layout, simulation and equivalence run on the team's tools; which
-tool runs each step, with versions, is in [tools/README.rst](tools/README.rst).
+ASAP7 platform in `$FLOW_HOME`, OpenROAD, KLayout, Verilator, Python 3 and
+Tcl. Synthesis, layout, simulation and equivalence run on the team's tools;
+which tool runs each step, with versions, is in
+[tools/README.rst](tools/README.rst).
 
 ## Repository
 
@@ -89,7 +111,7 @@ tool runs each step, with versions, is in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC of each level by mode, the pin-order file |
 | `flow/` | layout configuration and scripts by level and stage |
 | `scripts/` | the project's own checks |
-| `signoff/`, `designs/` | sign-off configuration and design descriptions |
+| `signoff/`, `designs/` | sign-off configuration, pending items and design descriptions |
 | `tools/` | synthesis script, make include and notes on the tools |
 | `doc/` | specification, interface, review and integration notes |
 | `runs/` | run table, run records and layout pictures |
