@@ -99,7 +99,7 @@ figure.
      - +17.7
      - 0
      - +8.2 (FF)
-     - 0
+     - 1 track on one edge
      - 687
      - 46,084 cells, 229,462 with the lanes
 
