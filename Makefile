@@ -174,6 +174,9 @@ check-flow-check-fails: $(cov_lane_RESULTS)/3_place.odb
 	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc EXTRA_SDC=tests/cases/flow_check/unmatched_port.sdc \
 	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_unmatched_port.log
 	grep "FAIL: func: every constraint" build/cov_lane/checks/fails_unmatched_port.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc EXTRA_SDC=tests/cases/flow_check/unconstrained_output.sdc \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_unconstrained_output.log
+	grep "FAIL: func: every endpoint" build/cov_lane/checks/fails_unconstrained_output.log
 	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc CASE=tests/cases/flow_check/supply_open.tcl \
 	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_supply_open.log
 	grep -A1 "FAIL: .* supply pins" build/cov_lane/checks/fails_supply_open.log

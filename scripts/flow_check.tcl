@@ -54,8 +54,39 @@ if {[llength $unmatched]} {
 }
 
 # Timed endpoints
-set constrained [tee -variable setup_messages -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}]
-check $constrained "$mode: every endpoint and register clock constrained"
+# The timer lists an endpoint that only a set_max_delay from an asynchronous
+# input reaches (a reset synchronizer's first stage, a lane's reset in shift
+# mode) as unconstrained, so each listed endpoint counts as timed when a path
+# to it has a finite slack.
+proc bounded {name} {
+  set objects [get_pins -quiet $name]
+  if {[llength $objects] == 0} {
+    set objects [get_ports -quiet $name]
+  }
+  if {[llength $objects] == 0} {
+    return 0
+  }
+  foreach path [find_timing_paths -to $objects -path_delay max -group_path_count 1] {
+    if {[get_property $path slack] ne "INF"} {
+      return 1
+    }
+  }
+  return 0
+}
+set clean [tee -variable setup_messages -quiet {check_setup -verbose -unconstrained_endpoints -no_clock}]
+set untimed {}
+set max_delay_only 0
+foreach line [split $setup_messages \n] {
+  if {[regexp {^\s+(\S+)\s*$} $line -> name]} {
+    if {[bounded $name]} {
+      incr max_delay_only
+    } else {
+      lappend untimed $name
+    }
+  }
+}
+set constrained [expr {$clean || ([llength $untimed] == 0 && $max_delay_only > 0)}]
+check $constrained "$mode: every endpoint and register clock constrained ($max_delay_only by a maximum delay alone)"
 if {!$constrained} {
   puts [excerpt $setup_messages]
 }
