@@ -12,7 +12,7 @@ APB block and 16 SRAM macros. The specification is in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
 [doc/integration.rst](doc/integration.rst).
 
-![Placed top: eight lanes along the north edge, SRAM pairs and banks below, port registers along the south edge](runs/cov_engine_place.png)
+![Routed top: eight lanes along the north edge, SRAM pairs and banks below them, port registers along the south edge](runs/cov_engine_final.png)
 
 ## Status
 
@@ -28,7 +28,7 @@ in [runs/](runs/README.rst) that produced them.
 |---|---|---|---|
 | Core clock, setup | 889 ps at SS with OCV and 27 ps uncertainty | lane +24.8 ps, top +17.7 ps (sign-off, func, SS) | lane-route, top-route |
 | Hold | SS and FF, 8 ps uncertainty | lane +13.3 ps, top +8.2 ps (FF) | lane-route, top-route |
-| Flat timing across the hierarchy | no negative slack | setup +19.0 ps, hold +9.7 ps (top and eight routed lanes) | top-route |
+| Flat timing across the hierarchy | no negative slack | setup +11.4 ps (func, SS), hold +9.0 ps (FF), top and eight routed lanes with their parasitics | top-final |
 | Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | bench `workload` |
 | Throughput, one lane per pair, one pixel | at least 4000 | 4000 | bench `workload` |
 | Region drain | at most 256 cycles | 256 | bench `workload` |
@@ -37,9 +37,9 @@ in [runs/](runs/README.rst) that produced them.
 | Lane latency | constant, at most 13 cycles | 5, constant (routed lane) | lane-route |
 | Stage balance | every stage 0 to 178 ps, routed lane | 24.8 to 34.2 ps | lane-route |
 | Lane register fanout | at most 24 loads | 22 (routed lane) | lane-route |
-| SLVT share | at most 32% per level | 0% at both levels | lane-route, top-route |
-| Static IR per rail | 1.0% lane, 1.5% top | 0.205% lane; top 1.15% with the new grid (6.5% before) | lane-route, top-route |
-| Power at TT | | lane 13.25 mW; top 241 mW with eight lanes and the memories' allowances | lane-route, top-route |
+| SLVT share | at most 32% per level | 0% at both levels | lane-route, top-final |
+| Static IR per rail | 1.0% lane, 1.5% top | lane 0.205%; top 1.15% VDD, 1.09% VSS (6.5% on the first grid) | lane-route, top-final |
+| Power at TT | | lane 13.25 mW; top 241.3 mW with eight lanes and the memories' allowances | lane-route, top-final |
 | Starting utilization | 58% lane, 53% top | 57.3%, 53.0% at the floorplan | lane-fanout, top-place-3 |
 | Outline | top 1.6:1, long edge south | top die 473.04 x 298.62 um, core 470.88 x 294.30 um; lane die 47.682 x 131.760 um, core 46.602 x 129.600 um | top-place-3, lane-fanout |
 | Lane channels | at most 10 um | 9.99 um, no cells | top-place-3 |
