@@ -102,6 +102,16 @@ figure.
      - 1 track on one edge
      - 687
      - 46,084 cells, 229,462 with the lanes
+   * - `top-final <top-final.rst>`_
+     - 0582f62
+     - cov_engine
+     - GDS, whole sign-off stopped before drc (24 passed, none failed)
+     - +17.7
+     - 0
+     - +8.2 (FF)
+     - 0
+     - see record
+     - 46,084 cells, IR 1.15%
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs drawn by ``flow/common/save_image.tcl`` and reduced for the
