@@ -106,9 +106,9 @@ figure.
      - 0582f62
      - cov_engine
      - GDS, whole sign-off stopped before drc (24 passed, none failed)
-     - +17.7
+     - +7.3
      - 0
-     - +8.2 (FF)
+     - +12.0 (FF)
      - 0
      - see record
      - 46,084 cells, IR 1.15%

@@ -47,6 +47,9 @@ drc, mutants, levels and goals had ended::
      - 242.2 mW
      - 241.3 mW
 
+The slack reports of that run give +7.3 ps of setup at SS and +12.0 ps of
+hold at FF in func.
+
 Flat timing of the top with the eight routed lanes and their parasitics
 (``make flat-timing``), ps:
 

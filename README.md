@@ -26,8 +26,8 @@ in [runs/](runs/README.rst) that produced them.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 889 ps at SS with OCV and 27 ps uncertainty | lane +24.8 ps, top +17.7 ps (sign-off, func, SS) | lane-route, top-route |
-| Hold | SS and FF, 8 ps uncertainty | lane +13.3 ps, top +8.2 ps (FF) | lane-route, top-route |
+| Core clock, setup | 889 ps at SS with OCV and 27 ps uncertainty | lane +24.8 ps, top +7.3 ps (sign-off's slack reports, func, SS) | lane-route, top-final |
+| Hold | SS and FF, 8 ps uncertainty | lane +13.3 ps, top +12.0 ps (FF) | lane-route, top-final |
 | Flat timing across the hierarchy | no negative slack | setup +11.4 ps (func, SS), hold +9.0 ps (FF), top and eight routed lanes with their parasitics | top-final |
 | Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | bench `workload` |
 | Throughput, one lane per pair, one pixel | at least 4000 | 4000 | bench `workload` |
