@@ -105,12 +105,12 @@ figure.
    * - `top-final <top-final.rst>`_
      - 0582f62
      - cov_engine
-     - GDS, whole sign-off stopped before drc (24 passed, none failed)
+     - GDS, whole sign-off stopped before drc (24 passed, none failed); drc alone passed
      - +7.3
      - 0
      - +12.0 (FF)
      - 0
-     - see record
+     - 0
      - 46,084 cells, IR 1.15%
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the

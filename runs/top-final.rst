@@ -38,8 +38,9 @@ drc, mutants, levels and goals had ended::
      - 1.09% (7.6 mV, at the lanes' centres)
    * - DRC M6.W.2 / V7.M7.EN.1
      - 612 / 75
-     - none in 8 windows of the kit's deck run separately, nor in the 178
-       windows that the stopped run had checked
+     - 0: a separate ``--only drc`` run passed (288 of 1,440 windows;
+       166,888 markers in 14 rules that stock blocks also break are not
+       judged)
    * - crossings
      - 1,763 unlisted
      - pass
