@@ -74,3 +74,8 @@ min = 4000
 [[goal]]
 figure = "bench_region_drain_cycles"
 max = 256
+
+# outline at RTL freeze: 53% starting utilization, 1.6:1, whole rows
+[[goal]]
+figure = "die_area_um2"
+max = 141500

@@ -22,3 +22,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: 58% starting utilization, whole rows
+[[goal]]
+figure = "die_area_um2"
+max = 6300
