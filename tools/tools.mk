@@ -7,6 +7,14 @@ EQCHECK = eqcheck
 # Every run is held to eight threads
 THREADS = 8
 
+# Each of the flow's tools must be installed
+.PHONY: tools-present
+tools-present:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQCHECK); do \
+	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
+	@echo "tools-present: $(SYNTH) $(PNR) $(SIM) $(EQCHECK)"
+
 # synth_netlist LEVEL,NETLIST,SDC,SOURCES
 synth_netlist = mkdir -p $(dir $(2)) && \
   SYNTH_THREADS=$(THREADS) $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(dir $(2))stages $(4) \
