@@ -26,6 +26,7 @@ build/cov_engine/synth/cov_engine.v: export SYNTH_EXTRA_LIBS = $(foreach macro,$
 build/cov_engine/synth/cov_engine.v: export SYNTH_EXTRA_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 .PHONY: all pin-order check-cases lane-views
+.DEFAULT_GOAL := all
 all: place-cov_lane
 
 # Pin order of the top
