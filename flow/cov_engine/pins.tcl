@@ -88,7 +88,10 @@ foreach {edge y} [list south [expr {double([$die yMin]) / $dbu}] north [expr {do
   set drawn 0
   set index 0
   foreach name $pins {
-    set x [macro_pin_x [$block findBTerm $name]]
+    # The clocks keep their place in the order: anchored to the first macro
+    # clock pin on their net, clk went to the east and came 62 ps later to
+    # every register
+    set x [expr {$name in {clk pclk} ? "" : [macro_pin_x [$block findBTerm $name]]}]
     if {$x eq ""} {
       lappend wanted [expr {$left + ($index + 0.5) * $step}]
       lappend weights 0.01
