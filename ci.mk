@@ -28,4 +28,26 @@ ci-early: build/cov_lane/3_place.def build/cov_engine/synth/cov_engine.v $(LANE_
 
 # The project's own checks, each also seen to fail on its bad input
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
-        scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails
+        scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails \
+        check-product-bit-fails
+
+# The lane and engine benches pass on the RTL and fail on a copy in which bit 31
+# of the carry row of edge 2's product register reads 0 (at the top in lane 1
+# only), the place of a mutant that the engine bench once let survive
+PRODUCT_BIT = $(CI_OUT)/product_bit
+product_bit_rtl = $(patsubst rtl/cov_engine.sv,$(PRODUCT_BIT)/rtl/cov_engine.sv,$(patsubst rtl/cov_lane.sv,$(PRODUCT_BIT)/rtl/cov_lane.sv,$(1)))
+
+.PHONY: check-product-bit-fails
+check-product-bit-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine) tb/cov_lane_tb.sv tb/cov_engine_tb.sv
+	mkdir -p $(PRODUCT_BIT)
+	tclsh tests/cases/product_bit/force_product_bit.tcl rtl/cov_lane.sv rtl/cov_engine.sv $(PRODUCT_BIT)/rtl
+	printf '%s\n' $(SIM_RTL_cov_lane) tb/cov_lane_tb.sv > $(PRODUCT_BIT)/lane.f
+	printf '%s\n' $(call product_bit_rtl,$(SIM_RTL_cov_lane)) tb/cov_lane_tb.sv > $(PRODUCT_BIT)/lane_forced.f
+	printf '%s\n' $(SIM_RTL_cov_engine) tb/cov_engine_tb.sv > $(PRODUCT_BIT)/engine.f
+	printf '%s\n' $(call product_bit_rtl,$(SIM_RTL_cov_engine)) tb/cov_engine_tb.sv > $(PRODUCT_BIT)/engine_forced.f
+	$(call simulate,$(PRODUCT_BIT)/lane.f,cov_lane_tb,$(PRODUCT_BIT)/lane.log,+case=fullrange)
+	! ( $(call simulate,$(PRODUCT_BIT)/lane_forced.f,cov_lane_tb,$(PRODUCT_BIT)/lane_forced.log,+case=fullrange) )
+	grep -m 3 "event .*: got mask" $(PRODUCT_BIT)/lane_forced.log
+	$(call simulate,$(PRODUCT_BIT)/engine.f,cov_engine_tb,$(PRODUCT_BIT)/engine.log,+test=limits +case=limits)
+	! ( $(call simulate,$(PRODUCT_BIT)/engine_forced.f,cov_engine_tb,$(PRODUCT_BIT)/engine_forced.log,+test=limits +case=limits) )
+	grep -m 3 "beat .*: got" $(PRODUCT_BIT)/engine_forced.log

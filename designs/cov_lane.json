@@ -5,7 +5,8 @@
   "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
   "reset": {"port": "rst_n", "active": "low", "sync": true},
   "bench": {"top": "cov_lane_tb", "files": ["tb/cov_lane_tb.sv"], "inc": [], "data": ["tests/cases/lane"], "seconds": 20,
-            "plusargs": ["+case=windings", "+case=degenerate", "+case=fullrange", "+case=fillrule", "+case=batch", "+case=random", "+case=random +test=reset"]},
+            "plusargs": ["+case=windings", "+case=degenerate", "+case=fullrange", "+case=fillrule", "+case=batch", "+case=random", "+case=random +test=reset",
+                         "+case=sustained"]},
   "spec": "doc/specification.rst",
   "model": "model/cov_model.py",
   "macros": [],

@@ -1,5 +1,6 @@
 """Writes the engine and lane test cases into tests/cases/."""
 
+import itertools
 import math
 import os
 import random
@@ -9,12 +10,12 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from cov_model import (FULL_MASK, REG_BATCH_LIMIT, REG_BIN_LIMIT, REG_REGION, Engine, Lane,  # noqa: E402
                        bin_record, covers_sample, lane_hit, lane_slot_tile, pack_beat, pack_record,
-                       pack_tri, tile_lane)
+                       pack_tri, tile_lane, tile_slot, unpack_tri)
 
 ROOT = os.environ.get('CASES_DIR', os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases'))
 
 OP_END, OP_BEAT, OP_APBW, OP_IDLE, OP_MARK, OP_REPEAT = 0, 1, 2, 3, 4, 5
-LANE_RECORD, LANE_END, LANE_IDLE = 1, 2, 3
+LANE_RECORD, LANE_END, LANE_IDLE, LANE_MARK = 1, 2, 3, 4
 
 
 def clamp16(value):
@@ -67,6 +68,30 @@ def micro_in_tile(rng, tile_x, tile_y, reach=10):
         tiles = bin_record(pack_tri(tuple(vertices)), tile_x // 8, tile_y // 8)
         if area2 != 0 and tiles == [(tile_x % 8, tile_y % 8)]:
             return tuple(vertices)
+
+
+# Half of the whole coordinate range, cut along a diagonal. The long edge has
+# the largest A and B that the record format allows, and a region or tile
+# placed past it sees vertex offsets of thousands of pixels, which drive the
+# top bits of the lane's carry-save products. Such a tile is inside the box,
+# so the binner sends it, yet it holds no sample of the triangle.
+CORNER_HALVES = (
+    # (corner triangle, the opposite half, a step that moves away from the long edge)
+    (((0, 0), (0xFFFF, 0), (0, 0xFFFF)), ((0xFFFF, 0xFFFF), (0, 0xFFFF), (0xFFFF, 0)), (1, 1)),
+    (((0xFFFF, 0xFFFF), (0, 0xFFFF), (0xFFFF, 0)), ((0, 0), (0xFFFF, 0), (0, 0xFFFF)), (-1, -1)),
+    (((0, 0), (0xFFFF, 0), (0xFFFF, 0xFFFF)), ((0, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF)), (-1, 1)),
+    (((0, 0), (0, 0xFFFF), (0xFFFF, 0xFFFF)), ((0, 0), (0xFFFF, 0), (0xFFFF, 0xFFFF)), (1, -1)),
+)
+
+
+def vertex_orders(points):
+    """The six vertex orders, so that the long edge is edge 0, 1 and 2 in both windings."""
+    return [tuple(v for n in order for v in points[n]) for order in itertools.permutations(range(3))]
+
+
+def past_long_edge(step, distance):
+    """Region at distance regions past the long edge, from the two regions that it splits."""
+    return (63 + (step[0] > 0) + step[0] * distance, 63 + (step[1] > 0) + step[1] * distance)
 
 
 # Engine cases
@@ -500,6 +525,18 @@ def limits():
     assert case.engine.batch_sizes[-2:] == [65535, 1] and not case.engine.open
     assert any((beat >> shift) & 0xFFFF == 0xFFFE for beat in case.engine.output[-512:-256]
                for shift in range(0, 256, 16))
+
+    # Corner halves at regions past their long edge: the first six records
+    # cover nothing there, and the opposite half, index 6 on, covers it all
+    for distance in (8, 24):
+        for corner, opposite, step in CORNER_HALVES:
+            case.apb(REG_REGION, region_value(*past_long_edge(step, distance)))
+            shapes = vertex_orders(corner) + vertex_orders(opposite)
+            records = [rec(vertices, last=int(n == len(shapes) - 1)) for n, vertices in enumerate(shapes)]
+            for first in range(0, len(records), 4):
+                case.beat(records[first:first + 4])
+            assert case.engine.output[-256:] == [int('0006' * 16, 16)] * 256
+    case.apb(REG_REGION, 0)
     return case
 
 
@@ -547,6 +584,10 @@ class LaneCase:
 
     def idle(self, cycles=1):
         self.stim.extend([LANE_IDLE << 144] * cycles)
+
+    def mark(self, ident):
+        """The bench notes when the next record is taken; a mark takes no cycle."""
+        self.stim.append(LANE_MARK << 144 | ident)
 
     def write(self):
         folder = os.path.join(ROOT, 'lane')
@@ -690,6 +731,16 @@ def lane_fullrange():
             tile_x, tile_y = min(int(x) // 64, 1023), min(int(y) // 64, 1023)
         mask = cycle.record(vertices, tile_x, tile_y)
         check_direct(vertices, tile_x, tile_y, mask)
+
+    # Corner halves at tiles past their long edge, then the opposite half over them
+    for distance in (8, 24):
+        for corner, opposite, step in CORNER_HALVES:
+            region_x, region_y = past_long_edge(step, distance)
+            for tile_x, tile_y in ((8 * region_x, 8 * region_y), (8 * region_x + 7, 8 * region_y + 7)):
+                for vertices in vertex_orders(corner):
+                    assert cycle.record(vertices, tile_x, tile_y) == 0
+                for vertices in vertex_orders(opposite):
+                    assert cycle.record(vertices, tile_x, tile_y) == FULL_MASK
     cycle.finish()
     return case
 
@@ -822,6 +873,24 @@ def lane_batch():
     return case
 
 
+def lane_sustained():
+    """One record a cycle: the records that lanes 0 and 1 receive in the balanced batch, one batch each."""
+    case = LaneCase('sustained')
+    beats = Balanced(0, 0).beats(480, 0x100000)
+    for lane in (0, 1):
+        for b in range(lane, len(beats), 2):
+            if case.records == 48:
+                case.mark(0)
+            if case.records == 432:
+                case.mark(1)
+            tx, ty = lane_slot_tile(lane, (b // 2) % 8)
+            vertices = tuple(unpack_tri(beats[b][0]))
+            mask = case.record(vertices, 4 * b, tile_slot(tx, ty), tx, ty)
+            assert popcount(mask) == 2
+        case.end()
+    return case
+
+
 def lane_random():
     case = LaneCase('random')
     rng = random.Random(6006)
@@ -861,10 +930,10 @@ by hand. To regenerate them from the repository root, run::
     python3 model/gen_cases.py
 
 The folders ``floorplan_check``, ``flow_check``, ``equivalence``,
-``lane_checks``, ``scan_sim``, ``xcheck`` and ``flat_timing`` are not
-generated. They hold the bad inputs on which the project's own layout,
-constraint, equivalence, lane, scan, reset and flat timing checks are seen to
-fail.
+``lane_checks``, ``scan_sim``, ``xcheck``, ``flat_timing`` and
+``product_bit`` are not generated. They hold the bad inputs on which the
+project's own layout, constraint, equivalence, lane, scan, reset, flat timing
+and bench checks are seen to fail.
 
 The generator checks each region twice inside the model (through lanes,
 merges and drain, and directly per sample) and stops on a difference.
@@ -875,7 +944,8 @@ Each engine case folder holds ``stim.hex``, ``expect.hex`` and
 ``lane/<case>.expect.hex``. An APB write command also carries, in payload
 bits [63:32], the number of output beats expected before the write. Command
 0x05 offers the previous beat again as many times as its argument says, which
-keeps the 16,384-beat batch of ``limits`` short.
+keeps the 16,384-beat batch of ``limits`` short. In a lane case, command 0x04
+marks the next record and takes no cycle.
 
 .. list-table::
    :header-rows: 1
@@ -894,16 +964,19 @@ def main():
         (random_case, 'random settings, triangle kinds, windings, dropped and straddling records, reserved bits, idle gaps'),
         (review, 'batch ends, empty batches, protocol errors, R8 vertices, settings per batch; '
                  'marks 8 and 9 bracket two short batches'),
-        (limits, 'BATCH_LIMIT 1 and 3, BIN_LIMIT 1 and 16, triangles on all 64 tiles, a batch that reaches the default BATCH_LIMIT'),
+        (limits, 'BATCH_LIMIT 1 and 3, BIN_LIMIT 1 and 16, triangles on all 64 tiles, a batch that reaches the default BATCH_LIMIT, '
+                 'halves of the coordinate range at regions past their long edge'),
         (short, 'three small batches at reset settings'),
     ]
     lane_cases = [
         (lane_windings, 'both windings of each triangle'),
         (lane_degenerate, 'zero area, collinear and coincident vertices, slivers of area 1'),
-        (lane_fullrange, 'full-range vertices and tiles, the R8 vertices'),
+        (lane_fullrange, 'full-range vertices and tiles, the R8 vertices, halves of the coordinate range at tiles past their long edge'),
         (lane_fillrule, 'meshes and fans that split a tile, edges through samples'),
         (lane_batch, 'every slot, batch ends, back-to-back records on one slot'),
         (lane_random, 'about 2000 random records with idle cycles'),
+        (lane_sustained, 'one record a cycle, 480 records of the balanced batch in two batches, '
+                         'marks 0 and 1 on records 48 and 432'),
     ]
     rows = []
     for build, text in engine_cases:

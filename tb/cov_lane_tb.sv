@@ -12,6 +12,7 @@ module cov_lane_tb;
   localparam logic [7:0] OP_RECORD = 8'h01;
   localparam logic [7:0] OP_BATCH_END = 8'h02;
   localparam logic [7:0] OP_IDLE = 8'h03;
+  localparam logic [7:0] OP_MARK = 8'h04;
 
   // ports
   logic clk = 1'b0;
@@ -77,6 +78,12 @@ module cov_lane_tb;
   logic [2:0] last_slot;
   int unsigned random_state;
 
+  // marks: the time of the edge that takes the record after each mark
+  bit mark_armed [2];
+  bit mark_driven [2];
+  bit mark_seen [2];
+  realtime mark_time [2];
+
   function automatic int unsigned next_random();
     random_state ^= random_state << 13;
     random_state ^= random_state >> 17;
@@ -94,6 +101,10 @@ module cov_lane_tb;
 
   task automatic finish_run();
     $display("FIGURE cycles %0d", cycle);
+    if (mark_seen[0] && mark_seen[1]) begin
+      $display("FIGURE window_start_ns %0.3f", mark_time[0]);
+      $display("FIGURE window_end_ns %0.3f", mark_time[1]);
+    end
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -117,8 +128,16 @@ module cov_lane_tb;
     end
   end
 
-  always @(posedge clk)
+  always @(posedge clk) begin
     cycle <= cycle + 1;
+    if (in_valid === 1'b1)
+      for (int id = 0; id < 2; id++)
+        if (mark_driven[id]) begin
+          mark_driven[id] = 1'b0;
+          mark_seen[id] = 1'b1;
+          mark_time[id] = $realtime;
+        end
+  end
 
   // watchdog
   initial begin
@@ -203,6 +222,11 @@ module cov_lane_tb;
     in_valid = line[151:144] == OP_RECORD;
     in_batch_end = line[151:144] == OP_BATCH_END;
     if (line[151:144] == OP_RECORD) begin
+      for (int id = 0; id < 2; id++)
+        if (mark_armed[id]) begin
+          mark_armed[id] = 1'b0;
+          mark_driven[id] = 1'b1;
+        end
       in_tri = line[95:0];
       in_index = line[111:96];
       in_slot = line[114:112];
@@ -226,7 +250,10 @@ module cov_lane_tb;
   task automatic run_lines(input int first, input int stop);
     running = 1'b1;
     for (int n = first; n < stop; n++)
-      drive_line(stim[n]);
+      if (stim[n][151:144] == OP_MARK)
+        mark_armed[stim[n][0]] = 1'b1;
+      else
+        drive_line(stim[n]);
     drive_idle(1);
     running = 1'b0;
   endtask
@@ -344,6 +371,8 @@ module cov_lane_tb;
 
     if (out_events != expect_count)
       fail($sformatf("%0d output events, %0d expected", out_events, expect_count));
+    if (mark_armed[0] || mark_armed[1] || mark_driven[0] || mark_driven[1])
+      fail("a mark of the case reached no record");
     finish_run();
   end
 
