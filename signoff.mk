@@ -7,11 +7,15 @@
 
 .PHONY: signoff signoff-cov_lane signoff-cov_engine own-cov_lane own-cov_engine
 
+# Extra options of both sign-off runs, such as --record to renew the figures
+# in runs/signoff.csv, or --release
+SIGNOFF_FLAGS =
+
 signoff: signoff-cov_lane signoff-cov_engine flat-timing
 	@echo "signoff: both levels and flat timing done"
 
 signoff-cov_lane: final-cov_lane
-	signoff run signoff/cov_lane.toml -j $(THREADS)
+	signoff run signoff/cov_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_lane
 
 # Routed-lane figures: stage balance, latency, fanout, SLVT, equivalence,
@@ -20,7 +24,7 @@ own-cov_lane: stage-slack-cov_lane latency-cov_lane fanout-cov_lane slvt-cov_lan
               flow-check-cov_lane scan-sim-cov_lane xcheck-cov_lane
 
 signoff-cov_engine: signoff-cov_lane final-cov_engine
-	signoff run signoff/cov_engine.toml -j $(THREADS)
+	signoff run signoff/cov_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_engine
 
 own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine

@@ -83,6 +83,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched after global placement"
 
+# Activity of the workload run's balanced window only, between the
+# handshakes of beats 48 and 432 of its first batch
+[power]
+workload = "+test=workload +case=workload"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
+
 [files]
 synth = "build/cov_engine/synth/cov_engine.v"
 def = "build/cov_engine/6_final.def"

@@ -33,9 +33,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops after the floorplan and stitched into two chains after global placement"
 
-# Activity for power from the long random run
+# Activity for power from the sustained case, one record a cycle, over its
+# window between the records 48 and 432
 [power]
-workload = "case=random"
+workload = "+case=sustained"
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 [files]
 synth = "build/cov_lane/synth/cov_lane.v"
