@@ -1,21 +1,29 @@
 # Hand-off views for chip integration: make handoff
 #
 # Both levels' GDS, abstract, Liberty of each corner, netlist, parasitics and
-# constraints, and the pin-order file, gathered in build/handoff. Each timing
-# view is written in a session of its own, from constraints without the
-# clocks' driving cell.
+# constraints of each mode, and the pin-order file, gathered in build/handoff.
+# Each Liberty view is written in a session of its own, from constraints
+# without the clocks' driving cell. The constraints of each mode keep it, as
+# sign-off does. make handoff-readback times each level again from these
+# files alone and sets the result beside sign-off's.
 
 HANDOFF = build/handoff
 HANDOFF_CORNERS = slow typical fast
+HANDOFF_MODES = func shift
 LANE_FINAL = $(cov_lane_RESULTS)
 ENGINE_FINAL = $(cov_engine_RESULTS)
 
 HANDOFF_FILES = \
   $(foreach level,cov_lane cov_engine,$(HANDOFF)/$(level).gds $(HANDOFF)/$(level).lef $(HANDOFF)/$(level).v \
-    $(HANDOFF)/$(level).spef $(HANDOFF)/$(level).sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib)) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/$(level)_$(mode).sdc) \
+    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/$(level)_$(corner).lib $(HANDOFF)/$(level)_$(corner).spef)) \
   $(HANDOFF)/cov_engine.pins
 
-.PHONY: handoff
+# Sign-off run of each level, whose extraction is handed off
+HANDOFF_SIGNOFF_cov_lane = build/signoff/cov_lane
+HANDOFF_SIGNOFF_cov_engine = build/signoff/cov_engine
+
+.PHONY: handoff handoff-readback check-handoff-fails
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
 
@@ -29,23 +37,21 @@ $(HANDOFF)/cov_lane_%.lib: build/cov_lane/cov_lane_%.lib
 $(HANDOFF)/cov_lane.gds: build/cov_lane/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF)/cov_lane.v: $(LANE_FINAL)/6_final.odb
-	mkdir -p $(dir $@)
-	cp $(LANE_FINAL)/6_final.v $@
-$(HANDOFF)/cov_lane.spef: $(LANE_FINAL)/6_final.odb
-	mkdir -p $(dir $@)
-	cp $(LANE_FINAL)/6_final.spef $@
 
 # The top's views, from its final database and extraction
 $(HANDOFF)/cov_engine.gds: build/cov_engine/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF)/cov_engine.v: $(ENGINE_FINAL)/6_final.odb
+
+# Parasitics of each corner from sign-off's own extraction. The flow's single
+# extraction read the top's worst setup 8 ps better than sign-off did.
+corner_speed = $(if $(filter slow,$(1)),SS,$(if $(filter typical,$(1)),TT,FF))
+$(HANDOFF)/cov_lane_%.spef: $(HANDOFF_SIGNOFF_cov_lane)/report.json
 	mkdir -p $(dir $@)
-	cp $(ENGINE_FINAL)/6_final.v $@
-$(HANDOFF)/cov_engine.spef: $(ENGINE_FINAL)/6_final.odb
+	cp $(HANDOFF_SIGNOFF_cov_lane)/parasitics/$(call corner_speed,$*).spef $@
+$(HANDOFF)/cov_engine_%.spef: $(HANDOFF_SIGNOFF_cov_engine)/report.json
 	mkdir -p $(dir $@)
-	cp $(ENGINE_FINAL)/6_final.spef $@
+	cp $(HANDOFF_SIGNOFF_cov_engine)/parasitics/$(call corner_speed,$*).spef $@
 $(HANDOFF)/cov_engine.lef $(HANDOFF)/cov_engine_slow.lib &: $(ENGINE_FINAL)/6_final.odb constraints/cov_engine.sdc flow/common/write_views.tcl
 	mkdir -p $(dir $@)
 	ENGINE_VIEWS=1 BLOCK=cov_engine CORNER_NAME=slow DATABASE=$< SPEF=$(ENGINE_FINAL)/6_final.spef \
@@ -57,10 +63,84 @@ $(HANDOFF)/cov_engine_typical.lib $(HANDOFF)/cov_engine_fast.lib: $(HANDOFF)/cov
 	  EXTRA_LIBS='$(call engine_libs,$*)' SDC=constraints/cov_engine.sdc \
 	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
-# Constraints by level, and the pin order
-$(HANDOFF)/%.sdc: constraints/%.sdc
+# Netlists of the final databases, without the physical cells
+$(HANDOFF)/cov_lane.v: $(LANE_FINAL)/6_final.odb flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
-	cp $< $@
+	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
+$(HANDOFF)/cov_engine.v: $(ENGINE_FINAL)/6_final.odb flow/common/write_netlist.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
+
+# Constraints of each mode as sign-off times them, written by the timer at the
+# slow corner on the final extraction, so that the port budgets name their
+# reference registers. The views' variables would drop the clocks' driving
+# cell, so they are cleared.
+# write_mode_sdc LEVEL,SPEF,MACRO_LIBS
+write_mode_sdc = mkdir -p $(dir $@) $(HANDOFF)/logs && \
+  env -u LANE_VIEWS -u ENGINE_VIEWS MODE=$* CORNER_NAME=slow DATABASE=$< SPEF=$(2) EXTRA_LIBS='$(3)' SDC=constraints/$(1).sdc \
+  OUT=$@ $(call pnr_script,flow/common/write_mode_sdc.tcl) | tee $(HANDOFF)/logs/$(notdir $@).log | grep "^write_mode_sdc: "
+$(HANDOFF)/cov_lane_func.sdc $(HANDOFF)/cov_lane_shift.sdc: $(HANDOFF)/cov_lane_%.sdc: $(LANE_FINAL)/6_final.odb \
+    $(HANDOFF)/cov_lane_slow.spef constraints/cov_lane.sdc flow/common/write_mode_sdc.tcl
+	$(call write_mode_sdc,cov_lane,$(HANDOFF)/cov_lane_slow.spef,)
+$(HANDOFF)/cov_engine_func.sdc $(HANDOFF)/cov_engine_shift.sdc: $(HANDOFF)/cov_engine_%.sdc: $(ENGINE_FINAL)/6_final.odb \
+    $(HANDOFF)/cov_engine_slow.spef constraints/cov_engine.sdc build/cov_lane/cov_lane_slow.lib flow/common/write_mode_sdc.tcl
+	$(call write_mode_sdc,cov_engine,$(HANDOFF)/cov_engine_slow.spef,$(call engine_libs,slow))
+
+# Checks on bad inputs
+# The written file's check must fail on the committed constraints, which
+# source sign-off's procedures and read the mode, on a file without a clock,
+# and on the views' branch, which drops the clock's driving cell. The
+# read-back must fail without sign-off's figure and without a clock.
+HANDOFF_CHECKS = $(HANDOFF)/checks
+check-handoff-fails: $(LANE_FINAL)/6_final.odb $(HANDOFF)/cov_lane.v $(HANDOFF)/cov_lane_slow.spef
+	mkdir -p $(HANDOFF_CHECKS)/no_signoff
+	! CHECK_ONLY=constraints/cov_lane.sdc $(call pnr_script,flow/common/write_mode_sdc.tcl) > $(HANDOFF_CHECKS)/committed.log
+	grep "write_mode_sdc: .* sources a script" $(HANDOFF_CHECKS)/committed.log
+	grep "write_mode_sdc: .* contains SIGNOFF_MODE" $(HANDOFF_CHECKS)/committed.log
+	! CHECK_ONLY=/dev/null $(call pnr_script,flow/common/write_mode_sdc.tcl) > $(HANDOFF_CHECKS)/empty.log
+	grep "write_mode_sdc: .* has no create_clock" $(HANDOFF_CHECKS)/empty.log
+	! LANE_VIEWS=1 MODE=func CORNER_NAME=slow DATABASE=$< SPEF=$(HANDOFF)/cov_lane_slow.spef SDC=constraints/cov_lane.sdc \
+	  OUT=$(HANDOFF_CHECKS)/views.sdc $(call pnr_script,flow/common/write_mode_sdc.tcl) > $(HANDOFF_CHECKS)/views.log
+	grep "write_mode_sdc: .* has no driving cell on clock port clk" $(HANDOFF_CHECKS)/views.log
+	! LEVEL=cov_lane MODE=func CORNER_NAME=slow SIGNOFF=$(HANDOFF_CHECKS)/no_signoff \
+	  $(call pnr_script,flow/common/read_back_sdc.tcl) > $(HANDOFF_CHECKS)/no_signoff.log
+	grep "read_back_sdc: no setup slack" $(HANDOFF_CHECKS)/no_signoff.log
+	! LEVEL=cov_lane MODE=func CORNER_NAME=slow NETLIST=$(HANDOFF)/cov_lane.v SPEF=$(HANDOFF)/cov_lane_slow.spef SDC=/dev/null \
+	  $(call pnr_script,flow/common/read_back_sdc.tcl) > $(HANDOFF_CHECKS)/no_clock.log
+	grep "read_back_sdc: .* no constrained path" $(HANDOFF_CHECKS)/no_clock.log
+
+# Pin order
 $(HANDOFF)/cov_engine.pins: constraints/cov_engine.pins
 	mkdir -p $(dir $@)
 	cp $< $@
+
+# Read-back: each level, mode and corner timed in a fresh session from the
+# hand-off files alone, against sign-off's figure of the same mode and corner
+# from the run in HANDOFF_SIGNOFF_<level>
+READBACK_CORNERS = slow fast
+READBACK_LOGS = $(foreach level,cov_lane cov_engine,$(foreach mode,$(HANDOFF_MODES),\
+  $(foreach corner,$(READBACK_CORNERS),$(HANDOFF)/readback/$(level)_$(mode)_$(corner).log)))
+
+handoff-readback: $(HANDOFF)/readback.txt
+	cat $<
+
+$(HANDOFF)/readback.txt: $(READBACK_LOGS)
+	{ echo "# Written by make handoff-readback: worst slack in ps from the hand-off files, then sign-off's and the difference"; \
+	  echo "# Sign-off runs: $(foreach level,cov_lane cov_engine,$(HANDOFF_SIGNOFF_$(level)))"; \
+	  grep -h "^readback: " $^ | cut -c11-; } > $@
+
+# read_back LEVEL,MACRO_LIBS
+read_back = mkdir -p $(dir $@) && \
+  LEVEL=$(1) MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) NETLIST=$(HANDOFF)/$(1).v \
+  SPEF=$(HANDOFF)/$(1)_$(word 2,$(subst _, ,$*)).spef SDC=$(HANDOFF)/$(1)_$(word 1,$(subst _, ,$*)).sdc EXTRA_LIBS='$(2)' SIGNOFF=$(HANDOFF_SIGNOFF_$(1)) \
+  $(call pnr_script,flow/common/read_back_sdc.tcl) | tee $@ | grep -E "^read(back|_back_sdc): "
+$(HANDOFF)/readback/cov_lane_%.log: $(HANDOFF)/cov_lane.v $(foreach corner,$(READBACK_CORNERS),$(HANDOFF)/cov_lane_$(corner).spef) \
+                                    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cov_lane_$(mode).sdc) \
+                                    $(wildcard $(HANDOFF_SIGNOFF_cov_lane)/report.json) flow/common/read_back_sdc.tcl
+	$(call read_back,cov_lane,)
+$(HANDOFF)/readback/cov_engine_%.log: $(HANDOFF)/cov_engine.v $(foreach corner,$(READBACK_CORNERS),$(HANDOFF)/cov_engine_$(corner).spef) \
+                                      $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/cov_engine_$(mode).sdc) \
+                                      $(foreach corner,$(READBACK_CORNERS),$(HANDOFF)/cov_lane_$(corner).lib) \
+                                      $(wildcard $(HANDOFF_SIGNOFF_cov_engine)/report.json) flow/common/read_back_sdc.tcl
+	$(call read_back,cov_engine,$(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+	  $(HANDOFF)/cov_lane_$(word 2,$(subst _, ,$*)).lib)
