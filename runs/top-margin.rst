@@ -450,7 +450,7 @@ then leaves it at x 104.5.
 Fix and trial
 -------------
 
-Proposed, in two parts that go together:
+The fix has two parts that go together (commit ``81e06bc``):
 
 - The pin order (``scripts/pin_order.tcl``, which writes
   ``constraints/cov_engine.pins``) gives each lane its four scan pins
@@ -561,12 +561,14 @@ flow's extraction and the register paths 4 to 13 ps above it. That leaves the
 lane's own margin as the smallest on the chip, since its view gives a minimum
 period of 870.0 ps, 19 ps under the clock.
 
-Not run
+Outcome
 -------
 
-Sign-off did not run on the trial layout, so its figures are the flow's
-extraction only. Clock slew at TT, port skew in sign-off's terms, DRC, LVS,
-IR drop and the TT corner were not checked there. The proposal changes the
-north pin order, which is part of the hand-off. A lag on the lanes' clock
-pins, which would buy the scan inputs margin without moving pins, was not
-tried. The files named in the proposal are unchanged.
+Both parts went into the flow at commit ``81e06bc``. The top rebuilt from its
+synthesized database with them (``make final-cov_engine``, 2 min 9 s) gave
+the trial's figures again: setup +51.8 ps at SS and +241.7 ps at FF, hold
++37.4 ps at SS and +12.3 ps at FF in func, global route +48.4 ps. Sign-off's
+figures for the new layout come from the clean ``make signoff`` (run
+make-signoff-1). The change moves the north pin order, which is part of the
+hand-off. A lag on the lanes' clock pins, which would buy the scan inputs
+margin without moving pins, was not tried.
