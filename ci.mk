@@ -1,6 +1,6 @@
 # Landing checks: `make ci` is the test command of the README
 CI_OUT = build/ci
-CI_CASES = workload random review limits short lane README.rst
+CI_CASES = workload random review limits short window_checks lane README.rst
 
 .PHONY: ci ci-model ci-bench ci-flow ci-early ci-own
 ci: ci-model ci-bench ci-flow ci-early ci-own
@@ -29,7 +29,7 @@ ci-early: build/cov_lane/3_place.def build/cov_engine/synth/cov_engine.v $(LANE_
 # The project's own checks, each also seen to fail on its bad input
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
         scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails \
-        check-product-bit-fails
+        check-product-bit-fails balanced-window check-balanced-window-fails
 
 # The lane and engine benches pass on the RTL and fail on a copy in which bit 31
 # of the carry row of edge 2's product register reads 0 (at the top in lane 1
@@ -51,3 +51,42 @@ check-product-bit-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine) tb/cov_lane_t
 	$(call simulate,$(PRODUCT_BIT)/engine.f,cov_engine_tb,$(PRODUCT_BIT)/engine.log,+test=limits +case=limits)
 	! ( $(call simulate,$(PRODUCT_BIT)/engine_forced.f,cov_engine_tb,$(PRODUCT_BIT)/engine_forced.log,+test=limits +case=limits) )
 	grep -m 3 "beat .*: got" $(PRODUCT_BIT)/engine_forced.log
+
+# Balanced window of the workload run on the RTL: every bank writes in every
+# cycle and no lane waits for a credit. The checks are bound into the lanes and
+# banks, which the sign-off bench must not do, so they are compiled here beside
+# the committed bench. The run passes only when its summary counts checked
+# cycles and bank writes.
+WINDOW = $(CI_OUT)/balanced_window
+window_counted = grep -E "^balanced window: [1-9][0-9]* cycles, [1-9][0-9]* bank writes" $(1)
+
+.PHONY: balanced-window check-balanced-window-fails balanced-window-netlist
+$(WINDOW)/rtl.f: $(SIM_RTL_cov_engine) tb/cov_engine_tb.sv tb/balanced_window_checks.sv
+	mkdir -p $(dir $@)
+	printf '%s\n' $^ > $@
+
+balanced-window: $(WINDOW)/rtl.f
+	$(call simulate,$<,cov_engine_tb,$(WINDOW)/workload.log,+test=workload +case=workload)
+	$(call window_counted,$(WINDOW)/workload.log)
+
+# A record inside the window that wins no sample idles its bank, runs of
+# records to one lane of each pair leave the lanes short of credits, and a run
+# without the window's marks checks nothing
+check-balanced-window-fails: $(WINDOW)/rtl.f
+	! ( $(call simulate,$<,cov_engine_tb,$(WINDOW)/idle_bank.log,+test=workload +case=window_checks/idle_bank) )
+	grep -m 3 "balanced window: bank .* wrote nothing" $(WINDOW)/idle_bank.log
+	! grep "balanced window: lane" $(WINDOW)/idle_bank.log
+	! ( $(call simulate,$<,cov_engine_tb,$(WINDOW)/lane_runs.log,+test=workload +case=window_checks/lane_runs) )
+	grep -m 3 "balanced window: lane .* took" $(WINDOW)/lane_runs.log
+	! ( $(call simulate,$<,cov_engine_tb,$(WINDOW)/no_window.log,+test=short +case=short) )
+	grep "balanced window: 0 bank and 0 lane cycles checked in 0 window cycles" $(WINDOW)/no_window.log
+	! $(call window_counted,$(WINDOW)/no_window.log)
+
+# The same run on the synthesized top and lane, on the kit's cell models. The
+# netlists keep the lane and bank instances, so the checks bind as in the RTL.
+WINDOW_NETLISTS = build/cov_lane/synth/cov_lane.v build/cov_engine/synth/cov_engine.v
+balanced-window-netlist: $(CELL_MODELS) $(MACRO_MODELS) $(WINDOW_NETLISTS) tb/cov_engine_tb.sv tb/balanced_window_checks.sv
+	mkdir -p $(WINDOW)
+	printf '%s\n' $^ +test=workload +case=workload > $(WINDOW)/netlist.f
+	$(call simulate_netlist,$(WINDOW)/netlist.f,cov_engine_tb,$(WINDOW)/netlist.log)
+	$(call window_counted,$(WINDOW)/netlist.log)

@@ -27,4 +27,4 @@ signoff-cov_engine: signoff-cov_lane final-cov_engine
 	signoff run signoff/cov_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_engine
 
-own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine
+own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine balanced-window-netlist

@@ -155,13 +155,20 @@ def record(vertices, prim=0, valid=1, last=0, reserved=0):
 
 
 class Balanced:
-    """Balanced workload batches: every record wins one new sample in each of two pixels."""
+    """Balanced workload batches: every record wins one new sample in each of two pixels.
+
+    The window checks' bad inputs bend this: parity(b) picks the lane of each
+    pair that takes beat b, and a record listed in stale as (beat, record)
+    repeats the previous triangle of its tile, so it wins nothing.
+    """
 
     ORDER = ((1, 2), (3, 4), (5, 6), (0, 7))
 
-    def __init__(self, region_x, region_y, first_row=0):
+    def __init__(self, region_x, region_y, first_row=0, parity=None, stale=()):
         self.region = (region_x, region_y)
         self.first_row = first_row
+        self.parity = parity or (lambda b: b % 2)
+        self.stale = set(stale)
 
     def triangle(self, tx, ty, number):
         row = (self.first_row + number // 4) % 8
@@ -172,15 +179,18 @@ class Balanced:
 
     def beats(self, count, prim_base):
         covered = {}
+        sent = [0] * 8
         result = []
         for b in range(count):
             records = []
             for r in range(4):
-                lane = 2 * r + b % 2
-                n = b // 2
+                lane = 2 * r + self.parity(b)
+                n = sent[lane]
+                sent[lane] += 1
                 tx, ty = lane_slot_tile(lane, n % 8)
                 assert tile_lane(tx, ty) // 2 == r
-                vertices = self.triangle(tx, ty, n // 8)
+                stale = (b, r) in self.stale
+                vertices = self.triangle(tx, ty, n // 8 - stale)
 
                 # Check one tile, two new samples in two pixels
                 assert bin_record(pack_tri(vertices), *self.region) == [(tx, ty)]
@@ -189,9 +199,9 @@ class Balanced:
                 visible = hit & ~covered.get((tx, ty), 0)
                 covered[(tx, ty)] = covered.get((tx, ty), 0) | hit
                 bits = [k for k in range(64) if (visible >> k) & 1]
-                assert len(bits) == 2
+                assert len(bits) == (0 if stale else 2)
                 pixels = {((k % 8) // 2, (k // 8) // 2) for k in bits}
-                assert len(pixels) == 2
+                assert len(pixels) == len(bits)
 
                 last = int(b == count - 1 and r == 3)
                 records.append(record(vertices, prim_base + 4 * b + r, last=last))
@@ -199,12 +209,12 @@ class Balanced:
         return result
 
 
-def workload():
-    case = EngineCase('workload')
+def workload(name='workload', balanced=None):
+    case = EngineCase(name)
     rng = random.Random(1001)
 
     # Balanced 480-beat batch after reset
-    for b, records in enumerate(Balanced(0, 0).beats(480, 0x100000)):
+    for b, records in enumerate((balanced or Balanced(0, 0)).beats(480, 0x100000)):
         if b == 48:
             case.mark(0)
         if b == 432:
@@ -259,6 +269,19 @@ def workload():
         case.beat(records)
     assert case.engine.counters['BATCHES'] == 6
     return case
+
+
+# Bad inputs of the balanced window checks: the workload with one change inside
+# the window, between beats 48 and 432
+
+def window_idle_bank():
+    return workload('window_checks/idle_bank', Balanced(0, 0, stale=[(240, 0)]))
+
+
+def window_lane_runs():
+    def parity(b):
+        return (b - 192) // 24 if 192 <= b < 240 else b % 2
+    return workload('window_checks/lane_runs', Balanced(0, 0, parity=parity))
 
 
 def random_triangle(rng, region_x, region_y):
@@ -933,7 +956,9 @@ The folders ``floorplan_check``, ``flow_check``, ``equivalence``,
 ``lane_checks``, ``scan_sim``, ``xcheck``, ``flat_timing`` and
 ``product_bit`` are not generated. They hold the bad inputs on which the
 project's own layout, constraint, equivalence, lane, scan, reset, flat timing
-and bench checks are seen to fail.
+and bench checks are seen to fail. The cases in ``window_checks`` are
+generated, and they are the bad inputs of the balanced window checks: each is
+the workload with one change inside the balanced window.
 
 The generator checks each region twice inside the model (through lanes,
 merges and drain, and directly per sample) and stops on a difference.
@@ -967,6 +992,10 @@ def main():
         (limits, 'BATCH_LIMIT 1 and 3, BIN_LIMIT 1 and 16, triangles on all 64 tiles, a batch that reaches the default BATCH_LIMIT, '
                  'halves of the coordinate range at regions past their long edge'),
         (short, 'three small batches at reset settings'),
+        (window_idle_bank, 'workload whose record 0 of beat 240 repeats the previous triangle of its tile and wins no '
+                           'sample, so bank 0 idles in the balanced window'),
+        (window_lane_runs, 'workload whose balanced batch sends beats 192 to 215 to the even lane of each pair and '
+                           'beats 216 to 239 to the odd one, so each lane runs short of credits in its run'),
     ]
     lane_cases = [
         (lane_windings, 'both windings of each triangle'),
