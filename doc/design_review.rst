@@ -172,3 +172,66 @@ Second round
      - ``last`` ends the batch whether or not ``valid`` is set; an empty batch
        returns 256 beats of 0xFFFF.
      - ``review``
+
+Closure round
+-------------
+
+The third round looked at the finished layouts and at what the benches and
+the power figures rest on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - T1
+     - The lane's power, which the top's power and IR count eight times, came
+       from the ``random`` case, and the top's from the whole workload run
+       rather than its balanced window.
+     - medium
+     - The lane takes its activity from the ``sustained`` case (one record a
+       cycle, shaped like the balanced workload's) between its records 48
+       and 432, the top from the workload run between beats 48 and 432. The
+       lane drew 6.43 mW that way against 13.25 mW on ``random``, whose
+       full-range coordinates toggle more bits.
+     - sign-off ``power`` and ``ir`` of both levels
+   * - T2
+     - A carry-save product bit stuck at 0 in one lane (bit 31 of the carry
+       row) went unseen, because no case put a tile that the edge excludes
+       inside a triangle's box far from its first vertex.
+     - medium
+     - Full-range half-planes cut along a diagonal, in all six vertex orders,
+       placed 8 and 24 regions past their long edge.
+     - lane ``fullrange``, engine ``limits``; own check
+       ``check-product-bit-fails`` on a forced copy
+   * - T3
+     - "Every bank writes in every cycle of the balanced window" and "no lane
+       waits for a credit" were checked only in a unit bench of the front
+       end.
+     - medium
+     - Checkers bound to the banks and the lanes' inputs beside the engine
+       bench. Sign-off's bench may not reach inside the design, so they run
+       as own checks, on the RTL in CI and on the synthesized netlists in
+       ``make signoff``. The lane check sees a missing record at the lane's
+       input, which a credit wait and an empty prefetch buffer both cause.
+     - ``balanced-window``, ``balanced-window-netlist``,
+       ``check-balanced-window-fails``
+   * - T4
+     - Top setup was +7.3 ps at SS with 506 ps of insertion delay, so 5% OCV
+       on the uncommon tree weighed on every long path.
+     - medium
+     - The worst class was the lanes' scan inputs, whose ports stood up to
+       204 um off their lane pins, with the clock port anchored to an SRAM
+       clock pin in the east. Each lane's scan pins now sit over the lane and
+       ``clk`` at mid-edge, which takes 55 ps off the registers' latency.
+     - run top-margin; sign-off ``slack`` of the top
+   * - T5
+     - The landing script named the flow's tools outside ``tools/``.
+     - low
+     - The presence check is a target of the tools' make include, which the
+       landing script reaches through make.
+     - ``make tools-present`` in CI
