@@ -82,6 +82,107 @@ $(eval $(call level,cov_lane,$(LANE_RTL),))
 LANE_VIEWS = build/cov_lane/cov_lane.lef $(foreach corner,slow typical fast,build/cov_lane/cov_lane_$(corner).lib)
 $(eval $(call level,cov_engine,$(ENGINE_RTL),constraints/cov_engine.pins $(LANE_VIEWS)))
 
+# Cells by unit
+# Each unit is synthesized alone, as its own top, with the script, sources and
+# libraries of its level. A listed unit inside another one is a black box
+# there, so no cell counts twice. The runs named after the levels take each
+# top with every unit in it as a black box, which leaves the level's own logic
+# (at the top, that of cov_frontend too).
+ENGINE_UNITS = cov_input cov_binner cov_bin_manager cov_dispatch cov_merge cov_drain cov_bank bin_sram \
+               cov_apb cov_reset cov_engine
+LANE_UNITS = cov_lane_products cov_lane_csa_reduce cov_lane_csa_area cov_lane
+UNIT_BOXES_cov_bin_manager = bin_sram
+UNIT_BOXES_cov_engine = $(filter-out bin_sram cov_engine,$(ENGINE_UNITS)) cov_lane
+UNIT_BOXES_cov_lane = cov_lane_products cov_lane_csa
+UNIT_SOURCES_cov_lane_csa_reduce = build/units/cov_lane_csa_reduce/wrapper.sv
+UNIT_SOURCES_cov_lane_csa_area = build/units/cov_lane_csa_area/wrapper.sv
+
+# Instances in the level where there is more than one: a merge and a bank in
+# each of the eight slices, eight batch SRAMs, and the products and reduction
+# of each of the lane's three edges
+UNIT_INSTANCES_cov_merge = 8
+UNIT_INSTANCES_cov_bank = 8
+UNIT_INSTANCES_bin_sram = 8
+UNIT_INSTANCES_cov_lane_products = 3
+UNIT_INSTANCES_cov_lane_csa_reduce = 3
+unit_instances = $(foreach unit,$(1),$(unit):$(or $(UNIT_INSTANCES_$(unit)),1))
+
+define unit_netlist
+build/units/$(1)/$(1).v: export SYNTH_BLACKBOXES = $(UNIT_BOXES_$(1))
+build/units/$(1)/$(1).v: $(2) $(UNIT_SOURCES_$(1)) constraints/units.sdc tools/synth.tcl
+	$$(call synth_netlist,$(1),$$@,constraints/units.sdc,$(2) $(UNIT_SOURCES_$(1)))
+endef
+$(foreach unit,$(ENGINE_UNITS),$(eval $(call unit_netlist,$(unit),$(ENGINE_RTL))))
+$(foreach unit,$(LANE_UNITS),$(eval $(call unit_netlist,$(unit),$(LANE_RTL))))
+UNIT_NETLISTS = $(foreach unit,$(ENGINE_UNITS) $(LANE_UNITS),build/units/$(unit)/$(unit).v)
+ENGINE_UNIT_NETLISTS = $(foreach unit,$(ENGINE_UNITS),build/units/$(unit)/$(unit).v)
+$(ENGINE_UNIT_NETLISTS): export SYNTH_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+$(ENGINE_UNIT_NETLISTS): export SYNTH_EXTRA_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The lane sets other parameters on cov_lane_csa than its defaults, so each
+# reduction is synthesized through a wrapper that takes the parameters of its
+# instance in rtl/cov_lane.sv
+build/units/cov_lane_csa_%/wrapper.sv: rtl/cov_lane.sv
+	mkdir -p $(dir $@)
+	parameters=$$(sed -n 's/.*cov_lane_csa #(\(.*\)) u_$* (.*/\1/p' $<) && test -n "$$parameters" && \
+	{ echo "// Written by make cells-by-unit: cov_lane_csa as u_$* in cov_lane"; \
+	  echo "module cov_lane_csa_$* #($$(sed 's/\.\([A-Z]*\)(\([^)]*\))/parameter int \1 = \2/g' <<< "$$parameters")) ("; \
+	  echo "  input  logic [INPUTS-1:0][WIDTH-1:0]  rows_in,"; \
+	  echo "  output logic [OUTPUTS-1:0][WIDTH-1:0] rows_out"; \
+	  echo ");"; \
+	  echo "  cov_lane_csa #(.INPUTS(INPUTS), .OUTPUTS(OUTPUTS), .WIDTH(WIDTH)) u_$* (.rows_in(rows_in), .rows_out(rows_out));"; \
+	  echo "endmodule"; } > $@
+
+# unit_figures LOG: standard cells, registers, cell area (um2) and macros of a
+# synthesis log
+unit_figures = awk 'NF == 2 && $$1 == "registers" {registers = $$2} \
+  NF == 3 && $$3 ~ /_ASAP7_75t_[RLS]$$/ {cells += $$1; area += $$2} NF == 3 && $$3 ~ /^fake/ {macros += $$1} \
+  END {printf "%d %d %.1f %d\n", cells, registers, area, macros}' $(1)
+
+# unit_table LEVEL,UNITS: each unit alone, the sum over its instances, and the
+# level's own synthesis
+unit_row = printf '%-11s %-22s %9s %7s %9s %9s %6s\n'
+unit_table = for entry in $(call unit_instances,$(2)); do \
+    echo $(1) $${entry/:/ } $$($(call unit_figures,build/units/$${entry%:*}/synth.log)); \
+  done | awk '{printf "%-11s %-22s %9d %7d %9d %9.1f %6d\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7; \
+    cells += $$3 * $$4; registers += $$3 * $$5; area += $$3 * $$6; macros += $$3 * $$7} \
+    END {printf "%-11s %-22s %9s %7d %9d %9.1f %6d\n", "$(1)", "sum of instances", "", cells, registers, area, macros}' && \
+  $(unit_row) $(1) "level synthesis" "" $$($(call unit_figures,build/$(1)/synth/synth.log))
+
+# Registers of each unit in the top's flat netlist, by the instance path that
+# every register keeps in its name. The path ends at the deepest instance of a
+# unit, and the units' instance names are read from the RTL.
+flat_registers = alone=$$(for unit in $(ENGINE_UNITS); do \
+    echo "$$unit:$$(awk 'NF == 2 && $$1 == "registers" {print $$2}' build/units/$$unit/synth.log)"; done) && \
+  awk -v units="$(ENGINE_UNITS)" -v instances="$(call unit_instances,$(ENGINE_UNITS))" -v alone="$$alone" \
+    'FILENAME ~ /\.sv$$/ {if ($$2 ~ /^u_/ && $$3 == "(" && index(" " units " ", " " $$1 " ")) unit[$$2] = $$1; next} \
+    NF == 3 && $$3 == "(" {name = $$2; sub(/^\\/, "", name); count = split(name, part, "."); path = ""; owner = "cov_engine"; \
+      for (i = 1; i < count; i++) {path = path part[i] "."; if (part[i] in unit) {owner = unit[part[i]]; seen[owner, path] = 1}} \
+      if ($$1 ~ /^(DFF|SDF)/) registers[owner]++} \
+    END {split(instances, list, " "); for (i in list) {split(list[i], pair, ":"); expected[pair[1]] = pair[2]} \
+      split(alone, list, " "); for (i in list) {split(list[i], pair, ":"); single[pair[1]] = pair[2]} \
+      for (key in seen) {split(key, pair, SUBSEP); found[pair[1]]++} found["cov_engine"] = 1; \
+      printf "%-22s %9s %10s %9s %12s %6s %s\n", "unit", "instances", "in netlist", "registers", "per instance", "alone", "check"; \
+      count = split(units, list, " "); \
+      for (i = 1; i <= count; i++) {name = list[i]; per = found[name] ? registers[name] / found[name] : 0; \
+        check = (found[name] == expected[name] && per == single[name]) ? "same" : "differs"; \
+        printf "%-22s %9d %10d %9d %12.1f %6d %s\n", name, expected[name], found[name], registers[name], per, single[name], check; \
+        total += registers[name]} \
+      printf "%-22s %9s %10s %9d\n", "all", "", "", total}' rtl/cov_engine.sv rtl/cov_frontend.sv rtl/cov_bin_manager.sv $(1)
+
+.PHONY: cells-by-unit
+cells-by-unit: build/units/cells.txt
+build/units/cells.txt: $(UNIT_NETLISTS) build/cov_engine/synth/cov_engine.v build/cov_lane/synth/cov_lane.v
+	{ echo "# Written by make cells-by-unit from the synthesis of each unit alone (build/units/UNIT/synth.log)"; \
+	  echo "# Cells are standard cells and area is theirs (um2); figures are per instance"; \
+	  $(unit_row) level unit instances cells registers area macros; \
+	  $(call unit_table,cov_engine,$(ENGINE_UNITS)); \
+	  $(call unit_table,cov_lane,$(LANE_UNITS)); \
+	  echo; \
+	  echo "# Registers by instance path in build/cov_engine/synth/cov_engine.v against each unit alone"; \
+	  $(call flat_registers,build/cov_engine/synth/cov_engine.v); } > $@
+	cat $@
+
 # The top's placed timing reads the macros' and the slow lane's Liberty
 build/cov_engine/timing/%: export EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
   build/cov_lane/cov_lane_slow.lib

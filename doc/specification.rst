@@ -565,6 +565,228 @@ keeps its own models of both. The bank never sees a read and a write to one
 word in one cycle, because the drain only reads a region that the merges have
 finished.
 
+Sizes
+-----
+
+Sizes are counted in standard cells after synthesis at the slow corner, so the
+macros and the lane instances at the top are not in them.
+``make cells-by-unit`` synthesizes every unit alone, as its own top, with the
+script, sources and libraries of its level. Its constraints clock ``clk`` at
+889 ps and ``pclk`` at 10 ns and leave the unit's ports untimed, except in the
+lane's products and reductions, which have no clock and are timed port to port
+within one core period. A unit that contains another unit of the table takes
+it as a black box, and the rows for a level's own logic take the level's top
+with all of its units as black boxes. The lane sets other parameters on
+``cov_lane_csa`` than the module's defaults, so each of its two reductions is
+synthesized through a small wrapper with the parameters of its instance. The
+level rows come from each level's own synthesis. For the top, the synthesis
+log gives 46,850 cells, which include the eight lanes and the 16 macros. The
+46,826 standard cells are the figure that sign-off records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 34 12 12 14 20
+
+   * - Level
+     - Unit
+     - Instances
+     - Cells each
+     - Registers each
+     - Cells, all instances
+   * - top
+     - input stage (``cov_input``)
+     - 1
+     - 4,699
+     - 1,841
+     - 4,699
+   * - top
+     - binner (``cov_binner``)
+     - 1
+     - 1,714
+     - 523
+     - 1,714
+   * - top
+     - bin manager (``cov_bin_manager``)
+     - 1
+     - 4,923
+     - 1,313
+     - 4,923
+   * - top
+     - dispatcher (``cov_dispatch``)
+     - 1
+     - 4,902
+     - 2,517
+     - 4,902
+   * - top
+     - ordered merge (``cov_merge``)
+     - 8
+     - 2,933
+     - 1,215
+     - 23,464
+   * - top
+     - drain (``cov_drain``)
+     - 1
+     - 5,850
+     - 2,922
+     - 5,850
+   * - top
+     - bank wrapper (``cov_bank``)
+     - 8
+     - 0
+     - 0
+     - 0
+   * - top
+     - SRAM wrapper (``bin_sram``)
+     - 8
+     - 0
+     - 0
+     - 0
+   * - top
+     - APB block (``cov_apb``)
+     - 1
+     - 1,840
+     - 609
+     - 1,840
+   * - top
+     - resets (``cov_reset``)
+     - 1
+     - 28
+     - 9
+     - 28
+   * - top
+     - own logic (``cov_engine`` with ``cov_frontend``)
+     - 1
+     - 5
+     - 0
+     - 5
+   * - top
+     - units, summed
+     -
+     -
+     - 19,454 in all
+     - 47,425
+   * - top
+     - synthesis of the top
+     -
+     -
+     - 19,438 in all
+     - 46,826
+   * - lane
+     - partial products (``cov_lane_products``)
+     - 3
+     - 1,156
+     - 0
+     - 3,468
+   * - lane
+     - product reduction, 34 rows (``cov_lane_csa``)
+     - 3
+     - 1,230
+     - 0
+     - 3,690
+   * - lane
+     - area reduction, 6 rows (``cov_lane_csa``)
+     - 1
+     - 201
+     - 0
+     - 201
+   * - lane
+     - own logic (``cov_lane``)
+     - 1
+     - 18,020
+     - 2,993
+     - 18,020
+   * - lane
+     - units, summed
+     -
+     -
+     - 2,993 in all
+     - 25,379
+   * - lane
+     - synthesis of the lane
+     -
+     -
+     - 2,993 in all
+     - 22,926
+
+The top's own logic is five tie cells on ``scan_out[20:16]``. Summed over
+their instances, the units alone come to 1.3% more than the top's synthesis
+(47,425 against 46,826), because a unit alone keeps logic that synthesis of
+the whole top removes across the unit's ports. The same target counts the
+registers of each unit in the top's flat netlist by instance path, since
+register names keep it. They match the units alone except in the input
+stage, which has 1,841 registers alone and 1,825 in the top. The binner reads
+only bits [15:2] of each upper bound, so the top drops the two low bits of
+the upper x and y bounds of the four records (16 registers).
+
+In the lane the difference is larger. The products and the reductions come to
+7,359 cells when synthesized apart. Inside the lane, where they are
+synthesized together with the logic around them, they take 4,906 cells
+(22,926 less the 18,020 of the lane's own logic, if that logic keeps its
+size). The level figures are the ones to plan with.
+
+Lane rows
+~~~~~~~~~
+
+The requirements accept 4 to 8 sample rows per lane and cycle. With
+``ROWS = 8`` the lane tests all 64 samples of its tile at once, so it takes
+one record every cycle, whatever the record's shape, at the fixed
+``LANE_LATENCY`` of 5 and without ever stalling the dispatcher. This is the
+rate that the credit loop and the throughput targets assume. With
+``ROWS = 4`` a record whose box spans both row halves of its tile takes two
+cycles, so the lane's rate would depend on triangle shape. At ``ROWS = 8``
+the lane is 22,926 cells, near the estimate of 24,000 per lane. ``ROWS = 4``
+was not built, so its size is not measured.
+
+Top size
+~~~~~~~~
+
+The top is 46,826 cells against a first estimate of 16,000. Most of it is in
+the eight merges and the drain, which take 29,314 cells when synthesized alone
+and hold 12,642 of the top's 19,438 registers. The other units come to 18,111
+cells alone.
+
+A merge must hold every record of its lane's credit loop (dispatch register,
+lane, merge register, pixel write and credit return), which takes
+``MERGE_DEPTH = LANE_LATENCY + 5 = 10`` cycles. A lane that takes one record
+a cycle therefore needs ten entries, the head register and nine queue
+entries. Each holds a record's 64-bit visible mask, 16-bit index, 3-bit slot
+and batch-end marker, 84 bits. The merge's registers add up to the
+synthesized count:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Merge storage
+     - Registers
+   * - queue and head, 10 x 84
+     - 840
+   * - bank write address, data, mask and enable
+     - 136
+   * - first-write bits
+     - 128
+   * - drain read path (request stages, address, read data)
+     - 79
+   * - control (head valid, pending pixels, pointers, count, credit, done)
+     - 32
+   * - one merge
+     - 1,215
+
+Eight merges have 9,720 registers, 6,720 of them in the queues, and take
+8 x 2,933 = 23,464 cells.
+
+The drain's credit loop (request, bank read, merge data register, drain input
+register, buffer, output register and credit update) is ``CREDITS = 7``
+beats. Its output buffer therefore holds ``CREDITS - 1 = 6`` beats of 256 bits
+(1,536 registers) ahead of the 256-bit output register. The beat assembly
+holds the returning word and three earlier pixels for each of the four bank
+positions, 4 x 4 x 64 = 1,024 registers. With 106 registers of control and
+read requests, that is 2,922 registers, as synthesized, in 5,850 cells.
+
+Both stores are sized by the rate, so the top's planned size is corrected to
+the measured one rather than cutting them. It lies under the 48,000 cells
+that sign-off allows the top.
+
 Floorplan and power
 -------------------
 
