@@ -45,7 +45,7 @@ build/$(1)/synth/$(1).v: $(2) constraints/$(1).sdc tools/synth.tcl
 	$$(call synth_netlist,$(1),$$@,constraints/$(1).sdc,$(2))
 	grep -A3 "^cells " build/$(1)/synth/synth.log
 
-$$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/$(1).v constraints/$(1).sdc flow/$(1)/config.mk
+$$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/$(1).v constraints/$(1).sdc flow/$(1)/config.mk $(3)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$< $$($(1)_RESULTS)/1_2_yosys.v
 	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
