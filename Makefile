@@ -471,7 +471,9 @@ build/cov_lane/place.png: build/cov_lane/3_place.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 runs/%_place.png: build/%/place.png
 	convert $< -resize 800x600 -colors 64 $@
-pictures: runs/cov_lane_place.png runs/cov_engine_place.png
+runs/%_final.png: build/%/final.png
+	convert $< -resize 800x600 -colors 64 $@
+pictures: runs/cov_lane_place.png runs/cov_engine_place.png runs/cov_lane_final.png runs/cov_engine_final.png
 .PHONY: pictures
 
 

@@ -112,7 +112,48 @@ figure.
      - 0
      - 0
      - 46,084 cells, IR 1.15%
+   * - `top-whole <top-whole.rst>`_
+     - 02883c2
+     - cov_engine
+     - whole sign-off of the top-final layout to its end: OPEN on record only
+     - +7.3
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 46,826 cells, IR 1.15%
+   * - `top-margin <top-margin.rst>`_
+     - 81e06bc
+     - cov_engine
+     - GDS with the scan pins over their lanes and clk at mid-edge (flow's extraction)
+     - +51.8
+     - 0
+     - +12.3 (FF)
+     - 0
+     - 0
+     - 46,826 cells
+   * - `make-signoff-1 <make-signoff-1.rst>`_
+     - 52f1c4c
+     - cov_lane
+     - clean make signoff: GDS, SIGNOFF PASS
+     - +24.8
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 22,926 cells, IR 0.22%, 6.43 mW
+   * - `make-signoff-1 <make-signoff-1.rst>`_
+     - 52f1c4c
+     - cov_engine
+     - clean make signoff: GDS, SIGNOFF PASS, flat timing +19.0 / +12.3 ps
+     - +56.0
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0
+     - 46,826 cells, IR 1.19%, 195.4 mW
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
-placed DEFs drawn by ``flow/common/save_image.tcl`` and reduced for the
-documents (``make pictures``, which needs ImageMagick).
+placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
+DEFs of run make-signoff-1, drawn by ``flow/common/save_image.tcl`` and
+reduced for the documents (``make pictures``, which needs ImageMagick).
