@@ -1,69 +1,523 @@
 Integration notes
 =================
 
-The coverage engine is handed to chip integration as one hard block,
-``cov_engine``, with the coverage lane ``cov_lane`` hardened inside it eight
-times. This note says what the views are, where they come from, and what the
-surrounding chip must provide. Figures that rest on the SRAM and register file
-models, which have only a typical timing view, are estimates.
+The coverage engine ``cov_engine`` is a hard block in ASAP7 that runs at
+1.125 GHz (889 ps). It takes microtriangles from one shading cluster and
+returns, for each sample of a 32 x 32 pixel region, the batch index of the
+first triangle that covers it. The chip places sixteen engines, each with its
+south edge against its own cluster. Inside the block, the coverage lane
+``cov_lane`` is hardened once and placed eight times in a row along the north
+edge, with the eight fakeram_256x128 batch SRAMs and the eight
+fakeregfile_128x64 banks below the lanes and the port registers along the
+south edge. Behaviour is in the specification (Evia-COV coverage engine
+specification), and the ports and their protocol in the interface document
+(Evia-COV interface).
+
+The kit gives both memories a typical Liberty view only, and no layout. Every
+figure below that rests on them is an estimate and is marked so. Figures
+from sign-off name the run they come from (run make-signoff-1 is the
+``make signoff`` of the final layout).
 
 Views
 -----
 
-``make handoff`` gathers every view of both levels in ``build/handoff``.
+``make handoff`` gathers the views of both levels in ``build/handoff``. The
+chip needs the top's views. The lane's views (``cov_lane.*``, the same set) are
+there for a look inside a lane, since the top's GDS already holds the lane's
+layout.
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - View
-     - Source
-   * - ``cov_engine.gds``, ``cov_lane.gds``
-     - the final layouts; the lane's GDS is merged into the top's
-   * - ``cov_engine.lef``, ``cov_lane.lef``
-     - abstracts of the final layouts
-   * - ``<level>_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - timing models of the final layouts with their extraction, each corner
-       written in its own session, from constraints without the clocks'
-       driving cell
-   * - ``<level>.v``, ``<level>.spef``
-     - final netlists and the flow's extraction
-   * - ``<level>.sdc``
-     - the constraints, one file per level; ``SIGNOFF_MODE`` (``func`` or
-       ``shift``) chooses the mode
+     - Contents
+   * - ``cov_engine.gds``
+     - The final layout with the lane's layout merged in. The 16 memory
+       instances are empty cells, because the kit has no layout for them.
+   * - ``cov_engine.lef``
+     - Abstract with the outline, the signal pins, the supply pins on M9 and an
+       obstruction over the whole die on M1 to M9.
+   * - ``cov_engine_slow.lib``, ``cov_engine_typical.lib``,
+       ``cov_engine_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V,
+       0 C), each written in a session of its own from the final database and
+       the flow's extraction. They hold timing only, no power. They are
+       written without a driving cell on the clocks, because a model would
+       count that cell into every arc. Arcs through the memories use the
+       memories' typical view with a 10% derate at every corner, so they are
+       estimates.
+   * - ``cov_engine.v``
+     - Final netlist without taps, fill and decap. Lanes and memories are
+       instances of their own cells.
+   * - ``cov_engine_slow.spef``, ``cov_engine_typical.spef``,
+       ``cov_engine_fast.spef``
+     - Sign-off's own extraction of the final layout for each corner. The kit
+       has one set of RC rules, so the three files are the same.
+   * - ``cov_engine_func.sdc``, ``cov_engine_shift.sdc``
+     - Constraints of each mode as the timer holds them (see Timing views).
    * - ``cov_engine.pins``
-     - pin order, written by ``scripts/pin_order.tcl``: one line per pin,
-       name and edge, in order from the west
+     - Pin order, one line per signal pin with its name and edge, each edge
+       from the west.
+   * - ``readback.txt``
+     - Worst setup and hold slack of each level and mode at the slow and fast
+       corners, timed from these files alone, beside sign-off's figure.
 
-Pins and the cluster
---------------------
+Placement
+---------
 
-Both streams sit on the south edge in the cluster's bit order, LSB first from
-the west: ``tri_data[0]`` to ``tri_data[511]``, ``tri_valid``, ``tri_ready``,
-then ``cov_data[0]`` to ``cov_data[255]``, ``cov_valid`` and ``cov_ready``.
-The cluster abuts the south edge. Its budgets at our ports are 0.356 ns of
-input delay and 0.400 ns of output delay at 889 ps, counted from the mean
-clock arrival at the port registers, with a BUFx2 driver and 4 fF of load.
-``tri_ready`` and ``cov_valid`` come straight from registers. APB, clocks,
-resets and test ports are on the north edge; APB has 5 ns each way on a 10 ns
-``pclk``.
+The block is a rectangle of 1.6:1 with its long edge south. Its size follows
+from 53% starting utilization, counting the lanes and memories at their
+outlines.
 
-Clocks and resets
------------------
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
 
-``clk`` (889 ps) and ``pclk`` (10 ns) are asynchronous to each other. Every
-crossing inside the block is a handshake through two-flop synchronizers, and
-both resets are synchronized inside. Each reset must be held low for at least
-4 ``pclk`` and 8 ``clk`` periods. In shift mode both clocks run at 10 ns with
-``scan_en`` and ``test_mode`` at 1. The 21 scan chains are 0 to 15 through
-the lanes (two each), 16 to 19 the top's core logic and 20 the APB logic on
-``pclk``.
+   * - Outline
+     - ``cov_engine``
+     - ``cov_lane`` (inside)
+   * - Die
+     - 473.148 x 298.620 um (141,291 um2)
+     - 47.682 x 131.760 um
+   * - Core
+     - 470.988 x 294.300 um
+     - 46.602 x 129.600 um
+   * - Core inset, east and west / north and south
+     - 1.080 um / 2.160 um
+     - 0.540 um / 1.080 um
+
+Every signal pin sits on the die edge, in the order of the pin-order file.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 16 58
+
+   * - Edge
+     - Pins
+     - Layer, shape
+     - Contents, from the west
+   * - South
+     - 772
+     - M5, 0.024 x 0.084 um, 0.576 to 0.624 um apart
+     - ``tri_data[0]`` to ``tri_data[511]`` from x 1.404 to 313.164 um, then
+       ``tri_valid``, ``tri_ready``, ``cov_data[0]`` to ``cov_data[255]`` from
+       x 314.988 to 470.556 um, ``cov_valid`` and ``cov_ready`` at 471.756 um
+   * - North
+     - 129
+     - M7, 0.032 x 0.070 um, at least 0.960 um apart
+     - APB, clocks, resets and test control, with each lane's four scan pins
+       over the middle of that lane (see Clocking and Test)
+
+The cluster abuts the south edge, and its stream pins must follow the same
+order, so that each bit runs straight across the boundary. The input registers
+stand in a band 2.7 um high along the edge under the ``tri_data`` pins, and the
+output registers in a like band under the ``cov_data`` pins. ``tri_ready`` and
+``cov_valid`` come straight from registers. The cluster's budgets at these pins
+are given under Clocking.
+
+The chip routes nothing over the block. The abstract obstructs M1 to M9 over
+the whole die, so the chip reaches the pins from outside the edge, and only
+the Pad layer is free above. Inside, signals are routed on M2 to M7 (clocks
+on M4 to M7) and the supplies use M1, M2 and M5 to M9. The lanes keep to M1
+to M5. The top's layout holds these keep-outs of its own:
+
+- The lanes stand in one row from x 10.800 to 462.186 um and y 164.700 to
+  296.460 um, 9.99 um apart. The channels between them and the ends of the
+  row are placement blockages.
+- Rows are cut back 2.16 um around every lane and memory, and row pieces
+  under 14 um are dropped, because they would get no tap.
+- M7 supply straps and their vias are cut out of a band from 2 um below to
+  4 um above each lane's south edge, where the lane's 229 signal pins are.
 
 Power
 -----
 
-Supplies are VDD and VSS on an M8/M9 mesh; the lanes bring theirs out on M5
-and the memories on M4, joined to the mesh by macro grids. The static IR limit
-is 2.5% per rail, shared as 1.0% inside a lane and 1.5% at the top. The top
-counts 4.0 mW for each batch SRAM and 1.5 mW for each bank on top of their
-Liberty power, and each lane with its own power under the workload.
+The block has one supply domain, VDD and VSS, with no power switch and no
+level shifter. The supply pins are the M9 straps of the top's mesh.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 14 12 38
+
+   * - Layer
+     - Direction
+     - Width
+     - VDD to VSS
+     - Pitch
+     - Position
+   * - M9
+     - vertical
+     - 1.6 um
+     - 1.6 um apart
+     - 21.6 um
+     - 22 pairs, the first VSS strap at x 2.28 to 3.88 um and the first VDD
+       strap at x 5.48 to 7.08 um, each from y 2.151 to 296.469 um. These
+       are the block's supply pins.
+   * - M8
+     - horizontal
+     - 1.6 um
+     - 1.6 um apart
+     - 10.8 um
+     - one pair centred on the lanes' middle (y 230.58 um), the others
+       every 10.8 um from it
+
+Below the mesh, M7 and M6 straps carry the current down to vertical M5 straps
+and the M1 and M2 rails. Each lane and memory has a macro grid of its own
+that joins its M5 (lane) or M4 (memory) supply pins to the mesh.
+
+The chip's grid joins the block on the M9 straps. Sign-off held every M9 strap
+at the supply along its whole length, so the drops below are the block's own
+share and assume that the chip feeds all 44 straps. A chip grid that feeds
+them at fewer points adds its own drop on top.
+
+Power is sign-off's, at the signed-off period and on the final netlists with
+their extraction. The activity comes from a workload simulation of each level,
+counted over a window in which every unit runs at full rate, as the
+specification (section Throughput) describes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 16 30
+
+   * - Level
+     - Workload window
+     - Length
+     - Run
+   * - ``cov_lane``
+     - lane case ``sustained``, one record a cycle, from record 48 to record
+       432
+     - 342.3 ns (48.45 to 390.72 ns of the run)
+     - make-signoff-1
+   * - ``cov_engine``
+     - workload case, balanced batch, between the handshakes of beats 48 and
+       432
+     - 341 ns (111 to 452 ns of the run)
+     - make-signoff-1
+
+``make corner-power`` gives the power of each level at each corner from
+sign-off's own activity and extraction. The top adds the lane's power at the
+same corner for each lane, and sign-off's allowance for each memory (4.0 mW
+per batch SRAM and 1.5 mW per bank) on top of the memories' Liberty power. The
+memories stay at their typical view at every corner, so their share is an
+estimate, and so is every top total.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power (mW)
+     - SS
+     - TT
+     - FF
+   * - One lane, ``cov_lane``
+     - 5.32
+     - 6.43
+     - 8.32
+   * - Top's own cells
+     - 20.3
+     - 25.3
+     - 32.6
+   * - Memories, Liberty power (estimate)
+     - 74.8
+     - 74.8
+     - 74.8
+   * - Memory allowances (estimate)
+     - 44.0
+     - 44.0
+     - 44.0
+   * - Eight lanes
+     - 42.6
+     - 51.5
+     - 66.6
+   * - ``cov_engine`` in all (estimate)
+     - 181.6
+     - 195.5
+     - 217.9
+
+At TT the same analysis reads 6.433 mW for the lane and 195.47 mW for the
+top, against sign-off's 6.433 and 195.39 mW, and ``make corner-power`` fails
+where the two differ by more than 5%. The memories take 61% of the top's
+power at TT, so the top's figures move with the real memories' power more
+than with anything else.
+
+The static drop limit is 2.5% of the supply per rail. The drops of the lane
+and the top add, so the limit is divided as 1.0% inside a lane and 1.5% in the
+top's grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Level
+     - Share
+     - VDD
+     - VSS
+     - Run
+   * - ``cov_lane``
+     - 1.0%
+     - 0.208% (1.45 mV)
+     - 0.223% (1.56 mV)
+     - make-signoff-1
+   * - ``cov_engine``, top grid
+     - 1.5%
+     - 1.19% (8.36 mV)
+     - 1.11% (7.74 mV)
+     - make-signoff-1
+
+The top's drop rests on the memories' estimated power, so it is an estimate
+too.
+
+Clocking
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 54
+
+   * - Clock
+     - Pin
+     - Period
+     - Use
+   * - ``clk``
+     - north edge, M7, x 247.504 um
+     - 889 ps, 10 ns in shift
+     - every unit but the APB registers
+   * - ``pclk``
+     - north edge, M7, x 13.840 um
+     - 10 ns
+     - APB registers and their half of each handshake
+
+``clk`` stands in the middle of the north edge, so that the tree's root stands
+over the middle of the die. The constraints drive both clock pins with a
+BUFx2, so the chip's clock driver should give an edge at least as sharp.
+
+The insertion delay is the mean clock arrival at the top's registers, counted
+from the pin, midway between the early and the late arrival as sign-off
+measures it. The top's tree reaches each lane's clock pin early by the lane's
+own insertion delay (last row), so that the lanes' registers are balanced
+with the top's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - Insertion delay (ps)
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk``, the top's registers
+     - 444.7
+     - 321.9
+     - 252.3
+     - make-signoff-1
+   * - ``pclk``, the APB registers
+     - 365.0
+     - 264.1
+     - 206.4
+     - make-signoff-1
+   * - ``clk``, a lane's registers after the lane's pin
+     - 248.2
+     - 175.8
+     - 134.8
+     - make-signoff-1
+
+The port budgets of the cluster's streams count from one register of the
+engine, the one whose clock arrival is nearest the mean at every corner. The
+constraints name it with ``-reference_pin`` in every ``set_input_delay`` and
+``set_output_delay`` of the stream ports. In this layout it is
+``g_slice[3].u_merge.first_written[32]$_SDFF_PP0_``, and the APB ports count
+from ``u_apb.u_regs.cfg_bundle[34]$_DFF_P_`` on ``pclk``. The budgets are, in
+func mode:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Budget outside
+     - Counted from
+   * - ``tri_data``, ``tri_valid``, ``cov_ready`` (inputs)
+     - 356 ps, hold 0 ps
+     - the reference register's clock
+   * - ``tri_ready``, ``cov_data``, ``cov_valid`` (outputs)
+     - 400 ps, hold 0 ps
+     - the reference register's clock
+   * - APB inputs and outputs
+     - 5 ns each way, hold 0 ps
+     - the reference register of ``pclk``
+
+Each stream port is driven by a BUFx2 and loaded with 4 fF, and each APB output
+with 10 fF. The budgets hold when the cluster's registers see the clock at the
+same time as the engine's port registers. For example, at SS the chip delivers
+``clk`` to the engine's pin 444.7 ps ahead of its arrival at the cluster's
+registers (321.9 ps at TT, 252.3 ps at FF). The port registers sit within 9.6
+ps of the mean at every corner, where sign-off allows 44.45 ps (5% of the
+period).
+
+``pclk`` is asynchronous to ``clk``. Every crossing is a toggle handshake
+through a two-flop synchronizer on the receiving side (settings, counter
+snapshot and CLEAR), and its data are held until the acknowledge returns. The
+constraints bound each crossing path to one core period (889 ps) and check no
+hold across it, so the chip needs no phase relation between the clocks.
+
+In shift mode both clocks run at 10 ns (100 MHz) with ``scan_en`` and
+``test_mode`` at 1, and the scan ports have 5 ns each way. Chains never mix
+clocks, so the tester can drive ``clk`` and ``pclk`` from one shift clock.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
+active low and asynchronous at the pin. Each is sampled by a two-flop
+synchronizer in each domain, so it asserts and releases on a clock edge, and
+the wire from each pin to its first stages is bounded to one core period. Each
+reset must be held low for at least 4 ``pclk`` periods and 8 ``clk`` periods,
+which is 40 ns at the nominal clocks. The rules are in the specification
+(Evia-COV coverage engine specification, section Resets) and the interface
+document (Evia-COV interface, section Where requests meet).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Reset alone
+     - Effect
+     - First access after it
+   * - ``rst_n``
+     - All work in flight is lost. ``tri_ready`` and ``cov_valid`` fall at a
+       ``clk`` edge two or three cycles after ``rst_n`` falls, then the core
+       clears. The APB settings keep their values and are sent to the core
+       again, and the counters read 0. A pending counter read or CLEAR
+       completes with PSLVERR.
+     - A setting can be accessed in the first ``pclk`` cycle. A counter read
+       or CLEAR completes with PSLVERR until the APB side's synchronizer has
+       seen the reset end (two ``pclk`` edges), and normally after that.
+   * - ``presetn``
+     - The APB registers return to their reset values and are sent to the
+       core, which keeps working on the batches it holds. ``tri_ready`` stays
+       low from the synchronized reset until the settings arrive. The
+       counters are not cleared. A pending access is abandoned.
+     - Any access in the first ``pclk`` cycle after ``presetn`` rises.
+
+After either reset ``tri_ready`` rises within 16 ``pclk`` periods once both
+resets have ended. The engine bench checks all of this with each reset held for
+exactly the minimum (its runs ``reset_core``, ``reset_apb`` and
+``reset_both``), and each passed in sign-off's runs on the RTL and on the final
+netlist (run make-signoff-1). With ``test_mode`` at 1 both resets bypass their
+synchronizers, and ``tri_ready`` and ``cov_valid`` fall at the next ``clk``
+edge.
+
+Test
+----
+
+Scan is full. Every flop is a scan flop (SDFHx1 or larger), swapped in after
+the floorplan and stitched by location after the first global placement.
+``scan_en`` at 1 selects shift and opens every clock gate, and ``test_mode``
+at 1 takes the resets past their synchronizers. Both are 0 in functional
+mode. The chains are 21 bits of ``scan_in`` and ``scan_out``, and each lane's
+four scan pins stand over that lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 12 14 28
+
+   * - Chain
+     - Through
+     - Clock
+     - Flops
+     - Out against in
+   * - 0, 2, 4 ... 14
+     - lane 0 to 7, the lane's chain 0 (bit ``2k`` for lane ``k``)
+     - ``clk``
+     - 1,496 each
+     - the same
+   * - 1, 3, 5 ... 15
+     - lane 0 to 7, the lane's chain 1 (bit ``2k + 1``)
+     - ``clk``
+     - 1,497 each
+     - inverted
+   * - 16
+     - top core logic
+     - ``clk``
+     - 4,825
+     - inverted
+   * - 17
+     - top core logic
+     - ``clk``
+     - 4,831
+     - inverted
+   * - 18
+     - top core logic
+     - ``clk``
+     - 4,825
+     - inverted
+   * - 19
+     - top core logic
+     - ``clk``
+     - 4,826
+     - the same
+   * - 20
+     - APB registers and their handshake halves
+     - ``pclk``
+     - 131
+     - inverted
+
+The lengths and polarities are traced from the final netlists, and a shift
+simulation of the final netlists passes a pattern through every chain. The
+longest chain, 4,831 flops, loads in 48.3 us at 100 MHz. The stitch keeps each
+synchronizer's two stages together in one chain. Only shift is a timed mode,
+and a capture cycle at speed (889 ps, ``test_mode`` at 1) is not.
+
+Timing views
+------------
+
+The timer writes the hand-off constraints after it has read the committed
+ones in a session of the final layout, at the slow corner with sign-off's
+extraction and propagated clocks. They are in ps and fF, source no script and
+read no mode variable, so any timer reads them alone. The clocks keep their
+BUFx2 driver, and the stream ports' budgets name their reference register. A
+check fails the hand-off on a file that sources a script, reads the mode,
+lacks a clock or leaves a clock pin undriven.
+
+``make handoff-readback`` then times each level, mode and corner in a fresh
+session from the hand-off netlist, extraction and constraints alone (with the
+lane's Liberty view for the top) and sets the worst setup and hold slack
+beside sign-off's in ``readback.txt``. On the final layout the read-back of
+func mode came within 2 ps of sign-off, with 54.9 ps of setup at SS and
+9.7 ps of hold at FF against sign-off's 56.0 and 11.6 ps.
+
+The top's views time each lane through its Liberty model. Timed flat, with
+the eight routed lanes and their own extraction, the top has 19.0 ps of setup
+at SS and 12.3 ps of hold at FF in func (run make-signoff-1). The worst path
+is then inside a lane (lane 6, stage 2 to stage 3), whose registers see the
+top's clock tree and its derates as well as the lane's own. In the lane's
+own sign-off the worst setup is 24.8 ps.
+
+Not covered
+-----------
+
+- The memories are the kit's stand-ins. They have a typical Liberty view
+  only, so power, drop and every arc through them are estimates, and they have
+  no layout. Real memories must fit their outlines and pins, and their layout
+  must be merged into the GDS.
+- The kit has no LVS deck. Sign-off traced the GDS's metal and vias to every
+  pin and supply, and extracted no device.
+- The kit has no sign-off DRC deck. The flow's deck ran on a sample of the
+  die (288 of its 1,440 windows of 10 um, run make-signoff-1), and markers of
+  the 14 rules that the kit's own blocks also break were not judged. There is
+  no metal fill, so no density rule was checked.
+- The kit has no antenna rules, so no antenna check was made.
+- The kit has one set of RC rules, so the slow and fast corners share one
+  extraction.
+- No crosstalk or noise analysis was run.
+- Glitch power is not counted, because the activity comes from a simulation
+  without cell delays. The Liberty views carry no power.
+- The drop is static, with the supplies ideal at the M9 straps. Dynamic drop
+  and current density were not checked.
+- The clock crossings were checked for structure only. Pulse widths and the
+  stability of the handshake data are left to the bench, and shift mode was
+  not searched.
+- No ATPG patterns or fault coverage come with the chains. Shift through all
+  21 chains is simulated on the final netlist.
