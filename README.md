@@ -16,89 +16,94 @@ APB block and 16 SRAM macros. The specification is in
 
 ## Status
 
-The lane is **signed off**: `signoff run signoff/cov_lane.toml` gives SIGNOFF
-PASS on the routed lane (run lane-route, commit `be2b55f`, repeated on the
-same layout at `0582f62`). The top is **not signed off**. Its first whole run
-failed six checks (run top-route); on the final layout (run top-final) every
-check that finished passed, 24 of them, and the run was stopped before drc,
-mutants, levels and goals had ended. A separate `--only drc` run of the final top passed (288 of 1,440 windows,
-as the command samples a die this size). The
-`record` row of the top is still missing, so `signoff/pending` lists it. RTL
-is frozen at commit `163d0a5`; a later RTL change needs a reason from a
-report, a review or a failing test. Figures below name the run in
-[runs/](runs/README.rst) that produced them.
+Both levels and flat timing across the hierarchy are **signed off**. One
+clean `make signoff` (run [make-signoff-1](runs/make-signoff-1.rst), a clone
+of commit `52f1c4c` with an empty `build/`, 46 minutes) rebuilt both levels
+from the RTL to GDS and gave SIGNOFF PASS for `cov_lane` (27 checks passed)
+and for `cov_engine` (29 passed), and every one of the project's own scripts
+passed on the routed layouts. Its figures are recorded in
+[runs/signoff.csv](runs/signoff.csv) (commit `fe3428a`). `signoff/pending` is
+empty. Every figure below comes from that run unless the row names another.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 889 ps at SS with OCV and 27 ps uncertainty | lane +24.8 ps, top +7.3 ps (sign-off's slack reports, func, SS) | lane-route, top-final |
-| Hold | SS and FF, 8 ps uncertainty | lane +13.3 ps, top +12.0 ps (FF) | lane-route, top-final |
-| Flat timing across the hierarchy | no negative slack | setup +11.4 ps (func, SS), hold +9.0 ps (FF), top and eight routed lanes with their parasitics | top-final |
-| Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | bench `workload` |
-| Throughput, one lane per pair, one pixel | at least 4000 | 4000 | bench `workload` |
-| Region drain | at most 256 cycles | 256 | bench `workload` |
-| Back-to-back regions | reported | 3820 | bench `workload` |
-| Random tiles | reported | 1926 | bench `workload` |
-| Lane latency | constant, at most 13 cycles | 5, constant (routed lane) | lane-route |
-| Stage balance | every stage 0 to 178 ps, routed lane | 24.8 to 34.2 ps | lane-route |
-| Lane register fanout | at most 24 loads | 22 (routed lane) | lane-route |
-| SLVT share | at most 32% per level | 0% at both levels | lane-route, top-final |
-| Static IR per rail | 1.0% lane, 1.5% top | lane 0.205%; top 1.15% VDD, 1.09% VSS (6.5% on the first grid) | lane-route, top-final |
-| Power at TT | | lane 13.25 mW; top 241.3 mW with eight lanes and the memories' allowances | lane-route, top-final |
-| Starting utilization | 58% lane, 53% top | 57.3%, 53.0% at the floorplan | lane-fanout, top-place-3 |
-| Outline | top 1.6:1, long edge south | top die 473.04 x 298.62 um, core 470.88 x 294.30 um; lane die 47.682 x 131.760 um, core 46.602 x 129.600 um | top-place-3, lane-fanout |
+| Core clock, setup | 889 ps at SS with 5% OCV and 27 ps uncertainty | lane +24.8 ps, top +56.0 ps (func, SS) | make-signoff-1 |
+| Hold | SS, TT and FF, 8 ps uncertainty | lane +13.3 ps, top +11.6 ps (FF) | make-signoff-1 |
+| Shift mode (10 ns) | no negative slack | lane +4,652 ps, top +601 ps setup (SS); hold as func | make-signoff-1 |
+| Flat timing across the hierarchy | no negative slack | func setup +19.0 ps (SS), hold +12.3 ps (FF); shift +596.3 / +12.3 ps | make-signoff-1 |
+| Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | make-signoff-1 (bench `workload`) |
+| Throughput, one lane per pair, one pixel | at least 4000 | 4000 | make-signoff-1 |
+| Region drain | at most 256 cycles | 256 | make-signoff-1 |
+| Back-to-back regions, random tiles | reported | 3820, 1926 | make-signoff-1 |
+| Every bank writes every window cycle, no credit wait | checked by the workload run | 384 cycles, 3,072 bank writes, 0 faults (RTL and synthesized netlists, own checks) | make-signoff-1 |
+| Lane latency | constant, at most 13 cycles | 5, constant (routed lane) | make-signoff-1 |
+| Stage balance | every stage 0 to 178 ps, routed lane | 24.8 to 34.2 ps | make-signoff-1 |
+| Lane register fanout | at most 24 loads | 22 (routed lane) | make-signoff-1 |
+| SLVT share | at most 32% per level | 0% at both levels | make-signoff-1 |
+| Static IR per rail | 1.0% lane, 1.5% top, 2.5% in all | lane 0.21% VDD, 0.22% VSS; top 1.19% VDD, 1.11% VSS (estimates: typical-only memory models) | make-signoff-1 |
+| Power at TT | reported | lane 6.43 mW (`sustained` case, records 48 to 432); top 195.4 mW with eight lanes and the memories' allowances (balanced window, beats 48 to 432; estimate) | make-signoff-1 |
+| Outline | lane at most 6,300 um2, top at most 141,500 um2, 1.6:1 | lane 47.682 x 131.760 um (6,282.6 um2); top 473.04 x 298.62 um (141,291 um2 as sign-off measures it) | make-signoff-1 |
+| Starting utilization | 58% lane, 53% top | 57.3%, 53.0% at the floorplan; lane 63.5% routed | lane-fanout, top-place-3 |
 | Lane channels | at most 10 um | 9.99 um, no cells | top-place-3 |
-| Cells | about 24,000 per lane, 16,000 top | 22,926 per lane, 46,084 top (synthesis); 229,462 in all | lane-route, top-route |
-| DRC, LVS | sign-off | lane clean; top LVS clean; top DRC 687 markers on the first grid, 0 on the final grid | lane-route, top-route, top-final |
-
-Clock-path slew is not limited in the constraints, so no slew script is
-needed beyond the sign-off's own clock checks.
+| Cells | about 24,000 per lane, 16,000 top | 22,926 per lane, 46,826 top (synthesis); 230,204 in all | make-signoff-1 |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 100% / 100%, top 100% / 90% | make-signoff-1 |
+| DRC, LVS | sign-off | clean at both levels | make-signoff-1 |
 
 ## Closed and open
 
-Closed: specification, interface and review table; reference model and
-generated cases; RTL of every unit at full size, frozen; self-checking benches
-of the engine and the lane, with coverage and mutants passing at both levels;
-constraints by mode; synthesis, floorplan, macro and pin placement, power
-grid, scan swap and stitching, clock trees, routing and GDS of both levels;
-the lane's whole sign-off; the top's crossings, IR drop and grid DRC fixed on
-its final layout; flat timing across the hierarchy; scan shift and
+Closed: specification, interface and review table (three rounds); reference
+model and generated cases; RTL of every unit at full size; self-checking
+benches of the engine and the lane with coverage and mutants at both levels,
+and the balanced-window checks as own checks; constraints by mode; synthesis,
+floorplan, macro and pin placement, power grid, scan swap and stitching, clock
+trees, routing and GDS of both levels; the sign-off of both levels from one
+clean `make signoff`; flat timing across the hierarchy; scan shift and
 four-state reset simulations; the lane's latency, stage-balance and fanout
 figures; the hand-off views (`make handoff`).
 
-Open: a whole sign-off of the final top that runs to its end (mutants, levels
-and goals were cut off; drc passed in a run of its own, and the top's mutants
-pass in CI on the same RTL),
-the top's `record` row, and these weaknesses:
+Known weaknesses:
 
-- ROWS stays at 8, the planned value, which gave 22,926 cells per lane, the
-  nearest to the 24,000 estimate; ROWS = 4 was not built.
-- The top's own size is 46,084 cells against a plan of 16,000, under the
-  sign-off bound of 48,000; the merge queues and the drain buffer dominate.
-- "No lane waits for a credit" and "every bank writes every cycle" are not
-  visible at the ports, so the committed bench checks them only through the
-  throughput figures and `tri_ready`.
-- Power comes from the whole workload run, not from the balanced window, and
-  each lane counts with its own `random` run.
-- Mutant survivors that remain are listed in
-  [runs/bench-1.rst](runs/bench-1.rst).
+- The top is 46,826 cells against a plan of 16,000; the eight merge queues
+  (sized for the credit loop) and the drain buffer take 29,314 of them, as
+  the specification's Sizes section derives.
+- Two mutants of the top survive, both resets of power-only enables
+  (`s4_edge_valid` in a lane, `bank_read_enable` in a merge) that no port
+  shows.
+- The balanced-window checks are bound into the lanes and banks, which the
+  sign-off bench may not do, so they run as own checks (RTL in CI, the
+  synthesized netlists in `make signoff`), not inside sign-off's gate-level
+  runs. The lane check sees a missing record at a lane's input, which a
+  credit wait and an empty prefetch buffer both cause.
+- Power, IR and paths through the memories rest on the memories' typical-only
+  models and the specification's allowances, so they are estimates.
+- ROWS stays at 8, the planned value; ROWS = 4 was not built.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 17 minutes on this
-machine). It checks the model and the generated cases, runs both benches
-through sign-off with coverage and mutants, takes the lane through placement
-with its flow checks and its equivalence with the RTL, runs the early
-sign-off of both levels, and runs the project's own checks, each also on a
-bad input.
+The test command is `make ci` (what `.ci/run` calls; 15 min 22 s on a clean
+clone of `b4c3a51`). It checks the model and the generated cases, runs both
+benches through sign-off with coverage and mutants, takes the lane through
+placement with its flow checks and its equivalence with the RTL, runs the
+early sign-off of both levels, and runs the project's own checks, each also
+on a bad input: among them the product-bit cases on a forced copy of the RTL
+and the balanced-window checks.
 
-`make signoff` rebuilds both levels to GDS, runs the sign-off of each, the
-project's own checks on the routed layouts and flat timing. `make handoff`
-gathers the views for integration in `build/handoff`. Other targets:
-`make place-<level>`, `make final-<level>`, `make timing-<level>`,
-`make lane-views`, `make pin-order`, `make flat-timing`,
-`make stage-slack-cov_lane`, `make latency-cov_lane`, `make fanout-cov_lane`,
-`make slvt-<level>`, `make scan-sim-<level>`, `make xcheck-<level>`
-(`STAGE=final` for the routed layouts).
+`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off of
+each, the project's own scripts on the routed layouts (stage balance,
+latency, fanout, SLVT share, equivalence, flow checks, scan shift, four-state
+reset, the balanced window on the synthesized netlists), flat timing and the
+power of each corner. It took 46 minutes from an empty `build/`.
+`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
+`SIGNOFF_FLAGS=--release` applies the release bars; `make release` applies
+them to a build that `make signoff` has judged. `make handoff` gathers the
+views for integration in `build/handoff`, and `make handoff-readback` times
+each level again from those files alone beside sign-off's figures. Other
+targets: `make place-<level>`, `make final-<level>`, `make timing-<level>`,
+`make lane-views`, `make pin-order`, `make flat-timing`, `make corner-power`,
+`make cells-by-unit`, `make balanced-window`, `make stage-slack-cov_lane`,
+`make latency-cov_lane`, `make fanout-cov_lane`, `make slvt-<level>`,
+`make scan-sim-<level>`, `make xcheck-<level>` (`STAGE=final` for the routed
+layouts) and `make pictures`.
 
 The project needs the `signoff` command (the sign-off of both levels, with the
 locked limits in `signoff/*.limits.toml`), OpenROAD-flow-scripts with its
