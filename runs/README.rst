@@ -152,6 +152,16 @@ figure.
      - 0
      - 0
      - 46,826 cells, IR 1.19%, 195.4 mW
+   * - `release-1 <release-1.rst>`_
+     - f542c40
+     - both
+     - clean make signoff with the release bars: SIGNOFF PASS at both levels, figures equal to make-signoff-1
+     - +24.8 / +56.0
+     - 0
+     - +13.3 / +11.6 (FF)
+     - 0
+     - 0
+     - hand-off read back within 2 ps
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
