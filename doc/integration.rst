@@ -486,7 +486,17 @@ session from the hand-off netlist, extraction and constraints alone (with the
 lane's Liberty view for the top) and sets the worst setup and hold slack
 beside sign-off's in ``readback.txt``. On the final layout the read-back of
 func mode came within 2 ps of sign-off, with 54.9 ps of setup at SS and
-9.7 ps of hold at FF against sign-off's 56.0 and 11.6 ps.
+9.7 ps of hold at FF against sign-off's 56.0 and 11.6 ps. One file per mode
+serves both corners, and its reference register was chosen at the slow
+corner, which costs the top's fast hold those 1.9 ps.
+
+The read-back ran in the place-and-route tool's timer. A trial in the stock
+OpenSTA (3.1.0) agreed in func mode within 0.05 ps on the lane, but in shift
+mode its case analysis on ``scan_en`` dropped paths that sign-off keeps (such
+as ``s6_mask[30]`` to ``out_mask[30]``), and it read 9,549 ps of setup
+against sign-off's 4,652 ps. We have not found the cause, so a chip timer's
+shift-mode figures should be compared with ``readback.txt`` before they are
+trusted.
 
 The top's views time each lane through its Liberty model. Timed flat, with
 the eight routed lanes and their own extraction, the top has 19.0 ps of setup

@@ -16,38 +16,43 @@ APB block and 16 SRAM macros. The specification is in
 
 ## Status
 
-Both levels and flat timing across the hierarchy are **signed off**. One
-clean `make signoff` (run [make-signoff-1](runs/make-signoff-1.rst), a clone
-of commit `52f1c4c` with an empty `build/`, 46 minutes) rebuilt both levels
-from the RTL to GDS and gave SIGNOFF PASS for `cov_lane` (27 checks passed)
-and for `cov_engine` (29 passed), and every one of the project's own scripts
-passed on the routed layouts. Its figures are recorded in
-[runs/signoff.csv](runs/signoff.csv) (commit `fe3428a`). `signoff/pending` is
-empty. Every figure below comes from that run unless the row names another.
+**Release 1.0.** Both levels and flat timing across the hierarchy are signed
+off. A clean `make signoff SIGNOFF_FLAGS=--release` (run
+[release-1](runs/release-1.rst), a clone of commit `f542c40` with an empty
+`build/`, 48 minutes) rebuilt both levels from the RTL to GDS and gave
+SIGNOFF PASS with the release bars for `cov_lane` (28 checks passed) and for
+`cov_engine` (30 passed), and every one of the project's own scripts passed on
+the routed layouts. The closure run before it (run
+[make-signoff-1](runs/make-signoff-1.rst), commit `52f1c4c`) gave the same
+figures and wrote them to [runs/signoff.csv](runs/signoff.csv) (commit
+`fe3428a`). `signoff/pending` is empty. Later commits change only documents.
+The figures below are release-1's. Power, IR drop and the paths through the
+memories rest on the memories' typical-only models and the specification's
+allowances, so they are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 889 ps at SS with 5% OCV and 27 ps uncertainty | lane +24.8 ps, top +56.0 ps (func, SS) | make-signoff-1 |
-| Hold | SS, TT and FF, 8 ps uncertainty | lane +13.3 ps, top +11.6 ps (FF) | make-signoff-1 |
-| Shift mode (10 ns) | no negative slack | lane +4,652 ps, top +601 ps setup (SS); hold as func | make-signoff-1 |
-| Flat timing across the hierarchy | no negative slack | func setup +19.0 ps (SS), hold +12.3 ps (FF); shift +596.3 / +12.3 ps | make-signoff-1 |
-| Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | make-signoff-1 (bench `workload`) |
-| Throughput, one lane per pair, one pixel | at least 4000 | 4000 | make-signoff-1 |
-| Region drain | at most 256 cycles | 256 | make-signoff-1 |
-| Back-to-back regions, random tiles | reported | 3820, 1926 | make-signoff-1 |
-| Every bank writes every window cycle, no credit wait | checked by the workload run | 384 cycles, 3,072 bank writes, 0 faults (RTL and synthesized netlists, own checks) | make-signoff-1 |
-| Lane latency | constant, at most 13 cycles | 5, constant (routed lane) | make-signoff-1 |
-| Stage balance | every stage 0 to 178 ps, routed lane | 24.8 to 34.2 ps | make-signoff-1 |
-| Lane register fanout | at most 24 loads | 22 (routed lane) | make-signoff-1 |
-| SLVT share | at most 32% per level | 0% at both levels | make-signoff-1 |
-| Static IR per rail | 1.0% lane, 1.5% top, 2.5% in all | lane 0.21% VDD, 0.22% VSS; top 1.19% VDD, 1.11% VSS (estimates: typical-only memory models) | make-signoff-1 |
-| Power at TT | reported | lane 6.43 mW (`sustained` case, records 48 to 432); top 195.4 mW with eight lanes and the memories' allowances (balanced window, beats 48 to 432; estimate) | make-signoff-1 |
-| Outline | lane at most 6,300 um2, top at most 141,500 um2, 1.6:1 | lane 47.682 x 131.760 um (6,282.6 um2); top 473.04 x 298.62 um (141,291 um2 as sign-off measures it) | make-signoff-1 |
-| Starting utilization | 58% lane, 53% top | 57.3%, 53.0% at the floorplan; lane 63.5% routed | lane-fanout, top-place-3 |
-| Lane channels | at most 10 um | 9.99 um, no cells | top-place-3 |
-| Cells | about 24,000 per lane, 16,000 top | 22,926 per lane, 46,826 top (synthesis); 230,204 in all | make-signoff-1 |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 100% / 100%, top 100% / 90% | make-signoff-1 |
-| DRC, LVS | sign-off | clean at both levels | make-signoff-1 |
+| Core clock, setup | 889 ps at SS with 5% OCV and 27 ps uncertainty | lane +24.8 ps, top +56.0 ps (func, SS) | release-1, `f542c40` |
+| Hold | SS, TT and FF, 8 ps uncertainty | lane +13.3 ps, top +11.6 ps (FF) | release-1, `f542c40` |
+| Shift mode (10 ns) | no negative slack | lane +4,652 ps, top +601 ps setup (SS); hold as func | release-1, `f542c40` |
+| Flat timing across the hierarchy | no negative slack | func setup +19.0 ps (SS), hold +12.3 ps (FF); shift +596.3 / +12.3 ps | release-1, `f542c40` |
+| Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | release-1, `f542c40` (bench `workload`) |
+| Throughput, one lane per pair, one pixel | at least 4000 | 4000 | release-1, `f542c40` |
+| Region drain | at most 256 cycles | 256 | release-1, `f542c40` |
+| Back-to-back regions, random tiles | reported | 3820, 1926 | release-1, `f542c40` |
+| Every bank writes every window cycle, no credit wait | checked by the workload run | 384 cycles, 3,072 bank writes, 0 faults (RTL and synthesized netlists, own checks) | release-1, `f542c40` |
+| Lane latency | constant, at most 13 cycles | 5, constant (routed lane) | release-1, `f542c40` |
+| Stage balance | every stage 0 to 178 ps, routed lane | 24.8 to 34.2 ps | release-1, `f542c40` |
+| Lane register fanout | at most 24 loads | 22 (routed lane) | release-1, `f542c40` |
+| SLVT share | at most 32% per level | 0% at both levels | release-1, `f542c40` |
+| Static IR per rail | 1.0% lane, 1.5% top, 2.5% in all | lane 0.21% VDD, 0.22% VSS; top 1.19% VDD, 1.11% VSS (estimates: typical-only memory models) | release-1, `f542c40` |
+| Power at TT | reported | lane 6.43 mW (`sustained` case, records 48 to 432); top 195.4 mW with eight lanes and the memories' allowances (balanced window, beats 48 to 432; estimate) | release-1, `f542c40` |
+| Outline | lane at most 6,300 um2, top at most 141,500 um2, 1.6:1 | lane 47.682 x 131.760 um (6,282.6 um2); top 473.04 x 298.62 um (141,291 um2 as sign-off measures it) | release-1, `f542c40` |
+| Starting utilization | 58% lane, 53% top | 57.3%, 53.0% at the floorplan; lane 63.5% routed | lane-fanout `7e6594a`, top-place-3 `7e6594a` |
+| Lane channels | at most 10 um | 9.99 um, no cells | top-place-3, `7e6594a` |
+| Cells | about 24,000 per lane, 16,000 top | 22,926 per lane, 46,826 top (synthesis); 230,204 in all | release-1, `f542c40` |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 100% / 100%, top 100% / 90% | release-1, `f542c40` |
+| DRC, LVS | sign-off | clean at both levels | release-1, `f542c40` |
 
 ## Closed and open
 
@@ -59,7 +64,11 @@ floorplan, macro and pin placement, power grid, scan swap and stitching, clock
 trees, routing and GDS of both levels; the sign-off of both levels from one
 clean `make signoff`; flat timing across the hierarchy; scan shift and
 four-state reset simulations; the lane's latency, stage-balance and fanout
-figures; the hand-off views (`make handoff`).
+figures; the hand-off views with constraints of each mode read back within
+2 ps of sign-off (`make handoff`, `make handoff-readback`), power per corner
+and the integration notes; release 1.0 (run release-1).
+
+Nothing is open: `signoff/pending` is empty and no target is missed.
 
 Known weaknesses:
 
@@ -77,11 +86,18 @@ Known weaknesses:
 - Power, IR and paths through the memories rest on the memories' typical-only
   models and the specification's allowances, so they are estimates.
 - ROWS stays at 8, the planned value; ROWS = 4 was not built.
+- The smallest setup margin on the chip is inside a lane: +24.8 ps in the
+  lane's own sign-off and +19.0 ps in flat timing with the top's tree.
+- Sign-off's DRC deck runs on 288 of the top's 1,440 windows, and the kit has
+  no LVS deck for devices, no antenna rules and one set of RC rules.
+- The stock OpenSTA read the lane's shift mode differently from sign-off in a
+  trial (paths dropped under `scan_en` case analysis); the cause was not
+  found. The integration notes say so.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 15 min 22 s on a clean
-clone of `b4c3a51`). It checks the model and the generated cases, runs both
+The test command is `make ci` (what `.ci/run` calls; 14 min 41 s on a clean
+clone of `f542c40`). It checks the model and the generated cases, runs both
 benches through sign-off with coverage and mutants, takes the lane through
 placement with its flow checks and its equivalence with the RTL, runs the
 early sign-off of both levels, and runs the project's own checks, each also
