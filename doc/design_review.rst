@@ -227,8 +227,9 @@ the power figures rest on.
      - The worst class was the lanes' scan inputs, whose ports stood up to
        204 um off their lane pins, with the clock port anchored to an SRAM
        clock pin in the east. Each lane's scan pins now sit over the lane and
-       ``clk`` at mid-edge, which takes 55 ps off the registers' latency.
-     - run top-margin; sign-off ``slack`` of the top
+       ``clk`` at mid-edge, which takes 61 ps off the registers' latency at
+       SS. Sign-off's setup at SS went from +7.3 to +56.0 ps.
+     - runs top-margin, make-signoff-1; sign-off ``slack`` of the top
    * - T5
      - The landing script named the flow's tools outside ``tools/``.
      - low
