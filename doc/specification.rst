@@ -381,9 +381,12 @@ in every cycle of the window.
        a pair go to one lane (tiles (0,0), (1,0), (0,1), (1,1))
      - at least 4000
 
-The workload run also checks that no lane waits for a credit, that every bank
-writes in every cycle of the window, and that ``tri_ready`` never falls inside
-it. Its activity gives the power figures.
+The workload run also checks that ``tri_ready`` never falls inside the
+window. With checkers bound to the lanes and banks (``make balanced-window``,
+kept outside the sign-off bench, which may not reach inside the design), the
+same run checks that every bank writes in every cycle of the window and that
+each lane takes a record every other cycle, so that no lane waits for a
+credit. Its activity in the window gives the top's power figures.
 
 Clocks, resets and modes
 ------------------------

@@ -567,8 +567,9 @@ Outcome
 Both parts went into the flow at commit ``81e06bc``. The top rebuilt from its
 synthesized database with them (``make final-cov_engine``, 2 min 9 s) gave
 the trial's figures again: setup +51.8 ps at SS and +241.7 ps at FF, hold
-+37.4 ps at SS and +12.3 ps at FF in func, global route +48.4 ps. Sign-off's
-figures for the new layout come from the clean ``make signoff`` (run
-make-signoff-1). The change moves the north pin order, which is part of the
++37.4 ps at SS and +12.3 ps at FF in func, global route +48.4 ps. Sign-off of
+the new layout in the clean ``make signoff`` (run make-signoff-1) read
++56.0 ps of setup at SS (was +7.3), +11.6 ps of hold at FF, and a mean clock
+arrival of 444.7 ps at SS (was 506.1). The change moves the north pin order, which is part of the
 hand-off. A lag on the lanes' clock pins, which would buy the scan inputs
 margin without moving pins, was not tried.
