@@ -21,6 +21,7 @@
     "rtl/cov_lane_products.sv",
     "rtl/cov_merge.sv",
     "rtl/cov_reset.sv",
+    "rtl/cov_revision.sv",
     "rtl/reset_bypass.sv",
     "rtl/sync_2ff.sv"
   ],

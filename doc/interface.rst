@@ -199,11 +199,12 @@ clear afterwards.
 APB timing
 ----------
 
-Accesses follow APB3. Settings (CTRL, REGION, BIN_LIMIT, BATCH_LIMIT) complete
-with ``pready`` high in the access phase's first cycle. Counter reads and
-CLEAR writes wait for the snapshot or clear handshake with the core and take
-about 4 to 8 ``pclk`` cycles; ``pready`` is low meanwhile. A read of a setting
-returns the value last written, even before the core holds it.
+Accesses follow APB3. Settings (CTRL, REGION, BIN_LIMIT, BATCH_LIMIT) and
+REVISION complete with ``pready`` high in the access phase's first cycle.
+Counter reads and CLEAR writes wait for the snapshot or clear handshake with
+the core and take about 4 to 8 ``pclk`` cycles; ``pready`` is low meanwhile.
+A read of a setting returns the value last written, even before the core holds
+it.
 
 Where requests meet
 -------------------

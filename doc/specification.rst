@@ -530,12 +530,24 @@ read through a snapshot handshake.
      - RO
      - 0
      - [23:0] ``prim_id`` of the last record that took an index
+   * - 0x03C
+     - REVISION
+     - RO
+     - 0x0C0E0101
+     - [31:16] engine code 0x0C0E, [15:8] major, [7:0] minor revision
 
 Counters are 32 bits and wrap. A write of a value outside a setting's range, a
 write to a read-only register and any access to an unlisted address complete
 with PSLVERR and change nothing; reads then return 0. Counter reads and CLEAR
 writes are core-side accesses: they complete with PSLVERR while the core is in
 reset.
+
+REVISION is held in tie cells in the APB block, not in registers, so a read
+returns it in the access phase's first cycle like a setting, also while the
+core is in reset and right after either reset. It reads 0x0C0E0101 in release
+1.1. Each bit has a tie-high and a tie-low cell of its own, so a later mask
+revision changes it by metal and vias alone (see the integration notes,
+section ECOs).
 
 Memories
 --------

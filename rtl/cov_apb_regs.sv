@@ -42,6 +42,7 @@ module cov_apb_regs
   localparam logic [9:0] WORD_REGION = 10'h001;
   localparam logic [9:0] WORD_BIN_LIMIT = 10'h002;
   localparam logic [9:0] WORD_BATCH_LIMIT = 10'h003;
+  localparam logic [9:0] WORD_REVISION = 10'h00f;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -87,6 +88,13 @@ module cov_apb_regs
   logic [8:0] bin_limit;
   logic [15:0] batch_limit;
 
+  // revision code from tie cells
+  logic [31:0] revision;
+
+  cov_revision u_revision (
+    .code(revision)
+  );
+
   // access decode
   logic [9:0] word;
   logic is_counter;
@@ -123,6 +131,10 @@ module cov_apb_regs
         setting_value = {16'd0, batch_limit};
         setting_write = pwrite;
         access_error = pwrite && (pwdata == 32'd0 || pwdata > 32'd65535);
+      end
+      WORD_REVISION: begin
+        setting_value = revision;
+        access_error = pwrite;
       end
       default: begin
         access_error = ~is_counter | pwrite;

@@ -21,4 +21,9 @@ package cov_pkg;
 
   localparam logic [INDEX_BITS-1:0] NO_TRIANGLE = 16'hffff;
 
+  // REVISION register: engine code, major, minor
+  localparam logic [15:0] ENGINE_CODE = 16'h0c0e;
+  localparam logic [7:0] REVISION_MAJOR = 8'd1;
+  localparam logic [7:0] REVISION_MINOR = 8'd1;
+
 endpackage
