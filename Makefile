@@ -14,7 +14,7 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
 
 # Hook scripts that both levels share
 FLOW_HOOKS = flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
-             flow/common/repair_mode.tcl flow/common/post_cts.tcl
+             flow/common/repair_mode.tcl flow/common/post_cts.tcl flow/common/spare_cells.tcl
 
 LANE_RTL ?= rtl/cov_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/cov_lane*.sv))
 ENGINE_RTL ?= rtl/cov_pkg.sv $(filter-out rtl/cov_pkg.sv,$(sort $(wildcard rtl/*.sv)))
@@ -203,10 +203,15 @@ build/cov_lane/cov_lane_typical.lib build/cov_lane/cov_lane_fast.lib: build/cov_
 	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
 	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
-# The floorplan check must fail on a known bad layout
+# The floorplan check must fail on a pin moved to the wrong edge, and on a
+# lane without half of its spare groups
 check-cases: build/cov_lane/3_place.def
 	! CASE=tests/cases/floorplan_check/lane_pin_north.tcl DEF=$< STAGE=place LEVEL=cov_lane \
 	  $(call pnr_script,scripts/floorplan_check.tcl)
+	! CASE=tests/cases/floorplan_check/spares_removed.tcl DEF=$< STAGE=place LEVEL=cov_lane \
+	  $(call pnr_script,scripts/floorplan_check.tcl) > build/cov_lane/spares_removed.log
+	grep "FAIL: spares .* (target 1.0 to 2.0%)" build/cov_lane/spares_removed.log
+	grep "FAIL: every register within 30.0 um of a spare group" build/cov_lane/spares_removed.log
 
 
 # Checks after placement

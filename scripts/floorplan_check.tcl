@@ -9,11 +9,12 @@ set platform $::env(FLOW_HOME)/platforms/asap7
 set targets(cov_lane) {
   utilization 58.0 aspect 2.78 aspect_tolerance 0.35 chains 2
   min_layer {M1 M2} max_layer M5 supply_layer M5 pin_layer M5
+  spare_share {1.0 2.0} spare_reach 30.0
 }
 set targets(cov_engine) {
   utilization 53.0 aspect 0.625 aspect_tolerance 0.03 chains 5
   min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
-  lanes 8 min_row 14.0
+  lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0
 }
 array set target $targets($level)
 
@@ -31,7 +32,7 @@ proc check {ok text} {
 # Flow settings of the level
 set settings [dict create]
 set config [open flow/$level/config.mk]
-foreach line [split [read $config] \n] {
+foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
   if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
     dict set settings $name [string trim $value]
   }
@@ -316,13 +317,88 @@ if {$stage eq "place"} {
   }
   set scan_flops 0
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
       incr scan_flops
     }
   }
   check [expr {$chains == $target(chains) && [llength $chain_faults] == 0}] \
     "$chains scan chains, target $target(chains) [join $chain_faults {, }]"
   check [expr {$stitched == $scan_flops}] "$stitched of $scan_flops scan flops on a chain"
+}
+
+# Spare cells
+# Groups are named spare_COLUMN_ROW_*. Each must hold the mix of SPARE_GROUP
+# and its two ties, the spares must come to the share of the placed cells
+# that the target gives, and every register must have a group within reach.
+if {$stage eq "place"} {
+  set mix [dict create TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1]
+  foreach entry [dict get $settings SPARE_GROUP] {
+    lassign [split $entry :] name count
+    dict set mix $name $count
+  }
+  set placed 0
+  set spare_cells 0
+  set spare_area 0.0
+  array set group_cells {}
+  array set group_x {}
+  array set group_y {}
+  set registers {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
+      continue
+    }
+    incr placed
+    set name [$inst getName]
+    lassign [$inst getLocation] x y
+    if {[regexp {^(spare_\d+_\d+)_} $name -> group]} {
+      incr spare_cells
+      set spare_area [expr {$spare_area + [box_area [$inst getBBox]]}]
+      dict incr group_cells($group) [$master getName]
+      lappend group_x($group) $x
+      lappend group_y($group) $y
+    } elseif {[string match SDFH* [$master getName]]} {
+      lappend registers [list $name $x $y]
+    }
+  }
+  set incomplete {}
+  set centres {}
+  foreach group [lsort -dictionary [array names group_cells]] {
+    if {[lsort -stride 2 $group_cells($group)] ne [lsort -stride 2 $mix]} {
+      lappend incomplete $group
+    }
+    set count [llength $group_x($group)]
+    lappend centres [list [expr {[tcl::mathop::+ {*}$group_x($group)] / $count}] \
+                          [expr {[tcl::mathop::+ {*}$group_y($group)] / $count}]]
+  }
+  set groups [array size group_cells]
+  check [expr {$groups > 0 && [llength $incomplete] == 0}] \
+    "$groups spare groups, each of [tcl::mathop::+ {*}[dict values $mix]] cells in the mix of SPARE_GROUP\
+     [expr {[llength $incomplete] ? "(incomplete: [join $incomplete {, }])" : ""}]"
+  set share [expr {$placed ? 100.0 * $spare_cells / $placed : 0.0}]
+  lassign $target(spare_share) least most
+  check [expr {$share >= $least && $share <= $most}] [format \
+    "spares %d cells, %.2f%% of %d placed cells (target %.1f to %.1f%%), %.1f um2" \
+    $spare_cells $share $placed $least $most $spare_area]
+
+  set farthest 0.0
+  set farthest_register ""
+  foreach register $registers {
+    lassign $register name x y
+    set nearest Inf
+    foreach centre $centres {
+      lassign $centre cx cy
+      set nearest [expr {min($nearest, hypot($x - $cx, $y - $cy))}]
+    }
+    if {$nearest > $farthest} {
+      set farthest $nearest
+      set farthest_register $name
+    }
+  }
+  set farthest [microns $farthest]
+  check [expr {$farthest <= $target(spare_reach)}] [format \
+    "every register within %.1f um of a spare group (farthest %.1f um, %s)" \
+    $target(spare_reach) $farthest $farthest_register]
 }
 
 if {$failures} {

@@ -9,6 +9,8 @@ import sys
 TOKEN = re.compile(r"\\\S+|[A-Za-z_][\w$]*|\d+'[bBhHdDoO][0-9a-fA-FxXzZ_]+|\d+|\S")
 SCAN_FLOP = re.compile(r"^SDF")
 OTHER_SEQUENTIAL = re.compile(r"^(DFF|ASYNC_DFF|DHL|DLL)")
+# Spare flops stand free of the chains until an ECO uses them
+SPARE = re.compile(r"^\\?spare_\d+_\d+_")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
 
@@ -243,7 +245,7 @@ class Trace:
 
         # every flop and every block chain on exactly one chain
         for name, (master, pins) in module.instances.items():
-            if SCAN_FLOP.match(master) and name not in on_chain:
+            if SCAN_FLOP.match(master) and name not in on_chain and not SPARE.match(name):
                 raise TraceError(f"{module_name}: flop {name} is on no chain")
             if OTHER_SEQUENTIAL.match(master):
                 raise TraceError(f"{module_name}: {name} ({master}) is not a scan flop")

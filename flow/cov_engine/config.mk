@@ -65,7 +65,18 @@ export SCAN_CHAINS = clk scan_in[16] scan_out[16] clk scan_in[17] scan_out[17] \
                      pclk scan_in[20] scan_out[20]
 export SCAN_PORT_EDGE = north
 export SCAN_SYNCHRONIZER_FIRST = *u_sync_*.stage1*
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_engine/post_global_place.tcl
+
+# Spare cells: the lane's group on a grid of 12 x 7, about 39 x 42 um, of
+# which the lower four rows fall on the south and middle bands and the rest
+# on the lanes, which take none. Where a memory covers a grid point, the group
+# goes to the nearest free rows, so that no register is more than about 30 um
+# from one.
+export SPARE_GRID = 12 7
+export SPARE_CLOCK = clk
+export SPARE_GROUP = INVx2_ASAP7_75t_R:3 INVx4_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:3 \
+                     NOR2x2_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x2_ASAP7_75t_R:2 \
+                     XOR2x2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
 
 # Placement
 # Placement and its repair time the functional mode. Read without a mode, the

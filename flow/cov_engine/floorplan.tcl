@@ -2,6 +2,15 @@
 # their outlines (the lanes at their abstract's size)
 set block [ord::get_db_block]
 
+# The REVISION tie cells are dont_touch from here on. The flow's tie repair
+# would otherwise give each load a new tie cell and drop the unloaded half of
+# every pair.
+foreach inst [$block getInsts] {
+  if {[string match u_apb.u_regs.u_revision.* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 proc master_area {master} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}

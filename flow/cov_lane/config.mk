@@ -42,6 +42,15 @@ export PDN_TCL = $(FLOW_DIR)/cov_lane/pdn.tcl
 export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_lane/post_global_place.tcl
 
+# Spare cells: a group of 21 cells (ECO gates and drivers, two scan flops and
+# their ties) on a grid of 3 x 6, about 15.5 x 21.6 um, so that no register is
+# more than about 14 um from one. The mix is the top's too.
+export SPARE_GRID = 3 6
+export SPARE_CLOCK = clk
+export SPARE_GROUP = INVx2_ASAP7_75t_R:3 INVx4_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:3 \
+                     NOR2x2_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x2_ASAP7_75t_R:2 \
+                     XOR2x2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+
 # Placement
 export PLACE_DENSITY = 0.66
 export GPL_TIMING_DRIVEN = 1
