@@ -575,3 +575,4 @@ check-flat-timing-fails: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.o
 	! MODE=func EXTRA_SDC=tests/cases/flat_timing/short_period.sdc $(flat_timing) > build/cov_engine/timing/flat_short_period.log
 	grep "flat_timing: mode func fails setup" build/cov_engine/timing/flat_short_period.log
 include handoff.mk
+include eco.mk

@@ -1,0 +1,84 @@
+# Metal-only ECO trials: make eco, then make eco-signoff
+#
+# Each level's trial starts from the routed database of the build
+# (6_1_fill.odb, before the final report) and is a variant of that level in
+# the flow (FLOW_VARIANT = trial). The trial's RTL is a copy of rtl/ and tb/
+# with the committed patches applied, which synthesis reads for the
+# equivalence of the variant. The change to the layout is the committed Tcl in
+# eco/, which takes spare cells and rewires pins only.
+
+ECO = trial
+ECO_TREE = build/eco/$(ECO)
+ECO_PATCHES = eco/cov_lane_$(ECO).patch eco/cov_engine_$(ECO).patch
+eco_results = build/$(1)/results/asap7/$(1)/$(ECO)
+ECO_LAYERS_cov_lane = M2 M5
+ECO_LAYERS_cov_engine = M2 M7
+
+.PHONY: eco eco-rtl eco-cov_lane eco-cov_engine eco-signoff eco-signoff-cov_lane eco-signoff-cov_engine
+eco: eco-cov_lane eco-cov_engine
+
+# Trial RTL and benches
+eco-rtl: $(ECO_TREE)/patched
+$(ECO_TREE)/patched: $(wildcard rtl/*.sv tb/*.sv) $(ECO_PATCHES)
+	rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE) && cp -r rtl tb $(ECO_TREE)/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_TREE) -p1 --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+
+# Trial synthesis, the reference of the variant's equivalence
+eco_rtl = $(patsubst rtl/%,$(ECO_TREE)/rtl/%,$(1))
+build/cov_lane/$(ECO)/synth/cov_lane.v: $(ECO_TREE)/patched constraints/cov_lane.sdc tools/synth.tcl
+	$(call synth_netlist,cov_lane,$@,constraints/cov_lane.sdc,$(call eco_rtl,$(LANE_RTL)))
+build/cov_engine/$(ECO)/synth/cov_engine.v: export SYNTH_BLACKBOXES = cov_lane
+build/cov_engine/$(ECO)/synth/cov_engine.v: export SYNTH_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+build/cov_engine/$(ECO)/synth/cov_engine.v: export SYNTH_EXTRA_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+build/cov_engine/$(ECO)/synth/cov_engine.v: $(ECO_TREE)/patched constraints/cov_engine.sdc tools/synth.tcl
+	$(call synth_netlist,cov_engine,$@,constraints/cov_engine.sdc,$(call eco_rtl,$(ENGINE_RTL)))
+
+# The change on the routed database, then the flow's final report and stream
+# of the variant. The top's variant reads the lane variant's views and
+# stream.
+ECO_FLOW_cov_engine = LANE_VIEWS=$(CURDIR)/build/cov_lane/$(ECO) ADDITIONAL_GDS=$(CURDIR)/build/cov_lane/$(ECO)/6_final.gds
+define eco_level
+eco-$(1): build/$(1)/$(ECO)/6_final.def build/$(1)/$(ECO)/6_final.gds build/$(1)/$(ECO)/synth/$(1).v
+
+$(call eco_results,$(1))/6_1_fill.odb: $$($(1)_RESULTS)/6_1_fill.odb eco/$(1)_$(ECO).tcl flow/common/eco.tcl $(2)
+	mkdir -p $$(dir $$@)
+	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_RESULTS)/6_final.sdc $$(dir $$@)
+	start=$$$$SECONDS; ECO_START=$$< ECO_CHANGE=eco/$(1)_$(ECO).tcl ECO_OUTPUT=$$@ ECO_LAYERS='$$(ECO_LAYERS_$(1))' \
+	  $$(call pnr_script,flow/common/eco.tcl) > $$(dir $$@)eco.log 2>&1 || { tail -20 $$(dir $$@)eco.log; exit 1; }; \
+	  echo "eco $(1): $$$$((SECONDS - start)) s" >> $$(dir $$@)eco.log
+	grep "^eco: " $$(dir $$@)eco.log
+
+$(call eco_results,$(1))/6_final.odb: $(call eco_results,$(1))/6_1_fill.odb
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO) $$(ECO_FLOW_$(1)) do-6_report)
+
+$(call eco_results,$(1))/6_final.gds: $(call eco_results,$(1))/6_final.odb
+	$$(call orfs,$(1),FLOW_VARIANT=$(ECO) $$(ECO_FLOW_$(1)) do-gds)
+
+build/$(1)/$(ECO)/6_final.def: $(call eco_results,$(1))/6_final.odb
+	mkdir -p $$(dir $$@)
+	cp $(call eco_results,$(1))/6_final.def $$@
+build/$(1)/$(ECO)/6_final.gds: $(call eco_results,$(1))/6_final.gds
+	mkdir -p $$(dir $$@)
+	cp $$< $$@
+endef
+$(eval $(call eco_level,cov_lane,))
+$(eval $(call eco_level,cov_engine,$(foreach view,cov_lane.lef cov_lane_slow.lib cov_lane_typical.lib cov_lane_fast.lib 6_final.gds,build/cov_lane/$(ECO)/$(view))))
+
+# Views of the lane variant for the top's variant
+LANE_ECO_RESULTS = $(call eco_results,cov_lane)
+build/cov_lane/$(ECO)/cov_lane.lef build/cov_lane/$(ECO)/cov_lane_slow.lib &: $(LANE_ECO_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SPEF=$(LANE_ECO_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
+	  LIB=build/cov_lane/$(ECO)/cov_lane_slow.lib LEF=build/cov_lane/$(ECO)/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
+build/cov_lane/$(ECO)/cov_lane_typical.lib build/cov_lane/$(ECO)/cov_lane_fast.lib: build/cov_lane/$(ECO)/cov_lane_%.lib: $(LANE_ECO_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(LANE_ECO_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
+	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
+
+# Sign-off of each variant, frozen against the build's routed layout. The
+# top's levels check reads the lane variant's run.
+ECO_SIGNOFF_FLAGS =
+eco-signoff: eco-signoff-cov_lane eco-signoff-cov_engine
+eco-signoff-cov_lane: eco-cov_lane build/cov_lane/6_final.def
+	signoff run signoff/cov_lane_$(ECO).toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
+eco-signoff-cov_engine: eco-signoff-cov_lane eco-cov_engine build/cov_engine/6_final.def
+	signoff run signoff/cov_engine_$(ECO).toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
