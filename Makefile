@@ -7,6 +7,9 @@ include tools/tools.mk
 
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 
+# Python with the layout viewer's module, for the pictures
+PYTHON_EXE ?= python3
+
 # Cells kept out of layout as in synthesis. This list has to reach the flow
 # from the command line, since the platform sets the variable over the
 # design's own.
@@ -478,8 +481,18 @@ runs/%_place.png: build/%/place.png
 	convert $< -resize 800x600 -colors 64 $@
 runs/%_final.png: build/%/final.png
 	convert $< -resize 800x600 -colors 64 $@
-pictures: runs/cov_lane_place.png runs/cov_engine_place.png runs/cov_lane_final.png runs/cov_engine_final.png
+pictures: runs/cov_lane_place.png runs/cov_engine_place.png runs/cov_lane_final.png runs/cov_engine_final.png \
+          runs/cov_lane_spares.png runs/cov_engine_spares.png
 .PHONY: pictures
+
+# Routed levels with their spare groups and the REVISION cells highlighted
+CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+build/cov_lane/spares.png: build/cov_lane/6_final.def scripts/spare_picture.py
+	$(PYTHON_EXE) scripts/spare_picture.py $< $@ $(CELL_LEFS)
+build/cov_engine/spares.png: build/cov_engine/6_final.def scripts/spare_picture.py $(ENGINE_LEFS)
+	$(PYTHON_EXE) scripts/spare_picture.py $< $@ $(CELL_LEFS) $(ENGINE_LEFS)
+runs/%_spares.png: build/%/spares.png
+	convert $< -colors 32 $@
 
 
 # Top: clock tree, routing and finishing

@@ -39,7 +39,12 @@ build/cov_engine/$(ECO)/synth/cov_engine.v: $(ECO_TREE)/patched constraints/cov_
 # stream.
 ECO_FLOW_cov_engine = LANE_VIEWS=$(CURDIR)/build/cov_lane/$(ECO) ADDITIONAL_GDS=$(CURDIR)/build/cov_lane/$(ECO)/6_final.gds
 define eco_level
-eco-$(1): build/$(1)/$(ECO)/6_final.def build/$(1)/$(ECO)/6_final.gds build/$(1)/$(ECO)/synth/$(1).v
+eco-$(1): build/$(1)/$(ECO)/6_final.def build/$(1)/$(ECO)/6_final.gds build/$(1)/$(ECO)/synth/$(1).v \
+          build/$(1)/$(ECO)/layers.txt
+
+# Layers whose wires or vias changed on the rerouted nets
+build/$(1)/$(ECO)/layers.txt: build/$(1)/6_final.def build/$(1)/$(ECO)/6_final.def scripts/eco_layers.py
+	python3 scripts/eco_layers.py $$(wordlist 1,2,$$^) $(call eco_results,$(1))/eco.log | tee $$@
 
 $(call eco_results,$(1))/6_1_fill.odb: $$($(1)_RESULTS)/6_1_fill.odb eco/$(1)_$(ECO).tcl flow/common/eco.tcl $(2)
 	mkdir -p $$(dir $$@)

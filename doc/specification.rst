@@ -823,3 +823,84 @@ is shared as 1.0% inside the lane and 1.5% at the top, because the drops add.
 The top counts 4.0 mW for each batch SRAM and 1.5 mW for each bank on top of
 their Liberty power, and each lane with its own routed power under the
 workload.
+
+Spare cells and the revision code
+---------------------------------
+
+Both levels carry spare cells, so that a fix found after the base layers are
+frozen can be made in metal and vias alone. The flow places them after the
+first global placement (not the RTL), so synthesis, the cell counts of the
+limits and the equivalence with the RTL see the design alone. A group holds
+the cells that ECOs usually need, at drives that can carry a few hundred
+microns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Cell
+     - Per group
+     - Use
+   * - INVx2, INVx4
+     - 3, 1
+     - inversions, a strong inverting driver
+   * - BUFx4
+     - 2
+     - a driver for a long new wire
+   * - NAND2x2, NOR2x2
+     - 3, 3
+     - gating and clears
+   * - AOI22x1, OAI22x1
+     - 1, 1
+     - two-level logic
+   * - AO22x2
+     - 2
+     - a two-way select (the library has no MUX2)
+   * - XOR2x2
+     - 1
+     - compares and toggles
+   * - SDFHx1
+     - 2
+     - state, the design's own scan flop with its scan multiplexer
+   * - TIELOx1, TIEHIx1
+     - 1, 1
+     - the group's tied-low inputs, and a spare 1
+
+Every cell is RVT. The groups stand on a regular grid over each level's core,
+at the grid points or on the nearest free rows within half a pitch where a
+macro, a blockage or a fence covers the point. Where no free rows lie within
+half a pitch, the point takes no group; at the top these are the points over
+the lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - 
+     - ``cov_lane``
+     - ``cov_engine``
+   * - Grid
+     - 3 x 6, 15.5 x 21.6 um
+     - 12 x 7, 39.2 x 42.0 um, the lower four rows used
+   * - Groups, cells
+     - 18, 378
+     - 48, 1,008
+   * - Farthest register from a group
+     - 13.3 um
+     - 28.5 um
+
+Every input of a group is tied low by the group's TIELO. The logic cells and
+ties are dont_touch, so repair neither resizes nor removes them. The spare
+flops take the core clock at placement, so the tree builder balances them
+with their neighbours and an ECO never has to touch a clock net. They are not
+dont_touch, because a dont_touch sink stops the tree builder. Their D, SI and
+SE are tied low, so they stand outside the scan chains and hold 0. All
+spares at the top are on ``clk``, none on ``pclk``.
+
+The REVISION register (APB registers) is the one piece of RTL that exists
+for a mask revision. Each bit has a TIELO and a TIEHI in ``cov_revision``,
+kept through synthesis by keep attributes and through layout by dont_touch,
+and the bit's wire starts at one of them. The 64 cells stand in one block of
+8 rows beside the APB block, bit 0 at the south-west corner. A new code moves
+a bit's loads from one tie cell to its twin, which changes wires and vias
+and no cell (V1 to M5 in the trial of the integration notes, section ECOs).
