@@ -144,3 +144,68 @@ $(HANDOFF)/readback/cov_engine_%.log: $(HANDOFF)/cov_engine.v $(foreach corner,$
                                       $(wildcard $(HANDOFF_SIGNOFF_cov_engine)/report.json) flow/common/read_back_sdc.tcl
 	$(call read_back,cov_engine,$(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
 	  $(HANDOFF)/cov_lane_$(word 2,$(subst _, ,$*)).lib)
+
+
+# The hand-off timed in the stock OpenSTA, each level, mode and corner in a
+# session of sta of its own, against sign-off's figures in readback.txt:
+# make handoff-sta
+# set against sign-off's figures in readback.txt.
+
+HANDOFF_STA = $(HANDOFF)/sta
+HANDOFF_STA_SCRIPT = flow/common/time_handoff.tcl
+HANDOFF_STA_LEVELS = cov_lane cov_engine
+HANDOFF_STA_MODES = func shift
+HANDOFF_STA_CORNERS = slow fast
+HANDOFF_STA_SPEEDS = SS TT FF
+HANDOFF_STA_VTS = RVT LVT SLVT
+
+# The top's port paths count from one reference register at both corners,
+# where sign-off picks one per corner, and at the fast corner they land up to
+# 7 ps from sign-off's. The check is meant for misread constraints or views,
+# which cost far more.
+HANDOFF_STA_TOLERANCE ?= 10
+
+# Sequential cells without the condition on the clock gates' falling arc
+# The kit's clock gates carry their rising CLK to GCLK arc unconditioned and
+# their falling one under "(ENA) + (!ENA * SE)". With scan_en held at 1 that
+# condition is always true, and OpenSTA then drops the unconditioned arc as a
+# default arc, so no rising clock leaves a gate. Sign-off reads the same copy.
+HANDOFF_STA_SEQ ?= $(HANDOFF_STA)/liberty
+HANDOFF_STA_SEQ_LIBS = $(foreach vt,$(HANDOFF_STA_VTS),$(foreach speed,$(HANDOFF_STA_SPEEDS),\
+  $(HANDOFF_STA)/liberty/asap7sc7p5t_SEQ_$(vt)_$(speed)_nldm_220123.lib))
+$(HANDOFF_STA)/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	mkdir -p $(dir $@)
+	awk '{ if (fall && $$0 ~ /^ *when : "\(ENA\) \+ \(!ENA \* SE\)";$$/) { print "        "; fall = 0; next } \
+	       fall = ($$0 ~ /timing_type : combinational_fall;/); print }' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq $$(grep -c 'cell (ICG' $<)
+
+HANDOFF_STA_LOGS = $(foreach level,$(HANDOFF_STA_LEVELS),$(foreach mode,$(HANDOFF_STA_MODES),\
+  $(foreach corner,$(HANDOFF_STA_CORNERS),$(HANDOFF_STA)/$(level)_$(mode)_$(corner).log)))
+
+$(HANDOFF_STA)/%.log: $(HANDOFF)/cov_lane.v $(HANDOFF)/cov_engine.v $(HANDOFF_STA_SCRIPT) $(if $(filter $(HANDOFF_STA)/liberty,$(HANDOFF_STA_SEQ)),$(HANDOFF_STA_SEQ_LIBS))
+	mkdir -p $(dir $@)
+	LEVEL=$(word 1,$(subst _, ,$*))_$(word 2,$(subst _, ,$*)) MODE=$(word 3,$(subst _, ,$*)) \
+	  CORNER_NAME=$(word 4,$(subst _, ,$*)) HANDOFF=$(HANDOFF) SEQ_DIR=$(HANDOFF_STA_SEQ) \
+	  ENDPOINTS=$(HANDOFF_STA)/$*.ends sta -exit -no_splash -threads 1 $(HANDOFF_STA_SCRIPT) > $@
+
+.PHONY: handoff-sta
+handoff-sta: $(HANDOFF_STA_LOGS)
+	grep -h "^figures: " $^ | cut -c10- > $(HANDOFF_STA)/figures.txt
+	awk -v tolerance=$(HANDOFF_STA_TOLERANCE) ' \
+	  FNR == NR { if (!/^#/) { setup[$$1 " " $$2 " " $$3] = $$6; hold[$$1 " " $$2 " " $$3] = $$10 }; next } \
+	  { key = $$1 " " $$2 " " $$3; \
+	    if (!(key in setup)) { print "handoff-sta: " key " missing from readback.txt"; failed = 1; next } \
+	    setup_gap = $$5 - setup[key]; hold_gap = $$7 - hold[key]; \
+	    bad = (setup_gap > tolerance || -setup_gap > tolerance || hold_gap > tolerance || -hold_gap > tolerance); \
+	    printf "handoff-sta: %-10s %-5s %-4s setup %8.2f %8.2f %7.2f  hold %6.2f %6.2f %6.2f%s\n", \
+	      $$1, $$2, $$3, $$5, setup[key], setup_gap, $$7, hold[key], hold_gap, bad ? "  FAIL" : ""; \
+	    failed = failed || bad } \
+	  END { exit failed }' $(HANDOFF)/readback.txt $(HANDOFF_STA)/figures.txt
+
+# The same check on the kit's own sequential libraries must fail in shift mode
+.PHONY: check-handoff-sta-fails
+check-handoff-sta-fails:
+	mkdir -p $(HANDOFF_STA)_kit
+	! $(MAKE) --no-print-directory handoff-sta HANDOFF_STA=$(HANDOFF_STA)_kit HANDOFF_STA_SEQ=$(PLATFORM_DIR)/lib/NLDM \
+	  > $(HANDOFF_STA)_kit/check.log 2>&1
+	grep "handoff-sta: cov_lane .* shift .*FAIL" $(HANDOFF_STA)_kit/check.log

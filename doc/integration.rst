@@ -490,13 +490,136 @@ func mode came within 2 ps of sign-off, with 54.9 ps of setup at SS and
 serves both corners, and its reference register was chosen at the slow
 corner, which costs the top's fast hold those 1.9 ps.
 
-The read-back ran in the place-and-route tool's timer. A trial in the stock
-OpenSTA (3.1.0) agreed in func mode within 0.05 ps on the lane, but in shift
-mode its case analysis on ``scan_en`` dropped paths that sign-off keeps (such
-as ``s6_mask[30]`` to ``out_mask[30]``), and it read 9,549 ps of setup
-against sign-off's 4,652 ps. We have not found the cause, so a chip timer's
-shift-mode figures should be compared with ``readback.txt`` before they are
-trusted.
+The read-back ran in the place-and-route tool's timer.
+
+Timing in the stock OpenSTA
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The hand-off views time in the stock OpenSTA (3.1.0) as in sign-off, once
+OpenSTA reads the kit's sequential libraries with one condition taken off the
+clock gates. The table gives the worst slack in ps of each level of release
+1.0 (run release-1) from the hand-off files alone, as setup over hold.
+OpenSTA was run with the kit's libraries (before) and with the changed copy
+(after). ``make handoff-sta`` repeats the "after" column on a build's
+hand-off and fails where a level, mode and corner lands more than 10 ps from
+sign-off's figure in ``readback.txt``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 8 8 18 18 18 17
+
+   * - Level
+     - Mode
+     - Corner
+     - Sign-off
+     - Place-and-route timer
+     - OpenSTA before
+     - OpenSTA after
+   * - ``cov_lane``
+     - func
+     - SS
+     - 24.78 / 33.78
+     - 24.83 / 33.78
+     - 24.78 / 33.78
+     - 24.78 / 33.78
+   * - ``cov_lane``
+     - func
+     - FF
+     - 192.29 / 13.29
+     - 191.91 / 13.28
+     - 191.87 / 13.29
+     - 191.87 / 13.29
+   * - ``cov_lane``
+     - shift
+     - SS
+     - 4,652.35 / 33.78
+     - 4,651.59 / 33.78
+     - 9,553.86 / 49.98
+     - 4,651.52 / 33.78
+   * - ``cov_lane``
+     - shift
+     - FF
+     - 4,803.29 / 13.29
+     - 4,802.91 / 13.28
+     - 9,765.65 / 14.01
+     - 4,802.87 / 13.29
+   * - ``cov_engine``
+     - func
+     - SS
+     - 55.97 / 35.65
+     - 54.88 / 35.70
+     - 55.97 / 35.65
+     - 55.97 / 35.65
+   * - ``cov_engine``
+     - func
+     - FF
+     - 241.84 / 11.59
+     - 242.19 / 9.69
+     - 248.83 / 9.75
+     - 248.83 / 9.75
+   * - ``cov_engine``
+     - shift
+     - SS
+     - 601.04 / 35.65
+     - 600.63 / 35.70
+     - 651.44 / 35.65
+     - 601.04 / 35.65
+   * - ``cov_engine``
+     - shift
+     - FF
+     - 746.69 / 11.59
+     - 746.51 / 9.69
+     - 777.40 / 13.60
+     - 746.69 / 9.75
+
+Shift mode holds ``scan_en`` at 1 (``set_case_analysis 1 [get_ports
+{scan_en}]``), and the constant reaches the SE pin of every clock gate. The
+kit times a gate's CLK to GCLK with three arcs: a rising arc without a
+condition, a falling arc under ``(ENA) + (!ENA * SE)`` and a falling arc
+under ``(!ENA * !SE)``. With SE at 1 the first condition holds for either
+value of ENA. OpenSTA then takes the arc without a condition for the default
+arc, which gives way to a conditional arc that holds, and disables it as
+constant (``report_disabled_edges`` lists ``CLK GCLK constant SE=1`` on every
+gate). Only falling edges leave a gate. The registers behind it lose every
+launch and check on the rising edge, and so do the ports whose budget counts
+from a gated reference register, such as ``s6_mask[30]`` to ``out_mask[30]``.
+Of 6,083 setup endpoints in the lane, 62 are left, all of them gate enables,
+and at the top 4,929 of 42,650. Neither timer warns, although
+``check_setup -verbose`` lists 5,497 unconstrained endpoints in the lane. The
+timer in OpenROAD (26Q2) reads the kit's libraries the same way, while the
+place-and-route tool's timer keeps the rising arc. In func mode SE is 0, the
+condition reduces to ENA, which no gate holds constant, and all timers agree.
+
+The constraints say what is meant and reach the same pins in every timer, so
+the hand-off keeps them. Sign-off reads its own copy of the sequential
+libraries, in which that condition is cleared on all ten gate cells, and a
+chip timer built on OpenSTA needs the same copy:
+
+.. code-block:: sh
+
+   mkdir -p seq
+   for lib in $FLOW_HOME/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_*VT_*_nldm_220123.lib; do
+     awk '{ if (fall && /when : "\(ENA\) \+ \(!ENA \* SE\)";/) { fall = 0; next }
+            fall = /timing_type : combinational_fall;/; print }' $lib > seq/$(basename $lib)
+   done
+
+With this copy every endpoint has the same slack as in sign-off within 1.7 ps
+at SS, in both modes and at both levels, and within 0.6 ps in the lane at FF.
+
+At FF the top's port paths stay up to 7.0 ps from sign-off, which sets the
+func setup (``scan_in[4]`` into lane 2). The hand-off file names one
+reference register for every corner (``g_slice[3].u_merge.first_written[32]``),
+while sign-off picks one at each corner (``g_slice[3].u_merge.head[34]`` at
+FF), and at FF the latter's late clock arrival is 6.98 ps later. The top's
+fast hold is 1.8 ps low for the same reason.
+
+The place-and-route tool's timer times an output budget as if the reference
+register captured the data. It takes the register's early clock arrival for
+setup and its late arrival for hold, less the reconvergence pessimism, where
+sign-off and OpenSTA take the late arrival for setup and the early one for
+hold. Its slacks at output ports are 16 to 47 ps below sign-off's. At the top's func FF its worst path is therefore ``scan_out[16]``
+with 242.19 ps (275.31 ps in sign-off), so ``readback.txt`` agrees with
+sign-off there only by chance.
 
 The top's views time each lane through its Liberty model. Timed flat, with
 the eight routed lanes and their own extraction, the top has 19.0 ps of setup

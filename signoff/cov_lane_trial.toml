@@ -3,11 +3,12 @@ name = "cov_lane-trial"
 design = "designs/cov_lane_trial.json"
 
 # Metal-only ECO trial on the build's routed lane: the cells, their places,
-# the pins and the outline stay, and only wires and vias from V1 to M5 change
+# the pins and the outline stay. Wires and vias from V1 to M5 may change, and
+# M1, the only other metal, stays.
 [frozen]
 start = "build/cov_lane/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+layers = ["M1"]
 reason = "the trial takes two spare cells and rewires their pins, so the base layers stay as released"
 
 [files]
