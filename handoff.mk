@@ -189,8 +189,8 @@ $(HANDOFF_STA)/%.log: $(HANDOFF)/cov_lane.v $(HANDOFF)/cov_engine.v $(HANDOFF_ST
 	  ENDPOINTS=$(HANDOFF_STA)/$*.ends sta -exit -no_splash -threads 1 $(HANDOFF_STA_SCRIPT) > $@
 
 .PHONY: handoff-sta
-handoff-sta: $(HANDOFF_STA_LOGS)
-	grep -h "^figures: " $^ | cut -c10- > $(HANDOFF_STA)/figures.txt
+handoff-sta: $(HANDOFF_STA_LOGS) $(HANDOFF)/readback.txt
+	grep -h "^figures: " $(HANDOFF_STA_LOGS) | cut -c10- > $(HANDOFF_STA)/figures.txt
 	awk -v tolerance=$(HANDOFF_STA_TOLERANCE) ' \
 	  FNR == NR { if (!/^#/) { setup[$$1 " " $$2 " " $$3] = $$6; hold[$$1 " " $$2 " " $$3] = $$10 }; next } \
 	  { key = $$1 " " $$2 " " $$3; \
