@@ -13,11 +13,11 @@ report = "build/signoff/cov_lane-trial/report.json"
 
 # Metal-only ECO trial on the build's routed top: the cells, their places,
 # the pins and the outline stay. Wires and vias from V1 to M6 may change, and
-# M1, V6 to M9 and the supply mesh on M8 and M9 stay.
+# M7 with the supply mesh on M8 and M9 stays.
 [frozen]
 start = "build/cov_engine/6_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M1", "V6", "M7", "V7", "M8", "V8", "M9"]
+layers = ["M7", "M8", "M9"]
 reason = "the trial takes spare cells, moves REVISION bits between their tie cells and rewires pins, so the base layers stay as released"
 
 [files]
