@@ -14,8 +14,8 @@ eco_results = build/$(1)/results/asap7/$(1)/$(ECO)
 ECO_LAYERS_cov_lane = M2 M5
 ECO_LAYERS_cov_engine = M2 M7
 
-.PHONY: eco eco-rtl eco-cov_lane eco-cov_engine eco-signoff eco-signoff-cov_lane eco-signoff-cov_engine
-eco: eco-cov_lane eco-cov_engine
+.PHONY: eco eco-rtl eco-cov_lane eco-cov_engine eco-views eco-signoff eco-signoff-cov_lane eco-signoff-cov_engine
+eco: eco-cov_lane eco-cov_engine eco-views
 
 # Trial RTL and benches
 eco-rtl: $(ECO_TREE)/patched
@@ -77,6 +77,21 @@ build/cov_lane/$(ECO)/cov_lane.lef build/cov_lane/$(ECO)/cov_lane_slow.lib &: $(
 	  LIB=build/cov_lane/$(ECO)/cov_lane_slow.lib LEF=build/cov_lane/$(ECO)/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
 build/cov_lane/$(ECO)/cov_lane_typical.lib build/cov_lane/$(ECO)/cov_lane_fast.lib: build/cov_lane/$(ECO)/cov_lane_%.lib: $(LANE_ECO_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/write_views.tcl
 	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(LANE_ECO_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
+	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
+
+# Views of the top's variant, on the lane variant's Liberty
+ENGINE_ECO_RESULTS = $(call eco_results,cov_engine)
+eco_engine_libs = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane/$(ECO)/cov_lane_$(1).lib
+eco-views: build/cov_engine/$(ECO)/cov_engine.lef $(foreach corner,slow typical fast,build/cov_engine/$(ECO)/cov_engine_$(corner).lib)
+build/cov_engine/$(ECO)/cov_engine.lef build/cov_engine/$(ECO)/cov_engine_slow.lib &: $(ENGINE_ECO_RESULTS)/6_final.odb build/cov_lane/$(ECO)/cov_lane_slow.lib \
+    constraints/cov_engine.sdc flow/common/write_views.tcl
+	ENGINE_VIEWS=1 BLOCK=cov_engine CORNER_NAME=slow DATABASE=$< SPEF=$(ENGINE_ECO_RESULTS)/6_final.spef \
+	  EXTRA_LIBS='$(call eco_engine_libs,slow)' SDC=constraints/cov_engine.sdc \
+	  LIB=build/cov_engine/$(ECO)/cov_engine_slow.lib LEF=build/cov_engine/$(ECO)/cov_engine.lef $(call pnr_script,flow/common/write_views.tcl)
+build/cov_engine/$(ECO)/cov_engine_typical.lib build/cov_engine/$(ECO)/cov_engine_fast.lib: build/cov_engine/$(ECO)/cov_engine_%.lib: \
+    $(ENGINE_ECO_RESULTS)/6_final.odb build/cov_lane/$(ECO)/cov_lane_%.lib constraints/cov_engine.sdc flow/common/write_views.tcl
+	ENGINE_VIEWS=1 BLOCK=cov_engine CORNER_NAME=$* DATABASE=$< SPEF=$(ENGINE_ECO_RESULTS)/6_final.spef \
+	  EXTRA_LIBS='$(call eco_engine_libs,$*)' SDC=constraints/cov_engine.sdc \
 	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
 # Sign-off of each variant, frozen against the build's routed layout. The
