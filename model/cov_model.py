@@ -9,6 +9,15 @@ REG_CTRL = 0x000
 REG_REGION = 0x004
 REG_BIN_LIMIT = 0x008
 REG_BATCH_LIMIT = 0x00C
+REG_COUNTERS = {0x020: 'TRIANGLES', 0x024: 'ENTRIES', 0x028: 'DROPPED', 0x02C: 'BATCHES',
+                0x030: 'STALL_CYCLES', 0x034: 'PROTOCOL_ERRORS', 0x038: 'LAST_PRIM'}
+REG_REVISION = 0x03C
+
+# REVISION: engine code 0x0C0E in [31:16], major revision in [15:8], minor in [7:0]
+ENGINE_CODE = 0x0C0E
+REVISION_MAJOR = 1
+REVISION_MINOR = 1
+REVISION = ENGINE_CODE << 16 | REVISION_MAJOR << 8 | REVISION_MINOR
 
 
 # Record fields
@@ -315,7 +324,12 @@ class Engine:
         self.entries = []
 
     def apb_write(self, address, data):
-        """Setting write; returns False for a write that completes with PSLVERR."""
+        """Register write; returns False for a write that completes with PSLVERR.
+
+        A write that completes with PSLVERR changes nothing: an out-of-range
+        setting, a read-only register (the counters and REVISION) and any
+        unlisted address.
+        """
         address &= 0xFFC
         if address == REG_CTRL:
             self.ctrl = data & 1
@@ -333,8 +347,48 @@ class Engine:
                 return False
             self.batch_limit = data
         else:
+            # counters, REVISION and unlisted addresses
             return False
         return True
+
+    def apb_read(self, address, core_in_reset=False):
+        """Register read as (data, pslverr).
+
+        Settings and REVISION are APB-side registers and read normally at any
+        time, REVISION also while the core is in reset. Counter reads are
+        core-side accesses, which complete with PSLVERR while the core is in
+        reset. STALL_CYCLES depends on the cluster's timing, which the model
+        doesn't have, so it reads as None. A read that completes with PSLVERR
+        returns 0, as does any read of an unlisted address.
+        """
+        address &= 0xFFC
+        settings = {REG_CTRL: self.ctrl, REG_REGION: self.region,
+                    REG_BIN_LIMIT: self.bin_limit, REG_BATCH_LIMIT: self.batch_limit}
+        if address in settings:
+            return settings[address], False
+        if address == REG_REVISION:
+            return REVISION, False
+        if address in REG_COUNTERS and not core_in_reset:
+            name = REG_COUNTERS[address]
+            return (None if name == 'STALL_CYCLES' else self.counters[name]), False
+        return 0, True
+
+    def core_reset(self):
+        """rst_n alone: the batch in flight is lost and the counters read 0;
+        the settings keep their values and REVISION its code."""
+        for name in self.counters:
+            self.counters[name] = 0
+        self.lanes = [Lane() for _ in range(8)]
+        self.merges = [Merge() for _ in range(8)]
+        self._reset_batch()
+
+    def apb_reset(self):
+        """presetn alone: the settings return to their reset values; counters,
+        the batch in flight and REVISION are kept."""
+        self.ctrl = 1
+        self.region = 0
+        self.bin_limit = 256
+        self.batch_limit = 65535
 
     def region_xy(self):
         return self.region & 0x7F, (self.region >> 16) & 0x7F

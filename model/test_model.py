@@ -5,8 +5,8 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from cov_model import (FULL_MASK, NO_TRIANGLE, Engine, bin_record, covers_sample,  # noqa: E402
-                       lane_hit, pack_beat, pack_record, pack_tri, tile_lane, tile_slot)
+from cov_model import (FULL_MASK, NO_TRIANGLE, REG_REVISION, REVISION, Engine, bin_record,  # noqa: E402
+                       covers_sample, lane_hit, pack_beat, pack_record, pack_tri, tile_lane, tile_slot)
 
 failures = []
 
@@ -121,6 +121,44 @@ engine.beat(pack_beat([pack_record((512, 0, 528, 0, 512, 16), last=1)]))
 check('REGION is taken at batch start', engine.batch_regions == [(0, 0), (1, 0)]
       and pixel_word(engine.output[0], 0) == 0xFFFF_FFFF_FFFF_0000
       and pixel_word(engine.output[256], 0) == 0xFFFF_FFFF_FFFF_0000)
+
+# REVISION at 0x03C: 0x0C0E0101 in release 1.1, engine code [31:16], major [15:8], minor [7:0]
+check('REVISION is at 0x03C and reads 0x0C0E0101', REG_REVISION == 0x03C and REVISION == 0x0C0E0101)
+check('REVISION fields: engine code 0x0C0E, major 1, minor 1',
+      (REVISION >> 16, (REVISION >> 8) & 0xFF, REVISION & 0xFF) == (0x0C0E, 1, 1))
+engine = Engine()
+check('REVISION read after reset returns the code without PSLVERR',
+      engine.apb_read(0x03C) == (0x0C0E0101, False))
+check('byte address bits are ignored for REVISION', engine.apb_read(0x03F) == (0x0C0E0101, False))
+
+
+def register_state(engine):
+    return (engine.ctrl, engine.region, engine.bin_limit, engine.batch_limit, dict(engine.counters))
+
+
+engine = run([pack_beat([pack_record((0, 0, 16, 0, 0, 16), prim=7, last=1)])],
+             writes=[(0x004, 0x00020003), (0x008, 17), (0x00C, 99)])
+before = register_state(engine)
+rejected = [not engine.apb_write(0x03C, data) for data in (0, 0xFFFFFFFF, 0x0C0E0102, ~0x0C0E0101 & 0xFFFFFFFF)]
+check('writes to REVISION complete with PSLVERR', all(rejected))
+check('writes to REVISION change no setting or counter', register_state(engine) == before)
+check('REVISION reads its code after the writes', engine.apb_read(0x03C) == (0x0C0E0101, False))
+check('settings read back after the writes to REVISION',
+      [engine.apb_read(a) for a in (0x000, 0x004, 0x008, 0x00C)]
+      == [(1, False), (0x00020003, False), (17, False), (99, False)])
+check('the old unlisted range around REVISION still completes with PSLVERR',
+      all(engine.apb_read(a) == (0, True) for a in (0x010, 0x01C, 0x040, 0xFFC)))
+check('REVISION reads its code while the core is in reset, a counter completes with PSLVERR',
+      engine.apb_read(0x03C, core_in_reset=True) == (0x0C0E0101, False)
+      and engine.apb_read(0x020, core_in_reset=True) == (0, True))
+engine.core_reset()
+check('rst_n alone: counters read 0, settings kept, REVISION unchanged',
+      engine.apb_read(0x020) == (0, False) and engine.apb_read(0x008) == (17, False)
+      and engine.apb_read(0x03C) == (0x0C0E0101, False))
+engine.apb_reset()
+check('presetn alone: settings at reset values, REVISION unchanged',
+      [engine.apb_read(a) for a in (0x000, 0x004, 0x008, 0x00C, 0x03C)]
+      == [(1, False), (0, False), (256, False), (65535, False), (0x0C0E0101, False)])
 
 # Tile ownership: the four tiles of any 2 x 2 block sit in four pairs
 for ty in range(7):

@@ -29,11 +29,16 @@ module cov_engine_tb;
   localparam logic [11:0] ADDR_STALL_CYCLES = 12'h030;
   localparam logic [11:0] ADDR_PROTOCOL_ERRORS = 12'h034;
   localparam logic [11:0] ADDR_LAST_PRIM = 12'h038;
+  localparam logic [11:0] ADDR_REVISION = 12'h03c;
 
   localparam logic [31:0] RESET_CTRL = 32'h1;
   localparam logic [31:0] RESET_REGION = 32'h0;
   localparam logic [31:0] RESET_BIN_LIMIT = 32'd256;
   localparam logic [31:0] RESET_BATCH_LIMIT = 32'd65535;
+
+  // REVISION of release 1.1 (specification, APB registers): engine code 0x0C0E in [31:16],
+  // major 1 in [15:8], minor 1 in [7:0]. It comes from tie cells, not from registers.
+  localparam logic [31:0] REVISION = 32'h0c0e_0101;
 
   // cov_ready patterns
   localparam int READY_HIGH = 0;
@@ -170,8 +175,9 @@ module cov_engine_tb;
   int apb_low_edges = 0;
   int since_core_release = 0;
 
-  // APB master
+  // APB master; apb_waits counts the access cycles with pready low of the last access
   bit apb_busy = 1'b0;
+  int apb_waits = 0;
 
   // resets
   real reset_length;
@@ -687,6 +693,7 @@ module cov_engine_tb;
             completed = 1'b1;
             error = pslverr;
             read_data = prdata;
+            apb_waits = waited;
             @(posedge pclk);
             #(1ns);
             break;
@@ -773,11 +780,43 @@ module cov_engine_tb;
       fail($sformatf("%s: read %h from %h, expected %h", what, data, address, value));
   endtask
 
+  // REVISION completes in the access phase's first cycle without PSLVERR, whatever the
+  // state of either reset's domain
+  task automatic check_revision_access(input string what, input bit completed,
+                                       input logic error, input logic [31:0] data);
+    if (!completed)
+      fail($sformatf("%s: REVISION read never completed", what));
+    else if (error !== 1'b0)
+      fail($sformatf("%s: REVISION read gave PSLVERR", what));
+    else if (data !== REVISION)
+      fail($sformatf("%s: REVISION reads %h, expected %h", what, data, REVISION));
+    else if (apb_waits != 0)
+      fail($sformatf("%s: REVISION read waited %0d cycles with pready low", what, apb_waits));
+  endtask
+
+  task automatic check_revision(input string what);
+    logic [31:0] data;
+    logic error;
+    bit completed;
+    apb_access(1'b0, ADDR_REVISION, '0, 1'b0, data, error, completed);
+    check_revision_access(what, completed, error, data);
+  endtask
+
+  // a write to REVISION completes in the first cycle with PSLVERR; setting_write checks the
+  // PSLVERR, since REVISION is no setting
+  task automatic revision_write(input logic [31:0] data);
+    setting_write(ADDR_REVISION, data);
+    if (apb_waits != 0)
+      fail($sformatf("write of %h to REVISION waited %0d cycles with pready low", data, apb_waits));
+  endtask
+
+  // the settings and REVISION
   task automatic check_settings(input string what);
     expect_read(ADDR_CTRL, shadow_ctrl, what);
     expect_read(ADDR_REGION, shadow_region, what);
     expect_read(ADDR_BIN_LIMIT, shadow_bin_limit, what);
     expect_read(ADDR_BATCH_LIMIT, shadow_batch_limit, what);
+    check_revision(what);
   endtask
 
   task automatic reset_shadow();
@@ -1082,7 +1121,29 @@ module cov_engine_tb;
     for (int n = 0; n < 7; n++)
       setting_write(ADDR_TRIANGLES + 12'(4 * n), 32'hffff_ffff);
     check_counters_zero("after writes to counters");
-    unlisted = '{12'h010, 12'h014, 12'h018, 12'h01c, 12'h03c, 12'h040, 12'h100, 12'h800, 12'hffc};
+
+    // REVISION is read-only: every write completes with PSLVERR and changes nothing, and the
+    // byte address bits are ignored
+    check_revision("REVISION before writes");
+    revision_write(32'h0000_0000);
+    revision_write(32'hffff_ffff);
+    revision_write(~REVISION);
+    revision_write(REVISION + 32'h1);
+    revision_write(REVISION);
+    check_revision("REVISION after writes");
+    begin
+      logic [31:0] revision_data;
+      logic revision_error;
+      bit revision_completed;
+      apb_access(1'b0, ADDR_REVISION | 12'h2, '0, 1'b0, revision_data, revision_error,
+                 revision_completed);
+      check_revision_access("REVISION at byte address 0x03e", revision_completed, revision_error,
+                            revision_data);
+    end
+    check_settings("after writes to REVISION");
+    check_counters_zero("after writes to REVISION");
+
+    unlisted = '{12'h010, 12'h014, 12'h018, 12'h01c, 12'h040, 12'h044, 12'h100, 12'h800, 12'hffc};
     foreach (unlisted[n]) begin
       apb_read(unlisted[n], data, error);
       if (error !== 1'b1)
@@ -1171,11 +1232,13 @@ module cov_engine_tb;
           if (apb_busy)
             $display("counter read from inside rst_n still pending when rst_n rose");
 
-          // first pclk cycle after the reset
+          // first pclk cycle after the reset, then REVISION at once
           apb_access(1'b0, ADDR_TRIANGLES, '0, 1'b1, data, error, completed);
           if (!completed || error === 1'b0 && data !== 0)
             fail($sformatf("first counter read after rst_n: completed %b PSLVERR %b data %h",
                            completed, error, data));
+          apb_access(1'b0, ADDR_REVISION, '0, 1'b1, data, error, completed);
+          check_revision_access("REVISION right after rst_n", completed, error, data);
         end
         begin
           logic [31:0] inside_data;
@@ -1195,6 +1258,38 @@ module cov_engine_tb;
       check_counters_zero("after rst_n");
       if (cov_valid !== 1'b0)
         fail("cov_valid high after rst_n without input");
+    end
+
+    // REVISION inside rst_n: the APB side keeps serving it while the core is in reset. rst_n
+    // is held past its minimum until a REVISION read at once after the fall, a counter read
+    // (PSLVERR, so the APB side has seen the reset) and a second REVISION read have all
+    // completed, each checked to end with rst_n still low.
+    begin
+      realtime fallen;
+      wait_pclk(2);
+      #(3ns);
+      avoid_clk_edge();
+      rst_n = 1'b0;
+      fallen = $realtime;
+      apb_access(1'b0, ADDR_REVISION, '0, 1'b1, data, error, completed);
+      check_revision_access("REVISION as rst_n falls", completed, error, data);
+      if (rst_n !== 1'b0)
+        fail("REVISION read as rst_n falls ended after the reset");
+      apb_read(ADDR_TRIANGLES, data, error);
+      if (error !== 1'b1)
+        fail($sformatf("counter read inside the held rst_n completed without PSLVERR (%h)", data));
+      apb_access(1'b0, ADDR_REVISION, '0, 1'b1, data, error, completed);
+      check_revision_access("REVISION inside rst_n", completed, error, data);
+      expect_read(ADDR_BIN_LIMIT, shadow_bin_limit, "setting inside rst_n");
+      if ($realtime - fallen < reset_length * 1ns)
+        #(reset_length * 1ns - ($realtime - fallen));
+      avoid_clk_edge();
+      rst_n = 1'b1;
+      last_release = $realtime;
+      clear_stall_count();
+      expect_ready("rst_n held for REVISION", last_release);
+      check_settings("after rst_n held for REVISION");
+      check_counters_zero("after rst_n held for REVISION");
     end
 
     // test_mode takes both resets past their synchronizers: the handshake
@@ -1255,6 +1350,8 @@ module cov_engine_tb;
     if (!completed || error !== 1'b0 || data !== RESET_BIN_LIMIT)
       fail($sformatf("first read after presetn: completed %b PSLVERR %b BIN_LIMIT %0d",
                      completed, error, data));
+    apb_access(1'b0, ADDR_REVISION, '0, 1'b1, data, error, completed);
+    check_revision_access("REVISION right after presetn", completed, error, data);
     check_settings("after presetn");
     apb_read(ADDR_TRIANGLES, data, error);
     if (error !== 1'b0 || int'(data) < lower)
