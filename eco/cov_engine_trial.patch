@@ -1,5 +1,6 @@
 Top trial ECO: REVISION 1.2, and a third stage after each request
-synchronizer of the core side of the APB handshakes.
+synchronizer of the core side of the APB handshakes. The engine bench
+expects the new code.
 
 --- a/rtl/cov_pkg.sv
 +++ b/rtl/cov_pkg.sv
@@ -60,3 +61,18 @@ synchronizer of the core side of the APB handshakes.
        if (cfg_load) begin
          cfg_valid <= 1'b1;
        end
+--- a/tb/cov_engine_tb.sv
++++ b/tb/cov_engine_tb.sv
+@@ -36,9 +36,9 @@
+   localparam logic [31:0] RESET_BIN_LIMIT = 32'd256;
+   localparam logic [31:0] RESET_BATCH_LIMIT = 32'd65535;
+ 
+-  // REVISION of release 1.1 (specification, APB registers): engine code 0x0C0E in [31:16],
+-  // major 1 in [15:8], minor 1 in [7:0]. It comes from tie cells, not from registers.
+-  localparam logic [31:0] REVISION = 32'h0c0e_0101;
++  // REVISION of the trial (specification, APB registers): engine code 0x0C0E in [31:16],
++  // major 1 in [15:8], minor 2 in [7:0]. It comes from tie cells, not from registers.
++  localparam logic [31:0] REVISION = 32'h0c0e_0102;
+ 
+   // cov_ready patterns
+   localparam int READY_HIGH = 0;
