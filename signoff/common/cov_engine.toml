@@ -82,7 +82,3 @@ workload = "+test=workload +case=workload"
 from_ns = "window_start_ns"
 to_ns = "window_end_ns"
 
-# The revision code is tie cells only, so its bits never toggle
-[[coverage.exclude]]
-module = "cov_revision"
-reason = "tie cells only: each bit of the revision code is a constant from a tie-high or tie-low cell, so no bench can toggle it"
