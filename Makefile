@@ -325,8 +325,10 @@ check-lane-rules-fails:
 # Simulation checks: scan shift and unknown states after reset
 
 CELL_MODELS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)) build/cell_models/asap7_lvt.v
-# The RTL instantiates the clock gate, and the reset bypass's inverter and AO22
-ICG_MODEL = $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
+# The RTL instantiates the clock gate, the reset bypass's inverter and AO22,
+# and the revision code's tie cells
+ICG_MODEL = $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201020 SIMPLE_RVT_TT_201020,\
+  $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group).v)
 MACRO_MODELS = $(foreach macro,$(ENGINE_MACROS),macros/$(macro).v)
 
 # Netlists under simulation. The top's takes the lane's for its instances.
