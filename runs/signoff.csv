@@ -7,32 +7,32 @@ cov_engine,bench_train_triangles_per_kcycle,3820
 cov_engine,bench_triangles_per_kcycle,4000
 cov_engine,bench_window_end_ns,452
 cov_engine,bench_window_start_ns,111
-cov_engine,cell_area_um2,12240.2
-cov_engine,core_area_um2,75537.1
-cov_engine,die_area_um2,141291
-cov_engine,excepted_endpoints,4046
+cov_engine,cell_area_um2,12451.2
+cov_engine,core_area_um2,75519.7
+cov_engine,die_area_um2,141259
+cov_engine,excepted_endpoints,4100
 cov_engine,exceptions,10
-cov_engine,hold_slack_ns,0.011592
+cov_engine,hold_slack_ns,0.010076
 cov_engine,max_delays_ns,10.889
 cov_engine,period_ns,0.889
-cov_engine,power_mw,195.392
-cov_engine,setup_slack_ns,0.055965
-cov_engine,synth_cells,46826
-cov_engine,timed_endpoints,85305
-cov_engine,wire_length_um,689742
+cov_engine,power_mw,196.337
+cov_engine,setup_slack_ns,0.063567
+cov_engine,synth_cells,46146
+cov_engine,timed_endpoints,85332
+cov_engine,wire_length_um,703006
 cov_lane,bench_cycles,511
 cov_lane,bench_lane_latency,5
 cov_lane,bench_window_end_ns,390.715
 cov_lane,bench_window_start_ns,48.45
-cov_lane,cell_area_um2,3797.97
+cov_lane,cell_area_um2,3846.04
 cov_lane,core_area_um2,6039.62
 cov_lane,die_area_um2,6282.58
 cov_lane,excepted_endpoints,0
 cov_lane,exceptions,2
-cov_lane,hold_slack_ns,0.01329
+cov_lane,hold_slack_ns,0.013449
 cov_lane,period_ns,0.889
-cov_lane,power_mw,6.43349
-cov_lane,setup_slack_ns,0.024778
+cov_lane,power_mw,6.44261
+cov_lane,setup_slack_ns,0.033108
 cov_lane,synth_cells,22926
 cov_lane,timed_endpoints,12166
-cov_lane,wire_length_um,118995
+cov_lane,wire_length_um,119854
