@@ -218,6 +218,9 @@ namespace eval spare_cells {
       incr groups
     }
   }
+  # The grid was built before these cells, so their supply pins join it here
+  global_connect
+
   puts "spare_cells: $groups groups of [expr {[llength $group_masters] + 2}] cells, $cells cells,\
         grid $columns x $rows at [expr {$pitch_x / double($dbu)}] x [expr {$pitch_y / double($dbu)}] um"
   if {[llength $dropped]} {
