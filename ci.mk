@@ -29,7 +29,13 @@ ci-early: build/cov_lane/3_place.def build/cov_engine/synth/cov_engine.v $(LANE_
 # The project's own checks, each also seen to fail on its bad input
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
         scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails \
-        check-product-bit-fails balanced-window check-balanced-window-fails
+        check-product-bit-fails balanced-window check-balanced-window-fails check-mutant-proofs
+
+# Mutants that no port of the engine shows, each proved equal to the RTL at the
+# ports of its lane or merge, and each proof seen to fail on its bad input
+.PHONY: check-mutant-proofs
+check-mutant-proofs:
+	python3 tests/cases/mutants/prove_mutant.py all --out $(CI_OUT)/mutant_proofs
 
 # The lane and engine benches pass on the RTL and fail on a copy in which bit 31
 # of the carry row of edge 2's product register reads 0 (at the top in lane 1

@@ -958,7 +958,9 @@ The folders ``floorplan_check``, ``flow_check``, ``equivalence``,
 project's own layout, constraint, equivalence, lane, scan, reset, flat timing
 and bench checks are seen to fail. The cases in ``window_checks`` are
 generated, and they are the bad inputs of the balanced window checks: each is
-the workload with one change inside the balanced window.
+the workload with one change inside the balanced window. ``mutants`` is not
+generated either: it holds the equivalence proofs of sign-off's mutants that
+no port shows, each with its bad input (see its ``README.rst``).
 
 The generator checks each region twice inside the model (through lanes,
 merges and drain, and directly per sample) and stops on a difference.
