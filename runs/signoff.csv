@@ -20,6 +20,27 @@ cov_engine,setup_slack_ns,0.063567
 cov_engine,synth_cells,46146
 cov_engine,timed_endpoints,85332
 cov_engine,wire_length_um,703006
+cov_engine-trial,bench_cycles,4155
+cov_engine-trial,bench_pair_triangles_per_kcycle,4000
+cov_engine-trial,bench_random_triangles_per_kcycle,1926
+cov_engine-trial,bench_region_drain_cycles,256
+cov_engine-trial,bench_train_triangles_per_kcycle,3820
+cov_engine-trial,bench_triangles_per_kcycle,4000
+cov_engine-trial,bench_window_end_ns,453
+cov_engine-trial,bench_window_start_ns,112
+cov_engine-trial,cell_area_um2,12451.2
+cov_engine-trial,core_area_um2,75519.7
+cov_engine-trial,die_area_um2,141259
+cov_engine-trial,excepted_endpoints,4104
+cov_engine-trial,exceptions,10
+cov_engine-trial,hold_slack_ns,0.010074
+cov_engine-trial,max_delays_ns,10.889
+cov_engine-trial,period_ns,0.889
+cov_engine-trial,power_mw,196.481
+cov_engine-trial,setup_slack_ns,0.063563
+cov_engine-trial,synth_cells,46167
+cov_engine-trial,timed_endpoints,85337
+cov_engine-trial,wire_length_um,703106
 cov_lane,bench_cycles,511
 cov_lane,bench_lane_latency,5
 cov_lane,bench_window_end_ns,390.715
@@ -36,3 +57,19 @@ cov_lane,setup_slack_ns,0.033108
 cov_lane,synth_cells,22926
 cov_lane,timed_endpoints,12166
 cov_lane,wire_length_um,119854
+cov_lane-trial,bench_cycles,511
+cov_lane-trial,bench_lane_latency,5
+cov_lane-trial,bench_window_end_ns,390.715
+cov_lane-trial,bench_window_start_ns,48.45
+cov_lane-trial,cell_area_um2,3846.04
+cov_lane-trial,core_area_um2,6039.62
+cov_lane-trial,die_area_um2,6282.58
+cov_lane-trial,excepted_endpoints,0
+cov_lane-trial,exceptions,2
+cov_lane-trial,hold_slack_ns,0.013494
+cov_lane-trial,period_ns,0.889
+cov_lane-trial,power_mw,6.44279
+cov_lane-trial,setup_slack_ns,0.033108
+cov_lane-trial,synth_cells,22828
+cov_lane-trial,timed_endpoints,12166
+cov_lane-trial,wire_length_um,119901
