@@ -2,9 +2,10 @@ Design review
 =============
 
 The plan was reviewed against the requirements by working concrete cases
-through it, in two rounds. Each row gives the failing case, its severity, the
-fix now in the specification (or the reason for none) and the bench run or
-flow run that covers it. Bench runs are named by their ``+test`` plusarg.
+through it, in two rounds, then again once the layouts were finished and at
+the hand-off of release 1.0. Each row gives the failing case, its severity,
+the fix now in the specification (or the reason for none) and the bench run
+or flow run that covers it. Bench runs are named by their ``+test`` plusarg.
 
 First round
 -----------
@@ -236,3 +237,68 @@ the power figures rest on.
      - The presence check is a target of the tools' make include, which the
        landing script reaches through make.
      - ``make tools-present`` in CI
+
+Hand-off review of release 1.0
+------------------------------
+
+This round read release 1.0 as chip integration and a later mask revision
+would use it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - A fix found after tape-out that needs one gate needs new base layers
+       at both levels, since the layouts carry no spare cell, and software
+       cannot tell one mask set from another, since no register holds a
+       revision.
+     - high
+     - Spare groups of 21 cells on a regular grid at both levels (18 in the
+       lane, 48 at the top), placed by the flow after global placement. A
+       read-only REVISION register at 0x03C from a tie pair per bit, so a
+       new code is a metal change. A metal-only ECO stage, tried on both
+       levels.
+     - floorplan check (``check-cases``), engine ``apb``, ``reset_core``,
+       ``reset_apb``; ``make eco-signoff``
+   * - H2
+     - The engine bench lets the mutant ``rst_n`` stuck at 1 in
+       ``s4_edge_valid <= 1'b0`` (``rtl/cov_lane.sv``, edge 2 of lane 4)
+       survive.
+     - low
+     - None in the RTL. The enable only opens the clock gates of edge 2's
+       stage-5 rows, so the mutant loads those rows once more after a reset
+       edge while stages 4 and 5 are empty, and every record that reaches
+       stage 5 has reloaded them through stage 4. No port can show it, so a
+       proof stands in for a test: the mutated lane equals the RTL at every
+       port in every cycle, from equal arbitrary start states (k-induction,
+       211 s). Its bad input, the register stuck at 0, fails at cycle 3.
+     - ``check-mutant-proofs`` (``lane_s4_edge_valid_reset``)
+   * - H3
+     - The engine bench lets the mutant ``rst_n`` stuck at 1 in the reset of
+       ``bank_read_enable`` (``rtl/cov_merge.sv``, merge 6) survive.
+     - low
+     - None in the RTL. The first reset edge can leave the bank's read
+       enable high for one read, whose data the reset keeps out of
+       ``read_data``, and from the second edge the cleared first-write bits
+       hold the enable at 0. The merge with its bank's read port is proved
+       equal to the RTL at every other merge port with the reset held for its
+       minimum of 7 ``clk`` edges at the merge (6 s). With a one-cycle reset,
+       and with the enable stuck at 0, the proof fails at cycle 3.
+     - ``check-mutant-proofs`` (``merge_bank_read_enable_reset``)
+   * - H4
+     - A chip timer built on the stock OpenSTA reads the lane's shift mode
+       with 9,553.86 ps of setup at SS against sign-off's 4,652.35 ps, and
+       drops every rising-edge path behind a clock gate.
+     - medium
+     - The tool is the cause. With ``scan_en`` at 1 the kit's clock-gate
+       condition on the falling CLK to GCLK arc always holds, and OpenSTA
+       then drops the unconditioned rising arc. The constraints stay, and the
+       integration notes give the copy of the sequential libraries that
+       sign-off reads, with which OpenSTA agrees within 1.7 ps at SS.
+     - ``make handoff-sta``, ``check-handoff-sta-fails``

@@ -628,6 +628,113 @@ is then inside a lane (lane 6, stage 2 to stage 3), whose registers see the
 top's clock tree and its derates as well as the lane's own. In the lane's
 own sign-off the worst setup is 24.8 ps.
 
+ECOs
+----
+
+Both levels carry spare cells and the top a revision code in tie cells, so
+that a fix found after the base layers are frozen can be made in metal and
+vias. The specification (section Spare cells and the revision code) gives
+the group's mix and why the spares are tied as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - 
+     - ``cov_lane``
+     - ``cov_engine``
+   * - Spare groups
+     - 18 on a 3 x 6 grid (15.5 x 21.6 um)
+     - 48 on the lower four rows of a 12 x 7 grid (39.2 x 42.0 um), in the
+       south band and between the memories
+   * - Spare cells, area
+     - 378, 52.2 um2
+     - 1,008, 139.3 um2
+   * - Farthest register from a group
+     - 13.3 um
+     - 28.5 um
+   * - Signal layers for a metal-only change
+     - V1 to M5
+     - V1 to M7
+   * - Layers that stay
+     - the cells (M1 and below)
+     - the cells (M1 and below), the supply mesh on M8 and M9
+
+Every spare is named ``spare_COLUMN_ROW_KIND_INDEX`` (``spare_4_1_nor2x2_13``),
+with its group's ties ``spare_COLUMN_ROW_tie_low`` and ``_tie_high`` and the
+tie net ``spare_COLUMN_ROW_low``. A spare is free while all its inputs but
+CLK are on that net. The pictures ``runs/cov_lane_spares.png`` and
+``runs/cov_engine_spares.png`` show the groups in red and the revision cells
+in green. A change that takes a spare moves its inputs off the tie net and
+its output onto the new net, and the cells' pins on M1 then take new V1 vias,
+so no layer from V1 upward can be promised to stay. Spare flops are on
+``clk`` already, with D, SI and SE tied low. A spare flop that an ECO uses
+stays off the scan chains unless the change also rewires SI and SE.
+
+REVISION[31:0] comes from ``u_apb.u_regs.u_revision.g_bit[N].u_high`` or
+``u_low``, a TIEHI and a TIELO side by side for every bit, in one block of 8
+rows of 4 pairs beside the APB block at about (200, 50) um. Release 1.1 reads
+0x0C0E0101. A new code moves the bit's loads to the other cell of its pair.
+
+``make eco`` applies the change in ``eco/`` to a copy of the routed database
+(the flow's ``6_1_fill.odb``), reroutes only the nets whose pins changed and
+writes the variant ``trial`` of each level beside the build, with its GDS,
+netlist, parasitics and views. The change script may take spares and rewire
+pins only, and the stage stops if a cell was added, moved or resized. The
+variant's RTL is the release RTL with the patches of ``eco/`` applied in the
+build folder. ``make eco-signoff`` signs off each variant with the release's
+limits, frozen to the build's routed layout (base layers, pins, pin order and
+outline), with the equivalence checked against the resynthesized patched RTL,
+and the top's levels check reading the lane's variant.
+
+The trial changed the lane so that a record that comes with ``in_batch_end``
+is not taken, and at the top moved REVISION to 1.2 and added a third stage
+after each request synchronizer of the core side of the APB handshakes. The
+trial is not released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Trial (runs eco-trial-1 and make-signoff-2)
+     - ``cov_lane``
+     - ``cov_engine``
+   * - Change
+     - ``s1_valid`` takes ``in_valid & ~in_batch_end``
+     - REVISION 0x0C0E0102, a third synchronizer stage on each of the three
+       request handshakes
+   * - Spares taken
+     - INVx2, NOR2x2, 11 to 14 um from the gate they feed
+     - 3 SDFHx1, 3 NOR2x2, 0.5 to 34.5 um from the second stages
+   * - Cells added, removed, moved
+     - 0, 0, 0
+     - 0, 0, 0
+   * - Nets rerouted
+     - 6
+     - 16, of them 4 for the REVISION bits
+   * - Layers touched
+     - V1, M2, V2, M3, V3, M4, V4, M5
+     - V1 to M6 (the REVISION bits V1 to M5); M7 to M9 held
+   * - ECO step, whole ``make eco``
+     - 2 s, 2 min 31 s for both levels with the final reports, streams and
+       the trial synthesis
+     - 5 s
+   * - Setup, func, SS: release, trial
+     - +33.1, +33.1 ps (changed path +80.9, +72.5 ps)
+     - +63.6, +63.6 ps (the acknowledge paths lose up to 60 ps, and every
+       changed path keeps over +240 ps)
+   * - Hold, func, FF: release, trial
+     - +13.4, +13.5 ps
+     - +10.1, +10.1 ps
+   * - Sign-off of the variant
+     - PASS, 28 checks
+     - PASS, 30 checks, levels reading the lane's variant
+
+The changed-path figures come from the flow's extraction at SS
+(``make eco`` databases), the others from sign-off. The variants' figures
+stand in ``runs/signoff.csv`` under ``cov_lane-trial`` and
+``cov_engine-trial``.
+
 Not covered
 -----------
 
