@@ -1,9 +1,9 @@
 # Metal-only ECO on a routed database. ECO_START is the level's routed
 # database, ECO_CHANGE the committed change, ECO_LAYERS the lowest and highest
-# routing layers and ECO_OUTPUT the database written. The change may only
-# take spare cells (spare_*) and the REVISION tie cells, and rewire pins, so
-# no cell is added, removed or moved. Only the nets whose pins changed lose
-# their wires and are routed again.
+# routing layers and ECO_OUTPUT the database written. The change takes spare
+# cells (spare_*) and rewires pins, and the stage stops if a cell was added,
+# removed, moved or resized. Only the nets whose pins changed lose their
+# wires and are routed again.
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
