@@ -15,8 +15,9 @@ specification), and the ports and their protocol in the interface document
 
 The kit gives both memories a typical Liberty view only, and no layout. Every
 figure below that rests on them is an estimate and is marked so. Figures
-from sign-off name the run they come from (run make-signoff-1 is the
-``make signoff`` of the final layout).
+from sign-off name the run they come from. Run release-1.1 is the clean
+``make signoff`` of release 1.1, and run make-signoff-1 that of release 1.0,
+whose figures are kept where no later run repeated them.
 
 Views
 -----
@@ -188,12 +189,12 @@ specification (section Throughput) describes.
      - lane case ``sustained``, one record a cycle, from record 48 to record
        432
      - 342.3 ns (48.45 to 390.72 ns of the run)
-     - make-signoff-1
+     - release-1.1
    * - ``cov_engine``
      - workload case, balanced batch, between the handshakes of beats 48 and
        432
      - 341 ns (111 to 452 ns of the run)
-     - make-signoff-1
+     - release-1.1
 
 ``make corner-power`` gives the power of each level at each corner from
 sign-off's own activity and extraction. The top adds the lane's power at the
@@ -211,13 +212,13 @@ estimate, and so is every top total.
      - TT
      - FF
    * - One lane, ``cov_lane``
-     - 5.32
-     - 6.43
+     - 5.33
+     - 6.44
      - 8.32
    * - Top's own cells
-     - 20.3
-     - 25.3
-     - 32.6
+     - 21.0
+     - 26.1
+     - 33.7
    * - Memories, Liberty power (estimate)
      - 74.8
      - 74.8
@@ -231,12 +232,12 @@ estimate, and so is every top total.
      - 51.5
      - 66.6
    * - ``cov_engine`` in all (estimate)
-     - 181.6
-     - 195.5
-     - 217.9
+     - 182.4
+     - 196.4
+     - 219.0
 
-At TT the same analysis reads 6.433 mW for the lane and 195.47 mW for the
-top, against sign-off's 6.433 and 195.39 mW, and ``make corner-power`` fails
+At TT the same analysis reads 6.443 mW for the lane and 196.42 mW for the
+top, against sign-off's 6.443 and 196.34 mW (run release-1.1), and ``make corner-power`` fails
 where the two differ by more than 5%. The memories take 61% of the top's
 power at TT, so the top's figures move with the real memories' power more
 than with anything else.
@@ -256,14 +257,14 @@ top's grid.
      - Run
    * - ``cov_lane``
      - 1.0%
-     - 0.208% (1.45 mV)
-     - 0.223% (1.56 mV)
-     - make-signoff-1
+     - 0.234% (1.64 mV)
+     - 0.217% (1.52 mV)
+     - release-1.1
    * - ``cov_engine``, top grid
      - 1.5%
-     - 1.19% (8.36 mV)
-     - 1.11% (7.74 mV)
-     - make-signoff-1
+     - 1.15% (8.03 mV)
+     - 1.20% (8.37 mV)
+     - release-1.1
 
 The top's drop rests on the memories' estimated power, so it is an estimate
 too.
@@ -308,20 +309,20 @@ with the top's.
      - FF
      - Run
    * - ``clk``, the top's registers
-     - 444.7
-     - 321.9
-     - 252.3
-     - make-signoff-1
+     - 451.8
+     - 328.9
+     - 259.3
+     - release-1.1
    * - ``pclk``, the APB registers
-     - 365.0
-     - 264.1
-     - 206.4
-     - make-signoff-1
+     - 349.2
+     - 253.5
+     - 198.9
+     - release-1.1
    * - ``clk``, a lane's registers after the lane's pin
-     - 248.2
-     - 175.8
-     - 134.8
-     - make-signoff-1
+     - 251.7
+     - 178.5
+     - 137.0
+     - release-1.1
 
 The port budgets of the cluster's streams count from one register of the
 engine, the one whose clock arrival is nearest the mean at every corner. The
@@ -351,9 +352,9 @@ func mode:
 Each stream port is driven by a BUFx2 and loaded with 4 fF, and each APB output
 with 10 fF. The budgets hold when the cluster's registers see the clock at the
 same time as the engine's port registers. For example, at SS the chip delivers
-``clk`` to the engine's pin 444.7 ps ahead of its arrival at the cluster's
-registers (321.9 ps at TT, 252.3 ps at FF). The port registers sit within 9.6
-ps of the mean at every corner, where sign-off allows 44.45 ps (5% of the
+``clk`` to the engine's pin 451.8 ps ahead of its arrival at the cluster's
+registers (328.9 ps at TT, 259.3 ps at FF). The port registers sit within
+11.6 ps of the mean at every corner, where sign-off allows 44.45 ps (5% of the
 period).
 
 ``pclk`` is asynchronous to ``clk``. Every crossing is a toggle handshake
@@ -405,7 +406,7 @@ After either reset ``tri_ready`` rises within 16 ``pclk`` periods once both
 resets have ended. The engine bench checks all of this with each reset held for
 exactly the minimum (its runs ``reset_core``, ``reset_apb`` and
 ``reset_both``), and each passed in sign-off's runs on the RTL and on the final
-netlist (run make-signoff-1). With ``test_mode`` at 1 both resets bypass their
+netlist (run release-1.1). With ``test_mode`` at 1 both resets bypass their
 synchronizers, and ``tri_ready`` and ``cov_valid`` fall at the next ``clk``
 edge.
 
@@ -622,11 +623,11 @@ with 242.19 ps (275.31 ps in sign-off), so ``readback.txt`` agrees with
 sign-off there only by chance.
 
 The top's views time each lane through its Liberty model. Timed flat, with
-the eight routed lanes and their own extraction, the top has 19.0 ps of setup
-at SS and 12.3 ps of hold at FF in func (run make-signoff-1). The worst path
-is then inside a lane (lane 6, stage 2 to stage 3), whose registers see the
+the eight routed lanes and their own extraction, the top has 27.0 ps of setup
+at SS and 8.0 ps of hold at FF in func (run release-1.1). The worst setup path
+is then inside a lane (lane 7, stage 2 to stage 3), whose registers see the
 top's clock tree and its derates as well as the lane's own. In the lane's
-own sign-off the worst setup is 24.8 ps.
+own sign-off the worst setup is 33.1 ps.
 
 ECOs
 ----
@@ -745,7 +746,7 @@ Not covered
 - The kit has no LVS deck. Sign-off traced the GDS's metal and vias to every
   pin and supply, and extracted no device.
 - The kit has no sign-off DRC deck. The flow's deck ran on a sample of the
-  die (288 of its 1,440 windows of 10 um, run make-signoff-1), and markers of
+  die (288 of its 1,440 windows of 10 um, run release-1.1), and markers of
   the 14 rules that the kit's own blocks also break were not judged. There is
   no metal fill, so no density rule was checked.
 - The kit has no antenna rules, so no antenna check was made.
