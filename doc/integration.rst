@@ -327,9 +327,9 @@ with the top's.
 The port budgets of the cluster's streams count from one register of the
 engine, the one whose clock arrival is nearest the mean at every corner. The
 constraints name it with ``-reference_pin`` in every ``set_input_delay`` and
-``set_output_delay`` of the stream ports. In this layout it is
-``g_slice[3].u_merge.first_written[32]$_SDFF_PP0_``, and the APB ports count
-from ``u_apb.u_regs.cfg_bundle[34]$_DFF_P_`` on ``pclk``. The budgets are, in
+``set_output_delay`` of the stream ports. In the layout of release 1.1 it is
+``g_slice[6].u_merge.first_written[97]$_SDFF_PP0_``, and the APB ports count
+from ``u_apb.u_regs.bin_limit[6]$_SDFFE_PP0P_`` on ``pclk``. The budgets are, in
 func mode:
 
 .. list-table::
@@ -485,11 +485,12 @@ lacks a clock or leaves a clock pin undriven.
 ``make handoff-readback`` then times each level, mode and corner in a fresh
 session from the hand-off netlist, extraction and constraints alone (with the
 lane's Liberty view for the top) and sets the worst setup and hold slack
-beside sign-off's in ``readback.txt``. On the final layout the read-back of
-func mode came within 2 ps of sign-off, with 54.9 ps of setup at SS and
-9.7 ps of hold at FF against sign-off's 56.0 and 11.6 ps. One file per mode
-serves both corners, and its reference register was chosen at the slow
-corner, which costs the top's fast hold those 1.9 ps.
+beside sign-off's in ``readback.txt``. For release 1.1 (run release-1.1)
+the read-back came within 1.2 ps of sign-off at SS and for hold, with
+62.4 ps of setup at SS and 10.1 ps of hold at FF against sign-off's 63.6 and
+10.1 ps. At FF the func setup of both levels read 2.3 to 3.7 ps above
+sign-off. One file per mode serves both corners, and its reference register
+was chosen at the slow corner, where sign-off picks one at each corner.
 
 The read-back ran in the place-and-route tool's timer.
 
@@ -607,19 +608,24 @@ chip timer built on OpenSTA needs the same copy:
 With this copy every endpoint has the same slack as in sign-off within 1.7 ps
 at SS, in both modes and at both levels, and within 0.6 ps in the lane at FF.
 
-At FF the top's port paths stay up to 7.0 ps from sign-off, which sets the
-func setup (``scan_in[4]`` into lane 2). The hand-off file names one
-reference register for every corner (``g_slice[3].u_merge.first_written[32]``),
+At FF the top's port paths of release 1.0 stayed up to 7.0 ps from sign-off,
+which set the func setup (``scan_in[4]`` into lane 2). The hand-off file
+names one reference register for every corner
+(``g_slice[3].u_merge.first_written[32]`` in release 1.0),
 while sign-off picks one at each corner (``g_slice[3].u_merge.head[34]`` at
 FF), and at FF the latter's late clock arrival is 6.98 ps later. The top's
-fast hold is 1.8 ps low for the same reason.
+fast hold was 1.8 ps low for the same reason. In release 1.1 (run
+release-1.1) ``make handoff-sta`` read every level, mode and corner within
+3.73 ps of sign-off, the func setup at FF being the one that differs (2.36 ps
+in the lane, 3.73 ps at the top, both above sign-off).
 
 The place-and-route tool's timer times an output budget as if the reference
 register captured the data. It takes the register's early clock arrival for
 setup and its late arrival for hold, less the reconvergence pessimism, where
 sign-off and OpenSTA take the late arrival for setup and the early one for
-hold. Its slacks at output ports are 16 to 47 ps below sign-off's. At the top's func FF its worst path is therefore ``scan_out[16]``
-with 242.19 ps (275.31 ps in sign-off), so ``readback.txt`` agrees with
+hold. Its slacks at output ports are 16 to 47 ps below sign-off's. At the
+top's func FF of release 1.0 its worst path was therefore ``scan_out[16]``
+with 242.19 ps (275.31 ps in sign-off), so ``readback.txt`` agreed with
 sign-off there only by chance.
 
 The top's views time each lane through its Liberty model. Timed flat, with

@@ -162,8 +162,51 @@ figure.
      - 0
      - 0
      - hand-off read back within 2 ps
+   * - `make-signoff-2 <make-signoff-2.rst>`_
+     - bcb7e91
+     - cov_lane
+     - spares and REVISION: GDS, SIGNOFF PASS with --record
+     - +33.1
+     - 0
+     - +13.4 (FF)
+     - 0
+     - 0
+     - 22,926 cells, 378 spares, IR 0.23%, 6.44 mW
+   * - `make-signoff-2 <make-signoff-2.rst>`_
+     - acdba22
+     - cov_engine
+     - spares and REVISION: GDS, SIGNOFF PASS with --record, flat timing +27.0 / +8.0 ps
+     - +63.6
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0
+     - 46,146 cells, 1,008 spares, IR 1.20%, 196.3 mW
+   * - `eco-trial-1 <eco-trial-1.rst>`_
+     - 92a60ae, bcb7e91
+     - both, variant trial
+     - metal-only ECO on the routed databases: SIGNOFF PASS of both variants, 0 cells added
+     - +33.1 / +63.6
+     - 0
+     - +13.5 / +10.1 (FF)
+     - 0
+     - 0
+     - 6 and 16 nets rerouted
+   * - `release-1.1 <release-1.1.rst>`_
+     - d65aaba
+     - both
+     - clean make signoff with the release bars: SIGNOFF PASS at both levels, figures equal to make-signoff-2
+     - +33.1 / +63.6
+     - 0
+     - +13.4 / +10.1 (FF)
+     - 0
+     - 0
+     - hand-off read back within 3.7 ps, in the stock OpenSTA too
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
-DEFs of run make-signoff-1, drawn by ``flow/common/save_image.tcl`` and
+DEFs of run release-1.1, drawn by ``flow/common/save_image.tcl`` and
 reduced for the documents (``make pictures``, which needs ImageMagick).
+``cov_lane_spares.png`` and ``cov_engine_spares.png`` are the same final DEFs
+with the spare groups and the REVISION cells highlighted
+(``scripts/spare_picture.py``).
