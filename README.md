@@ -31,8 +31,8 @@ gave SIGNOFF PASS for both variants, with no cell added; it is not released.
 `signoff/pending` is empty. Later commits change documents, run records,
 the variants' rows of `runs/signoff.csv` and one comment of the ECO stage.
 
-Release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst); it
-still builds from its own checkout. Power, IR drop and the paths through the
+Release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst), which
+built it from its own clean checkout; nothing it needs has changed since. Power, IR drop and the paths through the
 memories rest on the memories' typical-only models and the specification's
 allowances, so they are estimates.
 
