@@ -595,8 +595,9 @@ with all of its units as black boxes. The lane sets other parameters on
 ``cov_lane_csa`` than the module's defaults, so each of its two reductions is
 synthesized through a small wrapper with the parameters of its instance. The
 level rows come from each level's own synthesis. For the top, the synthesis
-log gives 46,850 cells, which include the eight lanes and the 16 macros. The
-46,826 standard cells are the figure that sign-off records.
+log gives 46,170 cells, which include the eight lanes and the 16 macros. The
+46,146 standard cells are the figure that sign-off records. The figures are
+those of release 1.1, with the REVISION register.
 
 .. list-table::
    :header-rows: 1
@@ -659,9 +660,9 @@ log gives 46,850 cells, which include the eight lanes and the 16 macros. The
    * - top
      - APB block (``cov_apb``)
      - 1
-     - 1,840
+     - 1,932
      - 609
-     - 1,840
+     - 1,932
    * - top
      - resets (``cov_reset``)
      - 1
@@ -679,13 +680,13 @@ log gives 46,850 cells, which include the eight lanes and the 16 macros. The
      -
      -
      - 19,454 in all
-     - 47,425
+     - 47,517
    * - top
      - synthesis of the top
      -
      -
      - 19,438 in all
-     - 46,826
+     - 46,146
    * - lane
      - partial products (``cov_lane_products``)
      - 3
@@ -724,9 +725,11 @@ log gives 46,850 cells, which include the eight lanes and the 16 macros. The
      - 22,926
 
 The top's own logic is five tie cells on ``scan_out[20:16]``. Summed over
-their instances, the units alone come to 1.3% more than the top's synthesis
-(47,425 against 46,826), because a unit alone keeps logic that synthesis of
-the whole top removes across the unit's ports. The same target counts the
+their instances, the units alone come to 3.0% more than the top's synthesis
+(47,517 against 46,146), because a unit alone keeps logic that synthesis of
+the whole top removes across the unit's ports. That part moves from one
+synthesis of the top to the next: release 1.0's came to 46,826 cells, 680
+more than release 1.1's, although only the APB block changed, by 92 cells. The same target counts the
 registers of each unit in the top's flat netlist by instance path, since
 register names keep it. They match the units alone except in the input
 stage, which has 1,841 registers alone and 1,825 in the top. The binner reads
@@ -755,9 +758,9 @@ was not built, so its size is not measured.
 Top size
 ~~~~~~~~
 
-The top is 46,826 cells against a first estimate of 16,000. Most of it is in
+The top is 46,146 cells against a first estimate of 16,000. Most of it is in
 the eight merges and the drain, which take 29,314 cells when synthesized alone
-and hold 12,642 of the top's 19,438 registers. The other units come to 18,111
+and hold 12,642 of the top's 19,438 registers. The other units come to 18,203
 cells alone.
 
 A merge must hold every record of its lane's credit loop (dispatch register,
