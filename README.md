@@ -118,8 +118,8 @@ Known weaknesses:
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 22 min 15 s on a clean
-clone of `d65aaba` with an empty home folder, beside a release run). It
+The test command is `make ci` (what `.ci/run` calls; 20 min 47 s on a clean
+clone of `59a199f` with an empty home folder). It
 checks the model and the generated cases, runs both benches through sign-off
 with coverage and mutants, takes the lane through placement with its flow
 checks and its equivalence with the RTL, runs the early sign-off of both
