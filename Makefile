@@ -19,14 +19,30 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG*
 FLOW_HOOKS = flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/place_repair.tcl \
              flow/common/repair_mode.tcl flow/common/post_cts.tcl flow/common/spare_cells.tcl
 
+# Speed grade: empty for the 1.125 GHz engine, 1250 for the 1.25 GHz grade.
+# A grade keeps the module names and takes its own folders, constraints, flow
+# settings and sign-off configurations, each named with the grade's suffix
+# (build/cov_lane_1250, constraints/cov_lane_1250.sdc). make GRADE=1250 TARGET
+# builds a grade; TARGET_1250 does the same for a target named after a level.
+GRADE ?=
+G = $(if $(GRADE),_$(GRADE))
+export GRADE_SUFFIX = $(G)
+ifneq ($(filter-out 1250,$(GRADE)),)
+$(error unknown speed grade $(GRADE))
+endif
+
+ifeq ($(GRADE),1250)
+include grade_1250.mk
+else
 LANE_RTL ?= rtl/cov_pkg.sv rtl/clock_gate.sv $(sort $(wildcard rtl/cov_lane*.sv))
 ENGINE_RTL ?= rtl/cov_pkg.sv $(filter-out rtl/cov_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
 
 # The top takes the lane as a black box and the macros by their Liberty views
 ENGINE_MACROS = fakeram_256x128 fakeregfile_128x64
-build/cov_engine/synth/cov_engine.v: export SYNTH_BLACKBOXES = cov_lane
-build/cov_engine/synth/cov_engine.v: export SYNTH_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-build/cov_engine/synth/cov_engine.v: export SYNTH_EXTRA_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+build/cov_engine$(G)/synth/cov_engine.v: export SYNTH_BLACKBOXES = cov_lane
+build/cov_engine$(G)/synth/cov_engine.v: export SYNTH_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+build/cov_engine$(G)/synth/cov_engine.v: export SYNTH_EXTRA_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 .PHONY: all pin-order check-cases lane-views
 .DEFAULT_GOAL := all
@@ -40,49 +56,54 @@ constraints/cov_engine.pins: scripts/pin_order.tcl
 # Stages of one level: synthesis, the stock flow's netlist load, floorplan,
 # placement, then a DEF of the placed design
 define level
-$(1)_RESULTS = build/$(1)/results/asap7/$(1)/base
-$(1)_FLOW = flow/$(1)/config.mk $$(wildcard flow/$(1)/*.tcl) $(FLOW_HOOKS)
+$(1)_RESULTS = build/$(1)$(G)/results/asap7/$(1)$(G)/base
+$(1)_FLOW = flow/$(1)$(G)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/$(1)$(G)/*.tcl)) $(FLOW_HOOKS)
 
-synth-$(1): build/$(1)/synth/$(1).v
-build/$(1)/synth/$(1).v: $(2) constraints/$(1).sdc tools/synth.tcl
-	$$(call synth_netlist,$(1),$$@,constraints/$(1).sdc,$(2))
-	grep -A3 "^cells " build/$(1)/synth/synth.log
+synth-$(1): build/$(1)$(G)/synth/$(1).v
+build/$(1)$(G)/synth/$(1).v: $(2) constraints/$(1)$(G).sdc tools/synth.tcl
+	$$(call synth_netlist,$(1),$$@,constraints/$(1)$(G).sdc,$(2))
+	grep -A3 "^cells " build/$(1)$(G)/synth/synth.log
 
-$$($(1)_RESULTS)/1_synth.odb: build/$(1)/synth/$(1).v constraints/$(1).sdc flow/$(1)/config.mk $(3)
+$$($(1)_RESULTS)/1_synth.odb: build/$(1)$(G)/synth/$(1).v constraints/$(1)$(G).sdc flow/$(1)$(G)/config.mk $(3)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$< $$($(1)_RESULTS)/1_2_yosys.v
-	cp constraints/$(1).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$(call orfs,$(1),do-1_synth)
+	cp constraints/$(1)$(G).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call orfs,$(1)$(G),$$(strip $$($(1)_ORFS_ARGS) do-1_synth))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOW) $(3)
-	$$(call orfs,$(1),do-floorplan)
+	$$(call orfs,$(1)$(G),$$(strip $$($(1)_ORFS_ARGS) do-floorplan))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_FLOW)
-	$$(call orfs,$(1),do-place)
+	$$(call orfs,$(1)$(G),$$(strip $$($(1)_ORFS_ARGS) do-place))
 
-build/$(1)/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
+build/$(1)$(G)/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
 	DATABASE=$$< DEF=$$@ $$(call pnr_script,flow/common/write_def.tcl)
 
 # Floorplan and scan targets on both DEFs
 .PHONY: synth-$(1) place-$(1) timing-$(1) early-$(1)
-place-$(1): build/$(1)/3_place.def build/$(1)/2_floorplan.def
-	DEF=build/$(1)/2_floorplan.def STAGE=floorplan LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
-	DEF=build/$(1)/3_place.def STAGE=place LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
+place-$(1): build/$(1)$(G)/3_place.def build/$(1)$(G)/2_floorplan.def
+	DEF=build/$(1)$(G)/2_floorplan.def STAGE=floorplan LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
+	DEF=build/$(1)$(G)/3_place.def STAGE=place LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
 
 # Placed timing of each mode at the slow corner
-timing-$(1): build/$(1)/timing/place_func.rpt build/$(1)/timing/place_shift.rpt
-build/$(1)/timing/place_%.rpt: $$($(1)_RESULTS)/3_place.odb constraints/$(1).sdc flow/common/report_timing.tcl
+timing-$(1): build/$(1)$(G)/timing/place_func.rpt build/$(1)$(G)/timing/place_shift.rpt
+build/$(1)$(G)/timing/place_%.rpt: $$($(1)_RESULTS)/3_place.odb constraints/$(1)$(G).sdc flow/common/report_timing.tcl
 	mkdir -p $$(dir $$@)
-	DATABASE=$$< MODE=$$* SDC=constraints/$(1).sdc $$(call pnr_script,flow/common/report_timing.tcl) > $$@
+	DATABASE=$$< MODE=$$* SDC=constraints/$(1)$(G).sdc $$(call pnr_script,flow/common/report_timing.tcl) > $$@
 
 # Constraints and taps against the locked limits, on the placed DEF
-early-$(1): build/$(1)/3_place.def
-	signoff run signoff/$(1).toml --early $$< -j $(THREADS)
+early-$(1): build/$(1)$(G)/3_place.def
+	signoff run signoff/$(1)$(G).toml --early $$< -j $(THREADS)
 endef
 
 $(eval $(call level,cov_lane,$(LANE_RTL),))
-# The top's floorplan takes the pin order and the lane's views
-LANE_VIEWS = build/cov_lane/cov_lane.lef $(foreach corner,slow typical fast,build/cov_lane/cov_lane_$(corner).lib)
+# The top's floorplan takes the pin order and the lane's views. A trial of
+# the top before its lane is routed (LANE_TRIAL=1) takes views of the placed
+# lane instead, with estimated wires and an ideal clock, from a folder of
+# their own.
+export LANE_VIEW_DIR = build/cov_lane$(G)$(if $(LANE_TRIAL),/placed_views)
+LANE_VIEWS = $(LANE_VIEW_DIR)/cov_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEW_DIR)/cov_lane_$(corner).lib)
+cov_engine_ORFS_ARGS = $(if $(LANE_TRIAL),LANE_VIEWS=$(CURDIR)/$(LANE_VIEW_DIR))
 $(eval $(call level,cov_engine,$(ENGINE_RTL),constraints/cov_engine.pins $(LANE_VIEWS)))
 
 # Cells by unit
@@ -97,8 +118,8 @@ LANE_UNITS = cov_lane_products cov_lane_csa_reduce cov_lane_csa_area cov_lane
 UNIT_BOXES_cov_bin_manager = bin_sram
 UNIT_BOXES_cov_engine = $(filter-out bin_sram cov_engine,$(ENGINE_UNITS)) cov_lane
 UNIT_BOXES_cov_lane = cov_lane_products cov_lane_csa
-UNIT_SOURCES_cov_lane_csa_reduce = build/units/cov_lane_csa_reduce/wrapper.sv
-UNIT_SOURCES_cov_lane_csa_area = build/units/cov_lane_csa_area/wrapper.sv
+UNIT_SOURCES_cov_lane_csa_reduce = build/units$(G)/cov_lane_csa_reduce/wrapper.sv
+UNIT_SOURCES_cov_lane_csa_area = build/units$(G)/cov_lane_csa_area/wrapper.sv
 
 # Instances in the level where there is more than one: a merge and a bank in
 # each of the eight slices, eight batch SRAMs, and the products and reduction
@@ -111,21 +132,21 @@ UNIT_INSTANCES_cov_lane_csa_reduce = 3
 unit_instances = $(foreach unit,$(1),$(unit):$(or $(UNIT_INSTANCES_$(unit)),1))
 
 define unit_netlist
-build/units/$(1)/$(1).v: export SYNTH_BLACKBOXES = $(UNIT_BOXES_$(1))
-build/units/$(1)/$(1).v: $(2) $(UNIT_SOURCES_$(1)) constraints/units.sdc tools/synth.tcl
+build/units$(G)/$(1)/$(1).v: export SYNTH_BLACKBOXES = $(UNIT_BOXES_$(1))
+build/units$(G)/$(1)/$(1).v: $(2) $(UNIT_SOURCES_$(1)) constraints/units.sdc tools/synth.tcl
 	$$(call synth_netlist,$(1),$$@,constraints/units.sdc,$(2) $(UNIT_SOURCES_$(1)))
 endef
 $(foreach unit,$(ENGINE_UNITS),$(eval $(call unit_netlist,$(unit),$(ENGINE_RTL))))
 $(foreach unit,$(LANE_UNITS),$(eval $(call unit_netlist,$(unit),$(LANE_RTL))))
-UNIT_NETLISTS = $(foreach unit,$(ENGINE_UNITS) $(LANE_UNITS),build/units/$(unit)/$(unit).v)
-ENGINE_UNIT_NETLISTS = $(foreach unit,$(ENGINE_UNITS),build/units/$(unit)/$(unit).v)
+UNIT_NETLISTS = $(foreach unit,$(ENGINE_UNITS) $(LANE_UNITS),build/units$(G)/$(unit)/$(unit).v)
+ENGINE_UNIT_NETLISTS = $(foreach unit,$(ENGINE_UNITS),build/units$(G)/$(unit)/$(unit).v)
 $(ENGINE_UNIT_NETLISTS): export SYNTH_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 $(ENGINE_UNIT_NETLISTS): export SYNTH_EXTRA_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
 
 # The lane sets other parameters on cov_lane_csa than its defaults, so each
 # reduction is synthesized through a wrapper that takes the parameters of its
-# instance in rtl/cov_lane.sv
-build/units/cov_lane_csa_%/wrapper.sv: rtl/cov_lane.sv
+# instance in the lane's RTL
+build/units$(G)/cov_lane_csa_%/wrapper.sv: $(filter %/cov_lane.sv,$(LANE_RTL))
 	mkdir -p $(dir $@)
 	parameters=$$(sed -n 's/.*cov_lane_csa #(\(.*\)) u_$* (.*/\1/p' $<) && test -n "$$parameters" && \
 	{ echo "// Written by make cells-by-unit: cov_lane_csa as u_$* in cov_lane"; \
@@ -146,17 +167,17 @@ unit_figures = awk 'NF == 2 && $$1 == "registers" {registers = $$2} \
 # level's own synthesis
 unit_row = printf '%-11s %-22s %9s %7s %9s %9s %6s\n'
 unit_table = for entry in $(call unit_instances,$(2)); do \
-    echo $(1) $${entry/:/ } $$($(call unit_figures,build/units/$${entry%:*}/synth.log)); \
+    echo $(1) $${entry/:/ } $$($(call unit_figures,build/units$(G)/$${entry%:*}/synth.log)); \
   done | awk '{printf "%-11s %-22s %9d %7d %9d %9.1f %6d\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7; \
     cells += $$3 * $$4; registers += $$3 * $$5; area += $$3 * $$6; macros += $$3 * $$7} \
     END {printf "%-11s %-22s %9s %7d %9d %9.1f %6d\n", "$(1)", "sum of instances", "", cells, registers, area, macros}' && \
-  $(unit_row) $(1) "level synthesis" "" $$($(call unit_figures,build/$(1)/synth/synth.log))
+  $(unit_row) $(1) "level synthesis" "" $$($(call unit_figures,build/$(1)$(G)/synth/synth.log))
 
 # Registers of each unit in the top's flat netlist, by the instance path that
 # every register keeps in its name. The path ends at the deepest instance of a
 # unit, and the units' instance names are read from the RTL.
 flat_registers = alone=$$(for unit in $(ENGINE_UNITS); do \
-    echo "$$unit:$$(awk 'NF == 2 && $$1 == "registers" {print $$2}' build/units/$$unit/synth.log)"; done) && \
+    echo "$$unit:$$(awk 'NF == 2 && $$1 == "registers" {print $$2}' build/units$(G)/$$unit/synth.log)"; done) && \
   awk -v units="$(ENGINE_UNITS)" -v instances="$(call unit_instances,$(ENGINE_UNITS))" -v alone="$$alone" \
     'FILENAME ~ /\.sv$$/ {if ($$2 ~ /^u_/ && $$3 == "(" && index(" " units " ", " " $$1 " ")) unit[$$2] = $$1; next} \
     NF == 3 && $$3 == "(" {name = $$2; sub(/^\\/, "", name); count = split(name, part, "."); path = ""; owner = "cov_engine"; \
@@ -171,58 +192,68 @@ flat_registers = alone=$$(for unit in $(ENGINE_UNITS); do \
         check = (found[name] == expected[name] && per == single[name]) ? "same" : "differs"; \
         printf "%-22s %9d %10d %9d %12.1f %6d %s\n", name, expected[name], found[name], registers[name], per, single[name], check; \
         total += registers[name]} \
-      printf "%-22s %9s %10s %9d\n", "all", "", "", total}' rtl/cov_engine.sv rtl/cov_frontend.sv rtl/cov_bin_manager.sv $(1)
+      printf "%-22s %9s %10s %9d\n", "all", "", "", total}' $(foreach unit,cov_engine cov_frontend cov_bin_manager,$(filter %/$(unit).sv,$(ENGINE_RTL))) $(1)
 
 .PHONY: cells-by-unit
-cells-by-unit: build/units/cells.txt
-build/units/cells.txt: $(UNIT_NETLISTS) build/cov_engine/synth/cov_engine.v build/cov_lane/synth/cov_lane.v
-	{ echo "# Written by make cells-by-unit from the synthesis of each unit alone (build/units/UNIT/synth.log)"; \
+cells-by-unit: build/units$(G)/cells.txt
+build/units$(G)/cells.txt: $(UNIT_NETLISTS) build/cov_engine$(G)/synth/cov_engine.v build/cov_lane$(G)/synth/cov_lane.v
+	{ echo "# Written by make cells-by-unit from the synthesis of each unit alone (build/units$(G)/UNIT/synth.log)"; \
 	  echo "# Cells are standard cells and area is theirs (um2); figures are per instance"; \
 	  $(unit_row) level unit instances cells registers area macros; \
 	  $(call unit_table,cov_engine,$(ENGINE_UNITS)); \
 	  $(call unit_table,cov_lane,$(LANE_UNITS)); \
 	  echo; \
-	  echo "# Registers by instance path in build/cov_engine/synth/cov_engine.v against each unit alone"; \
-	  $(call flat_registers,build/cov_engine/synth/cov_engine.v); } > $@
+	  echo "# Registers by instance path in build/cov_engine$(G)/synth/cov_engine.v against each unit alone"; \
+	  $(call flat_registers,build/cov_engine$(G)/synth/cov_engine.v); } > $@
 	cat $@
 
 # The top's placed timing reads the macros' and the slow lane's Liberty
-build/cov_engine/timing/%: export EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-  build/cov_lane/cov_lane_slow.lib
+build/cov_engine$(G)/timing/%: export EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
+  $(LANE_VIEW_DIR)/cov_lane_slow.lib
 
 # Picture of the placed top
-ENGINE_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) build/cov_lane/cov_lane.lef
-build/cov_engine/place.png: build/cov_engine/3_place.def flow/common/save_image.tcl
+ENGINE_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) build/cov_lane$(G)/cov_lane.lef
+build/cov_engine$(G)/place.png: build/cov_engine$(G)/3_place.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 
 # Lane views for the top: abstract, and a timing model of each corner, from
 # the routed lane and its extraction
 lane-views: $(LANE_VIEWS)
-build/cov_lane/cov_lane.lef build/cov_lane/cov_lane_slow.lib &: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/write_views.tcl
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
-	  LIB=build/cov_lane/cov_lane_slow.lib LEF=build/cov_lane/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
-build/cov_lane/cov_lane_typical.lib build/cov_lane/cov_lane_fast.lib: build/cov_lane/cov_lane_%.lib: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/write_views.tcl
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane.sdc \
+build/cov_lane$(G)/cov_lane.lef build/cov_lane$(G)/cov_lane_slow.lib &: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane$(G).sdc \
+	  LIB=build/cov_lane$(G)/cov_lane_slow.lib LEF=build/cov_lane$(G)/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
+build/cov_lane$(G)/cov_lane_typical.lib build/cov_lane$(G)/cov_lane_fast.lib: build/cov_lane$(G)/cov_lane_%.lib: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane$(G).sdc \
 	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
+
+# Trial views of the placed lane
+build/cov_lane$(G)/placed_views/cov_lane.lef build/cov_lane$(G)/placed_views/cov_lane_slow.lib &: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
+	mkdir -p $(dir $@)
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SDC=constraints/cov_lane$(G).sdc \
+	  LIB=$(dir $@)cov_lane_slow.lib LEF=$(dir $@)cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
+build/cov_lane$(G)/placed_views/cov_lane_typical.lib build/cov_lane$(G)/placed_views/cov_lane_fast.lib: build/cov_lane$(G)/placed_views/cov_lane_%.lib: \
+    $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
+	mkdir -p $(dir $@)
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SDC=constraints/cov_lane$(G).sdc LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
 # The floorplan check must fail on a pin moved to the wrong edge, and on a
 # lane without half of its spare groups
-check-cases: build/cov_lane/3_place.def
+check-cases: build/cov_lane$(G)/3_place.def
 	! CASE=tests/cases/floorplan_check/lane_pin_north.tcl DEF=$< STAGE=place LEVEL=cov_lane \
 	  $(call pnr_script,scripts/floorplan_check.tcl)
 	! CASE=tests/cases/floorplan_check/spares_removed.tcl DEF=$< STAGE=place LEVEL=cov_lane \
-	  $(call pnr_script,scripts/floorplan_check.tcl) > build/cov_lane/spares_removed.log
-	grep "FAIL: spares .* (target 1.0 to 2.0%)" build/cov_lane/spares_removed.log
-	grep "FAIL: every register within 30.0 um of a spare group" build/cov_lane/spares_removed.log
+	  $(call pnr_script,scripts/floorplan_check.tcl) > build/cov_lane$(G)/spares_removed.log
+	grep "FAIL: spares .* (target 1.0 to 2.0%)" build/cov_lane$(G)/spares_removed.log
+	grep "FAIL: every register within 30.0 um of a spare group" build/cov_lane$(G)/spares_removed.log
 
 
 # Checks after placement
 
 LANE_SCAN_OUTPUTS = scan_out
 LANE_CONTROL_PORTS = clk rst_n scan_en scan_in* scan_out*
-STAGE_SLACK_LIMITS = 0 178
-ENGINE_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane/cov_lane_slow.lib
+STAGE_SLACK_LIMITS = 0 $(if $(GRADE),160,178)
+ENGINE_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane$(G)/cov_lane_slow.lib
 CHECK_SCRIPTS = scripts/read_design.tcl
 
 # The checks read the placed database, or the routed one with STAGE=final,
@@ -231,79 +262,79 @@ STAGE ?= place
 STAGE_DATABASE = $(if $(filter final,$(STAGE)),6_final,3_place).odb
 STAGE_CHECKS = checks$(if $(filter final,$(STAGE)),/final)
 LANE_DATABASE = $(cov_lane_RESULTS)/$(STAGE_DATABASE)
-LANE_CHECKS = build/cov_lane/$(STAGE_CHECKS)
-LANE_SIGNOFF = build/signoff/cov_lane
+LANE_CHECKS = build/cov_lane$(G)/$(STAGE_CHECKS)
+LANE_SIGNOFF = build/signoff/cov_lane$(G)
 LANE_SPEF = $(if $(filter final,$(STAGE)),$(LANE_SIGNOFF)/parasitics/SS.spef)
-LANE_EQUIVALENCE = build/cov_lane/equivalence$(if $(filter final,$(STAGE)),_final)
+LANE_EQUIVALENCE = build/cov_lane$(G)/equivalence$(if $(filter final,$(STAGE)),_final)
 
 .PHONY: equivalence-cov_lane check-equivalence-fails stage-slack-cov_lane check-stage-slack-fails \
         latency-cov_lane fanout-cov_lane check-flow-check-fails check-lane-rules-fails
 
 # Netlist of the stage, and a copy without the scan outputs, which the RTL ties to 0
-build/cov_lane/netlist/$(STAGE).v: $(LANE_DATABASE) flow/common/write_netlist.tcl
+build/cov_lane$(G)/netlist/$(STAGE).v: $(LANE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
-build/cov_lane/netlist/$(STAGE)_functional.v: $(LANE_DATABASE) flow/common/write_netlist.tcl
+build/cov_lane$(G)/netlist/$(STAGE)_functional.v: $(LANE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ REMOVE_PORTS='$(LANE_SCAN_OUTPUTS)*' $(call pnr_script,flow/common/write_netlist.tcl)
 
 # Equivalence of the lane with its RTL, functional mode
 equivalence-cov_lane: $(LANE_EQUIVALENCE)/passed
-$(LANE_EQUIVALENCE)/passed: build/cov_lane/netlist/$(STAGE)_functional.v build/cov_lane/netlist/$(STAGE).v \
+$(LANE_EQUIVALENCE)/passed: build/cov_lane$(G)/netlist/$(STAGE)_functional.v build/cov_lane$(G)/netlist/$(STAGE).v \
                             $(LANE_RTL) tools/equivalence_job.tcl tools/tools.mk
 	$(call equivalence,cov_lane,$<,$(LANE_EQUIVALENCE),$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS))
 	touch $@
 
 # The same check on a copy with one gate changed must fail as not equal (1)
-check-equivalence-fails: build/cov_lane/netlist/place_functional.v $(LANE_RTL)
-	tclsh tests/cases/equivalence/swap_gate.tcl $< build/cov_lane/netlist/swapped_gate.v
-	$(call equivalence,cov_lane,build/cov_lane/netlist/swapped_gate.v,build/cov_lane/equivalence_swapped,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS)); \
+check-equivalence-fails: build/cov_lane$(G)/netlist/place_functional.v $(LANE_RTL)
+	tclsh tests/cases/equivalence/swap_gate.tcl $< build/cov_lane$(G)/netlist/swapped_gate.v
+	$(call equivalence,cov_lane,build/cov_lane$(G)/netlist/swapped_gate.v,build/cov_lane$(G)/equivalence_swapped,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS)); \
 	  test $$? -eq 1
 
 # Constraints, macros and supplies of each placed level in both modes
 define flow_checks
-flow-check-$(1): build/$(1)/$(STAGE_CHECKS)/flow_func.log build/$(1)/$(STAGE_CHECKS)/flow_shift.log
-build/$(1)/$(STAGE_CHECKS)/flow_%.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) constraints/$(1).sdc scripts/flow_check.tcl $(CHECK_SCRIPTS)
+flow-check-$(1): build/$(1)$(G)/$(STAGE_CHECKS)/flow_func.log build/$(1)$(G)/$(STAGE_CHECKS)/flow_shift.log
+build/$(1)$(G)/$(STAGE_CHECKS)/flow_%.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) constraints/$(1)$(G).sdc scripts/flow_check.tcl $(CHECK_SCRIPTS)
 	mkdir -p $$(dir $$@)
-	LEVEL=$(1) MODE=$$* DATABASE=$$< SDC=constraints/$(1).sdc $$(call pnr_script,scripts/flow_check.tcl) | tee $$@
+	LEVEL=$(1) MODE=$$* DATABASE=$$< SDC=constraints/$(1)$(G).sdc $$(call pnr_script,scripts/flow_check.tcl) | tee $$@
 
 # Share of SLVT cells
-slvt-$(1): build/$(1)/$(STAGE_CHECKS)/slvt_share.log
-build/$(1)/$(STAGE_CHECKS)/slvt_share.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) scripts/slvt_share.tcl $(CHECK_SCRIPTS)
+slvt-$(1): build/$(1)$(G)/$(STAGE_CHECKS)/slvt_share.log
+build/$(1)$(G)/$(STAGE_CHECKS)/slvt_share.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) scripts/slvt_share.tcl $(CHECK_SCRIPTS)
 	mkdir -p $$(dir $$@)
 	DATABASE=$$< $$(call pnr_script,scripts/slvt_share.tcl) | tee $$@
 .PHONY: flow-check-$(1) slvt-$(1)
 endef
 $(foreach level,cov_lane cov_engine,$(eval $(call flow_checks,$(level))))
-build/cov_engine/checks/%: export EXTRA_LIBS = $(ENGINE_EXTRA_LIBS)
+build/cov_engine$(G)/checks/%: export EXTRA_LIBS = $(ENGINE_EXTRA_LIBS)
 
 # The flow check must fail on a name that matches nothing, an open supply pin
 # and overlapping cells
 check-flow-check-fails: $(cov_lane_RESULTS)/3_place.odb
-	mkdir -p build/cov_lane/checks
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc EXTRA_SDC=tests/cases/flow_check/unmatched_port.sdc \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_unmatched_port.log
-	grep "FAIL: func: every constraint" build/cov_lane/checks/fails_unmatched_port.log
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc EXTRA_SDC=tests/cases/flow_check/unconstrained_output.sdc \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_unconstrained_output.log
-	grep "FAIL: func: every endpoint" build/cov_lane/checks/fails_unconstrained_output.log
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc CASE=tests/cases/flow_check/supply_open.tcl \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_supply_open.log
-	grep -A1 "FAIL: .* supply pins" build/cov_lane/checks/fails_supply_open.log
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane.sdc CASE=tests/cases/flow_check/cell_overlap.tcl \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane/checks/fails_cell_overlap.log
-	grep "FAIL: legal placement" build/cov_lane/checks/fails_cell_overlap.log
+	mkdir -p build/cov_lane$(G)/checks
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc EXTRA_SDC=tests/cases/flow_check/unmatched_port.sdc \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_unmatched_port.log
+	grep "FAIL: func: every constraint" build/cov_lane$(G)/checks/fails_unmatched_port.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc EXTRA_SDC=tests/cases/flow_check/unconstrained_output.sdc \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_unconstrained_output.log
+	grep "FAIL: func: every endpoint" build/cov_lane$(G)/checks/fails_unconstrained_output.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc CASE=tests/cases/flow_check/supply_open.tcl \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_supply_open.log
+	grep -A1 "FAIL: .* supply pins" build/cov_lane$(G)/checks/fails_supply_open.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc CASE=tests/cases/flow_check/cell_overlap.tcl \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_cell_overlap.log
+	grep "FAIL: legal placement" build/cov_lane$(G)/checks/fails_cell_overlap.log
 
 # Worst setup slack of each lane stage
 stage-slack-cov_lane: $(LANE_CHECKS)/stage_slack.log
-$(LANE_CHECKS)/stage_slack.log: $(LANE_DATABASE) $(LANE_SPEF) constraints/cov_lane.sdc scripts/stage_slack.tcl $(CHECK_SCRIPTS)
+$(LANE_CHECKS)/stage_slack.log: $(LANE_DATABASE) $(LANE_SPEF) constraints/cov_lane$(G).sdc scripts/stage_slack.tcl $(CHECK_SCRIPTS)
 	mkdir -p $(dir $@)
-	LIMITS='$(STAGE_SLACK_LIMITS)' DATABASE=$< SDC=constraints/cov_lane.sdc $(if $(LANE_SPEF),SPEF=$(LANE_SPEF)) \
+	LIMITS='$(STAGE_SLACK_LIMITS)' DATABASE=$< SDC=constraints/cov_lane$(G).sdc $(if $(LANE_SPEF),SPEF=$(LANE_SPEF)) \
 	  $(call pnr_script,scripts/stage_slack.tcl) | tee $@
 
 # A band of 0 to 10 ps must leave stages out
 check-stage-slack-fails: $(cov_lane_RESULTS)/3_place.odb
-	! LIMITS='0 10' DATABASE=$< SDC=constraints/cov_lane.sdc $(call pnr_script,scripts/stage_slack.tcl)
+	! LIMITS='0 10' DATABASE=$< SDC=constraints/cov_lane$(G).sdc $(call pnr_script,scripts/stage_slack.tcl)
 
 # Lane latency and register fanout
 latency-cov_lane: $(LANE_CHECKS)/latency.log
@@ -332,8 +363,8 @@ ICG_MODEL = $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201
 MACRO_MODELS = $(foreach macro,$(ENGINE_MACROS),macros/$(macro).v)
 
 # Netlists under simulation. The top's takes the lane's for its instances.
-SIM_NETLIST_cov_lane ?= build/cov_lane/netlist/$(STAGE).v
-SIM_NETLIST_cov_engine ?= build/cov_engine/simulation/$(STAGE).v
+SIM_NETLIST_cov_lane ?= build/cov_lane$(G)/netlist/$(STAGE).v
+SIM_NETLIST_cov_engine ?= build/cov_engine$(G)/simulation/$(STAGE).v
 SIM_BLOCKS_cov_engine = $(SIM_NETLIST_cov_lane)
 SIM_MODELS_cov_lane = $(CELL_MODELS)
 SIM_MODELS_cov_engine = $(CELL_MODELS) $(MACRO_MODELS)
@@ -354,7 +385,7 @@ build/cell_models/asap7_lvt.v: $(filter-out build/%,$(CELL_MODELS))
 	mkdir -p $(dir $@)
 	awk '/^`timescale/ {copy = 1} copy {print} /^`endcelldefine/ {copy = 0}' $^ | sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' > $@
 
-build/cov_engine/simulation/$(STAGE).v: $(cov_engine_RESULTS)/$(STAGE_DATABASE) flow/common/write_netlist.tcl
+build/cov_engine$(G)/simulation/$(STAGE).v: $(cov_engine_RESULTS)/$(STAGE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
 
@@ -372,29 +403,29 @@ xcheck_files = printf '%s\n' $(2) tb/$(XCHECK_TOP_$(1)).sv > $(basename $(3)).f
 
 define simulation_checks
 .PHONY: scan-sim-$(1) xcheck-$(1)
-scan-sim-$(1): build/$(1)/scan_sim/passed
-build/$(1)/scan_sim/passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) scripts/scan_bench.py tools/tools.mk
-	$$(call scan_shift,$(1),$$(SIM_NETLIST_$(1)),build/$(1)/scan_sim)
+scan-sim-$(1): build/$(1)$(G)/scan_sim/passed
+build/$(1)$(G)/scan_sim/passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) scripts/scan_bench.py tools/tools.mk
+	$$(call scan_shift,$(1),$$(SIM_NETLIST_$(1)),build/$(1)$(G)/scan_sim)
 	touch $$@
 
 # From X in every register, through the reset sequence, on the RTL and the netlist
-xcheck-$(1): build/$(1)/xcheck/rtl.passed build/$(1)/xcheck/netlist.passed
-build/$(1)/xcheck/rtl.passed: $$(SIM_RTL_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
+xcheck-$(1): build/$(1)$(G)/xcheck/rtl.passed build/$(1)$(G)/xcheck/netlist.passed
+build/$(1)$(G)/xcheck/rtl.passed: $$(SIM_RTL_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
 	mkdir -p $$(dir $$@)
-	$$(call xcheck_files,$(1),$$(SIM_RTL_$(1)),build/$(1)/xcheck/rtl.log)
-	$$(call simulate,build/$(1)/xcheck/rtl.f,$$(XCHECK_TOP_$(1)),build/$(1)/xcheck/rtl.log)
+	$$(call xcheck_files,$(1),$$(SIM_RTL_$(1)),build/$(1)$(G)/xcheck/rtl.log)
+	$$(call simulate,build/$(1)$(G)/xcheck/rtl.f,$$(XCHECK_TOP_$(1)),build/$(1)$(G)/xcheck/rtl.log)
 	touch $$@
-build/$(1)/xcheck/netlist.passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
+build/$(1)$(G)/xcheck/netlist.passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
 	mkdir -p $$(dir $$@)
-	$$(call xcheck_files,$(1),$$(SIM_MODELS_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_NETLIST_$(1)),build/$(1)/xcheck/netlist.log)
-	$$(call simulate_netlist,build/$(1)/xcheck/netlist.f,$$(XCHECK_TOP_$(1)),build/$(1)/xcheck/netlist.log)
+	$$(call xcheck_files,$(1),$$(SIM_MODELS_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_NETLIST_$(1)),build/$(1)$(G)/xcheck/netlist.log)
+	$$(call simulate_netlist,build/$(1)$(G)/xcheck/netlist.f,$$(XCHECK_TOP_$(1)),build/$(1)$(G)/xcheck/netlist.log)
 	touch $$@
 endef
 $(foreach level,cov_lane cov_engine,$(eval $(call simulation_checks,$(level))))
 
 # The scan check must fail on two scan inputs swapped, which the trace finds,
 # and on one flop whose SE is taken from in_valid, which only the shift finds
-SCAN_FAILS = build/cov_lane/scan_sim_fails
+SCAN_FAILS = build/cov_lane$(G)/scan_sim_fails
 .PHONY: check-scan-sim-fails check-xcheck-fails
 check-scan-sim-fails: $(SIM_NETLIST_cov_lane) $(SIM_MODELS_cov_lane)
 	mkdir -p $(SCAN_FAILS)
@@ -409,15 +440,15 @@ check-scan-sim-fails: $(SIM_NETLIST_cov_lane) $(SIM_MODELS_cov_lane)
 # control register: s1_valid in the lane, pslverr at the top
 # xcheck_fails LEVEL,FILE,REGISTER
 define xcheck_fails
-	mkdir -p build/$(1)/xcheck/reset_dropped
-	tclsh tests/cases/xcheck/drop_reset.tcl $(2) build/$(1)/xcheck/reset_dropped/$(notdir $(2)) $(3)
-	$(call xcheck_files,$(1),$(patsubst $(2),build/$(1)/xcheck/reset_dropped/$(notdir $(2)),$(SIM_RTL_$(1))),build/$(1)/xcheck/reset_dropped.log)
-	! ( $(call simulate,build/$(1)/xcheck/reset_dropped.f,$(XCHECK_TOP_$(1)),build/$(1)/xcheck/reset_dropped.log) )
-	grep "xcheck: a control output was unknown" build/$(1)/xcheck/reset_dropped.log
+	mkdir -p build/$(1)$(G)/xcheck/reset_dropped
+	tclsh tests/cases/xcheck/drop_reset.tcl $(2) build/$(1)$(G)/xcheck/reset_dropped/$(notdir $(2)) $(3)
+	$(call xcheck_files,$(1),$(patsubst $(2),build/$(1)$(G)/xcheck/reset_dropped/$(notdir $(2)),$(SIM_RTL_$(1))),build/$(1)$(G)/xcheck/reset_dropped.log)
+	! ( $(call simulate,build/$(1)$(G)/xcheck/reset_dropped.f,$(XCHECK_TOP_$(1)),build/$(1)$(G)/xcheck/reset_dropped.log) )
+	grep "xcheck: a control output was unknown" build/$(1)$(G)/xcheck/reset_dropped.log
 endef
 check-xcheck-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine)
-	$(call xcheck_fails,cov_lane,rtl/cov_lane.sv,s1_valid)
-	$(call xcheck_fails,cov_engine,rtl/cov_apb_regs.sv,pslverr)
+	$(call xcheck_fails,cov_lane,$(filter %/cov_lane.sv,$(LANE_RTL)),s1_valid)
+	$(call xcheck_fails,cov_engine,$(filter %/cov_apb_regs.sv,$(ENGINE_RTL)),pslverr)
 include ci.mk
 
 
@@ -425,9 +456,9 @@ include ci.mk
 # Each stage restarts only when its input database, settings or hooks change.
 
 LANE_RESULTS = $(cov_lane_RESULTS)
-LANE_CTS_FLOW = flow/cov_lane/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl
-LANE_ROUTE_FLOW = flow/cov_lane/route.mk
-LANE_FINISH_FLOW = flow/cov_lane/finish.mk
+LANE_CTS_FLOW = flow/cov_lane$(G)/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl
+LANE_ROUTE_FLOW = flow/cov_lane$(G)/route.mk
+LANE_FINISH_FLOW = flow/cov_lane$(G)/finish.mk
 LANE_CORNERS = slow fast
 
 # Detailed routing starts only within this much of setup (ps) at global route
@@ -435,63 +466,63 @@ LANE_GRT_LEAST_SETUP = -10
 
 .PHONY: cts-cov_lane grt-cov_lane route-cov_lane final-cov_lane
 cts-cov_lane: $(LANE_RESULTS)/4_cts.odb
-grt-cov_lane: $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane/timing/grt_$(mode)_$(corner).rpt))
+grt-cov_lane: $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane$(G)/timing/grt_$(mode)_$(corner).rpt))
 route-cov_lane: $(LANE_RESULTS)/5_route.odb
-final-cov_lane: build/cov_lane/6_final.def build/cov_lane/6_final.gds build/cov_lane/final.png \
-                $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane/timing/final_$(mode)_$(corner).rpt))
+final-cov_lane: build/cov_lane$(G)/6_final.def build/cov_lane$(G)/6_final.gds build/cov_lane$(G)/final.png \
+                $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane$(G)/timing/final_$(mode)_$(corner).rpt))
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb constraints/cov_lane.sdc $(LANE_CTS_FLOW)
-	$(call orfs,cov_lane,do-cts)
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb constraints/cov_lane$(G).sdc $(LANE_CTS_FLOW)
+	$(call orfs,cov_lane$(G),do-cts)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FLOW)
-	$(call orfs,cov_lane,do-5_1_grt)
+	$(call orfs,cov_lane$(G),do-5_1_grt)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb build/cov_lane/timing/grt_func_slow.rpt
-	$(call orfs,cov_lane,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb build/cov_lane$(G)/timing/grt_func_slow.rpt
+	$(call orfs,cov_lane$(G),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb $(LANE_FINISH_FLOW)
-	$(call orfs,cov_lane,do-finish)
+	$(call orfs,cov_lane$(G),do-finish)
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
-	$(call orfs,cov_lane,do-gds)
+	$(call orfs,cov_lane$(G),do-gds)
 
 # The stream and the sign-off read the DEF that the final report wrote
-build/cov_lane/6_final.def: $(LANE_RESULTS)/6_final.odb
+build/cov_lane$(G)/6_final.def: $(LANE_RESULTS)/6_final.odb
 	cp $(LANE_RESULTS)/6_final.def $@
-build/cov_lane/6_final.gds: $(LANE_RESULTS)/6_final.gds
+build/cov_lane$(G)/6_final.gds: $(LANE_RESULTS)/6_final.gds
 	cp $< $@
 
 # Picture of the routed lane
-build/cov_lane/final.png: build/cov_lane/6_final.def flow/common/save_image.tcl
+build/cov_lane$(G)/final.png: build/cov_lane$(G)/6_final.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 
 # Timing of each mode and corner at global route and on the final extraction
-build/cov_lane/timing/grt_%.rpt: $(LANE_RESULTS)/5_1_grt.odb constraints/cov_lane.sdc flow/common/report_corner_timing.tcl
+build/cov_lane$(G)/timing/grt_%.rpt: $(LANE_RESULTS)/5_1_grt.odb constraints/cov_lane$(G).sdc flow/common/report_corner_timing.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=global_routing \
-	  SDC=constraints/cov_lane.sdc $(if $(filter func_slow,$*),LEAST_SETUP=$(LANE_GRT_LEAST_SETUP)) \
+	  SDC=constraints/cov_lane$(G).sdc $(if $(filter func_slow,$*),LEAST_SETUP=$(LANE_GRT_LEAST_SETUP)) \
 	  $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
-build/cov_lane/timing/final_%.rpt: $(LANE_RESULTS)/6_final.odb constraints/cov_lane.sdc flow/common/report_corner_timing.tcl
+build/cov_lane$(G)/timing/final_%.rpt: $(LANE_RESULTS)/6_final.odb constraints/cov_lane$(G).sdc flow/common/report_corner_timing.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=$(LANE_RESULTS)/6_final.spef \
-	  SDC=constraints/cov_lane.sdc $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
+	  SDC=constraints/cov_lane$(G).sdc $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
 
 # Pictures of the placed levels for the run records
-build/cov_lane/place.png: build/cov_lane/3_place.def flow/common/save_image.tcl
+build/cov_lane$(G)/place.png: build/cov_lane$(G)/3_place.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 runs/%_place.png: build/%/place.png
 	convert $< -resize 800x600 -colors 64 $@
 runs/%_final.png: build/%/final.png
 	convert $< -resize 800x600 -colors 64 $@
-pictures: runs/cov_lane_place.png runs/cov_engine_place.png runs/cov_lane_final.png runs/cov_engine_final.png \
-          runs/cov_lane_spares.png runs/cov_engine_spares.png
+pictures: runs/cov_lane$(G)_place.png runs/cov_engine$(G)_place.png runs/cov_lane$(G)_final.png runs/cov_engine$(G)_final.png \
+          runs/cov_lane$(G)_spares.png runs/cov_engine$(G)_spares.png
 .PHONY: pictures
 
 # Routed levels with their spare groups and the REVISION cells highlighted
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-build/cov_lane/spares.png: build/cov_lane/6_final.def scripts/spare_picture.py
+build/cov_lane$(G)/spares.png: build/cov_lane$(G)/6_final.def scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py $< $@ $(CELL_LEFS)
-build/cov_engine/spares.png: build/cov_engine/6_final.def scripts/spare_picture.py $(ENGINE_LEFS)
+build/cov_engine$(G)/spares.png: build/cov_engine$(G)/6_final.def scripts/spare_picture.py $(ENGINE_LEFS)
 	$(PYTHON_EXE) scripts/spare_picture.py $< $@ $(CELL_LEFS) $(ENGINE_LEFS)
 runs/%_spares.png: build/%/spares.png
 	convert $< -colors 32 $@
@@ -503,10 +534,14 @@ runs/%_spares.png: build/%/spares.png
 # the lane's stream through the top's.
 
 ENGINE_RESULTS = $(cov_engine_RESULTS)
-ENGINE_CTS_FLOW = flow/cov_engine/cts.mk flow/common/clock_wires.tcl flow/cov_engine/post_cts.tcl \
-                  flow/cov_engine/memory_lead.tcl
-ENGINE_ROUTE_FLOW = flow/cov_engine/route.mk flow/cov_engine/test_trees.tcl
-ENGINE_FINISH_FLOW = flow/cov_engine/finish.mk flow/cov_engine/final_rc.tcl
+
+# engine_hook FILE: a hook of the grade's own, else the one it shares with the
+# 1.125 GHz top
+engine_hook = $(or $(wildcard flow/cov_engine$(G)/$(1)),flow/cov_engine/$(1))
+ENGINE_CTS_FLOW = flow/cov_engine$(G)/cts.mk flow/common/clock_wires.tcl $(call engine_hook,post_cts.tcl) \
+                  $(call engine_hook,memory_lead.tcl)
+ENGINE_ROUTE_FLOW = flow/cov_engine$(G)/route.mk $(call engine_hook,test_trees.tcl)
+ENGINE_FINISH_FLOW = flow/cov_engine$(G)/finish.mk $(call engine_hook,final_rc.tcl)
 ENGINE_CORNERS = slow fast
 ENGINE_REPORTS = $(foreach mode,func shift,$(foreach corner,$(ENGINE_CORNERS),$(mode)_$(corner)))
 
@@ -517,53 +552,53 @@ ENGINE_GRT_LEAST_SETUP = -50
 
 # engine_libs CORNER: the macros' Liberty at a corner; the memories have only
 # a typical view
-engine_libs = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane/cov_lane_$(1).lib
+engine_libs = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane$(G)/cov_lane_$(1).lib
 
 .PHONY: cts-cov_engine grt-cov_engine route-cov_engine final-cov_engine
-cts-cov_engine: $(foreach report,$(ENGINE_REPORTS),build/cov_engine/timing/cts_$(report).rpt)
-grt-cov_engine: $(foreach report,$(ENGINE_REPORTS),build/cov_engine/timing/grt_$(report).rpt)
-route-cov_engine: build/cov_engine/5_route.def
-final-cov_engine: build/cov_engine/6_final.def build/cov_engine/6_final.gds build/cov_engine/final.png \
-                  $(foreach report,$(ENGINE_REPORTS),build/cov_engine/timing/final_$(report).rpt)
+cts-cov_engine: $(foreach report,$(ENGINE_REPORTS),build/cov_engine$(G)/timing/cts_$(report).rpt)
+grt-cov_engine: $(foreach report,$(ENGINE_REPORTS),build/cov_engine$(G)/timing/grt_$(report).rpt)
+route-cov_engine: build/cov_engine$(G)/5_route.def
+final-cov_engine: build/cov_engine$(G)/6_final.def build/cov_engine$(G)/6_final.gds build/cov_engine$(G)/final.png \
+                  $(foreach report,$(ENGINE_REPORTS),build/cov_engine$(G)/timing/final_$(report).rpt)
 
-$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb constraints/cov_engine.sdc $(ENGINE_CTS_FLOW)
-	$(call orfs,cov_engine,do-cts)
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb constraints/cov_engine$(G).sdc $(ENGINE_CTS_FLOW)
+	$(call orfs,cov_engine$(G),do-cts)
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_ROUTE_FLOW)
-	$(call orfs,cov_engine,do-5_1_grt)
+	$(call orfs,cov_engine$(G),do-5_1_grt)
 
-$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb build/cov_engine/timing/grt_func_slow.rpt
+$(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb build/cov_engine$(G)/timing/grt_func_slow.rpt
 	awk -v least=$(ENGINE_GRT_LEAST_SETUP) '/^worst slack max/ && $$4 < least { \
 	  print "global route: setup " $$4 " ps, below " least " ps"; failed = 1 } END { exit failed }' $(word 2,$^)
-	$(call orfs,cov_engine,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call orfs,cov_engine$(G),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_FINISH_FLOW)
-	$(call orfs,cov_engine,do-finish)
+	$(call orfs,cov_engine$(G),do-finish)
 
-$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb build/cov_lane/6_final.gds
-	$(call orfs,cov_engine,do-gds)
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb build/cov_lane$(G)/6_final.gds
+	$(call orfs,cov_engine$(G),do-gds)
 
 # The stream and the sign-off read the DEF that the final report wrote
-build/cov_engine/6_final.def: $(ENGINE_RESULTS)/6_final.odb
+build/cov_engine$(G)/6_final.def: $(ENGINE_RESULTS)/6_final.odb
 	cp $(ENGINE_RESULTS)/6_final.def $@
-build/cov_engine/6_final.gds: $(ENGINE_RESULTS)/6_final.gds
+build/cov_engine$(G)/6_final.gds: $(ENGINE_RESULTS)/6_final.gds
 	cp $< $@
 
 # Timing of each mode and corner after the tree, at global route and on the
 # final extraction
 engine_report = mkdir -p $(dir $@) && \
   DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=$(1) \
-  EXTRA_LIBS='$(call engine_libs,$(word 2,$(subst _, ,$*)))' SDC=constraints/cov_engine.sdc \
+  EXTRA_LIBS='$(call engine_libs,$(word 2,$(subst _, ,$*)))' SDC=constraints/cov_engine$(G).sdc \
   $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
-build/cov_engine/timing/cts_%.rpt: $(ENGINE_RESULTS)/4_cts.odb constraints/cov_engine.sdc flow/common/report_corner_timing.tcl
+build/cov_engine$(G)/timing/cts_%.rpt: $(ENGINE_RESULTS)/4_cts.odb constraints/cov_engine$(G).sdc flow/common/report_corner_timing.tcl
 	$(call engine_report,placement)
-build/cov_engine/timing/grt_%.rpt: $(ENGINE_RESULTS)/5_1_grt.odb constraints/cov_engine.sdc flow/common/report_corner_timing.tcl
+build/cov_engine$(G)/timing/grt_%.rpt: $(ENGINE_RESULTS)/5_1_grt.odb constraints/cov_engine$(G).sdc flow/common/report_corner_timing.tcl
 	$(call engine_report,global_routing)
-build/cov_engine/timing/final_%.rpt: $(ENGINE_RESULTS)/6_final.odb constraints/cov_engine.sdc flow/common/report_corner_timing.tcl
+build/cov_engine$(G)/timing/final_%.rpt: $(ENGINE_RESULTS)/6_final.odb constraints/cov_engine$(G).sdc flow/common/report_corner_timing.tcl
 	$(call engine_report,$(ENGINE_RESULTS)/6_final.spef)
 
 # Picture of the finished top
-build/cov_engine/final.png: build/cov_engine/6_final.def flow/common/save_image.tcl
+build/cov_engine$(G)/final.png: build/cov_engine$(G)/6_final.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 
@@ -573,12 +608,12 @@ include signoff.mk
 # and fast corners, with the lanes' own parasitics at each instance
 flat_timing = TOP=cov_engine NETLISTS='$(LANE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.v' \
   SPEF=$(ENGINE_RESULTS)/6_final.spef BLOCK_SPEFS='cov_lane $(LANE_RESULTS)/6_final.spef' \
-  EXTRA_LIBS='$(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)' SDC=constraints/cov_engine.sdc \
+  EXTRA_LIBS='$(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)' SDC=constraints/cov_engine$(G).sdc \
   $(call pnr_script,scripts/flat_timing.tcl)
 
 .PHONY: flat-timing check-flat-timing-fails
-flat-timing: build/cov_engine/timing/flat_func.log build/cov_engine/timing/flat_shift.log
-build/cov_engine/timing/flat_%.log: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb constraints/cov_engine.sdc \
+flat-timing: build/cov_engine$(G)/timing/flat_func.log build/cov_engine$(G)/timing/flat_shift.log
+build/cov_engine$(G)/timing/flat_%.log: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb constraints/cov_engine$(G).sdc \
                                     scripts/flat_timing.tcl
 	mkdir -p $(dir $@)
 	MODE=$* $(flat_timing) > $@
@@ -586,8 +621,17 @@ build/cov_engine/timing/flat_%.log: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS
 
 # The same check with the core clock cut to 700 ps must fail on setup
 check-flat-timing-fails: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb
-	mkdir -p build/cov_engine/timing
-	! MODE=func EXTRA_SDC=tests/cases/flat_timing/short_period.sdc $(flat_timing) > build/cov_engine/timing/flat_short_period.log
-	grep "flat_timing: mode func fails setup" build/cov_engine/timing/flat_short_period.log
+	mkdir -p build/cov_engine$(G)/timing
+	! MODE=func EXTRA_SDC=tests/cases/flat_timing/short_period.sdc $(flat_timing) > build/cov_engine$(G)/timing/flat_short_period.log
+	grep "flat_timing: mode func fails setup" build/cov_engine$(G)/timing/flat_short_period.log
 include handoff.mk
 include eco.mk
+
+# Targets named after a level of the 1.25 GHz grade, such as
+# place-cov_lane_1250, are the level's targets made with GRADE=1250
+ifeq ($(GRADE),)
+%-cov_lane_1250:
+	$(MAKE) --no-print-directory GRADE=1250 $*-cov_lane
+%-cov_engine_1250:
+	$(MAKE) --no-print-directory GRADE=1250 $*-cov_engine
+endif

@@ -1,10 +1,19 @@
-# Landing checks: `make ci` is the test command of the README
-CI_OUT = build/ci
+# Landing checks: `make ci` is the test command of the README. The 1.125 GHz
+# levels, whose inputs are those of their release, keep their lock, design
+# and bench checks; the 1.25 GHz grade takes the whole set.
+CI_OUT = build/ci$(G)
 CI_CASES = workload random review limits short window_checks lane README.rst
 
-.PHONY: ci ci-model ci-bench ci-flow ci-early ci-own
-ci: ci-model ci-bench ci-flow ci-early ci-own
+.PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own
+ci: ci-model ci-release
+	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: every landing check passed"
+
+ci-release:
+	signoff run signoff/cov_lane.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bench_cov_lane
+	signoff run signoff/cov_engine.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bench_cov_engine
+
+ci-grade: ci-bench ci-flow ci-early ci-own
 
 # Model checks, and the committed cases equal a fresh run of their generator
 ci-model:
@@ -15,16 +24,16 @@ ci-model:
 
 # Benches on the RTL at both levels, with coverage and mutants
 ci-bench:
-	signoff run signoff/cov_lane.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cov_lane
-	signoff run signoff/cov_engine.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cov_engine
+	signoff run signoff/cov_lane$(G).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cov_lane
+	signoff run signoff/cov_engine$(G).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cov_engine
 
 # The lane through placement, its flow checks and its equivalence with the RTL
 ci-flow: place-cov_lane flow-check-cov_lane equivalence-cov_lane
 
 # Constraints and taps of both levels against the locked limits
-ci-early: build/cov_lane/3_place.def build/cov_engine/synth/cov_engine.v $(LANE_VIEWS)
-	signoff run signoff/cov_lane.toml --early build/cov_lane/3_place.def -j $(THREADS) --out $(CI_OUT)/early_cov_lane
-	signoff run signoff/cov_engine.toml --early build/cov_engine/synth/cov_engine.v -j $(THREADS) --out $(CI_OUT)/early_cov_engine
+ci-early: build/cov_lane$(G)/3_place.def build/cov_engine$(G)/synth/cov_engine.v $(LANE_VIEWS)
+	signoff run signoff/cov_lane$(G).toml --early build/cov_lane$(G)/3_place.def -j $(THREADS) --out $(CI_OUT)/early_cov_lane
+	signoff run signoff/cov_engine$(G).toml --early build/cov_engine$(G)/synth/cov_engine.v -j $(THREADS) --out $(CI_OUT)/early_cov_engine
 
 # The project's own checks, each also seen to fail on its bad input
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
@@ -41,12 +50,14 @@ check-mutant-proofs:
 # of the carry row of edge 2's product register reads 0 (at the top in lane 1
 # only), the place of a mutant that the engine bench once let survive
 PRODUCT_BIT = $(CI_OUT)/product_bit
-product_bit_rtl = $(patsubst rtl/cov_engine.sv,$(PRODUCT_BIT)/rtl/cov_engine.sv,$(patsubst rtl/cov_lane.sv,$(PRODUCT_BIT)/rtl/cov_lane.sv,$(1)))
+PRODUCT_BIT_LANE = $(filter %/cov_lane.sv,$(LANE_RTL))
+PRODUCT_BIT_ENGINE = $(filter %/cov_engine.sv,$(ENGINE_RTL))
+product_bit_rtl = $(patsubst $(PRODUCT_BIT_ENGINE),$(PRODUCT_BIT)/rtl/cov_engine.sv,$(patsubst $(PRODUCT_BIT_LANE),$(PRODUCT_BIT)/rtl/cov_lane.sv,$(1)))
 
 .PHONY: check-product-bit-fails
 check-product-bit-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine) tb/cov_lane_tb.sv tb/cov_engine_tb.sv
 	mkdir -p $(PRODUCT_BIT)
-	tclsh tests/cases/product_bit/force_product_bit.tcl rtl/cov_lane.sv rtl/cov_engine.sv $(PRODUCT_BIT)/rtl
+	tclsh tests/cases/product_bit/force_product_bit.tcl $(PRODUCT_BIT_LANE) $(PRODUCT_BIT_ENGINE) $(PRODUCT_BIT)/rtl
 	printf '%s\n' $(SIM_RTL_cov_lane) tb/cov_lane_tb.sv > $(PRODUCT_BIT)/lane.f
 	printf '%s\n' $(call product_bit_rtl,$(SIM_RTL_cov_lane)) tb/cov_lane_tb.sv > $(PRODUCT_BIT)/lane_forced.f
 	printf '%s\n' $(SIM_RTL_cov_engine) tb/cov_engine_tb.sv > $(PRODUCT_BIT)/engine.f
@@ -90,7 +101,7 @@ check-balanced-window-fails: $(WINDOW)/rtl.f
 
 # The same run on the synthesized top and lane, on the kit's cell models. The
 # netlists keep the lane and bank instances, so the checks bind as in the RTL.
-WINDOW_NETLISTS = build/cov_lane/synth/cov_lane.v build/cov_engine/synth/cov_engine.v
+WINDOW_NETLISTS = build/cov_lane$(G)/synth/cov_lane.v build/cov_engine$(G)/synth/cov_engine.v
 balanced-window-netlist: $(CELL_MODELS) $(MACRO_MODELS) $(WINDOW_NETLISTS) tb/cov_engine_tb.sv tb/balanced_window_checks.sv
 	mkdir -p $(WINDOW)
 	printf '%s\n' $^ +test=workload +case=workload > $(WINDOW)/netlist.f

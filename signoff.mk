@@ -1,4 +1,5 @@
-# Sign-off of both levels from a clean checkout: make signoff
+# Sign-off of both levels from a clean checkout: make signoff, which then
+# does the same for the 1.25 GHz grade
 #
 # Each level is built to GDS, judged by the sign-off command into
 # build/signoff/LEVEL (where the top's levels check finds the lane's run), and
@@ -13,15 +14,21 @@ SIGNOFF_FLAGS =
 
 signoff: signoff-cov_lane signoff-cov_engine flat-timing corner-power
 	@echo "signoff: both levels and flat timing done"
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory GRADE=1250 signoff
+endif
 
 # The release bars on a build that make signoff has judged
 .PHONY: release
 release:
-	signoff run signoff/cov_lane.toml --release -j $(THREADS) --out build/release/cov_lane
-	signoff run signoff/cov_engine.toml --release -j $(THREADS) --out build/release/cov_engine
+	signoff run signoff/cov_lane$(G).toml --release -j $(THREADS) --out build/release/cov_lane$(G)
+	signoff run signoff/cov_engine$(G).toml --release -j $(THREADS) --out build/release/cov_engine$(G)
+ifeq ($(GRADE),)
+	$(MAKE) --no-print-directory GRADE=1250 release
+endif
 
 signoff-cov_lane: final-cov_lane
-	signoff run signoff/cov_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cov_lane$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_lane
 
 # Routed-lane figures: stage balance, latency, fanout, SLVT, equivalence,
@@ -30,7 +37,7 @@ own-cov_lane: stage-slack-cov_lane latency-cov_lane fanout-cov_lane slvt-cov_lan
               flow-check-cov_lane scan-sim-cov_lane xcheck-cov_lane
 
 signoff-cov_engine: signoff-cov_lane final-cov_engine
-	signoff run signoff/cov_engine.toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cov_engine$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_engine
 
 own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine balanced-window-netlist
@@ -39,10 +46,10 @@ own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck
 # activity and extraction of that level. The top adds each lane's own power at
 # the same corner and sign-off's allowance for each memory. The memories have
 # a typical view only, so their part is an estimate at every corner.
-CORNER_POWER = build/corner_power
+CORNER_POWER = build/corner_power$(G)
 POWER_CORNERS = slow typical fast
-POWER_SIGNOFF_cov_lane = build/signoff/cov_lane
-POWER_SIGNOFF_cov_engine = build/signoff/cov_engine
+POWER_SIGNOFF_cov_lane = build/signoff/cov_lane$(G)
+POWER_SIGNOFF_cov_engine = build/signoff/cov_engine$(G)
 POWER_NETLIST_cov_lane = $(cov_lane_RESULTS)/6_final.v
 POWER_NETLIST_cov_engine = $(cov_engine_RESULTS)/6_final.v
 POWER_LOGS = $(foreach level,cov_lane cov_engine,$(foreach corner,$(POWER_CORNERS),$(CORNER_POWER)/$(level)_$(corner).log))
@@ -58,16 +65,16 @@ $(CORNER_POWER)/corner_power.txt: $(POWER_LOGS)
 
 # corner_power LEVEL,EXTRA_LIBS,LIMITS,BLOCKS
 corner_power = mkdir -p $(dir $@) && \
-  LEVEL=$(1) CORNER_NAME=$* NETLIST=$(POWER_NETLIST_$(1)) SIGNOFF=$(POWER_SIGNOFF_$(1)) SDC=constraints/$(1).sdc \
+  LEVEL=$(1) CORNER_NAME=$* NETLIST=$(POWER_NETLIST_$(1)) SIGNOFF=$(POWER_SIGNOFF_$(1)) SDC=constraints/$(1)$(G).sdc \
   EXTRA_LIBS='$(2)' $(if $(3),LIMITS=$(3)) $(if $(4),BLOCKS='$(4)') \
   $(call pnr_script,scripts/corner_power.tcl) | tee $@ | grep "^corner_power: "
-$(CORNER_POWER)/cov_lane_%.log: $(POWER_NETLIST_cov_lane) constraints/cov_lane.sdc scripts/corner_power.tcl \
+$(CORNER_POWER)/cov_lane_%.log: $(POWER_NETLIST_cov_lane) constraints/cov_lane$(G).sdc scripts/corner_power.tcl \
                                 $(wildcard $(POWER_SIGNOFF_cov_lane)/report.json)
 	$(call corner_power,cov_lane)
-$(CORNER_POWER)/cov_engine_%.log: $(POWER_NETLIST_cov_engine) $(CORNER_POWER)/cov_lane_%.log constraints/cov_engine.sdc \
-                                  signoff/cov_engine.limits.toml scripts/corner_power.tcl \
+$(CORNER_POWER)/cov_engine_%.log: $(POWER_NETLIST_cov_engine) $(CORNER_POWER)/cov_lane_%.log constraints/cov_engine$(G).sdc \
+                                  signoff/cov_engine$(G).limits.toml scripts/corner_power.tcl \
                                   $(wildcard $(POWER_SIGNOFF_cov_engine)/report.json)
-	$(call corner_power,cov_engine,$(call engine_libs,$*),signoff/cov_engine.limits.toml,cov_lane $(CORNER_POWER)/cov_lane_$*.log)
+	$(call corner_power,cov_engine,$(call engine_libs,$*),signoff/cov_engine$(G).limits.toml,cov_lane $(CORNER_POWER)/cov_lane_$*.log)
 
 # The power check must fail on a sign-off folder without the activity, and at
 # typical against a sign-off figure 10% above the lane's own
@@ -75,12 +82,12 @@ POWER_CHECKS = $(CORNER_POWER)/checks
 check-corner-power-fails: $(POWER_NETLIST_cov_lane)
 	rm -rf $(POWER_CHECKS) && mkdir -p $(POWER_CHECKS)/no_activity $(POWER_CHECKS)/high_figure
 	ln -s $(abspath $(POWER_SIGNOFF_cov_lane))/parasitics $(abspath $(POWER_SIGNOFF_cov_lane))/report.json $(POWER_CHECKS)/no_activity/
-	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/no_activity SDC=constraints/cov_lane.sdc \
+	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/no_activity SDC=constraints/cov_lane$(G).sdc \
 	  $(call pnr_script,scripts/corner_power.tcl) > $(POWER_CHECKS)/no_activity.log
 	grep "corner_power: cov_lane typical: missing .*/activity/activity.tcl" $(POWER_CHECKS)/no_activity.log
 	ln -s $(abspath $(POWER_SIGNOFF_cov_lane))/parasitics $(abspath $(POWER_SIGNOFF_cov_lane))/activity $(POWER_CHECKS)/high_figure/
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.1; \
 	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_SIGNOFF_cov_lane)/report.json $(POWER_CHECKS)/high_figure/report.json
-	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/high_figure SDC=constraints/cov_lane.sdc \
+	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/high_figure SDC=constraints/cov_lane$(G).sdc \
 	  $(call pnr_script,scripts/corner_power.tcl) > $(POWER_CHECKS)/high_figure.log
 	grep "corner_power: cov_lane typical: .* by more than 5%" $(POWER_CHECKS)/high_figure.log

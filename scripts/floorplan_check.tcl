@@ -3,6 +3,7 @@
 # CASE an optional script that alters the layout first (tests/cases).
 set level $::env(LEVEL)
 set stage $::env(STAGE)
+set suffix [expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}]
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Targets
@@ -16,7 +17,19 @@ set targets(cov_engine) {
   min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
   lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0
 }
-array set target $targets($level)
+# The 1.25 GHz grade's top keeps the outline of the 1.125 GHz top, so its
+# utilization is reported, not held to a target
+set targets(cov_lane_1250) {
+  utilization 58.0 aspect 2.78 aspect_tolerance 0.35 chains 2 max_area 6900.0
+  min_layer {M1 M2} max_layer M5 supply_layer M5 pin_layer M5
+  spare_share {1.0 2.0} spare_reach 30.0
+}
+set targets(cov_engine_1250) {
+  die {473.04 298.62} aspect 0.625 aspect_tolerance 0.03 chains 5
+  min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
+  lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0
+}
+array set target $targets($level$suffix)
 
 set failures 0
 proc check {ok text} {
@@ -31,7 +44,7 @@ proc check {ok text} {
 
 # Flow settings of the level
 set settings [dict create]
-set config [open flow/$level/config.mk]
+set config [open flow/$level$suffix/config.mk]
 foreach line [split [string map [list "\\\n" " "] [read $config]] \n] {
   if {[regexp {^export\s+(\w+)\s*\??=\s*(.*)$} $line -> name value]} {
     dict set settings $name [string trim $value]
@@ -47,7 +60,7 @@ foreach vt {R L SL} {
 if {$level eq "cov_engine"} {
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
-  read_lef build/cov_lane/cov_lane.lef
+  read_lef [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/cov_lane$suffix"}]/cov_lane.lef
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
@@ -84,6 +97,15 @@ check [expr {[dict get $settings MAX_ROUTING_LAYER] eq $target(max_layer)}] \
   "highest signal layer [dict get $settings MAX_ROUTING_LAYER], target $target(max_layer)"
 
 # Outline
+if {[info exists target(die)]} {
+  lassign $target(die) die_width die_height
+  check [expr {abs([microns [$die dx]] - $die_width) < 0.001 && abs([microns [$die dy]] - $die_height) < 0.001}] \
+    [format "die %.3f x %.3f um, target %.3f x %.3f um" [microns [$die dx]] [microns [$die dy]] $die_width $die_height]
+}
+if {[info exists target(max_area)]} {
+  check [expr {[box_area $die] <= $target(max_area)}] \
+    [format "die area %.1f um2, target at most %.1f um2" [box_area $die] $target(max_area)]
+}
 set aspect [expr {double([$core dy]) / [$core dx]}]
 check [expr {abs($aspect - $target(aspect)) <= $target(aspect_tolerance)}] \
   [format "core height over width %.3f, target %.3f" $aspect $target(aspect)]
@@ -99,8 +121,12 @@ if {$stage eq "floorplan"} {
     set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $used / [box_area $core]}]
-  check [expr {abs($utilization - $target(utilization)) <= 1.0}] \
-    [format "utilization %.1f%%, target %.1f%%" $utilization $target(utilization)]
+  if {[info exists target(utilization)]} {
+    check [expr {abs($utilization - $target(utilization)) <= 1.0}] \
+      [format "utilization %.1f%%, target %.1f%%" $utilization $target(utilization)]
+  } else {
+    puts [format "utilization %.1f%%" $utilization]
+  }
 }
 
 # Macros of the top: lanes in one row along the north edge, lane 0 at the

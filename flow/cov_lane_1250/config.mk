@@ -1,0 +1,71 @@
+# Coverage lane of the 1.25 GHz grade, hardened once and placed eight times
+# in the grade's top
+FLOW_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = cov_lane
+export DESIGN_NICKNAME = cov_lane_1250
+export PLATFORM = asap7
+
+# Netlist and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/rtl_1250/cov_pkg.sv $(PROJECT_DIR)/rtl/clock_gate.sv \
+                       $(PROJECT_DIR)/rtl/cov_lane_csa.sv $(PROJECT_DIR)/rtl/cov_lane_products.sv \
+                       $(PROJECT_DIR)/rtl_1250/cov_lane.sv
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/cov_lane_1250/synth/cov_lane.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/cov_lane_1250.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Libraries: the slow corner sizes the netlist, both corners are repaired
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# Floorplan
+# The outline is fixed because the top is floorplanned around this abstract.
+# It was sized at 58% utilization from the first synthesis with its scan flops,
+# close to the planned 45 x 125 um, and the floorplan check reports what the
+# netlist fills now. The margins leave a band free of supply straps for the
+# pins along the south edge and stop the rails short of the sides, where their
+# ends would become supply pins.
+export DIE_AREA = 0 0 47.682 131.760
+export CORE_AREA = 0.540 1.080 47.142 130.680
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/post_floorplan.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M5
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PDN_TCL = $(FLOW_DIR)/cov_lane/pdn.tcl
+
+# Scan: two chains on clk, stitched by location after global placement, and
+# a buffer at each scan output
+export SCAN_CHAINS = clk scan_in[0] scan_out[0] clk scan_in[1] scan_out[1]
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_lane/post_global_place.tcl
+
+# Spare cells: a group of 21 cells (ECO gates and drivers, two scan flops and
+# their ties) on a grid of 3 x 6, about 15.5 x 21.6 um, so that no register is
+# more than about 14 um from one. The mix is the top's too.
+export SPARE_GRID = 3 6
+export SPARE_CLOCK = clk
+export SPARE_GROUP = INVx2_ASAP7_75t_R:3 INVx4_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:3 \
+                     NOR2x2_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x2_ASAP7_75t_R:2 \
+                     XOR2x2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+
+# Placement
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree, routing and finishing. Their settings stand in files of their
+# own, so that a change there restarts the build at that stage.
+include $(FLOW_DIR)/cov_lane_1250/cts.mk
+include $(FLOW_DIR)/cov_lane_1250/route.mk
+include $(FLOW_DIR)/cov_lane_1250/finish.mk
