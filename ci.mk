@@ -5,7 +5,7 @@ CI_OUT = build/ci$(G)
 CI_CASES = workload random review limits short window_checks lane README.rst
 
 .PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own
-ci: ci-model ci-release
+ci: ci-model ci-release check-release-inputs check-release-inputs-fails
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: every landing check passed"
 
@@ -39,6 +39,26 @@ ci-early: build/cov_lane$(G)/3_place.def build/cov_engine$(G)/synth/cov_engine.v
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
         scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails \
         check-product-bit-fails balanced-window check-balanced-window-fails check-mutant-proofs
+
+# Every input of the 1.125 GHz build is the file that release 1.1 was built
+# from, and no other file stands in the folders that its file lists read. The
+# check must fail on a manifest with one hash altered, and on a copy of the
+# tree with one more file in rtl/.
+RELEASE_INPUTS = tests/cases/release_inputs/release-1.1.sha256
+RELEASE_INPUTS_COPY = $(CI_OUT)/release_inputs
+.PHONY: check-release-inputs check-release-inputs-fails
+check-release-inputs:
+	python3 scripts/release_inputs.py check $(RELEASE_INPUTS)
+
+check-release-inputs-fails:
+	mkdir -p $(CI_OUT)
+	! python3 scripts/release_inputs.py check tests/cases/release_inputs/altered_hash.sha256 > $(CI_OUT)/release_inputs_altered.log
+	grep "release_inputs: rtl/cov_lane.sv differs" $(CI_OUT)/release_inputs_altered.log
+	rm -rf $(RELEASE_INPUTS_COPY) && mkdir -p $(RELEASE_INPUTS_COPY)
+	awk '!/^#/ {print $$2}' $(RELEASE_INPUTS) | xargs cp --parents -t $(RELEASE_INPUTS_COPY)
+	touch $(RELEASE_INPUTS_COPY)/rtl/cov_lane_extra.sv
+	! python3 scripts/release_inputs.py check $(RELEASE_INPUTS) $(RELEASE_INPUTS_COPY) > $(CI_OUT)/release_inputs_extra.log
+	grep "release_inputs: rtl/cov_lane_extra.sv is not an input of the release" $(CI_OUT)/release_inputs_extra.log
 
 # Mutants that no port of the engine shows, each proved equal to the RTL at the
 # ports of its lane or merge, and each proof seen to fail on its bad input
