@@ -247,6 +247,14 @@ check-cases: build/cov_lane$(G)/3_place.def
 	grep "FAIL: spares .* (target 1.0 to 2.0%)" build/cov_lane$(G)/spares_removed.log
 	grep "FAIL: every register within 30.0 um of a spare group" build/cov_lane$(G)/spares_removed.log
 
+# The grade's top check must fail when the spare flops of the group beside the
+# APB synchronizers are gone
+.PHONY: check-spare-reach-fails
+check-spare-reach-fails: build/cov_engine$(G)/3_place.def
+	! CASE=tests/cases/floorplan_check/top_sync_flops_removed.tcl DEF=$< STAGE=place LEVEL=cov_engine \
+	  $(call pnr_script,scripts/floorplan_check.tcl) > build/cov_engine$(G)/sync_flops_removed.log
+	grep "FAIL: u_apb.u_core.u_sync_\*: .* within 30.0 um of a spare flop" build/cov_engine$(G)/sync_flops_removed.log
+
 
 # Checks after placement
 

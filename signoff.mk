@@ -40,7 +40,8 @@ signoff-cov_engine: signoff-cov_lane final-cov_engine
 	signoff run signoff/cov_engine$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_engine
 
-own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine balanced-window-netlist
+own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine balanced-window-netlist \
+                $(if $(GRADE),check-spare-reach-fails)
 
 # Power of each level at the slow, typical and fast corners, from sign-off's
 # activity and extraction of that level. The top adds each lane's own power at

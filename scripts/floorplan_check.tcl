@@ -28,6 +28,7 @@ set targets(cov_engine_1250) {
   die {473.04 298.62} aspect 0.625 aspect_tolerance 0.03 chains 5
   min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
   lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0
+  control_reach 30.0 control_registers {*_SDFF* *u_sync_* u_reset.*}
 }
 array set target $targets($level$suffix)
 
@@ -356,12 +357,20 @@ if {$stage eq "place"} {
 # Groups are named spare_COLUMN_ROW_*. Each must hold the mix of SPARE_GROUP
 # and its two ties, the spares must come to the share of the placed cells
 # that the target gives, and every register must have a group within reach.
+# Where the settings give SPARE_MAX_FLOPS, a group may hold from the flops of
+# SPARE_GROUP up to that many, and every control register of the target must
+# have a spare flop within reach.
 if {$stage eq "place"} {
   set mix [dict create TIELOx1_ASAP7_75t_R 1 TIEHIx1_ASAP7_75t_R 1]
+  set flop_cell ""
   foreach entry [dict get $settings SPARE_GROUP] {
     lassign [split $entry :] name count
     dict set mix $name $count
+    if {[string match SDFH* $name]} {
+      set flop_cell $name
+    }
   }
+  set spare_flops {}
   set placed 0
   set spare_cells 0
   set spare_area 0.0
@@ -383,6 +392,9 @@ if {$stage eq "place"} {
       dict incr group_cells($group) [$master getName]
       lappend group_x($group) $x
       lappend group_y($group) $y
+      if {[string match SDFH* [$master getName]]} {
+        lappend spare_flops [list $x $y]
+      }
     } elseif {[string match SDFH* [$master getName]]} {
       lappend registers [list $name $x $y]
     }
@@ -390,7 +402,13 @@ if {$stage eq "place"} {
   set incomplete {}
   set centres {}
   foreach group [lsort -dictionary [array names group_cells]] {
-    if {[lsort -stride 2 $group_cells($group)] ne [lsort -stride 2 $mix]} {
+    set cells $group_cells($group)
+    if {[dict exists $settings SPARE_MAX_FLOPS] && [dict exists $cells $flop_cell] &&
+        [dict get $cells $flop_cell] >= [dict get $mix $flop_cell] &&
+        [dict get $cells $flop_cell] <= [dict get $settings SPARE_MAX_FLOPS]} {
+      dict set cells $flop_cell [dict get $mix $flop_cell]
+    }
+    if {[lsort -stride 2 $cells] ne [lsort -stride 2 $mix]} {
       lappend incomplete $group
     }
     set count [llength $group_x($group)]
@@ -398,8 +416,15 @@ if {$stage eq "place"} {
                           [expr {[tcl::mathop::+ {*}$group_y($group)] / $count}]]
   }
   set groups [array size group_cells]
+  if {[dict exists $settings SPARE_MAX_FLOPS]} {
+    set mix_text [format "%d cells and %d to %d %s each, %d flops in all," \
+      [expr {[tcl::mathop::+ {*}[dict values $mix]] - [dict get $mix $flop_cell]}] \
+      [dict get $mix $flop_cell] [dict get $settings SPARE_MAX_FLOPS] $flop_cell [llength $spare_flops]]
+  } else {
+    set mix_text "each of [tcl::mathop::+ {*}[dict values $mix]] cells"
+  }
   check [expr {$groups > 0 && [llength $incomplete] == 0}] \
-    "$groups spare groups, each of [tcl::mathop::+ {*}[dict values $mix]] cells in the mix of SPARE_GROUP\
+    "$groups spare groups, $mix_text in the mix of SPARE_GROUP\
      [expr {[llength $incomplete] ? "(incomplete: [join $incomplete {, }])" : ""}]"
   set share [expr {$placed ? 100.0 * $spare_cells / $placed : 0.0}]
   lassign $target(spare_share) least most
@@ -425,6 +450,73 @@ if {$stage eq "place"} {
   check [expr {$farthest <= $target(spare_reach)}] [format \
     "every register within %.1f um of a spare group (farthest %.1f um, %s)" \
     $target(spare_reach) $farthest $farthest_register]
+
+  # Control registers by unit: the top's units, the units inside u_apb,
+  # u_frontend and each slice, and the synchronizers of each unit apart.
+  # Each unit's farthest register from the nearest spare flop must lie within
+  # reach, and the spare flops within reach of the unit's centre are counted
+  # for an ECO that adds several stages there. Distances are straight lines
+  # between cell origins, as for the groups above.
+  if {[info exists target(control_reach)]} {
+    array set unit_registers {}
+    foreach register $registers {
+      set name [lindex $register 0]
+      set control 0
+      foreach pattern $target(control_registers) {
+        if {[string match $pattern $name]} {
+          set control 1
+          break
+        }
+      }
+      if {!$control} {
+        continue
+      }
+      set path [string map {\\ ""} $name]
+      if {![regexp {^(u_apb\.u_\w+|u_frontend\.u_\w+|g_slice\[\d+\]\.u_\w+|u_\w+)} $path -> unit]} {
+        set unit other
+      }
+      if {$unit ne "u_reset" && [string match *.u_sync_* $path]} {
+        append unit .u_sync_*
+      }
+      lappend unit_registers($unit) $register
+    }
+    check [expr {[array size unit_registers] > 0}] "[array size unit_registers] units with control registers"
+
+    set reach [expr {$target(control_reach) * $dbu}]
+    foreach unit [lsort -dictionary [array names unit_registers]] {
+      set farthest 0.0
+      set farthest_register ""
+      set sum_x 0.0
+      set sum_y 0.0
+      foreach register $unit_registers($unit) {
+        lassign $register name x y
+        set nearest Inf
+        foreach flop $spare_flops {
+          lassign $flop fx fy
+          set nearest [expr {min($nearest, hypot($x - $fx, $y - $fy))}]
+        }
+        if {$nearest >= $farthest} {
+          set farthest $nearest
+          set farthest_register $name
+        }
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set count [llength $unit_registers($unit)]
+      set centre_x [expr {$sum_x / $count}]
+      set centre_y [expr {$sum_y / $count}]
+      set near_flops 0
+      foreach flop $spare_flops {
+        lassign $flop fx fy
+        if {hypot($centre_x - $fx, $centre_y - $fy) <= $reach} {
+          incr near_flops
+        }
+      }
+      check [expr {$farthest <= $reach}] [format \
+        "%s: %d control registers within %.1f um of a spare flop (farthest %.1f um, %s), %d spare flops within reach of their centre" \
+        $unit $count $target(control_reach) [microns $farthest] $farthest_register $near_flops]
+    }
+  }
 }
 
 if {$failures} {

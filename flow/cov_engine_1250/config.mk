@@ -68,7 +68,7 @@ export SCAN_CHAINS = clk scan_in[16] scan_out[16] clk scan_in[17] scan_out[17] \
                      pclk scan_in[20] scan_out[20]
 export SCAN_PORT_EDGE = north
 export SCAN_SYNCHRONIZER_FIRST = *u_sync_*.stage1*
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_engine/post_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_engine_1250/post_global_place.tcl
 
 # Spare cells: the lane's group on a grid of 12 x 7, about 39 x 42 um, of
 # which the lower four rows fall on the south and middle bands and the rest
@@ -80,6 +80,18 @@ export SPARE_CLOCK = clk
 export SPARE_GROUP = INVx2_ASAP7_75t_R:3 INVx4_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:3 \
                      NOR2x2_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x2_ASAP7_75t_R:2 \
                      XOR2x2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+
+# A group holds at least the two flops above and takes one more for every
+# four control registers nearest to it, up to eight, where a register counts
+# once however wide it is. Control registers are those with a reset, whose
+# synthesized names carry _SDFF, and the synchronizers. The spares of the
+# 1.125 GHz top came to 1.93% of its placed cells against a limit of 2%, so
+# the added flops stop at 1.97% of the cells after global placement. That
+# leaves room for the cells that repair removes before the check.
+export SPARE_CONTROL = *_SDFF* *u_sync_* u_reset.*
+export SPARE_REGISTERS_PER_FLOP = 4
+export SPARE_MAX_FLOPS = 8
+export SPARE_MAX_SHARE = 1.97
 
 # Placement
 # Placement and its repair time the functional mode. Read without a mode, the
