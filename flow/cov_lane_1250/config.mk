@@ -24,13 +24,15 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # Floorplan
 # The outline is fixed because the top is floorplanned around this abstract.
-# It was sized at 58% utilization from the first synthesis with its scan flops,
-# close to the planned 45 x 125 um, and the floorplan check reports what the
-# netlist fills now. The margins leave a band free of supply straps for the
-# pins along the south edge and stop the rails short of the sides, where their
-# ends would become supply pins.
-export DIE_AREA = 0 0 47.682 131.760
-export CORE_AREA = 0.540 1.080 47.142 130.680
+# It keeps the width of the 1.125 GHz lane, so the lane row and its channels
+# stay as they are, and its height gives 58% utilization with the grade's
+# first placed netlist and its scan flops (5,703 um2). The grade's lane is
+# smaller than the release's because its row bases are added once per row
+# ahead of the sample test. The margins leave a band free of supply straps for
+# the pins along the south edge and stop the rails short of the sides, where
+# their ends would become supply pins.
+export DIE_AREA = 0 0 47.682 119.610
+export CORE_AREA = 0.540 1.080 47.142 118.530
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
@@ -60,8 +62,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
 # Repair
+# Setup is repaired to 20 ps above zero. With no margin, repair spent every
+# picosecond on area, and the trial routed at +3.8 ps, too near zero for the
+# difference between the flow's extraction and sign-off's.
 export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 20
 export TNS_END_PERCENT = 100
 
 # Clock tree, routing and finishing. Their settings stand in files of their
