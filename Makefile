@@ -57,7 +57,7 @@ constraints/cov_engine.pins: scripts/pin_order.tcl
 # placement, then a DEF of the placed design
 define level
 $(1)_RESULTS = build/$(1)$(G)/results/asap7/$(1)$(G)/base
-$(1)_FLOW = flow/$(1)$(G)/config.mk $$(sort $$(wildcard flow/$(1)/*.tcl flow/$(1)$(G)/*.tcl)) $(FLOW_HOOKS)
+$(1)_FLOW = flow/$(1)$(G)/config.mk $$(filter-out $$($(1)_TREE_HOOKS),$$(sort $$(wildcard flow/$(1)/*.tcl flow/$(1)$(G)/*.tcl))) $(FLOW_HOOKS)
 
 synth-$(1): build/$(1)$(G)/synth/$(1).v
 build/$(1)$(G)/synth/$(1).v: $(2) constraints/$(1)$(G).sdc tools/synth.tcl
@@ -95,6 +95,10 @@ build/$(1)$(G)/timing/place_%.rpt: $$($(1)_RESULTS)/3_place.odb constraints/$(1)
 early-$(1): build/$(1)$(G)/3_place.def
 	signoff run signoff/$(1)$(G).toml --early $$< -j $(THREADS)
 endef
+
+# Hooks of the clock tree step that a grade's level folder holds; a change to
+# one restarts the level at its tree, not at its floorplan
+cov_lane_TREE_HOOKS = $(wildcard flow/cov_lane$(G)/clock_gates.tcl)
 
 $(eval $(call level,cov_lane,$(LANE_RTL),))
 # The top's floorplan takes the pin order and the lane's views. A trial of
@@ -464,7 +468,7 @@ include ci.mk
 # Each stage restarts only when its input database, settings or hooks change.
 
 LANE_RESULTS = $(cov_lane_RESULTS)
-LANE_CTS_FLOW = flow/cov_lane$(G)/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl
+LANE_CTS_FLOW = flow/cov_lane$(G)/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl $(cov_lane_TREE_HOOKS)
 LANE_ROUTE_FLOW = flow/cov_lane$(G)/route.mk
 LANE_FINISH_FLOW = flow/cov_lane$(G)/finish.mk
 LANE_CORNERS = slow fast
@@ -611,6 +615,36 @@ build/cov_engine$(G)/final.png: build/cov_engine$(G)/6_final.def flow/common/sav
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 
 include signoff.mk
+
+# Clock paths of each routed level at the slow corner on sign-off's
+# extraction: insertion and skew of each clock, and where the clocks of the
+# worst setup paths part, with the derate that their unshared parts cost
+CLOCK_PATH_COUNT = 100
+.PHONY: clock-paths check-clock-paths-fails
+clock-paths: build/cov_lane$(G)/timing/clock_paths.log build/cov_engine$(G)/timing/clock_paths.log
+build/cov_lane$(G)/timing/clock_paths.log: $(LANE_RESULTS)/6_final.odb build/signoff/cov_lane$(G)/report.json \
+                                         constraints/cov_lane$(G).sdc scripts/clock_paths.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< SPEF=build/signoff/cov_lane$(G)/parasitics/SS.spef SDC=constraints/cov_lane$(G).sdc \
+	  COUNT=$(CLOCK_PATH_COUNT) $(call pnr_script,scripts/clock_paths.tcl) > $@
+	grep "^Insertion" $@
+build/cov_engine$(G)/timing/clock_paths.log: $(ENGINE_RESULTS)/6_final.odb build/signoff/cov_engine$(G)/report.json \
+                                           constraints/cov_engine$(G).sdc scripts/clock_paths.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< SPEF=build/signoff/cov_engine$(G)/parasitics/SS.spef SDC=constraints/cov_engine$(G).sdc \
+	  EXTRA_LIBS='$(call engine_libs,slow)' COUNT=$(CLOCK_PATH_COUNT) $(call pnr_script,scripts/clock_paths.tcl) > $@
+	grep "^Insertion" $@
+
+# The clock path script must fail on the routed lane without its tree, and
+# with every path of the core clock cut
+check-clock-paths-fails: $(LANE_RESULTS)/6_final.odb
+	mkdir -p build/cov_lane$(G)/timing
+	! CASE=tests/cases/clock_paths/tree_removed.tcl DATABASE=$< SDC=constraints/cov_lane$(G).sdc \
+	  $(call pnr_script,scripts/clock_paths.tcl) > build/cov_lane$(G)/timing/clock_paths_no_tree.log
+	grep "clock_paths: .* has no clock tree" build/cov_lane$(G)/timing/clock_paths_no_tree.log
+	! CASE=tests/cases/clock_paths/paths_cut.tcl DATABASE=$< SDC=constraints/cov_lane$(G).sdc \
+	  $(call pnr_script,scripts/clock_paths.tcl) > build/cov_lane$(G)/timing/clock_paths_cut.log
+	grep "clock_paths: no constrained setup path" build/cov_lane$(G)/timing/clock_paths_cut.log
 
 # Flat timing of the routed top with the routed lanes, each mode at the slow
 # and fast corners, with the lanes' own parasitics at each instance

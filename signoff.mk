@@ -41,7 +41,7 @@ signoff-cov_engine: signoff-cov_lane final-cov_engine
 	$(MAKE) --no-print-directory STAGE=final own-cov_engine
 
 own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine balanced-window-netlist \
-                $(if $(GRADE),check-spare-reach-fails)
+                $(if $(GRADE),check-spare-reach-fails clock-paths check-clock-paths-fails)
 
 # Power of each level at the slow, typical and fast corners, from sign-off's
 # activity and extraction of that level. The top adds each lane's own power at
