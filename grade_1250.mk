@@ -1,6 +1,7 @@
 # Sources of the 1.25 GHz grade. The files that differ from the 1.125 GHz
 # engine are in rtl_1250; every other file is the release's own.
-GRADE_FILES = cov_pkg.sv cov_lane.sv
+GRADE_FILES = cov_pkg.sv cov_lane.sv cov_input.sv cov_binner.sv cov_bin_manager.sv cov_frontend.sv cov_merge.sv \
+  cov_drain.sv cov_apb_core.sv
 
 grade_file = $(if $(filter $(1),$(GRADE_FILES)),rtl_1250,rtl)/$(1)
 

@@ -5,21 +5,21 @@
     "rtl/bin_sram.sv",
     "rtl/clock_gate.sv",
     "rtl/cov_apb.sv",
-    "rtl/cov_apb_core.sv",
+    "rtl_1250/cov_apb_core.sv",
     "rtl/cov_apb_regs.sv",
     "rtl/cov_bank.sv",
-    "rtl/cov_bin_manager.sv",
-    "rtl/cov_binner.sv",
+    "rtl_1250/cov_bin_manager.sv",
+    "rtl_1250/cov_binner.sv",
     "rtl/cov_data_reg.sv",
     "rtl/cov_dispatch.sv",
-    "rtl/cov_drain.sv",
+    "rtl_1250/cov_drain.sv",
     "rtl/cov_engine.sv",
-    "rtl/cov_frontend.sv",
-    "rtl/cov_input.sv",
+    "rtl_1250/cov_frontend.sv",
+    "rtl_1250/cov_input.sv",
     "rtl_1250/cov_lane.sv",
     "rtl/cov_lane_csa.sv",
     "rtl/cov_lane_products.sv",
-    "rtl/cov_merge.sv",
+    "rtl_1250/cov_merge.sv",
     "rtl/cov_reset.sv",
     "rtl/cov_revision.sv",
     "rtl/reset_bypass.sv",
