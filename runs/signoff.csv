@@ -73,3 +73,19 @@ cov_lane-trial,setup_slack_ns,0.033108
 cov_lane-trial,synth_cells,22828
 cov_lane-trial,timed_endpoints,12166
 cov_lane-trial,wire_length_um,119901
+cov_lane_1250,bench_cycles,512
+cov_lane_1250,bench_lane_latency,6
+cov_lane_1250,bench_window_end_ns,351.6
+cov_lane_1250,bench_window_start_ns,43.6
+cov_lane_1250,cell_area_um2,3538.62
+cov_lane_1250,core_area_um2,5536.32
+cov_lane_1250,die_area_um2,5769.9
+cov_lane_1250,excepted_endpoints,0
+cov_lane_1250,exceptions,2
+cov_lane_1250,hold_slack_ns,0.011479
+cov_lane_1250,period_ns,0.8
+cov_lane_1250,power_mw,8.80898
+cov_lane_1250,setup_slack_ns,0.030297
+cov_lane_1250,synth_cells,20506
+cov_lane_1250,timed_endpoints,14896
+cov_lane_1250,wire_length_um,94691.4

@@ -28,14 +28,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # stay as they are, and its height gives about 58% utilization with the
 # grade's first placed netlist and its scan flops. The grade's lane is smaller
 # than the release's because its row bases are added once per row ahead of
-# the sample test. The height is a multiple of 2.16 um, as the 1.125 GHz
-# lane's is, so that at the top, where the lanes hang from the core's top
-# edge, the pins on their south edge fall on the same tracks. A lane of
-# 119.61 um left all 916 pins without access for the router. The margins
-# leave a band free of supply straps for the pins along the south edge and
-# stop the rails short of the sides, where their ends would become supply
-# pins.
-export DIE_AREA = 0 0 47.682 120.960
+# the sample test. At the top the lanes hang from the core's top edge, so
+# the height sets where the pins on the lane's south edge fall. It differs
+# from the 1.125 GHz lane's by a whole number of 0.192 um steps, the common
+# pitch of the M4 to M7 tracks, so that the pins meet the top's tracks as
+# they do there. Heights of 119.61 and 120.96 um left all 916 lane pins
+# without access for the router. The core holds whole rows, so the margin
+# above it is 1.128 um. The margins leave a band free of supply straps for the
+# pins along the south edge and stop the rails short of the sides, where
+# their ends would become supply pins.
+export DIE_AREA = 0 0 47.682 121.008
 export CORE_AREA = 0.540 1.080 47.142 119.880
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
