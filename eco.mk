@@ -1,4 +1,4 @@
-# Metal-only ECO trials: make eco, then make eco-signoff
+# Metal-only ECO trials: make eco, then make eco-scan-sim and make eco-signoff
 #
 # Each level's trial starts from the routed database of the build
 # (6_1_fill.odb, before the final report) and is a variant of that level in
@@ -13,6 +13,11 @@ ECO_PATCHES = eco/cov_lane_$(ECO).patch eco/cov_engine_$(ECO).patch
 eco_results = build/$(1)/results/asap7/$(1)/$(ECO)
 ECO_LAYERS_cov_lane = M2 M5
 ECO_LAYERS_cov_engine = M2 M7
+
+# Routing layers of the stage, and the flow's pattern of synchronizer first
+# stages, after which the stage stitches no flop
+eco_synchronizer_first = $(shell sed -n 's/^export SCAN_SYNCHRONIZER_FIRST = //p' flow/$(1)/config.mk)
+eco_settings = ECO_LAYERS='$(ECO_LAYERS_$(1))' ECO_SYNCHRONIZER_FIRST='$(call eco_synchronizer_first,$(1))'
 
 .PHONY: eco eco-rtl eco-cov_lane eco-cov_engine eco-views eco-signoff eco-signoff-cov_lane eco-signoff-cov_engine
 eco: eco-cov_lane eco-cov_engine eco-views
@@ -46,10 +51,10 @@ eco-$(1): build/$(1)/$(ECO)/6_final.def build/$(1)/$(ECO)/6_final.gds build/$(1)
 build/$(1)/$(ECO)/layers.txt: build/$(1)/6_final.def build/$(1)/$(ECO)/6_final.def scripts/eco_layers.py
 	python3 scripts/eco_layers.py $$(wordlist 1,2,$$^) $(call eco_results,$(1))/eco.log | tee $$@
 
-$(call eco_results,$(1))/6_1_fill.odb: $$($(1)_RESULTS)/6_1_fill.odb eco/$(1)_$(ECO).tcl flow/common/eco.tcl $(2)
+$(call eco_results,$(1))/6_1_fill.odb: $$($(1)_RESULTS)/6_1_fill.odb eco/$(1)_$(ECO).tcl flow/common/eco.tcl flow/$(1)/config.mk $(2)
 	mkdir -p $$(dir $$@)
 	cp $$($(1)_RESULTS)/6_1_fill.sdc $$($(1)_RESULTS)/6_final.sdc $$(dir $$@)
-	start=$$$$SECONDS; ECO_START=$$< ECO_CHANGE=eco/$(1)_$(ECO).tcl ECO_OUTPUT=$$@ ECO_LAYERS='$$(ECO_LAYERS_$(1))' \
+	start=$$$$SECONDS; ECO_START=$$< ECO_CHANGE=eco/$(1)_$(ECO).tcl ECO_OUTPUT=$$@ $$(call eco_settings,$(1)) \
 	  $$(call pnr_script,flow/common/eco.tcl) > $$(dir $$@)eco.log 2>&1 || { tail -20 $$(dir $$@)eco.log; exit 1; }; \
 	  echo "eco $(1): $$$$((SECONDS - start)) s" >> $$(dir $$@)eco.log
 	grep "^eco: " $$(dir $$@)eco.log
@@ -102,3 +107,62 @@ eco-signoff-cov_lane: eco-cov_lane build/cov_lane/6_final.def
 	signoff run signoff/cov_lane_$(ECO).toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
 eco-signoff-cov_engine: eco-signoff-cov_lane eco-cov_engine build/cov_engine/6_final.def
 	signoff run signoff/cov_engine_$(ECO).toml -j $(THREADS) $(ECO_SIGNOFF_FLAGS)
+
+# Scan shift of each variant's final netlist, as the build's own check runs
+# it. The top's bench takes the lane variant's netlist for its lanes. The
+# variant's chains must hold exactly as many flops more than the build's as
+# the stage stitched.
+ECO_NETLIST_cov_lane = $(call eco_results,cov_lane)/6_final.v
+ECO_NETLIST_cov_engine = build/cov_engine/$(ECO)/simulation/6_final.v
+ECO_SCAN_SIM_cov_lane = build/cov_lane/$(ECO)/scan_sim
+ECO_SCAN_SIM_cov_engine = build/cov_engine/$(ECO)/scan_sim
+
+build/cov_engine/$(ECO)/simulation/6_final.v: $(ENGINE_ECO_RESULTS)/6_final.odb flow/common/write_netlist.tcl
+	mkdir -p $(dir $@)
+	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
+
+# eco_chains LEVEL,NETLISTS,DIR: flops on each chain of the build's netlists
+# against those of the variant's chains.txt in DIR
+eco_chains = python3 scripts/scan_bench.py --top $(1) --clocks $(SCAN_CLOCKS_$(1)) --set $(SCAN_SETTINGS_$(1)) \
+    --bench $(3)/build_shift_tb.sv $(2) > $(3)/build_chains.txt && \
+  stitched=$$(grep -c "^eco: scan " $(call eco_results,$(1))/eco.log || true) && \
+  awk -v stitched=$$stitched '$$5 == "flops," {build = FILENAME == ARGV[1]; count[build, $$1] = $$4; total[build] += $$4; \
+      if (!build) order[++chains] = $$1} \
+    END {for (chain = 1; chain <= chains; chain++) {name = order[chain]; \
+        if (count[0, name] != count[1, name]) printf "eco scan: %s %d flops, %d in the build\n", name, count[0, name], count[1, name]}; \
+      printf "eco scan: %d flops on the chains, %d in the build, %d stitched\n", total[0], total[1], stitched; \
+      exit total[0] - total[1] != stitched}' $(3)/build_chains.txt $(3)/chains.txt
+
+.PHONY: eco-scan-sim eco-scan-sim-cov_lane eco-scan-sim-cov_engine check-eco-scan-fails
+eco-scan-sim: eco-scan-sim-cov_lane eco-scan-sim-cov_engine
+eco-scan-sim-cov_lane: $(ECO_SCAN_SIM_cov_lane)/passed
+eco-scan-sim-cov_engine: $(ECO_SCAN_SIM_cov_engine)/passed
+
+$(ECO_SCAN_SIM_cov_lane)/passed: $(LANE_ECO_RESULTS)/6_final.odb $(cov_lane_RESULTS)/6_final.odb $(SIM_MODELS_cov_lane) \
+    scripts/scan_bench.py tools/tools.mk
+	$(call scan_shift,cov_lane,$(ECO_NETLIST_cov_lane),$(ECO_SCAN_SIM_cov_lane))
+	$(call eco_chains,cov_lane,$(cov_lane_RESULTS)/6_final.v,$(ECO_SCAN_SIM_cov_lane))
+	touch $@
+
+$(ECO_SCAN_SIM_cov_engine)/passed: SIM_BLOCKS_cov_engine = $(ECO_NETLIST_cov_lane)
+$(ECO_SCAN_SIM_cov_engine)/passed: $(ECO_NETLIST_cov_engine) $(LANE_ECO_RESULTS)/6_final.odb $(cov_engine_RESULTS)/6_final.odb \
+    $(cov_lane_RESULTS)/6_final.odb $(SIM_MODELS_cov_engine) scripts/scan_bench.py tools/tools.mk
+	$(call scan_shift,cov_engine,$(ECO_NETLIST_cov_engine),$(ECO_SCAN_SIM_cov_engine))
+	$(call eco_chains,cov_engine,$(cov_engine_RESULTS)/6_final.v $(cov_lane_RESULTS)/6_final.v,$(ECO_SCAN_SIM_cov_engine))
+	touch $@
+
+# The top's change again with the first stitched flop's SE left on its tie
+# net, which the trace passes and only the shift finds
+ECO_SCAN_FAILS = build/cov_engine/$(ECO)/scan_fails
+check-eco-scan-fails: SIM_BLOCKS_cov_engine = $(ECO_NETLIST_cov_lane)
+check-eco-scan-fails: $(cov_engine_RESULTS)/6_1_fill.odb tests/cases/eco_scan/enable_tied_low.tcl eco/cov_engine_$(ECO).tcl \
+    flow/common/eco.tcl $(LANE_ECO_RESULTS)/6_final.odb $(SIM_MODELS_cov_engine)
+	mkdir -p $(ECO_SCAN_FAILS)
+	ECO_START=$< ECO_CHANGE=tests/cases/eco_scan/enable_tied_low.tcl ECO_OUTPUT=$(ECO_SCAN_FAILS)/enable_tied_low.odb \
+	  $(call eco_settings,cov_engine) $(call pnr_script,flow/common/eco.tcl) > $(ECO_SCAN_FAILS)/eco.log 2>&1 || \
+	  { tail -20 $(ECO_SCAN_FAILS)/eco.log; exit 1; }
+	grep "^eco: scan \|/SE to" $(ECO_SCAN_FAILS)/eco.log
+	DATABASE=$(ECO_SCAN_FAILS)/enable_tied_low.odb NETLIST=$(ECO_SCAN_FAILS)/enable_tied_low.v \
+	  $(call pnr_script,flow/common/write_netlist.tcl) > $(ECO_SCAN_FAILS)/netlist.log 2>&1
+	! ( $(call scan_shift,cov_engine,$(ECO_SCAN_FAILS)/enable_tied_low.v,$(ECO_SCAN_FAILS)/shift) )
+	grep "scan shift: .* mismatches" $(ECO_SCAN_FAILS)/shift/shift.log

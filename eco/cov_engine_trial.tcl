@@ -16,8 +16,7 @@ foreach {bit from to} {0 high low 1 low high} {
 # stage is a spare flop, cleared like the second stage by a spare NOR2 of the
 # second stage's QN and the inverted clear that the second stage's own NOR2
 # takes. Every functional load of the second stage moves to the new stage's
-# QN, so polarities stay. The scan chain keeps the second stage and leaves
-# the new stage out, with its SE and SI tied low.
+# QN, so polarities stay. The new stage then joins the nearest chain of clk.
 foreach request {cfg snap clear} {
   set stage1 [eco::inst "u_apb.u_core.u_sync_${request}_request.stage1\$_SDFF_PP0_"]
   set stage2 [eco::inst "u_apb.u_core.u_sync_${request}_request.stage2\$_SDFF_PP0_"]
@@ -44,4 +43,5 @@ foreach request {cfg snap clear} {
   foreach iterm $moved {
     eco::connect [$iterm getInst] [[$iterm getMTerm] getName] [eco::net eco_${request}_request_late_n]
   }
+  eco::stitch_scan $flop
 }

@@ -2,8 +2,9 @@
 # database, ECO_CHANGE the committed change, ECO_LAYERS the lowest and highest
 # routing layers and ECO_OUTPUT the database written. The change takes spare
 # cells (spare_*) and rewires pins, and the stage stops if a cell was added,
-# removed, moved or resized. Only the nets whose pins changed lose their
-# wires and are routed again.
+# removed, moved or resized. A taken spare flop joins the nearest scan chain
+# of its clock through eco::stitch_scan. Only the nets whose pins changed
+# lose their wires and are routed again.
 read_db $::env(ECO_START)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -14,6 +15,11 @@ namespace eval eco {
   variable touched {}
   variable used {}
   variable block [ord::get_db_block]
+
+  # A chain must not end on a synchronizer's first stage, whose output may
+  # feed its second stage and nothing else, so no flop goes in after one.
+  # ECO_SYNCHRONIZER_FIRST is the flow's pattern for those flops.
+  variable synchronizer_first [expr {[info exists ::env(ECO_SYNCHRONIZER_FIRST)] ? $::env(ECO_SYNCHRONIZER_FIRST) : ""}]
 
   proc note {text} {
     puts "eco: $text"
@@ -108,9 +114,10 @@ namespace eval eco {
     error "eco: no driver found behind [$net getName]"
   }
 
-  # The port behind a net, past buffers, or nothing
+  # The port behind a net, past buffers, or nothing. Repair leaves scan_en's
+  # tree over twenty buffers deep at the top.
   proc port_behind {net} {
-    for {set depth 0} {$depth < 16} {incr depth} {
+    for {set depth 0} {$depth < 64} {incr depth} {
       foreach bterm [$net getBTerms] {
         return [$bterm getName]
       }
@@ -210,6 +217,129 @@ namespace eval eco {
     note [format "spare %s (%s), %.1f um from %s" [$best getName] $master \
       [expr {double($best_distance) / [$block getDbUnitsPerMicron]}] [$near getName]]
     return $best
+  }
+
+  # Clock port behind a clock pin's net, through buffers, inverters and clock gates
+  proc clock_port {net} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+      foreach bterm [$net getBTerms] {
+        return [$bterm getName]
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        return ""
+      }
+      set input [$driver findITerm CLK]
+      if {$input eq "NULL"} {
+        set input [$driver findITerm A]
+      }
+      if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+        return ""
+      }
+      set net [$input getNet]
+    }
+    return ""
+  }
+
+  # The scan input after a flop: the one SI pin that its QN reaches through
+  # buffers and inverters. Nothing where the chain ends at a port, forks or
+  # stops.
+  proc scan_next {flop} {
+    set pending [list [pin_net $flop QN]]
+    set seen {}
+    set stops {}
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      if {[lsearch -exact $seen $net] >= 0} {
+        continue
+      }
+      lappend seen $net
+      foreach bterm [$net getBTerms] {
+        lappend stops [list port $bterm]
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[[$iterm getMTerm] getName] eq "SI" && [string match SDFH* $master]} {
+          lappend stops [list flop $iterm]
+        } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+          set output [[$inst findITerm Y] getNet]
+          if {$output ne "NULL"} {
+            lappend pending $output
+          }
+        }
+      }
+    }
+    lassign [lindex $stops 0] kind stop
+    if {[llength $stops] != 1 || $kind ne "flop"} {
+      return ""
+    }
+    return $stop
+  }
+
+  # Stitch a taken spare flop into the nearest chain of its clock: SI from the
+  # scan net after the nearest chain flop, whose next SI moves to the spare's
+  # QN, and SE from that flop's SE net. Returns the flop it follows.
+  proc stitch_scan {flop} {
+    variable block
+    variable synchronizer_first
+    set clock [clock_port [pin_net $flop CLK]]
+    if {$clock eq ""} {
+      error "eco: no clock port behind [$flop getName]"
+    }
+
+    # Chain flops by distance
+    lassign [$flop getLocation] x y
+    set candidates {}
+    foreach inst [$block getInsts] {
+      if {$inst eq $flop || ![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+      }
+      if {$synchronizer_first ne "" && [string match $synchronizer_first [$inst getName]]} {
+        continue
+      }
+      set si [[$inst findITerm SI] getNet]
+      if {$si eq "NULL" || [string match spare_*_low [$si getName]]} {
+        continue
+      }
+      lassign [$inst getLocation] cx cy
+      lappend candidates [list [expr {abs($cx - $x) + abs($cy - $y)}] $inst]
+    }
+
+    # The nearest on the same clock whose chain goes on to another flop. The
+    # last flop of a chain is passed over, so that no scan output changes net.
+    foreach candidate [lsort -integer -index 0 $candidates] {
+      lassign $candidate distance after
+      if {[clock_port [pin_net $after CLK]] ne $clock} {
+        continue
+      }
+      set next [scan_next $after]
+      if {$next eq ""} {
+        continue
+      }
+      set enable [pin_net $after SE]
+      set enable_port [port_behind $enable]
+      if {$enable_port eq ""} {
+        error "eco: SE of [$after getName] comes from no port"
+      }
+      set next_flop [$next getInst]
+      connect $flop SI [$next getNet]
+      connect $next_flop SI [pin_net $flop QN]
+      connect $flop SE $enable
+      note [format "scan %s on %s after %s (%.1f um), before %s, SE from %s (%s)" \
+        [$flop getName] $clock [$after getName] [expr {double($distance) / [$block getDbUnitsPerMicron]}] \
+        [$next_flop getName] [$enable getName] $enable_port]
+      return $after
+    }
+    error "eco: no chain flop on $clock for [$flop getName]"
   }
 }
 
