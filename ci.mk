@@ -35,10 +35,12 @@ ci-early: build/cov_lane$(G)/3_place.def build/cov_engine$(G)/synth/cov_engine.v
 	signoff run signoff/cov_lane$(G).toml --early build/cov_lane$(G)/3_place.def -j $(THREADS) --out $(CI_OUT)/early_cov_lane
 	signoff run signoff/cov_engine$(G).toml --early build/cov_engine$(G)/synth/cov_engine.v -j $(THREADS) --out $(CI_OUT)/early_cov_engine
 
-# The project's own checks, each also seen to fail on its bad input
+# The project's own checks, each also seen to fail on its bad input. The
+# product-bit check and the mutant proofs answer mutants of the 1.125 GHz RTL
+# and name its registers, so only its own runs take them.
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
         scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails \
-        check-product-bit-fails balanced-window check-balanced-window-fails check-mutant-proofs
+        balanced-window check-balanced-window-fails $(if $(GRADE),,check-product-bit-fails check-mutant-proofs)
 
 # Every input of the 1.125 GHz build is the file that release 1.1 was built
 # from, and no other file stands in the folders that its file lists read. The

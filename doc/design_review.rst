@@ -302,3 +302,68 @@ would use it.
        integration notes give the copy of the sequential libraries that
        sign-off reads, with which OpenSTA agrees within 1.7 ps at SS.
      - ``make handoff-sta``, ``check-handoff-sta-fails``
+
+Review of the 1.25 GHz speed grade plan
+---------------------------------------
+
+This round read the plan of the speed grade against the requirements, the
+records of release 1.1 and the locked benches.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - S1
+     - The grade is chosen by a parameter: hardened levels and benches take
+       no parameter override, the lane bench compares the measured latency
+       with ``cov_pkg::LANE_LATENCY``, the lane stops elaboration at any
+       latency but 5, and the release's file lists are wildcards, so a grade
+       file in ``rtl/`` enters the 1.125 GHz build.
+     - high
+     - The grade's files that differ stand in ``rtl_1250``, outside the
+       release's file lists, with a package of the same name whose
+       ``LANE_LATENCY`` is 6. ``grade_1250.mk`` and the grade's design
+       descriptions list every file.
+     - lane and engine benches of the grade in sign-off (lane latency 6);
+       ``check-release-inputs`` and its bad inputs
+   * - S2
+     - The top's worst register path (binner to input stage) carries about
+       760 ps of logic; at 800 ps with 5% OCV and 27 ps of uncertainty it
+       misses with an ideal clock, so no clock plan closes the top.
+     - high
+     - Seven top units re-pipelined or retimed (specification, section
+       Top units of the grade), with throughput, drain and credit loops
+       unchanged. The budget of both levels was derived from the release's
+       routed paths before any RTL change.
+     - engine bench ``workload`` (4000 per kcycle, drain 256); placed trial
+       of the grade's top; flat timing of the grade
+   * - S3
+     - Spares, RTL or flow changes made in both grades move the 1.125 GHz
+       placement and figures, and the frozen base of its ECO no longer
+       matches release 1.1.
+     - high
+     - Every input of the 1.125 GHz build stays byte-identical; the grade's
+       spare plan, clock settings and hooks are its own. Open rows name only
+       the grade's levels.
+     - ``check-release-inputs`` in CI; the release run of both grades
+   * - S4
+     - Stream budgets scaled with the period to 320 and 360 ps would sign
+       the engine off with time that is the cluster's own.
+     - medium
+     - The stream budgets stay at 356 ps in and 400 ps out.
+     - sign-off of ``cov_engine_1250`` (``sdc`` check against the locked
+       budgets)
+   * - S5
+     - CI runs about 21 minutes for one grade, and a clean release run of
+       one grade takes 53 minutes at 17 GB, so two grades in one run double
+       both.
+     - medium
+     - CI runs every check of the grade and the lock, design and bench
+       checks of the 1.125 GHz levels, whose inputs are held to release 1.1
+       by hash. The release run builds the grades in series.
+     - CI time on a clean clone; the release run's record

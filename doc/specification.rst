@@ -907,3 +907,231 @@ and the bit's wire starts at one of them. The 64 cells stand in one block of
 8 rows beside the APB block, bit 0 at the south-west corner. A new code moves
 a bit's loads from one tie cell to its twin, which changes wires and vias
 and no cell (V1 to M5 in the trial of the integration notes, section ECOs).
+
+1.25 GHz speed grade
+--------------------
+
+The accelerator's next part runs its shading clusters at 1.25 GHz (800 ps),
+and the speed grade is the same engine closed at that clock. Its levels are
+``cov_lane_1250`` and ``cov_engine_1250``. They keep the modules and ports of
+``cov_lane`` and ``cov_engine``, the behaviour at every port, REVISION
+0x0C0E0101, ``ROWS = 8`` and all 16 memories, and the top keeps the outline,
+pin shapes and pin order of the 1.125 GHz top, so the grade drops into the
+same place of the accelerator's floorplan. The 1.125 GHz engine stays as
+release 1.1 built it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Target of the grade
+   * - Core clock
+     - 800 ps at SS, 0.63 V, 100 C with 5% OCV; hold at SS, TT and FF;
+       27 ps setup and 8 ps hold uncertainty
+   * - ``pclk``, shift
+     - 10 ns each, as in the 1.125 GHz engine
+   * - Stream ports
+     - 356 ps input and 400 ps output delay, the cluster's own delays, which
+       don't shrink with the period
+   * - Other ports in ``func``
+     - 400 ps each way; APB 5 ns each way
+   * - Lane latency
+     - constant, at most 13 cycles, on the routed lane
+   * - Stage balance
+     - every internal stage of the routed lane between 0 and 160 ps of
+       setup slack (20% of the period)
+   * - Lane fanout, SLVT
+     - at most 24 loads per register; at most 32% SLVT cells per level
+   * - Static IR
+     - 1.0% in the lane, 1.5% at the top, 2.5% per rail in all, at
+       1.25 GHz activity
+   * - Throughput, drain
+     - 4000 triangles per kcycle in the balanced workload; 256 cycles per
+       region
+   * - Outlines
+     - top 473.04 x 298.62 um with the 1.125 GHz pins; lane at most
+       6,900 um2 in the top's lane row, starting utilization near 58%
+
+Sources and build
+~~~~~~~~~~~~~~~~~
+
+The files that differ from the 1.125 GHz engine are in ``rtl_1250``, with a
+package of the same name ``cov_pkg`` whose ``LANE_LATENCY`` is 6. Every other
+file is the release's own. The grade is chosen by its file set, never by a
+parameter, and ``grade_1250.mk`` lists each file of both levels, as do the
+grade's design descriptions. ``make GRADE=1250`` builds the grade into
+``build/cov_lane_1250`` and ``build/cov_engine_1250`` from its own
+constraints, flow settings and sign-off configurations, which carry the
+suffix ``_1250``. A check in CI holds every input of the 1.125 GHz build to
+the hashes of release 1.1 and fails on any other file in the folders that its
+file lists read.
+
+Budget of the 800 ps period
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The budget comes from the routed layouts of release 1.1, timed at 800 ps with
+the grade's constraints and sign-off's extraction at SS. In the lane a stage
+costs 155 to 163 ps before any logic: clock to output 70 to 87 ps, setup 18
+to 33 ps, uncertainty 27 ps and 17 to 34 ps of skew and clock derate. About
+640 ps of logic and wire therefore fits at zero slack. Each of the release's
+five stages holds 689 to 701 ps, which misses by 47 to 56 ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 12 12 50
+
+   * - Stage (release)
+     - Slack (ps)
+     - Logic (ps)
+     - OCV (ps)
+     - Worst path
+   * - s1 to s2
+     - -46.9
+     - 686.8
+     - 47.6
+     - 17-bit subtract of an edge coefficient
+   * - s2 to s3
+     - -55.8
+     - 695.5
+     - 50.8
+     - operand fanout, partial product, eight 3:2 levels
+   * - s3 to s4
+     - -55.9
+     - 697.9
+     - 47.3
+     - 34-bit add of D
+   * - s4 to s5
+     - -55.7
+     - 691.7
+     - 54.4
+     - winding negation of A, then 3A, 5A and 7A
+   * - s5 to s6
+     - -52.3
+     - 684.0
+     - 53.7
+     - 3:2 level, 22-bit sign, covered mask
+
+Synthesized at 650 ps, the product stage stays about 100 ps behind every
+other stage, so it is the one to cut. Six stages of about 580 ps each give
+about +60 ps, and a seventh would leave every stage near the 160 ps edge of
+the band.
+
+At the top, the release misses by 26.6 ps (59 endpoints). The worst classes
+are the input stage's own paths (-26.6 ps, 734 ps of logic), counters into
+the APB block (-22.4 ps), the binner's ready into the input stage (-16.0 ps,
+738 ps of logic in one combinational chain from the bin manager to
+``tri_ready``), the merges (-5.9 ps) and ``cov_ready`` into the drain. No
+clock plan gives those paths back 27 to 50 ps, so they are re-pipelined.
+
+Lane pipeline of the grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``LANE_LATENCY`` is 6, so ``MERGE_DEPTH`` is 11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - s1
+     - input port registers
+   * - s2
+     - relative vertices, A and B, with a second register of every operand
+       for the upper half of the products
+   * - s3
+     - partial products and six of the eight 3:2 levels, to four rows of 34
+       bits per edge
+   * - s4
+     - the last two 3:2 levels and the add of D
+   * - s5
+     - sum of the three D (winding and zero area), -D, -A and -B, the
+       top-left increment for either winding, and the range tests on bits
+       33:23
+   * - s6
+     - C' chosen and clamped, A and B chosen, the column offsets ``i*A``, and
+       one row base ``C' + j*B`` per row and edge (a 22-bit add each)
+   * - s7
+     - sample sign of row base plus column offset, covered masks, output
+       port registers
+
+With a sixth stage, the row-base add that the 1.125 GHz lane folds into every
+sample test as a 3:2 level moves into s6: 21 adders of 22 bits replace 192
+counter rows, and the lane shrinks from 22,926 to about 20,500 cells. Bits of
+the four product rows that are zero for every operand get no register. The
+covered masks are cleared by a register of the reset, one cycle late, so that
+the reset port reaches none of their clock gates, which sit early in the
+tree. A reset lasts at least 8 cycles, so the masks are clear when it ends.
+
+Top units of the grade
+~~~~~~~~~~~~~~~~~~~~~~
+
+Seven units of the top are re-pipelined or retimed. None adds a cycle to a
+credit loop, the drain keeps 7 credits, and the throughput and drain figures
+are unchanged.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Unit
+     - Change
+   * - input stage
+     - each port register has its own vertex compares and rounding, and the
+       head select follows them; ``tri_valid`` only selects between
+       precomputed counts and readies, and the free port register follows
+       ``tri_data`` while ``tri_ready`` is high
+   * - binner
+     - per lane pair, whether a record touches the pair and its first and
+       last tile there; a skid register behind the output register, whose
+       empty flag is the binner's registered ready
+   * - bin manager
+     - walks from registered bounds with a last-tile flag; BIN_LIMIT and
+       BIN_LIMIT - 1 are registered, so a new limit acts one cycle later
+   * - APB core
+     - each counter adds its event to its low byte, and a carry loads the
+       upper part from a register that already holds it plus one
+   * - merge
+     - the queue's empty flag has a register of its own, the first-write
+       lookup uses the merge's own registered read address, and the bank is
+       read on every drain read
+   * - drain
+     - ``cov_ready`` selects between precomputed credit and issue values, and
+       read requests come from registers near each bank
+   * - front end
+     - the new ports of the binner and bin manager
+
+Clock plan
+~~~~~~~~~~
+
+In release 1.1 the top's registers see 451.8 ps of insertion at SS, of which
+a lane's own tree is 251.7 ps, and the worst top paths share only 208 to 294
+ps of it (54%). Each unshared picosecond costs 5% late on the launch side and
+5% early on the capture side, and the cells' pin capacitance ranges part the
+early from the late arrival by about as much again. The top balances its
+registers against each lane's pin plus the lane's own tree, so the lane's
+tree sets the top's too. The grade's lane builds its tree from strong LVT
+buffers alone (BUFx12f, BUFx16f, BUFx24, with a BUFx24 root) and takes
+ICGx2 LVT clock gates in place of the RTL's ICGx1 before the tree is built,
+so that a gate drives its leaves without a buffer level behind it. On the
+grade's placement that cut the lane's insertion at SS from 235 to 188 ps and
+its tree buffers from 282 to 166. The top's tree takes the same buffers and
+keeps its 30 ps skew bound. A common padded trunk for the top was tried in
+the tree step and left out: it raised the shared depth but added 33 to
+106 ps of insertion. ``make clock-paths`` measures insertion, skew and, for
+the worst paths, the shared depth and the derate of the unshared parts.
+
+Spare plan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+In the grade's top, a spare group holds the two flops of the 1.125 GHz mix
+and one more for every four control registers nearest to it, up to eight. A
+control register counts once however wide it is, and control registers are
+those with a reset and the synchronizers. The added flops stop at 1.97% of
+the cells after global placement, below the 2% limit. The floorplan check
+gives each unit's farthest control register from a spare flop and holds it to
+30 um. On release 1.1's placement this put seven flops beside the APB
+synchronizers, and an ECO that needs three flops there finds them within
+4.8 um, where the 1.125 GHz plan reached 34.5 um. The lane keeps the
+1.125 GHz plan, whose flops are spread as evenly as its registers.
