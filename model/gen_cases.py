@@ -961,6 +961,11 @@ generated, and they are the bad inputs of the balanced window checks: each is
 the workload with one change inside the balanced window. ``mutants`` is not
 generated either: it holds the equivalence proofs of sign-off's mutants that
 no port shows, each with its bad input (see its ``README.rst``).
+``clock_paths`` holds the bad inputs of the clock path script and
+``eco_scan`` that of the ECO stage's scan stitch. ``release_inputs`` holds
+the hashes of the 1.125 GHz build's inputs as release 1.1 was built from
+them, written by ``scripts/release_inputs.py``, and a copy with one hash
+altered as that check's bad input.
 
 The generator checks each region twice inside the model (through lanes,
 merges and drain, and directly per sample) and stops on a difference.
