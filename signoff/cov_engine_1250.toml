@@ -11,12 +11,15 @@ model = []
 report = "build/signoff/cov_lane_1250/report.json"
 
 # The grade takes the place of the 1.125 GHz top in the accelerator's
-# floorplan, so its outline, pin shapes and pin order are those of the
-# 1.125 GHz top's routed layout
+# floorplan, so its pin shapes and pin order are those of the 1.125 GHz top's
+# routed layout. The die is the same too, which the floorplan check holds.
+# The outline kind is left out, because it also compares the core as the
+# rows span it, and the grade's shorter lanes leave rows 10.5 um further
+# north.
 [frozen]
 start = "build/cov_engine/6_final.def"
-keep = ["pins", "pin_order", "outline"]
-reason = "the grade drops into the 1.125 GHz engine's place: same outline, pins and pin order"
+keep = ["pins", "pin_order"]
+reason = "the grade drops into the 1.125 GHz engine's place: same die, pins and pin order"
 
 [files]
 synth = "build/cov_engine_1250/synth/cov_engine.v"

@@ -57,7 +57,7 @@ export MAX_ROUTING_LAYER = M7
 export MIN_CLK_ROUTING_LAYER = M4
 export IO_PLACER_H = M6
 export IO_PLACER_V = M5
-export PDN_TCL = $(FLOW_DIR)/cov_engine/pdn.tcl
+export PDN_TCL = $(FLOW_DIR)/cov_engine_1250/pdn.tcl
 export POST_PDN_TCL = $(FLOW_DIR)/cov_engine/post_pdn.tcl
 
 # Scan: four chains on clk and one on pclk, stitched by location after global
@@ -70,12 +70,14 @@ export SCAN_PORT_EDGE = north
 export SCAN_SYNCHRONIZER_FIRST = *u_sync_*.stage1*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_engine_1250/post_global_place.tcl
 
-# Spare cells: the lane's group on a grid of 12 x 7, about 39 x 42 um, of
-# which the lower four rows fall on the south and middle bands and the rest
-# on the lanes, which take none. Where a memory covers a grid point, the group
-# goes to the nearest free rows, so that no register is more than about 30 um
-# from one.
-export SPARE_GRID = 12 7
+# Spare cells: the lane's group on a grid of 12 x 4 over the core below the
+# lane row, about 39 x 43 um. The grade's lanes are shorter than the 1.125 GHz
+# ones, so a grid of 12 x 7 over the whole core put a fifth row of groups
+# under the lanes, and the groups alone came to 2.06% of the placed cells.
+# Where a memory covers a grid point, the group goes to the nearest free
+# rows, so that no register is more than about 30 um from one.
+export SPARE_GRID = 12 4
+export SPARE_GRID_BELOW = cov_lane
 export SPARE_CLOCK = clk
 export SPARE_GROUP = INVx2_ASAP7_75t_R:3 INVx4_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:3 \
                      NOR2x2_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x2_ASAP7_75t_R:2 \
@@ -84,14 +86,14 @@ export SPARE_GROUP = INVx2_ASAP7_75t_R:3 INVx4_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:2
 # A group holds at least the two flops above and takes one more for every
 # four control registers nearest to it, up to eight, where a register counts
 # once however wide it is. Control registers are those with a reset, whose
-# synthesized names carry _SDFF, and the synchronizers. The spares of the
-# 1.125 GHz top came to 1.93% of its placed cells against a limit of 2%, so
-# the added flops stop at 1.97% of the cells after global placement. That
-# leaves room for the cells that repair removes before the check.
+# synthesized names carry _SDFF, and the synchronizers. The added flops stop
+# at 1.85% of the cells after global placement, because the spares may come
+# to at most 2% of the placed cells and repair then removes about 5% of the
+# cells (synthesis buffers) before the check.
 export SPARE_CONTROL = *_SDFF* *u_sync_* u_reset.*
 export SPARE_REGISTERS_PER_FLOP = 4
 export SPARE_MAX_FLOPS = 8
-export SPARE_MAX_SHARE = 1.97
+export SPARE_MAX_SHARE = 1.85
 
 # Placement
 # Placement and its repair time the functional mode. Read without a mode, the

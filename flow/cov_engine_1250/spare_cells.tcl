@@ -128,8 +128,19 @@ namespace eval spare_cells {
     set dbu [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
     lassign $::env(SPARE_GRID) columns rows
+
+    # The grid spans the core below the blocks of SPARE_GRID_BELOW (the lane
+    # row), which take no group
+    set grid_top [$core yMax]
+    if {[info exists ::env(SPARE_GRID_BELOW)]} {
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $::env(SPARE_GRID_BELOW)} {
+          set grid_top [expr {min($grid_top, [[$inst getBBox] yMin])}]
+        }
+      }
+    }
     set pitch_x [expr {[$core dx] / $columns}]
-    set pitch_y [expr {[$core dy] / $rows}]
+    set pitch_y [expr {($grid_top - [$core yMin]) / $rows}]
     set least_width [expr {round(6.0 * $dbu)}]
     set clearance [expr {round(1.0 * $dbu)}]
     set tie_low_master [$db findMaster TIELOx1_ASAP7_75t_R]
