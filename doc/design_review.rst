@@ -367,3 +367,59 @@ records of release 1.1 and the locked benches.
        checks of the 1.125 GHz levels, whose inputs are held to release 1.1
        by hash. The release run builds the grades in series.
      - CI time on a clean clone; the release run's record
+
+Review of release 1.1
+---------------------
+
+This round read release 1.1's layouts and trial with the speed grade in
+view. Its rows are answered in the grade, because every input of the
+1.125 GHz build stays as released; the integration notes say so for the
+spare plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - The top's registers see 452 ps of clock insertion at SS, more than
+       half of an 800 ps period, of which the lane's own tree is 252 ps, and
+       the worst top paths share only 54% of it, so every unshared
+       picosecond costs derate.
+     - medium
+     - The grade's lane builds its tree from strong LVT buffers with ICGx2
+       gates: its own insertion fell from 252.6 to 185.4 ps and the mean
+       derate on its 100 worst paths from 15.1 to 10.2 ps. The top's tree
+       takes the same buffers; its clock latency at SS is 420.0 ps in the
+       grade's first sign-off. A padded common trunk raised the shared part
+       but added more insertion than it saved, and was left out.
+     - ``make clock-paths`` on the routed levels; runs grade-clock and
+       grade-pass-1
+   * - V2
+     - The top ECO trial took a spare flop 34.5 um from its target, above
+       the plan's 30 um, because the group beside the APB synchronizers
+       holds two flops and the trial needed three.
+     - low
+     - In the grade a group takes one spare flop more for every four control
+       registers nearest to it, up to eight, and the floorplan check gives
+       each unit's farthest control register from a spare flop against
+       30 um. In the grade's top the synchronizers of the APB block have
+       eight spare flops within reach and their farthest register is 6.9 um
+       from one; the farthest of any unit is 27.2 um (merge 3). The
+       1.125 GHz top keeps its spares, since its base layers are frozen.
+     - floorplan check of the grade's top; ``check-spare-reach-fails``
+   * - V3
+     - A spare flop that an ECO takes stays outside the scan chains, so the
+       fixed logic is not tested.
+     - medium
+     - ``eco::stitch_scan`` in the ECO stage puts a taken spare flop into the
+       nearest chain of its clock by metal alone (SI from the chain, SE from
+       the chain's own scan enable net). The top trial stitches its three
+       flops; chain 17 grows from 4,831 to 4,834 flops and shifts clean, and
+       both variants give SIGNOFF PASS.
+     - ``make eco-scan-sim``, ``check-eco-scan-fails``, ``make eco-signoff``
+       (run eco-trial-2)

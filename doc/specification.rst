@@ -1125,13 +1125,17 @@ the worst paths, the shared depth and the derate of the unshared parts.
 Spare plan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-In the grade's top, a spare group holds the two flops of the 1.125 GHz mix
-and one more for every four control registers nearest to it, up to eight. A
-control register counts once however wide it is, and control registers are
-those with a reset and the synchronizers. The added flops stop at 1.97% of
-the cells after global placement, below the 2% limit. The floorplan check
-gives each unit's farthest control register from a spare flop and holds it to
-30 um. On release 1.1's placement this put seven flops beside the APB
-synchronizers, and an ECO that needs three flops there finds them within
-4.8 um, where the 1.125 GHz plan reached 34.5 um. The lane keeps the
+In the grade's top, the groups stand on a grid of 12 x 4 over the core below
+the lane row (about 39 x 43 um), since the lanes take none. A group holds the
+two flops of the 1.125 GHz mix and one more for every four control registers
+nearest to it, up to eight. A control register counts once however wide it
+is, and control registers are those with a reset and the synchronizers. The
+added flops stop at 1.85% of the cells after global placement, because repair
+then removes about 5% of the cells and the spares may come to at most 2%. The
+floorplan check gives each unit's farthest control register from a spare flop
+and holds it to 30 um. On release 1.1's placement this rule put seven flops
+beside the APB synchronizers, and an ECO that needs three flops there finds
+them within 4.8 um, where the 1.125 GHz plan reached 34.5 um. In the grade's
+top the 48 groups hold 131 flops (1,043 cells, 1.72% of the placed cells),
+eight of them within reach of the APB synchronizers. The lane keeps the
 1.125 GHz plan, whose flops are spread as evenly as its registers.

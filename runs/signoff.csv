@@ -41,6 +41,27 @@ cov_engine-trial,setup_slack_ns,0.063563
 cov_engine-trial,synth_cells,46167
 cov_engine-trial,timed_endpoints,85337
 cov_engine-trial,wire_length_um,703106
+cov_engine_1250,bench_cycles,4242
+cov_engine_1250,bench_pair_triangles_per_kcycle,4000
+cov_engine_1250,bench_random_triangles_per_kcycle,1926
+cov_engine_1250,bench_region_drain_cycles,256
+cov_engine_1250,bench_train_triangles_per_kcycle,3813
+cov_engine_1250,bench_triangles_per_kcycle,4000
+cov_engine_1250,bench_window_end_ns,413
+cov_engine_1250,bench_window_start_ns,105
+cov_engine_1250,cell_area_um2,14385
+cov_engine_1250,core_area_um2,80478.1
+cov_engine_1250,die_area_um2,141259
+cov_engine_1250,excepted_endpoints,4386
+cov_engine_1250,exceptions,10
+cov_engine_1250,hold_slack_ns,0.007071
+cov_engine_1250,max_delays_ns,10.8
+cov_engine_1250,period_ns,0.8
+cov_engine_1250,power_mw,229.468
+cov_engine_1250,setup_slack_ns,0.021727
+cov_engine_1250,synth_cells,54032
+cov_engine_1250,timed_endpoints,91530
+cov_engine_1250,wire_length_um,762589
 cov_lane,bench_cycles,511
 cov_lane,bench_lane_latency,5
 cov_lane,bench_window_end_ns,390.715
