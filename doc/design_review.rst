@@ -394,11 +394,16 @@ spare plan.
      - The grade's lane builds its tree from strong LVT buffers with ICGx2
        gates: its own insertion fell from 252.6 to 185.4 ps and the mean
        derate on its 100 worst paths from 15.1 to 10.2 ps. The top's tree
-       takes the same buffers; its clock latency at SS is 420.0 ps in the
-       grade's first sign-off. A padded common trunk raised the shared part
-       but added more insertion than it saved, and was left out.
+       takes the same buffers, but with the faster lane it reaches the lane
+       pins later (267.6 against 209.0 ps) and its registers at 463.1 ps
+       (446.5 ps in release 1.1, both at 800 ps); its worst 100 paths share
+       235.9 ps on average (241 ps) and pay 21.8 ps of derate (20.6 ps). The
+       top is therefore not improved. A padded common trunk raised the
+       shared part but added more insertion than it saved, and was left out.
+       The grade meets setup at the top by +21.7 ps, so the finding stays
+       open for the top's tree.
      - ``make clock-paths`` on the routed levels; runs grade-clock and
-       grade-pass-1
+       grade-pass-2
    * - V2
      - The top ECO trial took a spare flop 34.5 um from its target, above
        the plan's 30 um, because the group beside the APB synchronizers

@@ -675,8 +675,14 @@ CLK are on that net. The pictures ``runs/cov_lane_spares.png`` and
 in green. A change that takes a spare moves its inputs off the tie net and
 its output onto the new net, and the cells' pins on M1 then take new V1 vias,
 so no layer from V1 upward can be promised to stay. Spare flops are on
-``clk`` already, with D, SI and SE tied low. A spare flop that an ECO uses
-stays off the scan chains unless the change also rewires SI and SE.
+``clk`` already, with D, SI and SE tied low. A change that takes a spare
+flop stitches it into the nearest scan chain of its clock with
+``eco::stitch_scan FLOP`` (``flow/common/eco.tcl``): the flop goes after the
+nearest chain flop, takes that chain's SI net and its SE net, and the next
+flop's SI moves to the spare's output. A synchronizer's first stage and the
+last flop of a chain are passed over. ``make eco-scan-sim`` then shifts every
+chain of both variants and checks that the chains grew by the flops
+stitched.
 
 REVISION[31:0] comes from ``u_apb.u_regs.u_revision.g_bit[N].u_high`` or
 ``u_low``, a TIEHI and a TIELO side by side for every bit, in one block of 8
@@ -696,8 +702,9 @@ and the top's levels check reading the lane's variant.
 
 The trial changed the lane so that a record that comes with ``in_batch_end``
 is not taken, and at the top moved REVISION to 1.2 and added a third stage
-after each request synchronizer of the core side of the APB handshakes. The
-trial is not released.
+after each request synchronizer of the core side of the APB handshakes, from
+three spare flops that it stitched into the chain of ``scan_in[17]`` (4,831
+to 4,834 flops, run eco-trial-2). The trial is not released.
 
 .. list-table::
    :header-rows: 1
@@ -741,6 +748,114 @@ The changed-path figures come from the flow's extraction at SS
 (``make eco`` databases), the others from sign-off. The variants' figures
 stand in ``runs/signoff.csv`` under ``cov_lane-trial`` and
 ``cov_engine-trial``.
+
+The 1.25 GHz grade
+------------------
+
+The grade is the same engine closed at 800 ps, for a part whose shading
+clusters run at 1.25 GHz. It keeps the ports, their behaviour, the outline
+(473.04 x 298.62 um), the pin shapes and the pin order of the 1.125 GHz
+engine, so it takes the same place in the accelerator's floorplan, and the
+chip's supply straps and bumps serve both. The figures below are from the
+grade's development build (runs grade-pass-1 and grade-pass-2); the clean
+release run of the grade has not finished, so they are not release figures.
+
+Telling the grades apart
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the grade's views to ``build/handoff_1250`` under the
+same file names as the 1.125 GHz views in ``build/handoff``. The cells inside
+keep their names (``cov_engine``, ``cov_lane``, the Liberty libraries
+``cov_engine_slow`` and so on), because the benches and the chip's netlist
+instantiate the same modules, so one chip takes the views of one grade only.
+The grades differ in the period of their constraints (``clk`` at 800 ps in
+``cov_engine_func.sdc`` of the grade, 889 ps in the 1.125 GHz one), in their
+timing models, and inside the GDS, where the grade's lanes are 121.008 um
+tall instead of 131.76 um. REVISION reads 0x0C0E0101 in both grades, so
+software cannot tell them apart by that register.
+
+Constraints and timing
+~~~~~~~~~~~~~~~~~~~~~~
+
+The stream budgets stay the cluster's own: 356 ps of input and 400 ps of
+output delay, from the registers' mean clock arrival. Scan and test ports
+in ``func`` have 400 ps each way, APB 5 ns, and shift mode 5 ns on every port
+at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure (ps)
+     - Sign-off
+     - Read-back
+     - Stock OpenSTA
+   * - Top, func setup, SS
+     - +21.73
+     - +21.27
+     - +21.37
+   * - Top, func hold, FF
+     - +7.07
+     - +7.03
+     - +7.07
+   * - Top, shift setup, SS
+     - +492.98
+     - +485.57
+     - +492.98
+   * - Lane, func setup, SS
+     - +30.30
+     - +30.28
+     - +30.30
+   * - Lane, func hold, FF
+     - +11.48
+     - +11.46
+     - +11.48
+
+The read-back of the top's shift mode reads 7.41 ps below sign-off at SS,
+the largest difference at either grade; every other read-back and the stock
+OpenSTA (with the sequential libraries described above) are within 1.13 ps.
+Flat timing across the grade's hierarchy gave +25.9 ps of setup at SS and
++7.6 ps of hold at FF in ``func`` (+483.3 and +7.6 ps in shift), with the
+flow's extraction. The top's registers see 463.1 ps of clock insertion at
+SS, its lanes' clock pins 267.6 ps, and a lane's registers 185.4 ps after
+the lane's pin.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Power (mW), balanced window at 1.25 GHz
+     - SS
+     - TT
+     - FF
+   * - ``cov_engine_1250`` with eight lanes and the memories' allowances
+     - 210.8
+     - 229.5
+     - 260.3
+   * - ``cov_lane_1250`` alone (``sustained`` case)
+     - 7.2
+     - 8.8
+     - 11.5
+
+The top's part rests on the memories' typical view and the specification's
+allowances (4.0 mW a batch SRAM, 1.5 mW a bank) at every corner, so it is an
+estimate. The static drop at TT is 1.35% (VDD) and 1.10% (VSS) at the top
+and 0.37% and 0.32% in a lane, 1.71% and 1.42% in all, with the supplies
+ideal at the M9 straps. The grade's grid has M7 straps under every M9 strap,
+twice as many as the 1.125 GHz top.
+
+Spares and ECOs
+~~~~~~~~~~~~~~~
+
+The grade's top holds 48 spare groups below the lane row with 131 spare
+flops, more of them where the control registers gather: eight are within
+reach of the APB block's synchronizers. The ECO stage stitches a spare flop
+that it takes into the nearest scan chain (section ECOs). The 1.125 GHz
+engine keeps its spares as released, two flops to a group, because its base
+layers are frozen.
 
 Not covered
 -----------

@@ -202,6 +202,76 @@ figure.
      - 0
      - 0
      - hand-off read back within 3.7 ps, in the stock OpenSTA too
+   * - `eco-trial-2 <eco-trial-2.rst>`_
+     - 91456b7
+     - both, variant trial
+     - metal-only ECO with the taken spare flops stitched into the scan chains: SIGNOFF PASS of both variants, every chain shifts
+     - +33.1 / +63.6
+     - 0
+     - +13.5 / +10.1 (FF)
+     - 0
+     - 0
+     - 6 and 21 nets rerouted, 3 flops stitched
+   * - `grade-budget <grade-budget.rst>`_
+     - d65aaba
+     - both, at 800 ps
+     - release 1.1's routed levels timed with the grade's constraints
+     - -55.9 / -26.6
+     - \-
+     - \- / +12.3 (SS)
+     - \-
+     - \-
+     - sign-off's SS extraction
+   * - `grade-lane-trial <grade-lane-trial.rst>`_
+     - c302f7c
+     - cov_lane_1250
+     - placement, then a routed trial
+     - +4.3 placed, +3.8 routed
+     - 0
+     - +2.5 (FF, plain extraction)
+     - 0
+     - \-
+     - 20,506 cells, 58.4%
+   * - `grade-clock <grade-clock.rst>`_
+     - 15b8a04
+     - both, trials
+     - tree settings on copies of placed databases
+     - +25.4 (lane, tree step)
+     - \-
+     - \-
+     - \-
+     - \-
+     - lane insertion 235 to 188 ps
+   * - `grade-pass-1 <grade-pass-1.rst>`_
+     - 09470cf to c302f7c and later
+     - cov_lane_1250
+     - GDS, whole sign-off PASS (27 passed)
+     - +30.3
+     - 0
+     - +11.5 (FF)
+     - 0
+     - 0
+     - 20,506 cells, 57.7%, IR 0.37%, 8.81 mW
+   * - `grade-pass-1 <grade-pass-1.rst>`_
+     - 15b8a04 and later
+     - cov_engine_1250
+     - GDS, whole sign-off FAIL (frozen, ir, record)
+     - +9.7
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 54,032 cells, IR 2.11%, 230.6 mW
+   * - `grade-pass-2 <grade-pass-2.rst>`_
+     - 5fda801
+     - cov_engine_1250
+     - GDS, whole sign-off PASS (30 passed), flat timing +25.9 / +7.6 ps
+     - +21.7
+     - 0
+     - +7.1 (FF)
+     - 0
+     - 0
+     - 54,032 cells, IR 1.35%, 229.5 mW
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
@@ -209,4 +279,6 @@ DEFs of run release-1.1, drawn by ``flow/common/save_image.tcl`` and
 reduced for the documents (``make pictures``, which needs ImageMagick).
 ``cov_lane_spares.png`` and ``cov_engine_spares.png`` are the same final DEFs
 with the spare groups and the REVISION cells highlighted
-(``scripts/spare_picture.py``).
+(``scripts/spare_picture.py``). The pictures named ``cov_lane_1250_*`` and
+``cov_engine_1250_*`` are the same views of the 1.25 GHz grade's layouts of
+runs grade-pass-1 and grade-pass-2 (``make GRADE=1250 pictures``).

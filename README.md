@@ -6,7 +6,10 @@ region's 4096 samples the batch index of the first triangle that covers it.
 It is built in ASAP7 at 1.125 GHz (889 ps) as two levels: the coverage lane
 `cov_lane`, hardened once and placed eight times, and the top `cov_engine`,
 which holds the input stage, binner, bin manager, dispatcher, merges, drain,
-APB block and 16 SRAM macros. The specification is in
+APB block and 16 SRAM macros. A speed grade of the same engine for 1.25 GHz
+(800 ps), `cov_lane_1250` and `cov_engine_1250`, drops into the same place
+of the accelerator's floorplan with the same outline, pins and pin order;
+`make GRADE=1250` builds it. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
@@ -16,25 +19,43 @@ APB block and 16 SRAM macros. The specification is in
 
 ## Status
 
-**Release 1.1.** Both levels and flat timing across the hierarchy are signed
-off with spare cells at both levels and the REVISION register (0x0C0E0101).
-A clean `make signoff SIGNOFF_FLAGS=--release` (run
-[release-1.1](runs/release-1.1.rst), a clone of commit `d65aaba` with an
-empty `build/`, 53 minutes) rebuilt both levels from the RTL to GDS and gave
-SIGNOFF PASS with the release bars for `cov_lane` (28 checks passed) and for
-`cov_engine` (30 passed), and every one of the project's own scripts passed on
-the routed layouts. The figures come from run
+**Release 1.1** is the latest release of the 1.125 GHz engine. Both levels
+and flat timing across the hierarchy are signed off with spare cells at both
+levels and the REVISION register (0x0C0E0101). A clean `make signoff
+SIGNOFF_FLAGS=--release` (run [release-1.1](runs/release-1.1.rst), a clone of
+commit `d65aaba` with an empty `build/`, 53 minutes) rebuilt both levels from
+the RTL to GDS and gave SIGNOFF PASS with the release bars for `cov_lane` (28
+checks passed) and for `cov_engine` (30 passed), and every one of the
+project's own scripts passed on the routed layouts. The figures come from run
 [make-signoff-2](runs/make-signoff-2.rst) (`runs/signoff.csv`, commit
-`70664db`), which release-1.1 repeated. The metal-only ECO trial of both
-levels (run [eco-trial-1](runs/eco-trial-1.rst), `make eco eco-signoff`)
-gave SIGNOFF PASS for both variants, with no cell added; it is not released.
-`signoff/pending` is empty. Later commits change documents, run records,
-the variants' rows of `runs/signoff.csv` and one comment of the ECO stage.
+`70664db`), which release-1.1 repeated. Later commits add the 1.25 GHz grade
+beside it: every input of the 1.125 GHz build still hashes as at `d65aaba`
+(`make check-release-inputs`, in CI), and every other make expansion of its
+levels was compared before and after. The metal-only ECO trial of both
+levels (runs [eco-trial-1](runs/eco-trial-1.rst) and
+[eco-trial-2](runs/eco-trial-2.rst), `make eco eco-signoff`) gives SIGNOFF
+PASS for both variants with no cell added, and now stitches the spare flops
+that it takes into the scan chains; it is not released.
 
 Release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst), which
-built it from its own clean checkout; nothing it needs has changed since. Power, IR drop and the paths through the
-memories rest on the memories' typical-only models and the specification's
-allowances, so they are estimates.
+built it from its own clean checkout; nothing it needs has changed since.
+
+**The 1.25 GHz grade** (`cov_lane_1250`, `cov_engine_1250`) is signed off
+level by level but not released. At commit `ee006b1` both levels gave SIGNOFF
+PASS, the lane with 27 checks passed (run [grade-pass-1](runs/grade-pass-1.rst))
+and the top with 30 (run [grade-pass-2](runs/grade-pass-2.rst)), flat timing
+across the grade's hierarchy has no negative slack, and every one of the
+project's own scripts passed on the routed layouts. Their figures are
+recorded in `runs/signoff.csv`. Release 1.2, one clean `make signoff
+SIGNOFF_FLAGS=--release` that builds and judges both grades in series, has
+not finished yet, so the grade is not released and the hand-off views of the
+grade come from the development build. `tb/pending` holds no row.
+
+Power, IR drop and the paths through the memories rest on the memories'
+typical-only models and the specification's allowances, so they are
+estimates at both grades.
+
+### 1.125 GHz engine, release 1.1
 
 | Target | Specification | Measured, release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -70,20 +91,81 @@ REVISION logic in a new synthesis. The spares add 52.2 um2, 0.058 uW of
 leakage and 0.049 mW (their flops' clock pins) in the lane, and 139.3 um2,
 0.15 uW and 0.13 mW at the top (run make-signoff-2).
 
+### 1.25 GHz grade
+
+Figures from runs grade-pass-1 (lane) and grade-pass-2 (top) at commit
+`ee006b1`; sign-off's unless a row says otherwise.
+
+| Target | Grade's target | Measured |
+|---|---|---|
+| Core clock, setup | 800 ps at SS with 5% OCV and 27 ps uncertainty | lane +30.3 ps, top +21.7 ps (func, SS) |
+| Hold | SS, TT and FF, 8 ps uncertainty | lane +11.5 ps, top +7.1 ps (FF) |
+| Shift mode (10 ns) | no negative slack | lane +4,701 ps, top +493 ps setup (SS); hold as func |
+| Flat timing across the hierarchy | no negative slack | func setup +25.9 ps (SS), hold +7.6 ps (FF); shift +483.3 / +7.6 ps (flow's extraction) |
+| Stream ports | 356 ps in, 400 ps out; other ports 400 ps; APB 5 ns | as the locked limits; sign-off's `sdc` check passes |
+| Throughput, balanced workload | at least 4000 triangles per kcycle | 4000; one lane per pair 4000 |
+| Region drain | at most 256 cycles | 256 |
+| Back-to-back regions, random tiles | reported | 3813, 1926 |
+| Every bank writes every window cycle, no credit wait | checked by the workload run | 384 cycles, 3,072 bank writes, 0 faults (RTL in CI, synthesized netlists) |
+| Lane latency | constant, at most 13 cycles | 6, constant (routed lane) |
+| Stage balance | every stage 0 to 160 ps, routed lane | 30.3 to 42.4 ps (s2 40.9, s3 30.3, s4 33.6, s5 42.4, s6 31.1, s7 40.5) |
+| Lane register fanout | at most 24 loads | 22 |
+| SLVT share | at most 32% per level | 0% at both levels |
+| Static IR per rail | 1.0% lane, 1.5% top, 2.5% in all | lane 0.37% VDD, 0.32% VSS; top 1.35% VDD, 1.10% VSS; 1.71% and 1.42% in all (estimates) |
+| Power at TT, 1.25 GHz | reported | lane 8.81 mW (`sustained` case); top 229.5 mW with eight lanes and the memories' allowances (estimate) |
+| Top outline and pins | release's outline, pins and pin order | 473.04 x 298.62 um; pins and pin order frozen against release 1.1's layout (sign-off `frozen` passes) |
+| Lane outline | at most 6,900 um2, near 58% | 47.682 x 121.008 um (5,769.9 um2), 57.7% at the floorplan |
+| Lane channels | at most 10 um | 9.99 um, no cells |
+| Cells | lane ceiling 52,000, top 96,000 | 20,506 per lane, 54,032 top (synthesis); 217,917 in all |
+| Spare cells | 1% to 2% of each level, flops where the registers are | lane 378 (1.71% at placement), top 1,043 (1.72%) with 131 flops; farthest register 12.4 and 29.0 um; farthest control register from a spare flop 27.2 um |
+| Clock insertion at SS | reported | lane 185.4 ps (252.6 in release 1.1); top registers 463.1 ps (446.5 at 800 ps in release 1.1) |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 96.7% / 100%, top 96.7% / 95% |
+| DRC, LVS | sign-off | clean at both levels |
+
 ## Closed and open
 
-Closed in release 1.1: the REVISION register in the specification,
-interface, model, RTL and engine bench; spare groups at both levels, placed
-by the flow and checked by the floorplan check; the metal-only ECO stage and
-its trial at both levels with their own sign-off; proofs that the top's two
-surviving mutants change no port of their lane or merge; the cause of the
-stock OpenSTA's shift-mode difference, with a check of the hand-off in it
-(`make handoff-sta`); release 1.1 (run release-1.1). Closed before: everything
-of release 1.0 (run release-1).
+Closed since release 1.1: the 1.25 GHz grade of both levels, from its
+budget of the 800 ps period through a seven-stage lane (latency 6), seven
+re-pipelined top units, its clock plan and spare plan, to SIGNOFF PASS of
+both levels, flat timing and every own script on the routed layouts (runs
+grade-budget, grade-lane-trial, grade-clock, grade-pass-1, grade-pass-2);
+the grade's spare flops placed by the density of control registers, with a
+check of each unit's reach to a spare flop; the ECO stage's stitch of a taken
+spare flop into its scan chain, with scan shift of both trial variants
+(eco-trial-2); a check that holds every input of the 1.125 GHz build to
+release 1.1. Closed before: everything of releases 1.0 and 1.1.
 
-Nothing is open: `signoff/pending` is empty and no target is missed.
+Open: release 1.2 (the clean two-grade run with the release bars), and with
+it the README's status, the integration notes' figures of the grade and the
+hand-off of the grade from that run. Of the review of release 1.1, the top's
+clock insertion (row V1) is not improved in the grade: its registers see
+463.1 ps and its worst paths share no more of it than in release 1.1.
 
-Known weaknesses:
+Known weaknesses of the 1.25 GHz grade:
+
+- Hold at FF is the thinnest margin of the grade: +7.1 ps at the top in
+  sign-off and +7.6 ps in flat timing, against +10.1 and +8.0 ps in release
+  1.1.
+- Three of sign-off's mutants survive in the grade's RTL, within the bars:
+  `s5_area_zero` stuck at 0 in the lane (a zero-area record covers nothing
+  through the fill rule alone; reasoned, not proved), bit 2 of a fill count
+  stuck at 1 in the bin manager's limit compare, and the reset of the
+  merge's `bank_read_enable` (an equivalence proof at the merge's ports
+  fails in the grade, because the merge captures the bank once after reset;
+  no proof at the engine's ports). The benches are locked for the grade, so
+  no test was added.
+- The top's tree reaches the grade's faster lanes later (267.6 ps) and its
+  own registers at 463.1 ps, so the derate that the worst top paths pay
+  (21.8 ps on average) is no smaller than in release 1.1.
+- The grade reads its banks on every drain read, clocks idle input port
+  registers while `tri_ready` is high and opens the output register's gate
+  whenever the buffer holds a beat; their power is in the figures above but
+  was not set apart.
+- The product-bit check and the mutant proofs of release 1.1 name registers
+  of the 1.125 GHz RTL, so they run only for it (`make
+  check-product-bit-fails check-mutant-proofs`), and CI no longer runs them.
+
+Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 - The top is 46,146 cells against a plan of 16,000; the eight merge queues
   (sized for the credit loop) and the drain buffer take most of them, as the
@@ -109,34 +191,43 @@ Known weaknesses:
   as sign-off does; the integration notes give the copy. At FF the top's
   port paths still read up to 7 ps from sign-off in OpenSTA, because the
   hand-off constraints name one reference register for both corners.
-- The spare flops stand outside the scan chains, and so would any that an
-  ECO takes unless it rewires SI and SE. All spares are on `clk`; none is on
-  `pclk`.
+- The spare flops stand outside the scan chains until an ECO takes one;
+  the ECO stage then stitches it in (`eco::stitch_scan`). All spares are on
+  `clk`; none is on `pclk`. The top's group beside the APB synchronizers
+  holds two flops, 34.5 um from the third that the trial needed; the
+  1.125 GHz spares stay as released, since their base layers are frozen.
 - The metal-only trial changed every routing layer of the lane (V1 to M5) and
   V1 to M6 at the top: a rewired cell pin on M1 takes a new V1 via, so no
   lower layer can be held.
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 20 min 47 s on a clean
-clone of `59a199f` with an empty home folder). It
-checks the model and the generated cases, runs both benches through sign-off
-with coverage and mutants, takes the lane through placement with its flow
-checks and its equivalence with the RTL, runs the early sign-off of both
-levels, and runs the project's own checks, each also on a bad input: among
-them the spare-cell targets of the floorplan check, the product-bit cases on
-a forced copy of the RTL, the balanced-window checks and the proofs of the
-two mutants that no port shows.
+The test command is `make ci` (what `.ci/run` calls; 13 minutes on a clean
+clone of `5fda801` with an empty home folder). It checks the model and the
+generated cases, runs the lock, design and bench checks of the 1.125 GHz
+levels, holds every input of their build to release 1.1, and then, with
+`GRADE=1250`, runs every check of the grade: both benches through sign-off
+with coverage and mutants, the grade's lane through placement with its flow
+checks and its equivalence with the RTL, the early sign-off of both levels,
+and the project's own checks, each also on a bad input (floorplan and spare
+targets, flow checks, equivalence, stage balance, lane rules, scan shift,
+four-state reset, balanced window).
 
-`make signoff` rebuilds both levels from the RTL to GDS, runs the sign-off of
-each, the project's own scripts on the routed layouts (stage balance,
+`make signoff` rebuilds both levels of the 1.125 GHz engine and then of the
+1.25 GHz grade from the RTL to GDS, runs the sign-off of each, the project's own scripts on the routed layouts (stage balance,
 latency, fanout, SLVT share, equivalence, flow checks, scan shift, four-state
 reset, the balanced window on the synthesized netlists), flat timing and the
-power of each corner. It took 46 minutes from an empty `build/`.
+power of each corner; for the grade also the spare reach of the top and
+the clock paths (`make clock-paths`). It took 46 minutes from an empty
+`build/` for one grade. `make GRADE=1250 TARGET` makes any target for the
+grade, whose levels build in `build/cov_lane_1250` and
+`build/cov_engine_1250`, and a target named after a grade's level, such as
+`make place-cov_lane_1250`, does the same.
 `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, and
 `SIGNOFF_FLAGS=--release` applies the release bars; `make release` applies
 them to a build that `make signoff` has judged. `make handoff` gathers the
-views for integration in `build/handoff`, `make handoff-readback` times
+views for integration in `build/handoff` and those of the grade in
+`build/handoff_1250`, `make handoff-readback` times
 each level again from those files alone beside sign-off's figures, and
 `make handoff-sta` times them in the stock OpenSTA. `make eco` applies the
 metal-only changes in `eco/` to a copy of the routed databases as the
@@ -161,6 +252,7 @@ step, with versions, is in [tools/README.rst](tools/README.rst).
 | Folder | Contents |
 |---|---|
 | `rtl/`, `macros/` | RTL, one module per file; behavioural models of the two memory macros |
+| `rtl_1250/`, `grade_1250.mk` | the files of the 1.25 GHz grade that differ from the 1.125 GHz engine, and the grade's file lists |
 | `tb/` | benches of the engine and the lane, scan and reset benches |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated bench cases and bad inputs of the project's checks |
@@ -168,7 +260,7 @@ step, with versions, is in [tools/README.rst](tools/README.rst).
 | `flow/` | layout configuration and scripts by level and stage, the ECO stage |
 | `eco/` | the trial ECO: patches of the RTL and bench, and the change of each routed level |
 | `scripts/` | the project's own checks |
-| `signoff/`, `designs/` | sign-off configuration, pending items and design descriptions |
+| `signoff/`, `designs/` | sign-off configuration and design descriptions of each level and grade (open items in `tb/pending`) |
 | `tools/` | synthesis script, make include and notes on the tools |
 | `doc/` | specification, interface, review and integration notes |
 | `runs/` | run table, run records and layout pictures |
