@@ -202,8 +202,8 @@ Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 13 minutes on a clean
-clone of `5fda801` with an empty home folder). It checks the model and the
+The test command is `make ci` (what `.ci/run` calls; 12 min 50 s on a clean
+clone of `1827017` with an empty home folder, beside a release run). It checks the model and the
 generated cases, runs the lock, design and bench checks of the 1.125 GHz
 levels, holds every input of their build to release 1.1, and then, with
 `GRADE=1250`, runs every check of the grade: both benches through sign-off
