@@ -2,7 +2,8 @@ Integration notes
 =================
 
 The coverage engine ``cov_engine`` is a hard block in ASAP7 that runs at
-1.125 GHz (889 ps). It takes microtriangles from one shading cluster and
+1.125 GHz (889 ps), and in its 1.25 GHz grade at 800 ps (section The
+1.25 GHz grade). It takes microtriangles from one shading cluster and
 returns, for each sample of a 32 x 32 pixel region, the batch index of the
 first triangle that covers it. The chip places sixteen engines, each with its
 south edge against its own cluster. Inside the block, the coverage lane
@@ -15,8 +16,10 @@ specification), and the ports and their protocol in the interface document
 
 The kit gives both memories a typical Liberty view only, and no layout. Every
 figure below that rests on them is an estimate and is marked so. Figures
-from sign-off name the run they come from. Run release-1.1 is the clean
-``make signoff`` of release 1.1, and run make-signoff-1 that of release 1.0,
+from sign-off name the run they come from. Run release-1.2 is the clean
+``make signoff`` of release 1.2, which built both grades and repeated every
+figure of the 1.125 GHz engine from release 1.1; run release-1.1 is that of
+release 1.1, and run make-signoff-1 that of release 1.0,
 whose figures are kept where no later run repeated them.
 
 Views
@@ -756,9 +759,8 @@ The grade is the same engine closed at 800 ps, for a part whose shading
 clusters run at 1.25 GHz. It keeps the ports, their behaviour, the outline
 (473.04 x 298.62 um), the pin shapes and the pin order of the 1.125 GHz
 engine, so it takes the same place in the accelerator's floorplan, and the
-chip's supply straps and bumps serve both. The figures below are from the
-grade's development build (runs grade-pass-1 and grade-pass-2); the clean
-release run of the grade has not finished, so they are not release figures.
+chip's supply straps and bumps serve both. The figures below are those of
+run release-1.2, which equal runs grade-pass-1 and grade-pass-2.
 
 Telling the grades apart
 ~~~~~~~~~~~~~~~~~~~~~~~~

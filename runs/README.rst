@@ -272,6 +272,16 @@ figure.
      - 0
      - 0
      - 54,032 cells, IR 1.35%, 229.5 mW
+   * - `release-1.2 <release-1.2.rst>`_
+     - ee006b1
+     - all four
+     - clean make signoff of both grades with the release bars: SIGNOFF PASS at all four levels, figures equal to the record
+     - +33.1 / +63.6 / +30.3 / +21.7
+     - 0
+     - +13.4 / +10.1 / +11.5 / +7.1 (FF)
+     - 0
+     - 0
+     - hand-off of both grades read back; stock OpenSTA within 1.13 ps on the grade
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final

@@ -19,43 +19,38 @@ of the accelerator's floorplan with the same outline, pins and pin order;
 
 ## Status
 
-**Release 1.1** is the latest release of the 1.125 GHz engine. Both levels
-and flat timing across the hierarchy are signed off with spare cells at both
-levels and the REVISION register (0x0C0E0101). A clean `make signoff
-SIGNOFF_FLAGS=--release` (run [release-1.1](runs/release-1.1.rst), a clone of
-commit `d65aaba` with an empty `build/`, 53 minutes) rebuilt both levels from
-the RTL to GDS and gave SIGNOFF PASS with the release bars for `cov_lane` (28
-checks passed) and for `cov_engine` (30 passed), and every one of the
-project's own scripts passed on the routed layouts. The figures come from run
-[make-signoff-2](runs/make-signoff-2.rst) (`runs/signoff.csv`, commit
-`70664db`), which release-1.1 repeated. Later commits add the 1.25 GHz grade
-beside it: every input of the 1.125 GHz build still hashes as at `d65aaba`
-(`make check-release-inputs`, in CI), and every other make expansion of its
-levels was compared before and after. The metal-only ECO trial of both
-levels (runs [eco-trial-1](runs/eco-trial-1.rst) and
+**Release 1.2** holds both grades: the 1.125 GHz engine of release 1.1 and
+the 1.25 GHz grade (`cov_lane_1250`, `cov_engine_1250`). A clean `make
+signoff SIGNOFF_FLAGS=--release` (run [release-1.2](runs/release-1.2.rst), a
+clone of commit `ee006b1` with an empty `build/`, 1 h 38 min) rebuilt both
+grades in series from the RTL to GDS and gave SIGNOFF PASS with the release
+bars at all four levels: `cov_lane` (28 checks passed), `cov_engine` (30),
+`cov_lane_1250` (28) and `cov_engine_1250` (31). Flat timing across each
+grade's hierarchy has no negative slack, and every one of the project's own
+scripts passed on the routed layouts. The 1.125 GHz figures equal release
+1.1's, and the grade's equal runs [grade-pass-1](runs/grade-pass-1.rst) and
+[grade-pass-2](runs/grade-pass-2.rst), whose figures `runs/signoff.csv`
+records. `tb/pending` holds no row. Later commits change documents and run
+records only.
+
+Every input of the 1.125 GHz build still hashes as at `d65aaba` (`make
+check-release-inputs`, in CI), and every other make expansion of its levels
+was compared before and after the grade came in. The metal-only ECO trial of
+the 1.125 GHz levels (runs [eco-trial-1](runs/eco-trial-1.rst) and
 [eco-trial-2](runs/eco-trial-2.rst), `make eco eco-signoff`) gives SIGNOFF
 PASS for both variants with no cell added, and now stitches the spare flops
 that it takes into the scan chains; it is not released.
 
-Release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst), which
-built it from its own clean checkout; nothing it needs has changed since.
-
-**The 1.25 GHz grade** (`cov_lane_1250`, `cov_engine_1250`) is signed off
-level by level but not released. At commit `ee006b1` both levels gave SIGNOFF
-PASS, the lane with 27 checks passed (run [grade-pass-1](runs/grade-pass-1.rst))
-and the top with 30 (run [grade-pass-2](runs/grade-pass-2.rst)), flat timing
-across the grade's hierarchy has no negative slack, and every one of the
-project's own scripts passed on the routed layouts. Their figures are
-recorded in `runs/signoff.csv`. Release 1.2, one clean `make signoff
-SIGNOFF_FLAGS=--release` that builds and judges both grades in series, has
-not finished yet, so the grade is not released and the hand-off views of the
-grade come from the development build. `tb/pending` holds no row.
+Release 1.1 is commit `d65aaba`, run [release-1.1](runs/release-1.1.rst), and
+release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst); each
+was built from its own clean checkout, and nothing either needs has changed
+since.
 
 Power, IR drop and the paths through the memories rest on the memories'
 typical-only models and the specification's allowances, so they are
 estimates at both grades.
 
-### 1.125 GHz engine, release 1.1
+### 1.125 GHz engine (releases 1.1 and 1.2)
 
 | Target | Specification | Measured, release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -93,8 +88,8 @@ leakage and 0.049 mW (their flops' clock pins) in the lane, and 139.3 um2,
 
 ### 1.25 GHz grade
 
-Figures from runs grade-pass-1 (lane) and grade-pass-2 (top) at commit
-`ee006b1`; sign-off's unless a row says otherwise.
+Figures from run release-1.2, equal to runs grade-pass-1 (lane) and
+grade-pass-2 (top); sign-off's unless a row says otherwise.
 
 | Target | Grade's target | Measured |
 |---|---|---|
@@ -135,11 +130,13 @@ spare flop into its scan chain, with scan shift of both trial variants
 (eco-trial-2); a check that holds every input of the 1.125 GHz build to
 release 1.1. Closed before: everything of releases 1.0 and 1.1.
 
-Open: release 1.2 (the clean two-grade run with the release bars), and with
-it the README's status, the integration notes' figures of the grade and the
-hand-off of the grade from that run. Of the review of release 1.1, the top's
-clock insertion (row V1) is not improved in the grade: its registers see
-463.1 ps and its worst paths share no more of it than in release 1.1.
+Closed in release 1.2: all of the above, with the clean run of both grades
+(run release-1.2) and the hand-off of both grades with its read-back.
+
+Open: nothing is pending. Of the review of release 1.1, the top's clock
+insertion (row V1) is not improved in the grade: its registers see 463.1 ps
+and its worst paths share no more of it than in release 1.1, although the
+grade meets every timing target.
 
 Known weaknesses of the 1.25 GHz grade:
 
