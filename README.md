@@ -119,7 +119,7 @@ grade-pass-2 (top); sign-off's unless a row says otherwise.
 
 ## Closed and open
 
-Closed since release 1.1: the 1.25 GHz grade of both levels, from its
+Closed in release 1.2: the 1.25 GHz grade of both levels, from its
 budget of the 800 ps period through a seven-stage lane (latency 6), seven
 re-pipelined top units, its clock plan and spare plan, to SIGNOFF PASS of
 both levels, flat timing and every own script on the routed layouts (runs
@@ -128,10 +128,9 @@ the grade's spare flops placed by the density of control registers, with a
 check of each unit's reach to a spare flop; the ECO stage's stitch of a taken
 spare flop into its scan chain, with scan shift of both trial variants
 (eco-trial-2); a check that holds every input of the 1.125 GHz build to
-release 1.1. Closed before: everything of releases 1.0 and 1.1.
-
-Closed in release 1.2: all of the above, with the clean run of both grades
-(run release-1.2) and the hand-off of both grades with its read-back.
+release 1.1; the clean run of both grades (run release-1.2) and the
+hand-off of both grades with its read-back. Closed before: everything of
+releases 1.0 and 1.1.
 
 Open: nothing is pending. Of the review of release 1.1, the top's clock
 insertion (row V1) is not improved in the grade: its registers see 463.1 ps
