@@ -668,6 +668,8 @@ check-flat-timing-fails: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.o
 	grep "flat_timing: mode func fails setup" build/cov_engine$(G)/timing/flat_short_period.log
 include handoff.mk
 include eco.mk
+include power.mk
+include records.mk
 
 # Targets named after a level of the 1.25 GHz grade, such as
 # place-cov_lane_1250, are the level's targets made with GRADE=1250
