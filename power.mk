@@ -4,7 +4,7 @@
 # for its tables.
 POWER_SIGNOFF = build/signoff
 POWER_TABLES = build/power_tables$(G)
-POWER_CHECKS = $(POWER_TABLES)/checks
+POWER_TABLE_CHECKS = $(POWER_TABLES)/checks
 POWER_TABLE_LEVELS = cov_lane$(G) cov_engine$(G)
 POWER_TABLE_INPUTS = scripts/power_tables.py scripts/power_tables_reference.toml \
   $(foreach level,$(POWER_TABLE_LEVELS),$(POWER_SIGNOFF)/$(level)/report.json signoff/$(level).toml \
@@ -30,13 +30,13 @@ $(POWER_TABLES)/%.rst: $(POWER_TABLE_INPUTS)
 # changed window and a report whose parts don't add up, each a patched copy
 # (tests/cases/power_tables/bad_input.py) of the build's configuration or
 # sign-off report
-power_tables_case = python3 tests/cases/power_tables/bad_input.py $(1) $(POWER_SIGNOFF)/$(2) $(POWER_CHECKS)/$(1) && \
-  ! python3 scripts/power_tables.py $(POWER_CHECKS)/$(1)/signoff/$(2) --root $(POWER_CHECKS)/$(1)/root \
-    > $(POWER_CHECKS)/$(1).log && \
-  grep -x "power_tables: FAIL: $(3)" $(POWER_CHECKS)/$(1).log
+power_tables_case = python3 tests/cases/power_tables/bad_input.py $(1) $(POWER_SIGNOFF)/$(2) $(POWER_TABLE_CHECKS)/$(1) && \
+  ! python3 scripts/power_tables.py $(POWER_TABLE_CHECKS)/$(1)/signoff/$(2) --root $(POWER_TABLE_CHECKS)/$(1)/root \
+    > $(POWER_TABLE_CHECKS)/$(1).log && \
+  grep -x "power_tables: FAIL: $(3)" $(POWER_TABLE_CHECKS)/$(1).log
 
 check-power-tables-fails: scripts/power_tables.py scripts/power_tables_reference.toml tests/cases/power_tables/bad_input.py
-	rm -rf $(POWER_CHECKS) && mkdir -p $(POWER_CHECKS)
+	rm -rf $(POWER_TABLE_CHECKS) && mkdir -p $(POWER_TABLE_CHECKS)
 	$(call power_tables_case,power_table,cov_engine$(G),not comparable with release 1.2: \[power\] macro_mw.fakeregfile_128x64 of signoff/cov_engine$(G).toml and its includes is 2.0.*)
 	$(call power_tables_case,plusargs,cov_lane$(G),not comparable with release 1.2: the workload runs '+case=sustained +seed=2' in cov_lane$(G).json.*)
 	$(call power_tables_case,window,cov_lane$(G),not comparable with release 1.2: the window is 316.0 ns.*)
