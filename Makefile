@@ -57,7 +57,7 @@ constraints/cov_engine.pins: scripts/pin_order.tcl
 # placement, then a DEF of the placed design
 define level
 $(1)_RESULTS = build/$(1)$(G)/results/asap7/$(1)$(G)/base
-$(1)_FLOW = flow/$(1)$(G)/config.mk $$(filter-out $$($(1)_TREE_HOOKS),$$(sort $$(wildcard flow/$(1)/*.tcl flow/$(1)$(G)/*.tcl))) $(FLOW_HOOKS)
+$(1)_FLOW = flow/$(1)$(G)/config.mk $$(filter-out $$($(1)_TREE_HOOKS) $$($(1)_FINISH_HOOKS),$$(sort $$(wildcard flow/$(1)/*.tcl flow/$(1)$(G)/*.tcl))) $(FLOW_HOOKS)
 
 synth-$(1): build/$(1)$(G)/synth/$(1).v
 build/$(1)$(G)/synth/$(1).v: $(2) constraints/$(1)$(G).sdc tools/synth.tcl
@@ -96,9 +96,12 @@ early-$(1): build/$(1)$(G)/3_place.def
 	signoff run signoff/$(1)$(G).toml --early $$< -j $(THREADS)
 endef
 
-# Hooks of the clock tree step that a grade's level folder holds; a change to
-# one restarts the level at its tree, not at its floorplan
+# Hooks of the clock tree step and the final step that a grade's level folder
+# holds; a change to one restarts the level at that step, not at its floorplan
 cov_lane_TREE_HOOKS = $(wildcard flow/cov_lane$(G)/clock_gates.tcl)
+cov_lane_FINISH_HOOKS = $(wildcard flow/cov_lane$(G)/power_recovery.tcl)
+cov_engine_TREE_HOOKS = $(if $(G),$(wildcard $(foreach hook,clock_gates post_cts scan_order,flow/cov_engine$(G)/$(hook).tcl)) \
+                          flow/cov_engine/post_cts.tcl)
 
 $(eval $(call level,cov_lane,$(LANE_RTL),))
 # The top's floorplan takes the pin order and the lane's views. A trial of
@@ -470,7 +473,7 @@ include ci.mk
 LANE_RESULTS = $(cov_lane_RESULTS)
 LANE_CTS_FLOW = flow/cov_lane$(G)/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl $(cov_lane_TREE_HOOKS)
 LANE_ROUTE_FLOW = flow/cov_lane$(G)/route.mk
-LANE_FINISH_FLOW = flow/cov_lane$(G)/finish.mk
+LANE_FINISH_FLOW = flow/cov_lane$(G)/finish.mk $(cov_lane_FINISH_HOOKS)
 LANE_CORNERS = slow fast
 
 # Detailed routing starts only within this much of setup (ps) at global route
@@ -551,7 +554,7 @@ ENGINE_RESULTS = $(cov_engine_RESULTS)
 # 1.125 GHz top
 engine_hook = $(or $(wildcard flow/cov_engine$(G)/$(1)),flow/cov_engine/$(1))
 ENGINE_CTS_FLOW = flow/cov_engine$(G)/cts.mk flow/common/clock_wires.tcl $(call engine_hook,post_cts.tcl) \
-                  $(call engine_hook,memory_lead.tcl)
+                  $(call engine_hook,memory_lead.tcl) $(cov_engine_TREE_HOOKS)
 ENGINE_ROUTE_FLOW = flow/cov_engine$(G)/route.mk $(call engine_hook,test_trees.tcl)
 ENGINE_FINISH_FLOW = flow/cov_engine$(G)/finish.mk $(call engine_hook,final_rc.tcl)
 ENGINE_CORNERS = slow fast

@@ -112,13 +112,15 @@ module cov_lane
   logic                  clk_s2_vertex;
   logic                  clk_s2_edge;
 
-  // Every operand bit reaches 17 partial products, and the product stage is
-  // the longest of the lane, so each operand has a second register that serves
-  // the upper half of the products.
-  (* keep = "true" *) logic [2:0][16:0] s2_vertex_x_copy;
-  (* keep = "true" *) logic [2:0][16:0] s2_vertex_y_copy;
-  (* keep = "true" *) logic [2:0][16:0] s2_edge_a_copy;
-  (* keep = "true" *) logic [2:0][16:0] s2_edge_b_copy;
+  // Every operand bit reaches 17 partial products. As synthesized, bits 0,
+  // 15 and 16 of an operand reach 24 to 33 loads with the scan chain, so those
+  // three bits have a second register, which serves the upper half of the
+  // products; every other bit reaches at most 24 from one register.
+  (* keep = "true" *) logic [2:0][2:0] s2_vertex_x_copy;
+  (* keep = "true" *) logic [2:0][2:0] s2_vertex_y_copy;
+  (* keep = "true" *) logic [2:0][2:0] s2_edge_a_copy;
+  (* keep = "true" *) logic [2:0][2:0] s2_edge_b_copy;
+
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,15 +140,19 @@ module cov_lane
     s2_vertex_y <= vertex_y;
     s2_index <= s1_index;
     s2_slot <= s1_slot;
-    s2_vertex_x_copy <= vertex_x;
-    s2_vertex_y_copy <= vertex_y;
+    for (int v = 0; v < 3; v++) begin
+      s2_vertex_x_copy[v] <= {vertex_x[v][16:15], vertex_x[v][0]};
+      s2_vertex_y_copy[v] <= {vertex_y[v][16:15], vertex_y[v][0]};
+    end
   end
 
   always_ff @(posedge clk_s2_edge) begin
     s2_edge_a <= edge_a;
     s2_edge_b <= edge_b;
-    s2_edge_a_copy <= edge_a;
-    s2_edge_b_copy <= edge_b;
+    for (int k = 0; k < 3; k++) begin
+      s2_edge_a_copy[k] <= {edge_a[k][16:15], edge_a[k][0]};
+      s2_edge_b_copy[k] <= {edge_b[k][16:15], edge_b[k][0]};
+    end
   end
 
   // ------------------------------------------------------------------
@@ -156,12 +162,17 @@ module cov_lane
   logic [2:0][33:0][33:0] product_rows;
   logic [2:0][3:0][33:0]  product_quad;
 
+  // second copy of an operand: the copied bits, the rest from the register
+  function automatic logic [16:0] with_copy(input logic [16:0] value, input logic [2:0] copy);
+    return {copy[2:1], value[14:1], copy[0]};
+  endfunction
+
   for (genvar k = 0; k < 3; k++) begin : gen_products
     cov_lane_products u_products (
-      .a   ({s2_edge_a_copy[k], s2_edge_a[k]}),
-      .b   ({s2_vertex_x_copy[k], s2_vertex_x[k]}),
-      .c   ({s2_edge_b_copy[k], s2_edge_b[k]}),
-      .d   ({s2_vertex_y_copy[k], s2_vertex_y[k]}),
+      .a   ({with_copy(s2_edge_a[k], s2_edge_a_copy[k]), s2_edge_a[k]}),
+      .b   ({with_copy(s2_vertex_x[k], s2_vertex_x_copy[k]), s2_vertex_x[k]}),
+      .c   ({with_copy(s2_edge_b[k], s2_edge_b_copy[k]), s2_edge_b[k]}),
+      .d   ({with_copy(s2_vertex_y[k], s2_vertex_y_copy[k]), s2_vertex_y[k]}),
       .rows(product_rows[k])
     );
 
@@ -603,20 +614,28 @@ module cov_lane
       assign s6_row_base_of[k][j] = s6_row_base;
 
       if (j > 0) begin : gen_offsets
-        (* keep = "true" *) logic [19:0] s6_column_offset;
+        // the offsets of columns 2, 4 and 6 end in zeros that get no register
+        localparam int ZEROS = (j == 4) ? 2 : (j % 2 == 0) ? 1 : 0;
+
+        (* keep = "true" *) logic [19:ZEROS] s6_column_offset;
 
         // As synthesized, the sign tests of a column reach most bits of its
         // offset 20 to 29 times, and the scan chain adds one more load, so
         // rows 4 to 7 read a second register of the whole offset.
-        (* keep = "true" *) logic [19:0] s6_column_copy;
+        (* keep = "true" *) logic [19:ZEROS] s6_column_copy;
 
         always_ff @(posedge clk_s6_row) begin
-          s6_column_offset <= column_value[k][j];
-          s6_column_copy <= column_value[k][j];
+          s6_column_offset <= column_value[k][j][19:ZEROS];
+          s6_column_copy <= column_value[k][j][19:ZEROS];
         end
 
-        assign s6_column_offset_of[k][j][0] = s6_column_offset;
-        assign s6_column_offset_of[k][j][1] = s6_column_copy;
+        if (ZEROS > 0) begin : gen_zeros
+          assign s6_column_offset_of[k][j][0] = {s6_column_offset, ZEROS'(0)};
+          assign s6_column_offset_of[k][j][1] = {s6_column_copy, ZEROS'(0)};
+        end else begin : gen_full
+          assign s6_column_offset_of[k][j][0] = s6_column_offset;
+          assign s6_column_offset_of[k][j][1] = s6_column_copy;
+        end
       end else begin : gen_no_offsets
         assign s6_column_offset_of[k][j] = '0;
       end

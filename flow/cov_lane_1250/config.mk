@@ -26,19 +26,21 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 # The outline is fixed because the top is floorplanned around this abstract.
 # It keeps the width of the 1.125 GHz lane, so the lane row and its channels
 # stay as they are, and its height gives about 58% utilization with the
-# grade's first placed netlist and its scan flops. The grade's lane is smaller
+# grade's placed netlist and its scan flops. The grade's lane is smaller
 # than the release's because its row bases are added once per row ahead of
-# the sample test. At the top the lanes hang from the core's top edge, so
-# the height sets where the pins on the lane's south edge fall. It differs
-# from the 1.125 GHz lane's by a whole number of 0.192 um steps, the common
-# pitch of the M4 to M7 tracks, so that the pins meet the top's tracks as
-# they do there. Heights of 119.61 and 120.96 um left all 916 lane pins
-# without access for the router. The core holds whole rows, so the margin
-# above it is 1.128 um. The margins leave a band free of supply straps for the
-# pins along the south edge and stop the rails short of the sides, where
-# their ends would become supply pins.
-export DIE_AREA = 0 0 47.682 121.008
-export CORE_AREA = 0.540 1.080 47.142 119.880
+# the sample test, and since release 1.3 it has 139 registers fewer (A and B
+# are not negated, and three column offsets keep no zero bits), which took
+# the height from 121.008 to 116.400 um. At the top the lanes hang from the
+# core's top edge, so the height sets where the pins on the lane's south edge
+# fall. It differs from the 1.125 GHz lane's by a whole number of 0.192 um
+# steps, the common pitch of the M4 to M7 tracks, so that the pins meet the
+# top's tracks as they do there. Heights of 119.61 and 120.96 um left all 916
+# lane pins without access for the router. The core holds whole rows, so the
+# margin above it is 1.110 um. The margins leave a band free of supply straps
+# for the pins along the south edge and stop the rails short of the sides,
+# where their ends would become supply pins.
+export DIE_AREA = 0 0 47.682 116.400
+export CORE_AREA = 0.540 1.080 47.142 115.290
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_lane/post_floorplan.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
