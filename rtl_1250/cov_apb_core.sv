@@ -112,35 +112,56 @@ module cov_apb_core
   // event counters
   // Each event is added to its counter's low byte alone. A carry out of the
   // byte loads the upper bits from a register that already holds them plus
-  // one, so no carry runs through 32 bits and every count stays exact.
+  // one, so no carry runs through 32 bits and every count stays exact. The
+  // upper bits and their successor change only on that carry, a reset or a
+  // clear, so each counter's pair of them has a clock gate of its own.
   logic [5:0][2:0] events;
+  logic [5:0][7:0] counters_low;
   logic [5:0][31:0] counters;
-  logic [5:0][23:0] counters_upper_next;
+  logic [5:0] carry;
   logic [PRIM_BITS-1:0] last_prim;
 
   assign events = {3'(ev_protocol), 3'(ev_stall), 3'(ev_batch), ev_dropped, ev_entries, ev_triangles};
 
   always_ff @(posedge clk) begin
     if (!core_rst_n || clear_now) begin
-      for (int n = 0; n < 6; n++) begin
-        counters[n] <= '0;
-        counters_upper_next[n] <= 24'd1;
-      end
+      counters_low <= '0;
       last_prim <= '0;
     end else begin
       for (int n = 0; n < 6; n++) begin
-        logic [8:0] low_sum;
-        low_sum = {1'b0, counters[n][7:0]} + 9'(events[n]);
-        counters[n][7:0] <= low_sum[7:0];
-        if (low_sum[8]) begin
-          counters[n][31:8] <= counters_upper_next[n];
-          counters_upper_next[n] <= counters_upper_next[n] + 24'd1;
-        end
+        counters_low[n] <= counters_low[n] + 8'(events[n]);
       end
       if (ev_prim_valid) begin
         last_prim <= ev_prim;
       end
     end
+  end
+
+  for (genvar n = 0; n < 6; n++) begin : g_counter
+    logic upper_clk;
+    logic [23:0] upper;
+    logic [23:0] upper_next;
+
+    assign carry[n] = ({1'b0, counters_low[n]} + 9'(events[n])) > 9'd255;
+
+    clock_gate u_gate_upper (
+      .clk(clk),
+      .enable(!core_rst_n || clear_now || carry[n]),
+      .test_en(scan_en),
+      .gated_clk(upper_clk)
+    );
+
+    always_ff @(posedge upper_clk) begin
+      if (!core_rst_n || clear_now) begin
+        upper <= '0;
+        upper_next <= 24'd1;
+      end else begin
+        upper <= upper_next;
+        upper_next <= upper_next + 24'd1;
+      end
+    end
+
+    assign counters[n] = {upper, counters_low[n]};
   end
 
   // snapshot, held for the APB side until the next request

@@ -298,12 +298,34 @@ module cov_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      first_written <= '0;
-    end else begin
-      first_written <= (first_written | written_set) & ~written_clear;
+  // A write or a drain read changes one bit, so the bits sit in eight groups
+  // of 16 words by the word's upper address bits, and a group is clocked only
+  // in a cycle that resets, sets or clears one of its bits.
+  for (genvar g = 0; g < 8; g++) begin : g_written
+    logic group_enable;
+    logic group_clk;
+    logic [15:0] bits;
+
+    assign group_enable = !rst_n
+                        || (head_write && write_word[6:4] == 3'(g))
+                        || (read_stage[0] && bank_read_address[6:4] == 3'(g));
+
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(group_enable),
+      .test_en(scan_en),
+      .gated_clk(group_clk)
+    );
+
+    always_ff @(posedge group_clk) begin
+      if (!rst_n) begin
+        bits <= '0;
+      end else begin
+        bits <= (bits | written_set[16 * g +: 16]) & ~written_clear[16 * g +: 16];
+      end
     end
+
+    assign first_written[16 * g +: 16] = bits;
   end
 
   // drain reads: request, bank read, data register

@@ -2,11 +2,18 @@
 # The tree builder clocks the lanes by the insertion delay of their views
 # and balances the memories with the registers. The memories are then
 # brought this far ahead of the registers' mean arrival (ps). Repair after
-# the tree runs from the hook.
-export PRE_CTS_TCL = $(FLOW_DIR)/common/clock_wires.tcl
-export POST_CTS_TCL = $(FLOW_DIR)/cov_engine/post_cts.tcl
+# the tree runs from the hook, once the scan chains follow the tree.
+export PRE_CTS_TCL = $(FLOW_DIR)/cov_engine_1250/clock_gates.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cov_engine_1250/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export MEMORY_CLOCK_LEAD = 25
+export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+
+# Memory lead
+# At a lead of 25 ps the memories' 55 ps of derated hold took 2,782 hold
+# buffers at their inputs, which switch with the write data in every cycle of
+# the window (1.2 mW). At 70 ps the memory inputs keep 110 ps of setup at SS,
+# and their outputs gain the same.
+export MEMORY_CLOCK_LEAD = 70
 
 # Skew is bounded. Without a bound the tree builder spent 40 to 67 ps of it
 # on timing, which costs hold buffers and the port registers' spread.
@@ -15,5 +22,7 @@ export MEMORY_CLOCK_LEAD = 25
 # 618 ps instead of 483 ps (placement estimates). Note that one leaf then
 # clocks gates up to 130 um apart, whose clock pins reached 53 ps at TT,
 # against 60 ps at sign-off.
+# The leaves are BUFx10, with half the input capacitance of BUFx12f. BUFx8
+# leaves saved 0.4 mW more, but left the cov_ready port path 20 ps short at SS.
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-                  -root_buf BUFx24_ASAP7_75t_L
+                  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer BUFx10_ASAP7_75t_L
