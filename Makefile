@@ -100,8 +100,8 @@ endef
 # holds; a change to one restarts the level at that step, not at its floorplan
 cov_lane_TREE_HOOKS = $(wildcard flow/cov_lane$(G)/clock_gates.tcl)
 cov_lane_FINISH_HOOKS = $(wildcard flow/cov_lane$(G)/power_recovery.tcl)
-cov_engine_TREE_HOOKS = $(if $(G),$(wildcard $(foreach hook,clock_gates post_cts scan_order,flow/cov_engine$(G)/$(hook).tcl)) \
-                          flow/cov_engine/post_cts.tcl)
+cov_engine_TREE_HOOKS = $(if $(G),$(wildcard $(foreach hook,post_cts scan_order,flow/cov_engine$(G)/$(hook).tcl)) \
+                          flow/cov_engine/post_cts.tcl $(cov_lane_TREE_HOOKS))
 
 $(eval $(call level,cov_lane,$(LANE_RTL),))
 # The top's floorplan takes the pin order and the lane's views. A trial of

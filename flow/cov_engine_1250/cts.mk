@@ -3,7 +3,8 @@
 # and balances the memories with the registers. The memories are then
 # brought this far ahead of the registers' mean arrival (ps). Repair after
 # the tree runs from the hook, once the scan chains follow the tree.
-export PRE_CTS_TCL = $(FLOW_DIR)/cov_engine_1250/clock_gates.tcl
+# The gate swap is the lane's, with the top's own gate.
+export PRE_CTS_TCL = $(FLOW_DIR)/cov_lane_1250/clock_gates.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cov_engine_1250/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L

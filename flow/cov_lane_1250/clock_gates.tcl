@@ -1,4 +1,4 @@
-# Clock gates of the grade's lane, swapped before the tree is built
+# Clock gates of the grade's lane and top, swapped before the tree is built
 
 # Tree wires
 source [file join [file dirname [info script]] .. common clock_wires.tcl]
