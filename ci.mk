@@ -2,10 +2,10 @@
 # levels, whose inputs are those of their release, keep their lock, design
 # and bench checks; the 1.25 GHz grade takes the whole set.
 CI_OUT = build/ci$(G)
-CI_CASES = workload random review limits short window_checks lane README.rst
+CI_CASES = workload random review limits short window_checks bin_sets lane README.rst
 
 .PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own
-ci: ci-model ci-release check-release-inputs check-release-inputs-fails
+ci: ci-model ci-release check-release-inputs check-release-inputs-fails check-product-bit-fails check-mutant-proofs
 	$(MAKE) --no-print-directory GRADE=1250 ci-grade
 	@echo "ci: every landing check passed"
 
@@ -36,11 +36,12 @@ ci-early: build/cov_lane$(G)/3_place.def build/cov_engine$(G)/synth/cov_engine.v
 	signoff run signoff/cov_engine$(G).toml --early build/cov_engine$(G)/synth/cov_engine.v -j $(THREADS) --out $(CI_OUT)/early_cov_engine
 
 # The project's own checks, each also seen to fail on its bad input. The
-# product-bit check and the mutant proofs answer mutants of the 1.125 GHz RTL
-# and name its registers, so only its own runs take them.
+# product-bit check names registers of the 1.125 GHz RTL, so only its own runs
+# take it; the bin sets case answers a mutant of the grade's bin manager.
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
         scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails \
-        balanced-window check-balanced-window-fails $(if $(GRADE),,check-product-bit-fails check-mutant-proofs)
+        balanced-window check-balanced-window-fails check-mutant-proofs \
+        $(if $(GRADE),bin-sets check-bin-sets-fails check-grade-files check-grade-files-fails,check-product-bit-fails)
 
 # Every input of the 1.125 GHz build is the file that release 1.1 was built
 # from, and no other file stands in the folders that its file lists read. The
@@ -63,10 +64,35 @@ check-release-inputs-fails:
 	grep "release_inputs: rtl/cov_lane_extra.sv is not an input of the release" $(CI_OUT)/release_inputs_extra.log
 
 # Mutants that no port of the engine shows, each proved equal to the RTL at the
-# ports of its lane or merge, and each proof seen to fail on its bad input
+# ports of its lane, merge or drain, and each proof seen to fail on its bad
+# input, two entries at a time. The grade's entries read the RTL of its file
+# list.
 .PHONY: check-mutant-proofs
 check-mutant-proofs:
-	python3 tests/cases/mutants/prove_mutant.py all --out $(CI_OUT)/mutant_proofs
+	python3 tests/cases/mutants/prove_mutant.py all --jobs 2 $(if $(GRADE),--grade $(GRADE) --rtl $(ENGINE_RTL)) \
+	  --out $(CI_OUT)/mutant_proofs
+
+# The grade's bin manager closes a set early when bit 2 of a pair's fill count
+# reads 1 in its limit compare, which only shows as a stall. The bin sets case,
+# run as the workload, keeps both sets five entries deep through its window
+# and idles each pair there at every fill count, so the early close stalls the
+# input inside the window. The bench must pass on the RTL and fail on a copy
+# with that mutant.
+BIN_SETS = $(CI_OUT)/bin_sets
+BIN_SETS_RUN = +test=workload +case=bin_sets
+
+.PHONY: bin-sets check-bin-sets-fails
+bin-sets: $(SIM_RTL_cov_engine) tb/cov_engine_tb.sv
+	mkdir -p $(BIN_SETS)
+	printf '%s\n' $^ > $(BIN_SETS)/rtl.f
+	$(call simulate,$(BIN_SETS)/rtl.f,cov_engine_tb,$(BIN_SETS)/rtl.log,$(BIN_SETS_RUN))
+
+check-bin-sets-fails: $(SIM_RTL_cov_engine) tb/cov_engine_tb.sv
+	python3 tests/cases/mutants/prove_mutant.py bin_manager_1250_fill_count_bit2 --rtl $(ENGINE_RTL) \
+	  --copy $(BIN_SETS)/early_close
+	printf '%s\n' $(patsubst %/cov_bin_manager.sv,$(BIN_SETS)/early_close/cov_bin_manager.sv,$^) > $(BIN_SETS)/early_close.f
+	! ( $(call simulate,$(BIN_SETS)/early_close.f,cov_engine_tb,$(BIN_SETS)/early_close.log,$(BIN_SETS_RUN)) )
+	grep "tri_ready low inside the balanced window (marks 0 to 1)" $(BIN_SETS)/early_close.log
 
 # The lane and engine benches pass on the RTL and fail on a copy in which bit 31
 # of the carry row of edge 2's product register reads 0 (at the top in lane 1
@@ -129,3 +155,17 @@ balanced-window-netlist: $(CELL_MODELS) $(MACRO_MODELS) $(WINDOW_NETLISTS) tb/co
 	printf '%s\n' $^ +test=workload +case=workload > $(WINDOW)/netlist.f
 	$(call simulate_netlist,$(WINDOW)/netlist.f,cov_engine_tb,$(WINDOW)/netlist.log)
 	$(call window_counted,$(WINDOW)/netlist.log)
+
+# Every list of the grade's RTL names the same files, and a file that
+# rtl_1250 holds is read from there; seen to fail on a design description of
+# the top that reads the release's merge
+.PHONY: check-grade-files check-grade-files-fails
+grade_files = python3 scripts/grade_files.py rtl_1250 designs/cov_lane_1250.json $(1) flow/cov_lane_1250/config.mk \
+  -- $(LANE_RTL) -- $(ENGINE_RTL)
+check-grade-files:
+	$(call grade_files,designs/cov_engine_1250.json)
+check-grade-files-fails:
+	mkdir -p $(CI_OUT)
+	! $(call grade_files,tests/cases/grade_files/cov_engine_1250.json) > $(CI_OUT)/grade_files_merge.log
+	grep "^grade_files: tests/cases/grade_files/cov_engine_1250.json reads rtl/cov_merge.sv, while rtl_1250/cov_merge.sv is the grade's" \
+	  $(CI_OUT)/grade_files_merge.log

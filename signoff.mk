@@ -12,7 +12,7 @@
 # in runs/signoff.csv, or --release
 SIGNOFF_FLAGS =
 
-signoff: signoff-cov_lane signoff-cov_engine flat-timing corner-power
+signoff: signoff-cov_lane signoff-cov_engine flat-timing corner-power $(if $(GRADE),grade-targets check-grade-targets-fails)
 	@echo "signoff: both levels and flat timing done"
 ifeq ($(GRADE),)
 	$(MAKE) --no-print-directory GRADE=1250 signoff
@@ -40,8 +40,16 @@ signoff-cov_engine: signoff-cov_lane final-cov_engine
 	signoff run signoff/cov_engine$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_engine
 
+# Top figures and checks: SLVT, constraints, scan shift, four-state reset and
+# the balanced window on the netlists; the mutant proofs of each grade's RTL,
+# with the product-bit check of the 1.125 GHz RTL; for the grade the bin sets
+# case, the power tables, scan_en at the SE pins and the worst paths
 own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine balanced-window-netlist \
-                $(if $(GRADE),check-spare-reach-fails clock-paths check-clock-paths-fails)
+                check-mutant-proofs \
+                $(if $(GRADE),check-spare-reach-fails clock-paths check-clock-paths-fails bin-sets check-bin-sets-fails \
+                  power-tables check-power-tables-fails scan-enable-paths check-scan-enable-paths-fails \
+                  worst-paths check-worst-paths-fails, \
+                  check-product-bit-fails)
 
 # Power of each level at the slow, typical and fast corners, from sign-off's
 # activity and extraction of that level. The top adds each lane's own power at
@@ -92,3 +100,26 @@ check-corner-power-fails: $(POWER_NETLIST_cov_lane)
 	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/high_figure SDC=constraints/cov_lane$(G).sdc \
 	  $(call pnr_script,scripts/corner_power.tcl) > $(POWER_CHECKS)/high_figure.log
 	grep "corner_power: cov_lane typical: .* by more than 5%" $(POWER_CHECKS)/high_figure.log
+
+# Release 1.3's targets of the grade that the locked limits don't hold: each
+# is met, or stands in tb/pending with its figure and cause. Seen to fail on a
+# lane report above its power target with no row for it, and on a row for a
+# target that is met.
+GRADE_TARGETS = build/grade_targets
+.PHONY: grade-targets check-grade-targets-fails
+grade-targets: power-tables clock-paths flat-timing
+	python3 scripts/grade_targets.py build tb/pending
+
+check-grade-targets-fails: power-tables clock-paths flat-timing
+	rm -rf $(GRADE_TARGETS) && mkdir -p $(GRADE_TARGETS)/high/signoff/cov_lane_1250
+	for folder in cov_lane_1250 cov_engine_1250 power_tables_1250 signoff/cov_engine_1250; do \
+	  ln -s $(abspath build)/$$folder $(GRADE_TARGETS)/high/$$folder; done
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] = 9.0; \
+	  json.dump(report, open(sys.argv[2], "w"), indent=1)' build/signoff/cov_lane_1250/report.json \
+	  $(GRADE_TARGETS)/high/signoff/cov_lane_1250/report.json
+	grep -v "^cov_lane_1250-power " tb/pending > $(GRADE_TARGETS)/high_pending || true
+	! python3 scripts/grade_targets.py $(GRADE_TARGETS)/high $(GRADE_TARGETS)/high_pending > $(GRADE_TARGETS)/high.log
+	grep "^grade_targets: cov_lane_1250-power is missed and $(GRADE_TARGETS)/high_pending does not list it" $(GRADE_TARGETS)/high.log
+	{ cat tb/pending; echo "cov_lane_1250-setup listed although it is met"; } > $(GRADE_TARGETS)/met_pending
+	! python3 scripts/grade_targets.py build $(GRADE_TARGETS)/met_pending > $(GRADE_TARGETS)/met.log
+	grep "^grade_targets: cov_lane_1250-setup is met and $(GRADE_TARGETS)/met_pending still lists it" $(GRADE_TARGETS)/met.log

@@ -577,6 +577,70 @@ def short():
     return case
 
 
+def bin_sets():
+    """Balanced batch whose bin sets stay five entries deep.
+
+    A first balanced batch at BIN_LIMIT 5 leaves the next batch's entries
+    waiting while the banks drain, so that from then on each set holds five
+    entries of each pair when it flips. Through the window (marks 0 and 1) the
+    sets flip every five cycles without a stall. One record of one pair is
+    dropped at a time, five times a pair, seven beats apart, so that every
+    pair idles once at each fill count of its SRAM; a set that closed there
+    would stall the input.
+    """
+    case = EngineCase('bin_sets')
+    case.apb(REG_BIN_LIMIT, 5)
+    for b, records in enumerate(Balanced(0, 0, first_row=1).beats(256, 0x500000)):
+        if b == 16:
+            case.mark(2)
+        if b == 240:
+            case.mark(3)
+        case.beat(records)
+
+    dropped = {100 + 40 * pair + 7 * n: pair for pair in range(4) for n in range(5)}
+    between = (5, 100, 11, 120, 8, 140)
+    for b, records in enumerate(Balanced(0, 0).beats(480, 0x100000)):
+        if b == 48:
+            case.mark(0)
+        if b == 432:
+            case.mark(1)
+        if b in dropped:
+            pair = dropped[b]
+            assert not bin_record(pack_tri(between), 0, 0)
+            records[pair] = record(between, 0x100000 + 4 * b + pair)
+        case.beat(records)
+    assert case.engine.counters['DROPPED'] == len(dropped)
+    case.apb(REG_BIN_LIMIT, 256)
+
+    # Random tiles and pairs as in the workload
+    rng = random.Random(1008)
+    for b in range(256):
+        if b == 16:
+            case.mark(4)
+        if b == 240:
+            case.mark(5)
+        records = []
+        for r in range(4):
+            tx, ty = rng.randrange(8), rng.randrange(8)
+            records.append(record(micro_in_tile(rng, tx, ty), 0x300000 + 4 * b + r, last=int(b == 255 and r == 3)))
+        case.beat(records)
+    case.apb(REG_REGION, region_value(1, 1))
+    for b in range(256):
+        if b == 16:
+            case.mark(6)
+        if b == 240:
+            case.mark(7)
+        records = []
+        for r, (tx, ty) in enumerate(((0, 0), (1, 0), (0, 1), (1, 1))):
+            px, py = rng.randrange(4), rng.randrange(4)
+            vertices = pixel_cover(64 * (8 + tx) + 16 * px, 64 * (8 + ty) + 16 * py)
+            records.append(record(vertices, 0x400000 + 4 * b + r, last=int(b == 255 and r == 3)))
+        case.beat(records)
+    case.apb(REG_REGION, 0)
+    assert case.engine.counters['BATCHES'] == 4
+    return case
+
+
 # Lane cases
 
 class LaneCase:
@@ -960,12 +1024,17 @@ and bench checks are seen to fail. The cases in ``window_checks`` are
 generated, and they are the bad inputs of the balanced window checks: each is
 the workload with one change inside the balanced window. ``mutants`` is not
 generated either: it holds the equivalence proofs of sign-off's mutants that
-no port shows, each with its bad input (see its ``README.rst``).
+no port shows, each with its bad input, and makes the copy of the grade's bin
+manager on which ``bin_sets`` must fail (see its ``README.rst``).
 ``clock_paths`` holds the bad inputs of the clock path script and
 ``eco_scan`` that of the ECO stage's scan stitch. ``release_inputs`` holds
 the hashes of the 1.125 GHz build's inputs as release 1.1 was built from
 them, written by ``scripts/release_inputs.py``, and a copy with one hash
-altered as that check's bad input.
+altered as that check's bad input. ``power_tables`` builds the bad inputs
+of the power tables from a sign-off folder, ``worst_paths`` and
+``scan_enable_paths`` hold those of the worst path and scan enable scripts,
+and ``grade_files`` a top description that reads the release's merge, on
+which the check of the grade's file lists fails.
 
 The generator checks each region twice inside the model (through lanes,
 merges and drain, and directly per sample) and stops on a difference.
@@ -1003,6 +1072,10 @@ def main():
                            'sample, so bank 0 idles in the balanced window'),
         (window_lane_runs, 'workload whose balanced batch sends beats 192 to 215 to the even lane of each pair and '
                            'beats 216 to 239 to the odd one, so each lane runs short of credits in its run'),
+        (bin_sets, 'run as the workload: a balanced batch (marks 2 and 3) at BIN_LIMIT 5, then a balanced batch '
+                   'whose bin sets flip every five cycles through the window (marks 0 and 1), where one record '
+                   'of each pair is dropped at each fill count of its set, so a set that closes early stalls '
+                   'the input; random tiles (marks 4 and 5) and pairs (marks 6 and 7) at BIN_LIMIT 256'),
     ]
     lane_cases = [
         (lane_windings, 'both windings of each triangle'),

@@ -27,3 +27,30 @@ module helpers_lane_edge_valid #(
   end
 
 endmodule
+
+// Environment of the lane_1250_s5_area_zero proof. The products of stage 3
+// are cut loose: both copies take the same free rows, and each D that
+// reaches stage 4 with a record lies within +-(2^32 + 2^30). The products of
+// 16-bit vertices about a tile's first sample stay within +-(65535^2 - 1)
+// (lane_area_bound.smt2), so the bound holds wherever the products are exact.
+module helpers_lane_area_zero #(
+  parameter int QUAD_WIDTH = 1
+) (
+  input logic [QUAD_WIDTH-1:0] gold_quad,
+  input logic [QUAD_WIDTH-1:0] gate_quad,
+  input logic                  s4_valid,
+  input logic [2:0][33:0]      edge_d
+);
+
+  localparam logic signed [33:0] BOUND = 34'sd5368709120;
+
+  always @* begin
+    assume (gold_quad == gate_quad);
+    if (s4_valid) begin
+      for (int k = 0; k < 3; k++) begin
+        assume ($signed(edge_d[k]) <= BOUND && $signed(edge_d[k]) >= -BOUND);
+      end
+    end
+  end
+
+endmodule

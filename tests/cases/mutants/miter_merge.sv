@@ -2,7 +2,9 @@
 // mutated copy (gate, module cov_merge_mutant) on the same inputs, every
 // output of the merge but bank_read_enable compared in every cycle, valid or
 // not. bank_read_enable only reaches the bank of the same slice in
-// cov_engine, so it is compared through what the bank returns instead.
+// cov_engine, so it is compared through what the bank returns instead. With
+// QUALIFIED_READ set, read_data is compared only while read_valid is high,
+// which is all that the drain takes of it.
 //
 // The bank: its words change only through the write port, which is compared,
 // so both banks hold the same words at all times, and a read of one address
@@ -16,7 +18,8 @@
 module miter_merge
   import cov_pkg::*;
 #(
-  parameter int RESET_CYCLES = 1
+  parameter int RESET_CYCLES = 1,
+  parameter bit QUALIFIED_READ = 1'b0
 ) (
   input logic                  clk,
   input logic                  rst_n,
@@ -95,7 +98,7 @@ module miter_merge
     assert (gold_batch_done == gate_batch_done);
     assert (gold_read_valid == gate_read_valid);
     assert (gold_read_written == gate_read_written);
-    assert (gold_read_data == gate_read_data);
+    if (!QUALIFIED_READ || gold_read_valid) assert (gold_read_data == gate_read_data);
     assert (gold_bank_read_address == gate_bank_read_address);
     assert (gold_bank_write_enable == gate_bank_write_enable);
     assert (gold_bank_write_address == gate_bank_write_address);
