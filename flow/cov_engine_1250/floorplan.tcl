@@ -31,3 +31,12 @@ lassign $::env(CORE_AREA) x1 y1 x2 y2
 set core_area [expr {($x2 - $x1) * ($y2 - $y1)}]
 puts [format "Engine cells %.1f um2, macros %.1f um2, utilization %.1f%% of the fixed core" \
   $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+
+# scan_en untouched by the floorplan's repair
+# The pins anchor scan_en to the first lane pin on its net. With the grade's
+# 249 clock gates, the floorplan's setup repair buffered scan_en ahead of the
+# lanes, the pin lost its anchor and moved 13.5 um, with four scan pins
+# beside it, away from the 1.125 GHz top's pins. The hook after the floorplan
+# frees the net again, before the scan flops join it and the pins are
+# placed.
+set_dont_touch [get_nets scan_en]

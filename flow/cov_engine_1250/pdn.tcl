@@ -36,11 +36,14 @@ add_pdn_connect -grid engine -layers {M8 M9} -cut_pitch 0.114
 
 # Lanes: M6 pairs across their M5 supply straps every 6 um, joined to the M8
 # mesh by M7 pairs over every other pair of M5 straps. One M6 pair lies on the
-# lane's middle (60.504 um up), where the drop analysis draws the lane's
-# current, and the lowest stays 5.5 um above the signal pins along the lane's
-# south edge. post_pdn.tcl cuts the M7 straps back from that edge.
+# lane's middle (58.2 um up in the 116.4 um lane), where the drop analysis
+# draws the lane's current, and the lowest stays 5.5 um above the signal pins
+# along the lane's south edge. With the pair 2.3 um off the middle, as the
+# 121.008 um lane's offset left it, the drop at the middle of lane 6 read
+# 1.58% against the top's 1.5%. post_pdn.tcl cuts the M7 straps back from
+# that edge.
 define_pdn_grid -macro -cells cov_lane -name lanes -voltage_domains CORE
-add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 6.0 -offset 6.312
+add_pdn_stripe -grid lanes -layer M6 -width 0.288 -spacing 0.096 -pitch 6.0 -offset 10.008
 add_pdn_stripe -grid lanes -layer M7 -width 0.544 -spacing 0.288 -pitch 10.8 -offset 0.52
 add_pdn_connect -grid lanes -layers {M5 M6} -cut_pitch 0.078
 add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch 0.078
