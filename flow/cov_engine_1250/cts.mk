@@ -24,8 +24,12 @@ export MEMORY_CLOCK_LEAD = 70
 # clocks gates up to 130 um apart, whose clock pins reached 53 ps at TT,
 # against 60 ps at sign-off.
 # The leaves are BUFx8 or BUFx10, as each cluster's load asks, with a third
-# and a half of the input capacitance of BUFx12f. Against BUFx10 leaves alone
-# that saved 0.9 mW of the top's own power at TT on the grade's placement.
-# BUFx8 leaves alone left the cov_ready port path 20 ps short at SS.
+# and a half of the input capacitance of BUFx12f, and each clusters up to 30
+# registers. Left to itself the builder made 932 leaves on one placement and
+# 1,601 on the next, and the top's own power moved by 1.3 mW with them. With
+# 30 it made 1,006 (26.56 mW at TT against 27.72 mW, setup +28.1 ps);
+# with 24, 1,123 (26.85 mW). BUFx8 leaves alone left the cov_ready port path
+# 20 ps short at SS.
 export CTS_ARGS = -max_skew 30 -buf_list {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
-                  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
+                  -root_buf BUFx24_ASAP7_75t_L -sink_clustering_buffer {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L} \
+                  -sink_clustering_size 30
