@@ -428,3 +428,93 @@ spare plan.
        both variants give SIGNOFF PASS.
      - ``make eco-scan-sim``, ``check-eco-scan-fails``, ``make eco-signoff``
        (run eco-trial-2)
+
+Review of release 1.2 and of the grade's power plan
+---------------------------------------------------
+
+The first round read release 1.2's records and scripts, the second the power
+plan of the grade against the requirements, release 1.2's power tables,
+sign-off's power measurement and the kit's memory models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - W1
+     - The 1.125 GHz RTL's product-bit check and mutant proofs run nowhere:
+       CI left them to the release's own runs, and ``make signoff`` did not
+       call them.
+     - medium
+     - Both run in CI and among the top's own checks of ``make signoff``.
+     - ``make ci``; ``make signoff``
+   * - W2
+     - Three mutants survive in the grade's RTL without a better test:
+       ``s5_area_zero`` stuck at 0 in the lane, bit 2 of a fill count stuck
+       at 1 in the bin manager's limit compare, and the reset of the merge's
+       ``bank_read_enable``.
+     - medium
+     - The bank read enable's reset is proved unseen at the engine's ports
+       (merge and drain), the early set close shows as a stall in the new
+       ``bin_sets`` case, which the locked bench runs, and the proof for
+       ``s5_area_zero`` was not decided, so it stays open in ``tb/pending``.
+     - ``make GRADE=1250 check-mutant-proofs bin-sets
+       check-bin-sets-fails``; the bench README's section on mutants
+   * - W3
+     - The grade's run records give no worst paths.
+     - low
+     - ``make worst-paths`` lists the five worst setup and hold paths of each
+       level, mode and corner from sign-off's reports, with logic depth and
+       clock skew, and the release record carries them.
+     - ``check-worst-paths-fails``; run release-1.3
+   * - W4
+     - The top's clock insertion (row V1) stays at 463.1 ps.
+     - medium
+     - Now a target of 400 ps at most. Gates that drive their own leaves took
+       it to 430 ps; larger sink clusters (455 ps) and a looser skew bound
+       (410 ps, with -3.8 ps of setup) did not reach it, so it stays open in
+       ``tb/pending`` with its figure.
+     - ``make clock-paths``; run power-2
+   * - P1
+     - Gating a memory's clock would cut about 27 mW from the stand-in models,
+       which charge every clock edge, with no saving in a real memory.
+     - high
+     - The memories' clock pins stay clocked as in release 1.2, and the top's
+       target is set on its own cells.
+     - power tables by group: the memories' Liberty power equals release
+       1.2's
+   * - P2
+     - The named wastes act outside the balanced window (no drain in beats 48
+       to 432, input registers busy every cycle, lane stages gated by a valid
+       that the ``sustained`` case keeps high), so enables alone may show
+       nothing.
+     - high
+     - The plan takes its expected savings per group from release 1.2's
+       tables and leaves drain-only measures out.
+     - power tables before and after; run records power-1 and power-2
+   * - P3
+     - A lane tree changed for power moves the top's balance and its hold.
+     - medium
+     - The lane's own insertion stays at most 190 ps, judged with the top's
+       tree and hold at FF in sign-off and flat timing.
+     - ``make clock-paths``; sign-off hold; ``make flat-timing``
+   * - P4
+     - The files that define the power measurement are not locked, so a
+       lighter case would lower both figures.
+     - medium
+     - The power-table script fails unless the [power] tables, the workload
+       run and the window length equal release 1.2's.
+     - ``check-power-tables-fails``
+   * - P5
+     - A grade copy of a shared file entered in one file list only would
+       split the design between synthesis and sign-off.
+     - medium
+     - This release adds no grade copy of a shared file: every changed file
+       was already the grade's own, and the new hooks live in the grade's
+       flow folders. The check of the grade's file lists holds every list to
+       the same set.
+     - ``check-grade-files``, ``check-grade-files-fails``

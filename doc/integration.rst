@@ -760,7 +760,7 @@ clusters run at 1.25 GHz. It keeps the ports, their behaviour, the outline
 (473.04 x 298.62 um), the pin shapes and the pin order of the 1.125 GHz
 engine, so it takes the same place in the accelerator's floorplan, and the
 chip's supply straps and bumps serve both. The figures below are those of
-run release-1.2, which equal runs grade-pass-1 and grade-pass-2.
+run release-1.3, the grade's power recovery.
 
 Telling the grades apart
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -772,8 +772,8 @@ keep their names (``cov_engine``, ``cov_lane``, the Liberty libraries
 instantiate the same modules, so one chip takes the views of one grade only.
 The grades differ in the period of their constraints (``clk`` at 800 ps in
 ``cov_engine_func.sdc`` of the grade, 889 ps in the 1.125 GHz one), in their
-timing models, and inside the GDS, where the grade's lanes are 121.008 um
-tall instead of 131.76 um. REVISION reads 0x0C0E0101 in both grades, so
+timing models, and inside the GDS, where the grade's lanes are 116.4 um
+tall instead of 131.76 um (121.008 um in release 1.2). REVISION reads 0x0C0E0101 in both grades, so
 software cannot tell them apart by that register.
 
 Constraints and timing

@@ -1038,8 +1038,8 @@ Lane pipeline of the grade
    * - s1
      - input port registers
    * - s2
-     - relative vertices, A and B, with a second register of every operand
-       for the upper half of the products
+     - relative vertices, A and B, with a second register of bits 0, 15 and
+       16 of every operand for the upper half of the products
    * - s3
      - partial products and six of the eight 3:2 levels, to four rows of 34
        bits per edge
@@ -1063,6 +1063,14 @@ the four product rows that are zero for every operand get no register. The
 covered masks are cleared by a register of the reset, one cycle late, so that
 the reset port reaches none of their clock gates, which sit early in the
 tree. A reset lasts at least 8 cycles, so the masks are clear when it ends.
+
+Every operand bit of stage 2 reaches 17 partial products. Release 1.2 gave
+each operand a second register for the upper half of the products. As
+synthesized, only bits 0, 15 and 16 of an operand then exceed 24 loads (25 to
+33 with the scan chain), so since release 1.3 only those bits have a second
+register, 36 in place of 204, and no other bit reaches more than 24. The
+offsets of columns 2, 4 and 6 end in one, two and one zero bits, which get no
+register.
 
 Top units of the grade
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -1091,11 +1099,14 @@ are unchanged.
        BIN_LIMIT - 1 are registered, so a new limit acts one cycle later
    * - APB core
      - each counter adds its event to its low byte, and a carry loads the
-       upper part from a register that already holds it plus one
+       upper part from a register that already holds it plus one; the upper
+       part and its successor are clocked only on a carry, a reset or a clear
    * - merge
      - the queue's empty flag has a register of its own, the first-write
        lookup uses the merge's own registered read address, and the bank is
-       read on every drain read
+       read on every drain read; the first-write bits sit in eight groups of
+       16 words by the word's upper address bits, each clocked only in a
+       cycle that resets, sets or clears one of its bits
    * - drain
      - ``cov_ready`` selects between precomputed credit and issue values, and
        read requests come from registers near each bank
@@ -1121,6 +1132,136 @@ keeps its 30 ps skew bound. A common padded trunk for the top was tried in
 the tree step and left out: it raised the shared depth but added 33 to
 106 ps of insertion. ``make clock-paths`` measures insertion, skew and, for
 the worst paths, the shared depth and the derate of the unshared parts.
+
+For power, the lane takes BUFx10 at the leaves, with half the input
+capacitance of BUFx12f, and the top BUFx8 or BUFx10 as each cluster's load
+asks, with up to 30 registers in a cluster. The top swaps its 249 ICGx1
+gates for ICGx4 before the tree, so that each gate drives its leaves without
+the BUFx24 that the builder put behind it. Once the tree stands, the top's
+scan chains are ordered by the net that clocks each register (below), and
+the memories are clocked 70 ps ahead of the registers' mean instead of 25
+ps.
+
+Power plan of the grade
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's grade draws 229.5 mW at TT in the balanced window, with each
+lane at 8.81 mW in its ``sustained`` case. ``make GRADE=1250 power-tables``
+splits sign-off's figure of each level by group, by unit and by clock gate,
+and the figures below are its tables of release 1.2 (run power-1). Less the
+lanes (8 x 8.81 mW), the memories' Liberty power (82.85 mW) and their
+allowances (44.0 mW), the top's own cells draw 32.15 mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15
+
+   * - Group (mW, release 1.2)
+     - Lane
+     - Top's own cells
+   * - clock tree buffers
+     - 3.08
+     - 10.11
+   * - clock gates
+     - 0.20
+     - 0.21
+   * - register clock pins (estimate)
+     - 4.88
+     - 11.31
+   * - registers, other power
+     - 0.20
+     - 2.50
+   * - logic from synthesis and repair
+     - 0.40
+     - 7.82
+   * - of which hold buffers
+     - 0.06
+     - 2.47
+   * - spare cells
+     - 0.06
+     - 0.20
+   * - total
+     - 8.81
+     - 32.15
+
+The targets are 8.2 mW for the lane and 85% of 32.15 mW, 27.33 mW, for the
+top's own cells, with the same workloads, window and allowances. The
+memories' clock pins stay clocked as in release 1.2, because the kit's
+stand-in memories charge every clock edge whatever their enables do.
+
+In the lane every stage gate is open in 99.7% of the window's cycles, since
+the ``sustained`` case sends a record every cycle, and only the covered masks
+are gated (one slot in eight). Nearly all of the lane's power is the clocking
+of its 3,669 registers, about 2.2 uW each with their share of the tree, so
+only fewer registers or a cheaper tree can pay there. Gating by valid or
+isolating the sample operands saves nothing in this case. At the top the
+window delivers 37% of the clock's edges: the merge queues, the skid
+register and the drain sit behind closed gates, while the input stage, bin
+manager and dispatcher load every cycle. What remains is clocked without
+need (the 1,024 first-write bits and the counters' upper parts), the tree
+itself, and the hold buffers, which switch with the data.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 8 30 26
+
+   * - Measure
+     - Level
+     - Expected saving, from the tables
+     - Cost
+   * - ICGx4 in place of ICGx1 before the tree, so that a gate drives its
+       leaves without the BUFx24 behind it
+     - top
+     - the buffer at the head of each of the 179 gated branches (159 of
+       them BUFx24), about 1.0 mW of tree, and a level of insertion there
+     - none in area; the gates' own power rises a little
+   * - BUFx10 leaf buffers in the lane, BUFx8 or BUFx10 at the top, with a
+       half and a third of the input capacitance of BUFx12f
+     - both
+     - lane 0.2 mW, top 1.0 mW of tree
+     - a few ps of insertion
+   * - first-write bits in eight gated groups of 16 words
+     - top
+     - 7/8 of the 1,024 bits' clock pins, 1.3 mW less 64 gates
+     - 64 gates; the enable follows the write address
+   * - counters' upper parts clocked on a carry
+     - top
+     - 288 registers, about 0.4 mW
+     - 6 gates
+   * - scan chains ordered by clock net after the tree
+     - top
+     - shift-mode hold buffers on 11,119 scan inputs; they switch with the
+       data, which is quiet in the window, so about 0.2 mW
+     - longer scan wires; hold margin gained
+   * - memories 70 ps ahead of the registers instead of 25 ps
+     - top
+     - the hold buffers at the memory inputs, 2,782 of them switching with
+       the write data, about 1.2 mW
+     - 45 ps of the memory inputs' 156 ps of setup at SS
+   * - a second stage-2 register only for the operand bits that exceed 24
+       loads from one (bits 0, 15 and 16), and none for the zero bits of
+       three column offsets
+     - lane
+     - 192 registers, about 0.42 mW
+     - longer paths into the products, repaired with the setup margin
+   * - LVT scan flops swapped for RVT after routing wherever every path
+       through them keeps the 20 ps setup margin that repair aims at
+     - lane
+     - about 0.1 mW (a trial on release 1.2's lane swapped 1,628 of 1,667)
+     - setup slack down to the margin; hold improves
+
+The expected savings add up to 0.72 mW in the lane, to 8.09 mW against 8.2
+mW, and to 5.3 mW at the top, to 26.9 mW against 27.33 mW. Measures that act
+outside the window were left out: the banks' drain reads and the output
+register work only in a region's drain, and the input port registers take a
+beat in every window cycle. Booth-recoded products, which would drop the
+second register of every stage-2 operand, were tried and rejected: the
+recoded operands' digit selects left 36 registers of stage 2 over 24 loads
+(52 at most). Leaving A and B unnegated, and reading the winding at the
+sample test, saved the 102 registers of -A and -B, but the registers of A
+and B then fed the multiples in stage 6 directly and 28 of them exceeded 24
+loads (40 at most), so it was taken back. The run records give the measured
+savings of each measure.
 
 Spare plan of the grade
 ~~~~~~~~~~~~~~~~~~~~~~~

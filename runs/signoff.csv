@@ -49,19 +49,19 @@ cov_engine_1250,bench_train_triangles_per_kcycle,3813
 cov_engine_1250,bench_triangles_per_kcycle,4000
 cov_engine_1250,bench_window_end_ns,413
 cov_engine_1250,bench_window_start_ns,105
-cov_engine_1250,cell_area_um2,14385
-cov_engine_1250,core_area_um2,80478.1
+cov_engine_1250,cell_area_um2,12909.2
+cov_engine_1250,core_area_um2,82639.4
 cov_engine_1250,die_area_um2,141259
-cov_engine_1250,excepted_endpoints,4386
+cov_engine_1250,excepted_endpoints,4526
 cov_engine_1250,exceptions,10
-cov_engine_1250,hold_slack_ns,0.007071
+cov_engine_1250,hold_slack_ns,0.011956
 cov_engine_1250,max_delays_ns,10.8
 cov_engine_1250,period_ns,0.8
-cov_engine_1250,power_mw,229.468
-cov_engine_1250,setup_slack_ns,0.021727
-cov_engine_1250,synth_cells,54032
-cov_engine_1250,timed_endpoints,91530
-cov_engine_1250,wire_length_um,762589
+cov_engine_1250,power_mw,217.776
+cov_engine_1250,setup_slack_ns,0.028138
+cov_engine_1250,synth_cells,53341
+cov_engine_1250,timed_endpoints,91670
+cov_engine_1250,wire_length_um,770687
 cov_lane,bench_cycles,511
 cov_lane,bench_lane_latency,5
 cov_lane,bench_window_end_ns,390.715
@@ -98,15 +98,15 @@ cov_lane_1250,bench_cycles,512
 cov_lane_1250,bench_lane_latency,6
 cov_lane_1250,bench_window_end_ns,351.6
 cov_lane_1250,bench_window_start_ns,43.6
-cov_lane_1250,cell_area_um2,3538.62
-cov_lane_1250,core_area_um2,5536.32
-cov_lane_1250,die_area_um2,5769.9
+cov_lane_1250,cell_area_um2,3433.71
+cov_lane_1250,core_area_um2,5322.41
+cov_lane_1250,die_area_um2,5550.18
 cov_lane_1250,excepted_endpoints,0
 cov_lane_1250,exceptions,2
-cov_lane_1250,hold_slack_ns,0.011479
+cov_lane_1250,hold_slack_ns,0.01054
 cov_lane_1250,period_ns,0.8
-cov_lane_1250,power_mw,8.80898
-cov_lane_1250,setup_slack_ns,0.030297
-cov_lane_1250,synth_cells,20506
-cov_lane_1250,timed_endpoints,14896
-cov_lane_1250,wire_length_um,94691.4
+cov_lane_1250,power_mw,8.04647
+cov_lane_1250,setup_slack_ns,0.024785
+cov_lane_1250,synth_cells,20001
+cov_lane_1250,timed_endpoints,14176
+cov_lane_1250,wire_length_um,91990.8

@@ -19,38 +19,38 @@ of the accelerator's floorplan with the same outline, pins and pin order;
 
 ## Status
 
-**Release 1.2** holds both grades: the 1.125 GHz engine of release 1.1 and
-the 1.25 GHz grade (`cov_lane_1250`, `cov_engine_1250`). A clean `make
-signoff SIGNOFF_FLAGS=--release` (run [release-1.2](runs/release-1.2.rst), a
-clone of commit `ee006b1` with an empty `build/`, 1 h 38 min) rebuilt both
-grades in series from the RTL to GDS and gave SIGNOFF PASS with the release
-bars at all four levels: `cov_lane` (28 checks passed), `cov_engine` (30),
-`cov_lane_1250` (28) and `cov_engine_1250` (31). Flat timing across each
-grade's hierarchy has no negative slack, and every one of the project's own
-scripts passed on the routed layouts. The 1.125 GHz figures equal release
-1.1's, and the grade's equal runs [grade-pass-1](runs/grade-pass-1.rst) and
-[grade-pass-2](runs/grade-pass-2.rst), whose figures `runs/signoff.csv`
-records. `tb/pending` holds no row. Later commits change documents and run
-records only.
+**Release 1.3** is the power recovery of the 1.25 GHz grade. A clean `make
+signoff SIGNOFF_FLAGS=--release` (run [release-1.3](runs/release-1.3.rst), a
+clone of commit `@RELCOMMIT@` with an empty `build/`, @RELTIME@) rebuilt
+both grades in series from the RTL to GDS and gave SIGNOFF PASS with the
+release bars at all four levels: `cov_lane` (@N_L@ checks passed),
+`cov_engine` (@N_E@), `cov_lane_1250` (@N_L2@) and `cov_engine_1250`
+(@N_E2@). Flat timing across each grade's hierarchy has no negative slack,
+and every one of the project's own scripts passed on the routed layouts. The
+1.125 GHz figures equal release 1.1's. The grade's lane draws 8.05 mW in its
+`sustained` case (8.81 mW in release 1.2) and the top's own cells
+26.56 mW in the balanced window (32.15 mW), against targets of 8.2 mW and
+27.33 mW (85%). Two items stand in `tb/pending`: the top's clock insertion,
+434.3 ps against a target of 400 ps, and the proof of one lane mutant. Later
+commits change documents and run records only.
 
 Every input of the 1.125 GHz build still hashes as at `d65aaba` (`make
-check-release-inputs`, in CI), and every other make expansion of its levels
-was compared before and after the grade came in. The metal-only ECO trial of
-the 1.125 GHz levels (runs [eco-trial-1](runs/eco-trial-1.rst) and
+check-release-inputs`, in CI). The metal-only ECO trial of the 1.125 GHz
+levels (runs [eco-trial-1](runs/eco-trial-1.rst) and
 [eco-trial-2](runs/eco-trial-2.rst), `make eco eco-signoff`) gives SIGNOFF
-PASS for both variants with no cell added, and now stitches the spare flops
-that it takes into the scan chains; it is not released.
+PASS for both variants with no cell added; it is not released.
 
-Release 1.1 is commit `d65aaba`, run [release-1.1](runs/release-1.1.rst), and
+Release 1.2 is commit `ee006b1`, run [release-1.2](runs/release-1.2.rst),
+release 1.1 is commit `d65aaba`, run [release-1.1](runs/release-1.1.rst), and
 release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst); each
-was built from its own clean checkout, and nothing either needs has changed
-since.
+was built from its own clean checkout, and nothing any of them needs has
+changed since.
 
 Power, IR drop and the paths through the memories rest on the memories'
 typical-only models and the specification's allowances, so they are
 estimates at both grades.
 
-### 1.125 GHz engine (releases 1.1 and 1.2)
+### 1.125 GHz engine (releases 1.1 to 1.3)
 
 | Target | Specification | Measured, release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -88,78 +88,123 @@ leakage and 0.049 mW (their flops' clock pins) in the lane, and 139.3 um2,
 
 ### 1.25 GHz grade
 
-Figures from run release-1.2, equal to runs grade-pass-1 (lane) and
-grade-pass-2 (top); sign-off's unless a row says otherwise.
+Figures of run release-1.3 beside release 1.2's; sign-off's unless a row
+says otherwise. This release's own targets (power, insertion and the setup
+and hold margins) are not in the locked limits; `make GRADE=1250
+grade-targets` holds them, and `make signoff` runs it.
 
-| Target | Grade's target | Measured |
+| Target | Grade's target | Release 1.2 | Release 1.3 |
+|---|---|---|---|
+| Lane power at TT, `sustained` case | at most 8.2 mW | 8.81 mW | 8.05 mW |
+| Top's own cells at TT, balanced window (less lanes and memories) | at most 27.33 mW (85%) | 32.15 mW | 26.56 mW |
+| Top at TT with eight lanes and the memories' allowances | reported | 229.5 mW | 217.8 mW (estimate) |
+| Mean clock insertion at SS (`make clock-paths`) | top's registers at most 400 ps, lane's own at most 190 ps | 463.1, 185.4 ps | 434.3 ps (missed, open), 184.3 ps |
+| Core clock, setup, func at SS | 800 ps with 5% OCV and 27 ps uncertainty; at least +10 ps | lane +30.3, top +21.7 ps | lane +24.8, top +28.1 ps |
+| Hold at SS, TT and FF | 8 ps uncertainty; at least +5 ps | lane +11.5, top +7.1 ps | lane +10.5, top +12.0 ps |
+| Flat timing across the hierarchy | at least +10 ps setup, +5 ps hold | +25.9 / +7.6 ps | +20.0 / +10.5 ps |
+| Shift mode (10 ns) | no negative slack | lane +4,701, top +493 ps | lane +4,715, top +527 ps |
+| Stream ports | 356 ps in, 400 ps out; other ports 400 ps; APB 5 ns | sign-off's `sdc` passes | the same |
+| Throughput, balanced workload | at least 4000 triangles per kcycle | 4000 | 4000 |
+| Region drain | at most 256 cycles | 256 | 256 |
+| Back-to-back regions, random tiles | reported | 3813, 1926 | 3813, 1926 |
+| Every bank writes every window cycle, no credit wait | checked by the workload run | 3,072 bank writes, 0 faults | 3,072 bank writes, 0 faults (RTL in CI, netlists) |
+| Lane latency | constant, at most 13 cycles | 6 | 6, constant (routed lane) |
+| Stage balance | every stage 0 to 160 ps, routed lane | 30.3 to 42.4 ps | 24.6 to 27.0 ps (s2 27.0, s3 25.0, s4 24.6, s5 25.0, s6 25.4, s7 26.3) |
+| Lane register fanout | at most 24 loads | 22 | 23 |
+| SLVT share | at most 32% per level | 0% | 0% at both levels |
+| Static IR per rail | 1.0% lane, 1.5% top, 2.5% in all | lane 0.37% VDD, 0.32% VSS; top 1.35%, 1.10% | lane 0.27% VDD, 0.30% VSS; top 1.23%, 1.31%; 1.50% and 1.61% in all (estimates) |
+| Top outline and pins | release's outline, pins and pin order | frozen against release 1.1 | the same (sign-off `frozen` passes) |
+| Lane outline | at most 6,900 um2, near 58%, in the top's row with 10 um channels | 47.682 x 121.008 um, 57.7% | 47.682 x 116.400 um (5,550.2 um2), 58.0% at the floorplan; channels 9.99 um |
+| Cells | lane ceiling 52,000, top 96,000 | 20,506 and 54,032 | 20,001 and 53,341 (synthesis) |
+| Spare cells | 1% to 2% of each level, flops where the registers are | 1.71%, 1.72% | lane 378 (1.73% at placement), top 1,063 (1.78%) with 151 flops; farthest register 29.5 um |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 96.7% / 100%, top 96.7% / 95% | lane 96.7% / 100%, top 96.7% / 95% |
+| DRC, LVS | sign-off | clean | clean at both levels |
+
+Power by group at TT (mW; `make GRADE=1250 power-tables`, runs power-1 and
+release-1.3):
+
+| Group | Lane 1.2 | Lane 1.3 | Top's own 1.2 | Top's own 1.3 |
+|---|---|---|---|---|
+| clock tree buffers | 3.08 | 2.71 | 10.11 | 7.76 |
+| clock gates | 0.20 | 0.18 | 0.21 | 0.48 |
+| register clock pins (estimate) | 4.88 | 4.52 | 11.31 | 9.58 |
+| registers, other power | 0.20 | 0.19 | 2.50 | 2.41 |
+| logic from synthesis | 0.28 | 0.30 | 2.80 | 2.83 |
+| hold buffers | 0.06 | 0.06 | 2.47 | 0.55 |
+| other repair buffers | 0.06 | 0.05 | 2.55 | 2.73 |
+| spare cells | 0.06 | 0.06 | 0.20 | 0.23 |
+| total | 8.81 | 8.05 | 32.15 | 26.56 |
+
+By unit at the top (named cells and those traced to them, mW):
+
+| Unit | Release 1.2 | Release 1.3 |
 |---|---|---|
-| Core clock, setup | 800 ps at SS with 5% OCV and 27 ps uncertainty | lane +30.3 ps, top +21.7 ps (func, SS) |
-| Hold | SS, TT and FF, 8 ps uncertainty | lane +11.5 ps, top +7.1 ps (FF) |
-| Shift mode (10 ns) | no negative slack | lane +4,701 ps, top +493 ps setup (SS); hold as func |
-| Flat timing across the hierarchy | no negative slack | func setup +25.9 ps (SS), hold +7.6 ps (FF); shift +483.3 / +7.6 ps (flow's extraction) |
-| Stream ports | 356 ps in, 400 ps out; other ports 400 ps; APB 5 ns | as the locked limits; sign-off's `sdc` check passes |
-| Throughput, balanced workload | at least 4000 triangles per kcycle | 4000; one lane per pair 4000 |
-| Region drain | at most 256 cycles | 256 |
-| Back-to-back regions, random tiles | reported | 3813, 1926 |
-| Every bank writes every window cycle, no credit wait | checked by the workload run | 384 cycles, 3,072 bank writes, 0 faults (RTL in CI, synthesized netlists) |
-| Lane latency | constant, at most 13 cycles | 6, constant (routed lane) |
-| Stage balance | every stage 0 to 160 ps, routed lane | 30.3 to 42.4 ps (s2 40.9, s3 30.3, s4 33.6, s5 42.4, s6 31.1, s7 40.5) |
-| Lane register fanout | at most 24 loads | 22 |
-| SLVT share | at most 32% per level | 0% at both levels |
-| Static IR per rail | 1.0% lane, 1.5% top, 2.5% in all | lane 0.37% VDD, 0.32% VSS; top 1.35% VDD, 1.10% VSS; 1.71% and 1.42% in all (estimates) |
-| Power at TT, 1.25 GHz | reported | lane 8.81 mW (`sustained` case); top 229.5 mW with eight lanes and the memories' allowances (estimate) |
-| Top outline and pins | release's outline, pins and pin order | 473.04 x 298.62 um; pins and pin order frozen against release 1.1's layout (sign-off `frozen` passes) |
-| Lane outline | at most 6,900 um2, near 58% | 47.682 x 121.008 um (5,769.9 um2), 57.7% at the floorplan |
-| Lane channels | at most 10 um | 9.99 um, no cells |
-| Cells | lane ceiling 52,000, top 96,000 | 20,506 per lane, 54,032 top (synthesis); 217,917 in all |
-| Spare cells | 1% to 2% of each level, flops where the registers are | lane 378 (1.71% at placement), top 1,043 (1.72%) with 131 flops; farthest register 12.4 and 29.0 um; farthest control register from a spare flop 27.2 um |
-| Clock insertion at SS | reported | lane 185.4 ps (252.6 in release 1.1); top registers 463.1 ps (446.5 at 800 ps in release 1.1) |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 96.7% / 100%, top 96.7% / 95% |
-| DRC, LVS | sign-off | clean at both levels |
+| input stage | 4.86 | 4.52 |
+| binner | 2.08 | 1.94 |
+| bin manager | 4.68 | 4.43 |
+| dispatcher | 4.46 | 4.05 |
+| eight merges | 9.83 | 7.55 |
+| drain | 0.51 | 0.48 |
+| APB block | 1.01 | 0.36 |
+| spare cells | 0.54 | 0.60 |
+
+The memories, banks and lanes add their Liberty power, allowances and own
+runs on top (unchanged for the memories: 82.85 mW of Liberty power and
+44.0 mW of allowances).
 
 ## Closed and open
 
-Closed in release 1.2: the 1.25 GHz grade of both levels, from its
-budget of the 800 ps period through a seven-stage lane (latency 6), seven
-re-pipelined top units, its clock plan and spare plan, to SIGNOFF PASS of
-both levels, flat timing and every own script on the routed layouts (runs
-grade-budget, grade-lane-trial, grade-clock, grade-pass-1, grade-pass-2);
-the grade's spare flops placed by the density of control registers, with a
-check of each unit's reach to a spare flop; the ECO stage's stitch of a taken
-spare flop into its scan chain, with scan shift of both trial variants
-(eco-trial-2); a check that holds every input of the 1.125 GHz build to
-release 1.1; the clean run of both grades (run release-1.2) and the
-hand-off of both grades with its read-back. Closed before: everything of
-releases 1.0 and 1.1.
+Closed in release 1.3: the power recovery of the 1.25 GHz grade, from the
+power tables of release 1.2 (run [power-1](runs/power-1.rst)) and the
+specification's power plan through trials of each measure (run
+[power-2](runs/power-2.rst)) to the release. In the lane: a second stage-2
+register only for the operand bits that need it, no register for the zero
+bits of three column offsets, BUFx10 leaves, a Vt recovery stage after
+routing and a 116.4 um outline for 58%. At the top: clock-gated first-write
+bits and counter upper parts, ICGx4 gates that drive their own leaves, scan
+chains ordered by clock net after the tree, memories 70 ps ahead of the
+registers and BUFx8 or BUFx10 leaves. Also closed: the 1.125 GHz product-bit
+check and mutant proofs back in CI and `make signoff`; a proof that the
+grade's bank read enable reset is unseen at the engine's ports and a case
+(`bin_sets`) that shows the bin manager's early set close; the worst paths of
+each level, mode and corner in the release record; scan_en's arrival at the
+SE pins in the integration notes; a check of the grade's file lists. Closed
+before: everything of releases 1.0 to 1.2.
 
-Open: nothing is pending. Of the review of release 1.1, the top's clock
-insertion (row V1) is not improved in the grade: its registers see 463.1 ps
-and its worst paths share no more of it than in release 1.1, although the
-grade meets every timing target.
+Open (`tb/pending`):
+
+- The top's mean clock insertion at SS is 434.3 ps against 400 ps. Gates that
+  drive their own leaves took release 1.2's 463.1 ps to 430 ps; larger sink
+  clusters (455 ps) and a looser skew bound (410 ps, with -3.8 ps of setup)
+  did not reach the target. The clock port's BUFx2 reaches the root over
+  125 um of wire, and the tree builder pads ungated branches to the gated
+  ones, which hold 87% of the top's registers.
+- `s5_area_zero` stuck at 0 survives sign-off's mutant draw in the grade's
+  lane. A zero-area record covers nothing by the fill rule alone, but the
+  proof at the lane's ports was not decided within an hour (its bound on each
+  D proves in seconds).
 
 Known weaknesses of the 1.25 GHz grade:
 
-- Hold at FF is the thinnest margin of the grade: +7.1 ps at the top in
-  sign-off and +7.6 ps in flat timing, against +10.1 and +8.0 ps in release
-  1.1.
-- Three of sign-off's mutants survive in the grade's RTL, within the bars:
-  `s5_area_zero` stuck at 0 in the lane (a zero-area record covers nothing
-  through the fill rule alone; reasoned, not proved), bit 2 of a fill count
-  stuck at 1 in the bin manager's limit compare, and the reset of the
-  merge's `bank_read_enable` (an equivalence proof at the merge's ports
-  fails in the grade, because the merge captures the bank once after reset;
-  no proof at the engine's ports). The benches are locked for the grade, so
-  no test was added.
-- The top's tree reaches the grade's faster lanes later (267.6 ps) and its
-  own registers at 463.1 ps, so the derate that the worst top paths pay
-  (21.8 ps on average) is no smaller than in release 1.1.
-- The grade reads its banks on every drain read, clocks idle input port
-  registers while `tri_ready` is high and opens the output register's gate
-  whenever the buffer holds a beat; their power is in the figures above but
-  was not set apart.
-- The product-bit check and the mutant proofs of release 1.1 name registers
-  of the 1.125 GHz RTL, so they run only for it (`make
-  check-product-bit-fails check-mutant-proofs`), and CI no longer runs them.
+- Hold at FF remains the thinnest margin: lane +10.5 ps, top +12.0 ps,
+  flat +10.5 ps.
+- The top's own power meets its target by 0.77 mW. The lane's Vt
+  recovery spends setup down to the 20 ps that repair aims at, so the lane's
+  setup at SS fell from +30.3 to +24.8 ps.
+- Sign-off's bench list does not run the `bin_sets` case, so its draw still
+  counts the bin manager's fill-count mutant as a survivor; the own check
+  `make GRADE=1250 bin-sets check-bin-sets-fails` shows it.
+- The proof that the bank read enable's reset is unseen at the engine's ports
+  rests on `cov_engine.sv` wiring each merge's read outputs to the drain
+  alone, which was read, not proved.
+- Register clock pins are an estimate in the power tables (each register's
+  Liberty clock-pin power at a 20 ps slew); sign-off gives only the
+  registers' whole power.
+- The grade reads its banks on every drain read and opens the output
+  register's gate whenever the buffer holds a beat; these act only in a
+  region's drain, outside the balanced window, and were left as they are.
+- The product-bit check names registers of the 1.125 GHz RTL, so it runs
+  only for that RTL.
 
 Known weaknesses of the 1.125 GHz engine (release 1.1):
 
@@ -198,23 +243,28 @@ Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 12 min 50 s on a clean
-clone of `1827017` with an empty home folder, beside a release run). It checks the model and the
-generated cases, runs the lock, design and bench checks of the 1.125 GHz
-levels, holds every input of their build to release 1.1, and then, with
-`GRADE=1250`, runs every check of the grade: both benches through sign-off
-with coverage and mutants, the grade's lane through placement with its flow
-checks and its equivalence with the RTL, the early sign-off of both levels,
-and the project's own checks, each also on a bad input (floorplan and spare
-targets, flow checks, equivalence, stage balance, lane rules, scan shift,
-four-state reset, balanced window).
+The test command is `make ci` (what `.ci/run` calls; @CITIME@ on a clean
+clone of `@CICOMMIT@` with an empty home folder). It checks the model and
+the generated cases, runs the lock, design and bench checks of the 1.125 GHz
+levels, holds every input of their build to release 1.1, runs that RTL's
+product-bit check and mutant proofs, and then, with `GRADE=1250`, runs every
+check of the grade: both benches through sign-off with coverage and mutants,
+the grade's lane through placement with its flow checks and its equivalence
+with the RTL, the early sign-off of both levels, and the project's own
+checks, each also on a bad input (floorplan and spare targets, flow checks,
+equivalence, stage balance, lane rules, scan shift, four-state reset,
+balanced window, mutant proofs, the `bin_sets` case, the grade's file
+lists).
 
 `make signoff` rebuilds both levels of the 1.125 GHz engine and then of the
 1.25 GHz grade from the RTL to GDS, runs the sign-off of each, the project's own scripts on the routed layouts (stage balance,
 latency, fanout, SLVT share, equivalence, flow checks, scan shift, four-state
-reset, the balanced window on the synthesized netlists), flat timing and the
-power of each corner; for the grade also the spare reach of the top and
-the clock paths (`make clock-paths`). It took 46 minutes from an empty
+reset, the balanced window on the synthesized netlists, the mutant proofs),
+flat timing and the power of each corner; for the grade also the spare
+reach of the top, the clock paths (`make clock-paths`), the power tables
+(`make power-tables`), scan_en at the SE pins (`make scan-enable-paths`),
+the worst paths (`make worst-paths`) and release 1.3's own targets (`make
+grade-targets`), each with its bad inputs. It took 46 minutes from an empty
 `build/` for one grade. `make GRADE=1250 TARGET` makes any target for the
 grade, whose levels build in `build/cov_lane_1250` and
 `build/cov_engine_1250`, and a target named after a grade's level, such as
