@@ -813,14 +813,17 @@ at 10 ns.
      - +11.46
      - +11.48
 
-The read-back of the top's shift mode reads 7.41 ps below sign-off at SS,
-the largest difference at either grade; every other read-back and the stock
-OpenSTA (with the sequential libraries described above) are within 1.13 ps.
-Flat timing across the grade's hierarchy gave +25.9 ps of setup at SS and
-+7.6 ps of hold at FF in ``func`` (+483.3 and +7.6 ps in shift), with the
-flow's extraction. The top's registers see 463.1 ps of clock insertion at
-SS, its lanes' clock pins 267.6 ps, and a lane's registers 185.4 ps after
-the lane's pin.
+The read-back and the stock OpenSTA of release 1.3 are in run release-1.3.
+Flat timing across the grade's hierarchy gave +20.0 ps of setup at SS and
++10.5 ps of hold at FF in ``func`` (+523.5 and +10.5 ps in shift), with the
+flow's extraction.
+
+The top's registers see 434.3 ps of clock insertion at SS (463.1 ps in
+release 1.2), its lanes' clock pins 232.2 ps and a lane's registers 184.3 ps
+after the lane's pin, so the lanes' registers arrive within the top's spread
+(418.9 to 452.1 ps). The memories are clocked at 375 to 379 ps on average,
+70 ps ahead of the registers' mean, for their hold. The release meant to bring
+the top's registers to 400 ps and did not (section Not covered).
 
 Power and drop
 ~~~~~~~~~~~~~~
@@ -834,27 +837,92 @@ Power and drop
      - TT
      - FF
    * - ``cov_engine_1250`` with eight lanes and the memories' allowances
-     - 210.8
-     - 229.5
-     - 260.3
+     - 200.7
+     - 217.8
+     - 244.5
+   * - the top's own cells
+     - 21.5
+     - 26.6
+     - 34.4
    * - ``cov_lane_1250`` alone (``sustained`` case)
-     - 7.2
-     - 8.8
-     - 11.5
+     - 6.5
+     - 8.0
+     - 10.4
 
-The top's part rests on the memories' typical view and the specification's
-allowances (4.0 mW a batch SRAM, 1.5 mW a bank) at every corner, so it is an
-estimate. The static drop at TT is 1.35% (VDD) and 1.10% (VSS) at the top
-and 0.37% and 0.32% in a lane, 1.71% and 1.42% in all, with the supplies
-ideal at the M9 straps. The grade's grid has M7 straps under every M9 strap,
-twice as many as the 1.125 GHz top.
+At TT the top's own cells draw 26.56 mW in sign-off (32.15 mW in release
+1.2): clock tree 7.76 mW, clock gates 0.48, the registers' clock pins 9.58
+(an estimate from the cells' Liberty), the rest of the registers 2.41,
+logic 2.83, hold buffers 0.55, other repair buffers 2.73 and spare cells
+0.23 mW. A lane draws 8.05 mW: tree 2.71, gates 0.18, clock pins 4.52, the
+rest of the registers 0.19, logic 0.30 and repair and spare cells 0.16 mW.
+``make GRADE=1250 power-tables`` gives these by group, unit and clock gate.
+The memories' part (82.85 mW of Liberty power and 44.0 mW of allowances) is
+release 1.2's: their clock pins stay clocked as before, because the kit's
+stand-ins charge every clock edge whatever their enables do. The top's part
+rests on the memories' typical view and the specification's allowances (4.0
+mW a batch SRAM, 1.5 mW a bank) at every corner, so it is an estimate.
+
+The static drop at TT is 1.23% (VDD) and 1.31% (VSS) at the top and 0.27% and
+0.30% in a lane, 1.50% and 1.61% in all, with the supplies ideal at the M9
+straps. The grade's grid has M7 straps under every M9 strap, twice as many as
+the 1.125 GHz top, and an M6 pair over the middle of each 116.4 um lane.
+
+Scan enable
+~~~~~~~~~~~
+
+``scan_en`` reaches every scan flop's SE pin and every clock gate's test
+enable through a buffer tree in the top (1,193 buffers) and one in each lane
+(269 buffers and 226 inverters), built for slew by the flow's design repair.
+Both of sign-off's modes hold ``scan_en`` constant (0 in ``func``, 1 in
+``shift``), so sign-off times no path from it. ``make GRADE=1250
+scan-enable-paths`` times the trees on the routed layouts with sign-off's SS
+extraction and the constant lifted; its figures count from the port, its
+driver included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - ``scan_en`` at SS
+     - Top
+     - Lane
+     - Limit
+   * - latest scan flop SE
+     - 2,296 ps
+     - 212 ps
+     -
+   * - latest clock gate SE
+     - 1,928 ps
+     - 148 ps
+     -
+   * - lanes' ``scan_en`` pins
+     - 1,278 ps
+     -
+     -
+   * - worst transition at an SE pin
+     - 199 ps
+     - 62 ps
+     - 320 ps (Liberty)
+   * - clock gate SE setup in shift mode
+     - +2,852 ps
+     - +4,694 ps
+     -
+
+In shift mode every scan port keeps 5 ns outside the pin, so ``scan_en`` may
+change in any 10 ns shift cycle and still meets the next edge at the clock
+gates with 2.9 ns to spare. It must never change at speed: timed as a
+functional input with the 400 ps budget it misses the clock gates by 1.7 ns.
+The flow repairs placement and the tree in ``func`` with ``scan_en`` at 0,
+repairs hold in ``shift``, and sizes the tree for slew alone. The 131
+registers and two clock gates of the APB chain run on ``pclk`` while
+``scan_en`` counts from ``clk``, so the constraints bound those paths only as
+a crossing of one core period.
 
 Spares and ECOs
 ~~~~~~~~~~~~~~~
 
-The grade's top holds 48 spare groups below the lane row with 131 spare
-flops, more of them where the control registers gather: eight are within
-reach of the APB block's synchronizers. The ECO stage stitches a spare flop
+The grade's top holds 48 spare groups below the lane row with 151 spare
+flops, more of them where the control registers gather. The ECO stage stitches a spare flop
 that it takes into the nearest scan chain (section ECOs). The 1.125 GHz
 engine keeps its spares as released, two flops to a group, because its base
 layers are frozen.
@@ -878,6 +946,9 @@ Not covered
 - No crosstalk or noise analysis was run.
 - Glitch power is not counted, because the activity comes from a simulation
   without cell delays. The Liberty views carry no power.
+- The 1.25 GHz grade's top clocks its registers at 434.3 ps at SS, above the
+  400 ps that its power recovery aimed at; the run records give the three
+  trials. Every timing target of the grade is met with that insertion.
 - The drop is static, with the supplies ideal at the M9 straps. Dynamic drop
   and current density were not checked.
 - The clock crossings were checked for structure only. Pulse widths and the
