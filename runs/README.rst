@@ -282,6 +282,26 @@ figure.
      - 0
      - 0
      - hand-off of both grades read back; stock OpenSTA within 1.13 ps on the grade
+   * - `power-1 <power-1.rst>`_
+     - ee006b1
+     - cov_lane_1250, cov_engine_1250
+     - power tables of release 1.2's sign-off, by group, unit and clock gate
+     - +30.3 / +21.7
+     - 0
+     - +11.5 / +7.1 (FF)
+     - 0
+     - 0
+     - lane 8.81 mW, top's own cells 32.15 mW of 229.5 mW
+   * - `power-2 <power-2.rst>`_
+     - 5e10724 to c55850d
+     - cov_lane_1250, cov_engine_1250
+     - trials of each power measure to routing and sign-off's power and slack; the grade's full pass (first top FAIL on frozen and ir)
+     - +24.8 / +28.1
+     - 0
+     - +10.5 / +12.0 (FF)
+     - 0
+     - 0
+     - lane 8.05 mW, top's own cells 26.56 mW, top 217.8 mW; insertion 434.3 ps
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
@@ -291,4 +311,5 @@ reduced for the documents (``make pictures``, which needs ImageMagick).
 with the spare groups and the REVISION cells highlighted
 (``scripts/spare_picture.py``). The pictures named ``cov_lane_1250_*`` and
 ``cov_engine_1250_*`` are the same views of the 1.25 GHz grade's layouts of
-runs grade-pass-1 and grade-pass-2 (``make GRADE=1250 pictures``).
+release 1.3, from the development build of its commit (``make GRADE=1250
+pictures``).

@@ -226,3 +226,34 @@ but -3.8 ps of setup and 0.3 mW more). The top's registers sit 11 levels of
 the tree below the root, which the port's own BUFx2 reaches through 125 um
 of wire over lane 4 in 58 ps, and the builder pads the ungated branches to the
 gated ones, which take 87% of the registers.
+
+Full pass
+---------
+
+The grade's lane and top with every measure taken were built from synthesis
+and signed off in the development build. The lane passed at once::
+
+    SIGNOFF PASS cov_lane_1250: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+The top's first whole sign-off failed on two checks::
+
+    FAIL  frozen       1 of 2 items passed
+            fail pins: 6 changes: prdata[31] (was M7 440.704 298.55 ..., is M7 440.896 298.55 ...), scan_en (was M7 445.696 298.55 ..., is M7 459.2 298.55 ...), ...
+    FAIL  ir           1 of 2 items passed
+            fail drop/VDD: 1.5789 % (at most 1.5), 11.1 mV at g_slice[6].u_lane (379.464, 238.252)
+
+The pin script anchors ``scan_en`` to the first lane pin on its net. With 249
+clock gates on it, the floorplan's setup repair buffered ``scan_en`` ahead of
+the lanes, so the pin lost its anchor and moved 13.5 um east, pushing four
+scan pins beside it; the net is now untouchable during that repair and free
+again before the scan flops join it. The drop peaked at the middle of lane
+6, where the analysis draws a lane's current: the lanes' M6 pairs had kept
+the offset that put one on the middle of the 121.008 um lane, 2.3 um off the
+middle of the 116.4 um one. With both fixed, and the leaf clusters bound to
+30 registers, the top passed::
+
+    SIGNOFF PASS cov_engine_1250: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Every own script then passed on the routed layouts, and ``make GRADE=1250
+grade-targets`` listed each target met but the top's insertion (434.3 ps),
+which ``tb/pending`` names.

@@ -243,8 +243,8 @@ Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; @CITIME@ on a clean
-clone of `@CICOMMIT@` with an empty home folder). It checks the model and
+The test command is `make ci` (what `.ci/run` calls; 17 min 14 s on a clean
+clone of `30cc768` with an empty home folder, beside the release run). It checks the model and
 the generated cases, runs the lock, design and bench checks of the 1.125 GHz
 levels, holds every input of their build to release 1.1, runs that RTL's
 product-bit check and mutant proofs, and then, with `GRADE=1250`, runs every
