@@ -793,27 +793,30 @@ at 10 ns.
      - Read-back
      - Stock OpenSTA
    * - Top, func setup, SS
-     - +21.73
-     - +21.27
-     - +21.37
+     - +28.14
+     - +29.33
+     - +29.20
    * - Top, func hold, FF
-     - +7.07
-     - +7.03
-     - +7.07
+     - +11.96
+     - +11.95
+     - +11.96
    * - Top, shift setup, SS
-     - +492.98
-     - +485.57
-     - +492.98
+     - +526.62
+     - +526.28
+     - +526.62
    * - Lane, func setup, SS
-     - +30.30
-     - +30.28
-     - +30.30
+     - +24.79
+     - +24.60
+     - +24.78
    * - Lane, func hold, FF
-     - +11.48
-     - +11.46
-     - +11.48
+     - +10.54
+     - +10.54
+     - +10.54
 
-The read-back and the stock OpenSTA of release 1.3 are in run release-1.3.
+The read-back and the stock OpenSTA (with the sequential libraries described
+above) came within 2.6 ps of sign-off at every level, mode and corner; both
+read setup at FF up to 2.6 ps high, because the hand-off constraints name one
+reference register for both corners.
 Flat timing across the grade's hierarchy gave +20.0 ps of setup at SS and
 +10.5 ps of hold at FF in ``func`` (+523.5 and +10.5 ps in shift), with the
 flow's extraction.

@@ -302,6 +302,16 @@ figure.
      - 0
      - 0
      - lane 8.05 mW, top's own cells 26.56 mW, top 217.8 mW; insertion 434.3 ps
+   * - `release-1.3 <release-1.3.rst>`_
+     - 30cc768
+     - all four
+     - clean make signoff of both grades with the release bars: SIGNOFF PASS at all four levels, figures equal to the record, release 1.3's own targets met but the top's insertion (open)
+     - +33.1 / +63.6 / +24.8 / +28.1
+     - 0
+     - +13.4 / +10.1 / +10.5 / +12.0 (FF)
+     - 0
+     - 0
+     - hand-off of both grades read back; stock OpenSTA within 2.60 ps on the grade
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final

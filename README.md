@@ -21,11 +21,11 @@ of the accelerator's floorplan with the same outline, pins and pin order;
 
 **Release 1.3** is the power recovery of the 1.25 GHz grade. A clean `make
 signoff SIGNOFF_FLAGS=--release` (run [release-1.3](runs/release-1.3.rst), a
-clone of commit `@RELCOMMIT@` with an empty `build/`, @RELTIME@) rebuilt
+clone of commit `30cc768` with an empty `build/`, 1 h 47 min) rebuilt
 both grades in series from the RTL to GDS and gave SIGNOFF PASS with the
-release bars at all four levels: `cov_lane` (@N_L@ checks passed),
-`cov_engine` (@N_E@), `cov_lane_1250` (@N_L2@) and `cov_engine_1250`
-(@N_E2@). Flat timing across each grade's hierarchy has no negative slack,
+release bars at all four levels: `cov_lane` (28 checks passed),
+`cov_engine` (30), `cov_lane_1250` (28) and `cov_engine_1250`
+(31). Flat timing across each grade's hierarchy has no negative slack,
 and every one of the project's own scripts passed on the routed layouts. The
 1.125 GHz figures equal release 1.1's. The grade's lane draws 8.05 mW in its
 `sustained` case (8.81 mW in release 1.2) and the top's own cells
@@ -264,8 +264,8 @@ flat timing and the power of each corner; for the grade also the spare
 reach of the top, the clock paths (`make clock-paths`), the power tables
 (`make power-tables`), scan_en at the SE pins (`make scan-enable-paths`),
 the worst paths (`make worst-paths`) and release 1.3's own targets (`make
-grade-targets`), each with its bad inputs. It took 46 minutes from an empty
-`build/` for one grade. `make GRADE=1250 TARGET` makes any target for the
+grade-targets`), each with its bad inputs. It took 1 h 47 min for both grades
+from an empty `build/` (run release-1.3). `make GRADE=1250 TARGET` makes any target for the
 grade, whose levels build in `build/cov_lane_1250` and
 `build/cov_engine_1250`, and a target named after a grade's level, such as
 `make place-cov_lane_1250`, does the same.
