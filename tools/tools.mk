@@ -40,7 +40,7 @@ equivalence = run=$$(realpath -m $(3)) && rm -rf $$run && mkdir -p $$run/inputs 
   $(SYNTH) ref --top $(1) $(addprefix --lib ,$(EQUIVALENCE_LIBS)) --threads $(THREADS) --ignore-assertions \
     $(if $(7),--remove-port $(7)) --findings $$run/inputs/findings.txt \
     -o $$run/inputs/reference.v $(4) > $$run/reference.log 2>&1 && \
-  cp $(2) $$run/inputs/netlist.v && cp -r build/$(1)$(G)/synth/stages $$run/inputs/stages && \
+  cp $(2) $$run/inputs/netlist.v && cp -r build/$(1)$(S_$(1))/synth/stages $$run/inputs/stages && \
   tclsh tools/equivalence_job.tcl $(1) '$(5)' '$(6)' $(THREADS) $(EQUIVALENCE_LIBS) > $$run/job.yaml && \
   start=$$SECONDS && (cd $$run && $(EQCHECK) --config job.yaml > run.log 2>&1); status=$$?; \
   grep -ho "Verdict: [^:]*" $$run/run.log 2>/dev/null; \
