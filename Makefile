@@ -25,11 +25,33 @@ FLOW_HOOKS = flow/common/scan_swap.tcl flow/common/scan_stitch.tcl flow/common/p
 # (build/cov_lane_1250, constraints/cov_lane_1250.sdc). make GRADE=1250 TARGET
 # builds a grade; TARGET_1250 does the same for a target named after a level.
 GRADE ?=
-G = $(if $(GRADE),_$(GRADE))
-export GRADE_SUFFIX = $(G)
+LG = $(if $(GRADE),_$(GRADE))
+export GRADE_SUFFIX = $(LG)
 ifneq ($(filter-out 1250,$(GRADE)),)
 $(error unknown speed grade $(GRADE))
 endif
+
+# Outline: empty for the released outline, tall for the portrait derivative
+# of the 1.125 GHz engine. The derivative is a top of its own
+# (cov_engine_tall, build/cov_engine_tall) over the released lane, whose
+# build and views it shares, and reads the release's sources and top
+# constraints where they are.
+OUTLINE ?=
+ifneq ($(filter-out tall,$(OUTLINE)),)
+$(error unknown outline $(OUTLINE))
+endif
+ifneq ($(and $(GRADE),$(OUTLINE)),)
+$(error the $(OUTLINE) outline is built for the 1.125 GHz engine only)
+endif
+export OUTLINE_SUFFIX = $(if $(OUTLINE),_$(OUTLINE))
+G = $(LG)$(OUTLINE_SUFFIX)
+
+# Suffix and constraints of each level
+S_cov_lane = $(LG)
+S_cov_engine = $(G)
+ENGINE_SDC = constraints/cov_engine$(LG).sdc
+SDC_cov_lane = constraints/cov_lane$(LG).sdc
+SDC_cov_engine = $(ENGINE_SDC)
 
 ifeq ($(GRADE),1250)
 include grade_1250.mk
@@ -48,58 +70,60 @@ build/cov_engine$(G)/synth/cov_engine.v: export SYNTH_EXTRA_LEFS = $(foreach mac
 .DEFAULT_GOAL := all
 all: place-cov_lane
 
-# Pin order of the top
-pin-order: constraints/cov_engine.pins
+# Pin order of the top, and of the tall outline's
+pin-order: constraints/cov_engine.pins constraints/cov_engine_tall.pins
 constraints/cov_engine.pins: scripts/pin_order.tcl
 	tclsh scripts/pin_order.tcl > $@
+constraints/cov_engine_tall.pins: scripts/pin_order_tall.tcl
+	tclsh scripts/pin_order_tall.tcl > $@
 
 # Stages of one level: synthesis, the stock flow's netlist load, floorplan,
 # placement, then a DEF of the placed design
 define level
-$(1)_RESULTS = build/$(1)$(G)/results/asap7/$(1)$(G)/base
-$(1)_FLOW = flow/$(1)$(G)/config.mk $$(filter-out $$($(1)_TREE_HOOKS) $$($(1)_FINISH_HOOKS),$$(sort $$(wildcard flow/$(1)/*.tcl flow/$(1)$(G)/*.tcl))) $(FLOW_HOOKS)
+$(1)_RESULTS = build/$(1)$(S_$(1))/results/asap7/$(1)$(S_$(1))/base
+$(1)_FLOW = flow/$(1)$(S_$(1))/config.mk $$(filter-out $$($(1)_TREE_HOOKS) $$($(1)_FINISH_HOOKS),$$(sort $$(wildcard flow/$(1)/*.tcl flow/$(1)$(S_$(1))/*.tcl))) $(FLOW_HOOKS)
 
-synth-$(1): build/$(1)$(G)/synth/$(1).v
-build/$(1)$(G)/synth/$(1).v: $(2) constraints/$(1)$(G).sdc tools/synth.tcl
-	$$(call synth_netlist,$(1),$$@,constraints/$(1)$(G).sdc,$(2))
-	grep -A3 "^cells " build/$(1)$(G)/synth/synth.log
+synth-$(1): build/$(1)$(S_$(1))/synth/$(1).v
+build/$(1)$(S_$(1))/synth/$(1).v: $(2) $(SDC_$(1)) tools/synth.tcl
+	$$(call synth_netlist,$(1),$$@,$(SDC_$(1)),$(2))
+	grep -A3 "^cells " build/$(1)$(S_$(1))/synth/synth.log
 
-$$($(1)_RESULTS)/1_synth.odb: build/$(1)$(G)/synth/$(1).v constraints/$(1)$(G).sdc flow/$(1)$(G)/config.mk $(3)
+$$($(1)_RESULTS)/1_synth.odb: build/$(1)$(S_$(1))/synth/$(1).v $(SDC_$(1)) flow/$(1)$(S_$(1))/config.mk $(3)
 	mkdir -p $$($(1)_RESULTS)
 	cp $$< $$($(1)_RESULTS)/1_2_yosys.v
-	cp constraints/$(1)$(G).sdc $$($(1)_RESULTS)/1_2_yosys.sdc
-	$$(call orfs,$(1)$(G),$$(strip $$($(1)_ORFS_ARGS) do-1_synth))
+	cp $(SDC_$(1)) $$($(1)_RESULTS)/1_2_yosys.sdc
+	$$(call orfs,$(1)$(S_$(1)),$$(strip $$($(1)_ORFS_ARGS) do-1_synth))
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_FLOW) $(3)
-	$$(call orfs,$(1)$(G),$$(strip $$($(1)_ORFS_ARGS) do-floorplan))
+	$$(call orfs,$(1)$(S_$(1)),$$(strip $$($(1)_ORFS_ARGS) do-floorplan))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/2_floorplan.odb $$($(1)_FLOW)
-	$$(call orfs,$(1)$(G),$$(strip $$($(1)_ORFS_ARGS) do-place))
+	$$(call orfs,$(1)$(S_$(1)),$$(strip $$($(1)_ORFS_ARGS) do-place))
 
-build/$(1)$(G)/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
+build/$(1)$(S_$(1))/%.def: $$($(1)_RESULTS)/%.odb flow/common/write_def.tcl
 	DATABASE=$$< DEF=$$@ $$(call pnr_script,flow/common/write_def.tcl)
 
 # Floorplan and scan targets on both DEFs
 .PHONY: synth-$(1) place-$(1) timing-$(1) early-$(1)
-place-$(1): build/$(1)$(G)/3_place.def build/$(1)$(G)/2_floorplan.def
-	DEF=build/$(1)$(G)/2_floorplan.def STAGE=floorplan LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
-	DEF=build/$(1)$(G)/3_place.def STAGE=place LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
+place-$(1): build/$(1)$(S_$(1))/3_place.def build/$(1)$(S_$(1))/2_floorplan.def
+	DEF=build/$(1)$(S_$(1))/2_floorplan.def STAGE=floorplan LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
+	DEF=build/$(1)$(S_$(1))/3_place.def STAGE=place LEVEL=$(1) $$(call pnr_script,scripts/floorplan_check.tcl)
 
 # Placed timing of each mode at the slow corner
-timing-$(1): build/$(1)$(G)/timing/place_func.rpt build/$(1)$(G)/timing/place_shift.rpt
-build/$(1)$(G)/timing/place_%.rpt: $$($(1)_RESULTS)/3_place.odb constraints/$(1)$(G).sdc flow/common/report_timing.tcl
+timing-$(1): build/$(1)$(S_$(1))/timing/place_func.rpt build/$(1)$(S_$(1))/timing/place_shift.rpt
+build/$(1)$(S_$(1))/timing/place_%.rpt: $$($(1)_RESULTS)/3_place.odb $(SDC_$(1)) flow/common/report_timing.tcl
 	mkdir -p $$(dir $$@)
-	DATABASE=$$< MODE=$$* SDC=constraints/$(1)$(G).sdc $$(call pnr_script,flow/common/report_timing.tcl) > $$@
+	DATABASE=$$< MODE=$$* SDC=$(SDC_$(1)) $$(call pnr_script,flow/common/report_timing.tcl) > $$@
 
 # Constraints and taps against the locked limits, on the placed DEF
-early-$(1): build/$(1)$(G)/3_place.def
-	signoff run signoff/$(1)$(G).toml --early $$< -j $(THREADS)
+early-$(1): build/$(1)$(S_$(1))/3_place.def
+	signoff run signoff/$(1)$(S_$(1)).toml --early $$< -j $(THREADS)
 endef
 
 # Hooks of the clock tree step and the final step that a grade's level folder
 # holds; a change to one restarts the level at that step, not at its floorplan
-cov_lane_TREE_HOOKS = $(wildcard flow/cov_lane$(G)/clock_gates.tcl)
-cov_lane_FINISH_HOOKS = $(wildcard flow/cov_lane$(G)/power_recovery.tcl)
+cov_lane_TREE_HOOKS = $(wildcard flow/cov_lane$(LG)/clock_gates.tcl)
+cov_lane_FINISH_HOOKS = $(wildcard flow/cov_lane$(LG)/power_recovery.tcl)
 cov_engine_TREE_HOOKS = $(if $(G),$(wildcard $(foreach hook,post_cts scan_order,flow/cov_engine$(G)/$(hook).tcl)) \
                           flow/cov_engine/post_cts.tcl $(cov_lane_TREE_HOOKS))
 
@@ -108,10 +132,11 @@ $(eval $(call level,cov_lane,$(LANE_RTL),))
 # the top before its lane is routed (LANE_TRIAL=1) takes views of the placed
 # lane instead, with estimated wires and an ideal clock, from a folder of
 # their own.
-export LANE_VIEW_DIR = build/cov_lane$(G)$(if $(LANE_TRIAL),/placed_views)
+export LANE_VIEW_DIR = build/cov_lane$(LG)$(if $(LANE_TRIAL),/placed_views)
 LANE_VIEWS = $(LANE_VIEW_DIR)/cov_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEW_DIR)/cov_lane_$(corner).lib)
 cov_engine_ORFS_ARGS = $(if $(LANE_TRIAL),LANE_VIEWS=$(CURDIR)/$(LANE_VIEW_DIR))
-$(eval $(call level,cov_engine,$(ENGINE_RTL),constraints/cov_engine.pins $(LANE_VIEWS)))
+ENGINE_PINS = constraints/cov_engine$(OUTLINE_SUFFIX).pins
+$(eval $(call level,cov_engine,$(ENGINE_RTL),$(ENGINE_PINS) $(LANE_VIEWS) $(if $(OUTLINE),$(TALL_LANE_ABSTRACT))))
 
 # Cells by unit
 # Each unit is synthesized alone, as its own top, with the script, sources and
@@ -178,7 +203,7 @@ unit_table = for entry in $(call unit_instances,$(2)); do \
   done | awk '{printf "%-11s %-22s %9d %7d %9d %9.1f %6d\n", $$1, $$2, $$3, $$4, $$5, $$6, $$7; \
     cells += $$3 * $$4; registers += $$3 * $$5; area += $$3 * $$6; macros += $$3 * $$7} \
     END {printf "%-11s %-22s %9s %7d %9d %9.1f %6d\n", "$(1)", "sum of instances", "", cells, registers, area, macros}' && \
-  $(unit_row) $(1) "level synthesis" "" $$($(call unit_figures,build/$(1)$(G)/synth/synth.log))
+  $(unit_row) $(1) "level synthesis" "" $$($(call unit_figures,build/$(1)$(S_$(1))/synth/synth.log))
 
 # Registers of each unit in the top's flat netlist, by the instance path that
 # every register keeps in its name. The path ends at the deepest instance of a
@@ -203,7 +228,7 @@ flat_registers = alone=$$(for unit in $(ENGINE_UNITS); do \
 
 .PHONY: cells-by-unit
 cells-by-unit: build/units$(G)/cells.txt
-build/units$(G)/cells.txt: $(UNIT_NETLISTS) build/cov_engine$(G)/synth/cov_engine.v build/cov_lane$(G)/synth/cov_lane.v
+build/units$(G)/cells.txt: $(UNIT_NETLISTS) build/cov_engine$(G)/synth/cov_engine.v build/cov_lane$(LG)/synth/cov_lane.v
 	{ echo "# Written by make cells-by-unit from the synthesis of each unit alone (build/units$(G)/UNIT/synth.log)"; \
 	  echo "# Cells are standard cells and area is theirs (um2); figures are per instance"; \
 	  $(unit_row) level unit instances cells registers area macros; \
@@ -219,7 +244,7 @@ build/cov_engine$(G)/timing/%: export EXTRA_LIBS = $(foreach macro,$(ENGINE_MACR
   $(LANE_VIEW_DIR)/cov_lane_slow.lib
 
 # Picture of the placed top
-ENGINE_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) build/cov_lane$(G)/cov_lane.lef
+ENGINE_LEFS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) build/cov_lane$(LG)/cov_lane.lef
 build/cov_engine$(G)/place.png: build/cov_engine$(G)/3_place.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ LEFS="$(ENGINE_LEFS)" \
 	  openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
@@ -227,32 +252,32 @@ build/cov_engine$(G)/place.png: build/cov_engine$(G)/3_place.def flow/common/sav
 # Lane views for the top: abstract, and a timing model of each corner, from
 # the routed lane and its extraction
 lane-views: $(LANE_VIEWS)
-build/cov_lane$(G)/cov_lane.lef build/cov_lane$(G)/cov_lane_slow.lib &: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane$(G).sdc \
-	  LIB=build/cov_lane$(G)/cov_lane_slow.lib LEF=build/cov_lane$(G)/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
-build/cov_lane$(G)/cov_lane_typical.lib build/cov_lane$(G)/cov_lane_fast.lib: build/cov_lane$(G)/cov_lane_%.lib: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane$(G).sdc \
+build/cov_lane$(LG)/cov_lane.lef build/cov_lane$(LG)/cov_lane_slow.lib &: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane$(LG).sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane$(LG).sdc \
+	  LIB=build/cov_lane$(LG)/cov_lane_slow.lib LEF=build/cov_lane$(LG)/cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
+build/cov_lane$(LG)/cov_lane_typical.lib build/cov_lane$(LG)/cov_lane_fast.lib: build/cov_lane$(LG)/cov_lane_%.lib: $(cov_lane_RESULTS)/6_final.odb constraints/cov_lane$(LG).sdc flow/common/write_views.tcl
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SPEF=$(cov_lane_RESULTS)/6_final.spef SDC=constraints/cov_lane$(LG).sdc \
 	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
 # Trial views of the placed lane
-build/cov_lane$(G)/placed_views/cov_lane.lef build/cov_lane$(G)/placed_views/cov_lane_slow.lib &: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
+build/cov_lane$(LG)/placed_views/cov_lane.lef build/cov_lane$(LG)/placed_views/cov_lane_slow.lib &: $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane$(LG).sdc flow/common/write_views.tcl
 	mkdir -p $(dir $@)
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SDC=constraints/cov_lane$(G).sdc \
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=slow DATABASE=$< SDC=constraints/cov_lane$(LG).sdc \
 	  LIB=$(dir $@)cov_lane_slow.lib LEF=$(dir $@)cov_lane.lef $(call pnr_script,flow/common/write_views.tcl)
-build/cov_lane$(G)/placed_views/cov_lane_typical.lib build/cov_lane$(G)/placed_views/cov_lane_fast.lib: build/cov_lane$(G)/placed_views/cov_lane_%.lib: \
-    $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane$(G).sdc flow/common/write_views.tcl
+build/cov_lane$(LG)/placed_views/cov_lane_typical.lib build/cov_lane$(LG)/placed_views/cov_lane_fast.lib: build/cov_lane$(LG)/placed_views/cov_lane_%.lib: \
+    $(cov_lane_RESULTS)/3_place.odb constraints/cov_lane$(LG).sdc flow/common/write_views.tcl
 	mkdir -p $(dir $@)
-	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SDC=constraints/cov_lane$(G).sdc LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
+	LANE_VIEWS=1 BLOCK=cov_lane CORNER_NAME=$* DATABASE=$< SDC=constraints/cov_lane$(LG).sdc LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
 # The floorplan check must fail on a pin moved to the wrong edge, and on a
 # lane without half of its spare groups
-check-cases: build/cov_lane$(G)/3_place.def
+check-cases: build/cov_lane$(LG)/3_place.def
 	! CASE=tests/cases/floorplan_check/lane_pin_north.tcl DEF=$< STAGE=place LEVEL=cov_lane \
 	  $(call pnr_script,scripts/floorplan_check.tcl)
 	! CASE=tests/cases/floorplan_check/spares_removed.tcl DEF=$< STAGE=place LEVEL=cov_lane \
-	  $(call pnr_script,scripts/floorplan_check.tcl) > build/cov_lane$(G)/spares_removed.log
-	grep "FAIL: spares .* (target 1.0 to 2.0%)" build/cov_lane$(G)/spares_removed.log
-	grep "FAIL: every register within 30.0 um of a spare group" build/cov_lane$(G)/spares_removed.log
+	  $(call pnr_script,scripts/floorplan_check.tcl) > build/cov_lane$(LG)/spares_removed.log
+	grep "FAIL: spares .* (target 1.0 to 2.0%)" build/cov_lane$(LG)/spares_removed.log
+	grep "FAIL: every register within 30.0 um of a spare group" build/cov_lane$(LG)/spares_removed.log
 
 # The grade's top check must fail when the spare flops of the group beside the
 # APB synchronizers are gone
@@ -268,7 +293,7 @@ check-spare-reach-fails: build/cov_engine$(G)/3_place.def
 LANE_SCAN_OUTPUTS = scan_out
 LANE_CONTROL_PORTS = clk rst_n scan_en scan_in* scan_out*
 STAGE_SLACK_LIMITS = 0 $(if $(GRADE),160,178)
-ENGINE_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane$(G)/cov_lane_slow.lib
+ENGINE_EXTRA_LIBS = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane$(LG)/cov_lane_slow.lib
 CHECK_SCRIPTS = scripts/read_design.tcl
 
 # The checks read the placed database, or the routed one with STAGE=final,
@@ -277,45 +302,45 @@ STAGE ?= place
 STAGE_DATABASE = $(if $(filter final,$(STAGE)),6_final,3_place).odb
 STAGE_CHECKS = checks$(if $(filter final,$(STAGE)),/final)
 LANE_DATABASE = $(cov_lane_RESULTS)/$(STAGE_DATABASE)
-LANE_CHECKS = build/cov_lane$(G)/$(STAGE_CHECKS)
-LANE_SIGNOFF = build/signoff/cov_lane$(G)
+LANE_CHECKS = build/cov_lane$(LG)/$(STAGE_CHECKS)
+LANE_SIGNOFF = build/signoff/cov_lane$(LG)
 LANE_SPEF = $(if $(filter final,$(STAGE)),$(LANE_SIGNOFF)/parasitics/SS.spef)
-LANE_EQUIVALENCE = build/cov_lane$(G)/equivalence$(if $(filter final,$(STAGE)),_final)
+LANE_EQUIVALENCE = build/cov_lane$(LG)/equivalence$(if $(filter final,$(STAGE)),_final)
 
 .PHONY: equivalence-cov_lane check-equivalence-fails stage-slack-cov_lane check-stage-slack-fails \
         latency-cov_lane fanout-cov_lane check-flow-check-fails check-lane-rules-fails
 
 # Netlist of the stage, and a copy without the scan outputs, which the RTL ties to 0
-build/cov_lane$(G)/netlist/$(STAGE).v: $(LANE_DATABASE) flow/common/write_netlist.tcl
+build/cov_lane$(LG)/netlist/$(STAGE).v: $(LANE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ $(call pnr_script,flow/common/write_netlist.tcl)
-build/cov_lane$(G)/netlist/$(STAGE)_functional.v: $(LANE_DATABASE) flow/common/write_netlist.tcl
+build/cov_lane$(LG)/netlist/$(STAGE)_functional.v: $(LANE_DATABASE) flow/common/write_netlist.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< NETLIST=$@ REMOVE_PORTS='$(LANE_SCAN_OUTPUTS)*' $(call pnr_script,flow/common/write_netlist.tcl)
 
 # Equivalence of the lane with its RTL, functional mode
 equivalence-cov_lane: $(LANE_EQUIVALENCE)/passed
-$(LANE_EQUIVALENCE)/passed: build/cov_lane$(G)/netlist/$(STAGE)_functional.v build/cov_lane$(G)/netlist/$(STAGE).v \
+$(LANE_EQUIVALENCE)/passed: build/cov_lane$(LG)/netlist/$(STAGE)_functional.v build/cov_lane$(LG)/netlist/$(STAGE).v \
                             $(LANE_RTL) tools/equivalence_job.tcl tools/tools.mk
 	$(call equivalence,cov_lane,$<,$(LANE_EQUIVALENCE),$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS))
 	touch $@
 
 # The same check on a copy with one gate changed must fail as not equal (1)
-check-equivalence-fails: build/cov_lane$(G)/netlist/place_functional.v $(LANE_RTL)
-	tclsh tests/cases/equivalence/swap_gate.tcl $< build/cov_lane$(G)/netlist/swapped_gate.v
-	$(call equivalence,cov_lane,build/cov_lane$(G)/netlist/swapped_gate.v,build/cov_lane$(G)/equivalence_swapped,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS)); \
+check-equivalence-fails: build/cov_lane$(LG)/netlist/place_functional.v $(LANE_RTL)
+	tclsh tests/cases/equivalence/swap_gate.tcl $< build/cov_lane$(LG)/netlist/swapped_gate.v
+	$(call equivalence,cov_lane,build/cov_lane$(LG)/netlist/swapped_gate.v,build/cov_lane$(LG)/equivalence_swapped,$(LANE_RTL),clk,scan_en 0,$(LANE_SCAN_OUTPUTS)); \
 	  test $$? -eq 1
 
 # Constraints, macros and supplies of each placed level in both modes
 define flow_checks
-flow-check-$(1): build/$(1)$(G)/$(STAGE_CHECKS)/flow_func.log build/$(1)$(G)/$(STAGE_CHECKS)/flow_shift.log
-build/$(1)$(G)/$(STAGE_CHECKS)/flow_%.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) constraints/$(1)$(G).sdc scripts/flow_check.tcl $(CHECK_SCRIPTS)
+flow-check-$(1): build/$(1)$(S_$(1))/$(STAGE_CHECKS)/flow_func.log build/$(1)$(S_$(1))/$(STAGE_CHECKS)/flow_shift.log
+build/$(1)$(S_$(1))/$(STAGE_CHECKS)/flow_%.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) $(SDC_$(1)) scripts/flow_check.tcl $(CHECK_SCRIPTS)
 	mkdir -p $$(dir $$@)
-	LEVEL=$(1) MODE=$$* DATABASE=$$< SDC=constraints/$(1)$(G).sdc $$(call pnr_script,scripts/flow_check.tcl) | tee $$@
+	LEVEL=$(1) MODE=$$* DATABASE=$$< SDC=$(SDC_$(1)) $$(call pnr_script,scripts/flow_check.tcl) | tee $$@
 
 # Share of SLVT cells
-slvt-$(1): build/$(1)$(G)/$(STAGE_CHECKS)/slvt_share.log
-build/$(1)$(G)/$(STAGE_CHECKS)/slvt_share.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) scripts/slvt_share.tcl $(CHECK_SCRIPTS)
+slvt-$(1): build/$(1)$(S_$(1))/$(STAGE_CHECKS)/slvt_share.log
+build/$(1)$(S_$(1))/$(STAGE_CHECKS)/slvt_share.log: $$($(1)_RESULTS)/$(STAGE_DATABASE) scripts/slvt_share.tcl $(CHECK_SCRIPTS)
 	mkdir -p $$(dir $$@)
 	DATABASE=$$< $$(call pnr_script,scripts/slvt_share.tcl) | tee $$@
 .PHONY: flow-check-$(1) slvt-$(1)
@@ -326,30 +351,30 @@ build/cov_engine$(G)/checks/%: export EXTRA_LIBS = $(ENGINE_EXTRA_LIBS)
 # The flow check must fail on a name that matches nothing, an open supply pin
 # and overlapping cells
 check-flow-check-fails: $(cov_lane_RESULTS)/3_place.odb
-	mkdir -p build/cov_lane$(G)/checks
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc EXTRA_SDC=tests/cases/flow_check/unmatched_port.sdc \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_unmatched_port.log
-	grep "FAIL: func: every constraint" build/cov_lane$(G)/checks/fails_unmatched_port.log
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc EXTRA_SDC=tests/cases/flow_check/unconstrained_output.sdc \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_unconstrained_output.log
-	grep "FAIL: func: every endpoint" build/cov_lane$(G)/checks/fails_unconstrained_output.log
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc CASE=tests/cases/flow_check/supply_open.tcl \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_supply_open.log
-	grep -A1 "FAIL: .* supply pins" build/cov_lane$(G)/checks/fails_supply_open.log
-	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(G).sdc CASE=tests/cases/flow_check/cell_overlap.tcl \
-	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(G)/checks/fails_cell_overlap.log
-	grep "FAIL: legal placement" build/cov_lane$(G)/checks/fails_cell_overlap.log
+	mkdir -p build/cov_lane$(LG)/checks
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(LG).sdc EXTRA_SDC=tests/cases/flow_check/unmatched_port.sdc \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(LG)/checks/fails_unmatched_port.log
+	grep "FAIL: func: every constraint" build/cov_lane$(LG)/checks/fails_unmatched_port.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(LG).sdc EXTRA_SDC=tests/cases/flow_check/unconstrained_output.sdc \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(LG)/checks/fails_unconstrained_output.log
+	grep "FAIL: func: every endpoint" build/cov_lane$(LG)/checks/fails_unconstrained_output.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(LG).sdc CASE=tests/cases/flow_check/supply_open.tcl \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(LG)/checks/fails_supply_open.log
+	grep -A1 "FAIL: .* supply pins" build/cov_lane$(LG)/checks/fails_supply_open.log
+	! LEVEL=cov_lane MODE=func DATABASE=$< SDC=constraints/cov_lane$(LG).sdc CASE=tests/cases/flow_check/cell_overlap.tcl \
+	  $(call pnr_script,scripts/flow_check.tcl) > build/cov_lane$(LG)/checks/fails_cell_overlap.log
+	grep "FAIL: legal placement" build/cov_lane$(LG)/checks/fails_cell_overlap.log
 
 # Worst setup slack of each lane stage
 stage-slack-cov_lane: $(LANE_CHECKS)/stage_slack.log
-$(LANE_CHECKS)/stage_slack.log: $(LANE_DATABASE) $(LANE_SPEF) constraints/cov_lane$(G).sdc scripts/stage_slack.tcl $(CHECK_SCRIPTS)
+$(LANE_CHECKS)/stage_slack.log: $(LANE_DATABASE) $(LANE_SPEF) constraints/cov_lane$(LG).sdc scripts/stage_slack.tcl $(CHECK_SCRIPTS)
 	mkdir -p $(dir $@)
-	LIMITS='$(STAGE_SLACK_LIMITS)' DATABASE=$< SDC=constraints/cov_lane$(G).sdc $(if $(LANE_SPEF),SPEF=$(LANE_SPEF)) \
+	LIMITS='$(STAGE_SLACK_LIMITS)' DATABASE=$< SDC=constraints/cov_lane$(LG).sdc $(if $(LANE_SPEF),SPEF=$(LANE_SPEF)) \
 	  $(call pnr_script,scripts/stage_slack.tcl) | tee $@
 
 # A band of 0 to 10 ps must leave stages out
 check-stage-slack-fails: $(cov_lane_RESULTS)/3_place.odb
-	! LIMITS='0 10' DATABASE=$< SDC=constraints/cov_lane$(G).sdc $(call pnr_script,scripts/stage_slack.tcl)
+	! LIMITS='0 10' DATABASE=$< SDC=constraints/cov_lane$(LG).sdc $(call pnr_script,scripts/stage_slack.tcl)
 
 # Lane latency and register fanout
 latency-cov_lane: $(LANE_CHECKS)/latency.log
@@ -378,7 +403,7 @@ ICG_MODEL = $(foreach group,SEQ_RVT_TT_220101 AO_RVT_TT_201020 INVBUF_RVT_TT_201
 MACRO_MODELS = $(foreach macro,$(ENGINE_MACROS),macros/$(macro).v)
 
 # Netlists under simulation. The top's takes the lane's for its instances.
-SIM_NETLIST_cov_lane ?= build/cov_lane$(G)/netlist/$(STAGE).v
+SIM_NETLIST_cov_lane ?= build/cov_lane$(LG)/netlist/$(STAGE).v
 SIM_NETLIST_cov_engine ?= build/cov_engine$(G)/simulation/$(STAGE).v
 SIM_BLOCKS_cov_engine = $(SIM_NETLIST_cov_lane)
 SIM_MODELS_cov_lane = $(CELL_MODELS)
@@ -418,29 +443,29 @@ xcheck_files = printf '%s\n' $(2) tb/$(XCHECK_TOP_$(1)).sv > $(basename $(3)).f
 
 define simulation_checks
 .PHONY: scan-sim-$(1) xcheck-$(1)
-scan-sim-$(1): build/$(1)$(G)/scan_sim/passed
-build/$(1)$(G)/scan_sim/passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) scripts/scan_bench.py tools/tools.mk
-	$$(call scan_shift,$(1),$$(SIM_NETLIST_$(1)),build/$(1)$(G)/scan_sim)
+scan-sim-$(1): build/$(1)$(S_$(1))/scan_sim/passed
+build/$(1)$(S_$(1))/scan_sim/passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) scripts/scan_bench.py tools/tools.mk
+	$$(call scan_shift,$(1),$$(SIM_NETLIST_$(1)),build/$(1)$(S_$(1))/scan_sim)
 	touch $$@
 
 # From X in every register, through the reset sequence, on the RTL and the netlist
-xcheck-$(1): build/$(1)$(G)/xcheck/rtl.passed build/$(1)$(G)/xcheck/netlist.passed
-build/$(1)$(G)/xcheck/rtl.passed: $$(SIM_RTL_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
+xcheck-$(1): build/$(1)$(S_$(1))/xcheck/rtl.passed build/$(1)$(S_$(1))/xcheck/netlist.passed
+build/$(1)$(S_$(1))/xcheck/rtl.passed: $$(SIM_RTL_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
 	mkdir -p $$(dir $$@)
-	$$(call xcheck_files,$(1),$$(SIM_RTL_$(1)),build/$(1)$(G)/xcheck/rtl.log)
-	$$(call simulate,build/$(1)$(G)/xcheck/rtl.f,$$(XCHECK_TOP_$(1)),build/$(1)$(G)/xcheck/rtl.log)
+	$$(call xcheck_files,$(1),$$(SIM_RTL_$(1)),build/$(1)$(S_$(1))/xcheck/rtl.log)
+	$$(call simulate,build/$(1)$(S_$(1))/xcheck/rtl.f,$$(XCHECK_TOP_$(1)),build/$(1)$(S_$(1))/xcheck/rtl.log)
 	touch $$@
-build/$(1)$(G)/xcheck/netlist.passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
+build/$(1)$(S_$(1))/xcheck/netlist.passed: $$(SIM_NETLIST_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_MODELS_$(1)) tb/$$(XCHECK_TOP_$(1)).sv tools/tools.mk
 	mkdir -p $$(dir $$@)
-	$$(call xcheck_files,$(1),$$(SIM_MODELS_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_NETLIST_$(1)),build/$(1)$(G)/xcheck/netlist.log)
-	$$(call simulate_netlist,build/$(1)$(G)/xcheck/netlist.f,$$(XCHECK_TOP_$(1)),build/$(1)$(G)/xcheck/netlist.log)
+	$$(call xcheck_files,$(1),$$(SIM_MODELS_$(1)) $$(SIM_BLOCKS_$(1)) $$(SIM_NETLIST_$(1)),build/$(1)$(S_$(1))/xcheck/netlist.log)
+	$$(call simulate_netlist,build/$(1)$(S_$(1))/xcheck/netlist.f,$$(XCHECK_TOP_$(1)),build/$(1)$(S_$(1))/xcheck/netlist.log)
 	touch $$@
 endef
 $(foreach level,cov_lane cov_engine,$(eval $(call simulation_checks,$(level))))
 
 # The scan check must fail on two scan inputs swapped, which the trace finds,
 # and on one flop whose SE is taken from in_valid, which only the shift finds
-SCAN_FAILS = build/cov_lane$(G)/scan_sim_fails
+SCAN_FAILS = build/cov_lane$(LG)/scan_sim_fails
 .PHONY: check-scan-sim-fails check-xcheck-fails
 check-scan-sim-fails: $(SIM_NETLIST_cov_lane) $(SIM_MODELS_cov_lane)
 	mkdir -p $(SCAN_FAILS)
@@ -455,11 +480,11 @@ check-scan-sim-fails: $(SIM_NETLIST_cov_lane) $(SIM_MODELS_cov_lane)
 # control register: s1_valid in the lane, pslverr at the top
 # xcheck_fails LEVEL,FILE,REGISTER
 define xcheck_fails
-	mkdir -p build/$(1)$(G)/xcheck/reset_dropped
-	tclsh tests/cases/xcheck/drop_reset.tcl $(2) build/$(1)$(G)/xcheck/reset_dropped/$(notdir $(2)) $(3)
-	$(call xcheck_files,$(1),$(patsubst $(2),build/$(1)$(G)/xcheck/reset_dropped/$(notdir $(2)),$(SIM_RTL_$(1))),build/$(1)$(G)/xcheck/reset_dropped.log)
-	! ( $(call simulate,build/$(1)$(G)/xcheck/reset_dropped.f,$(XCHECK_TOP_$(1)),build/$(1)$(G)/xcheck/reset_dropped.log) )
-	grep "xcheck: a control output was unknown" build/$(1)$(G)/xcheck/reset_dropped.log
+	mkdir -p build/$(1)$(S_$(1))/xcheck/reset_dropped
+	tclsh tests/cases/xcheck/drop_reset.tcl $(2) build/$(1)$(S_$(1))/xcheck/reset_dropped/$(notdir $(2)) $(3)
+	$(call xcheck_files,$(1),$(patsubst $(2),build/$(1)$(S_$(1))/xcheck/reset_dropped/$(notdir $(2)),$(SIM_RTL_$(1))),build/$(1)$(S_$(1))/xcheck/reset_dropped.log)
+	! ( $(call simulate,build/$(1)$(S_$(1))/xcheck/reset_dropped.f,$(XCHECK_TOP_$(1)),build/$(1)$(S_$(1))/xcheck/reset_dropped.log) )
+	grep "xcheck: a control output was unknown" build/$(1)$(S_$(1))/xcheck/reset_dropped.log
 endef
 check-xcheck-fails: $(SIM_RTL_cov_lane) $(SIM_RTL_cov_engine)
 	$(call xcheck_fails,cov_lane,$(filter %/cov_lane.sv,$(LANE_RTL)),s1_valid)
@@ -471,9 +496,9 @@ include ci.mk
 # Each stage restarts only when its input database, settings or hooks change.
 
 LANE_RESULTS = $(cov_lane_RESULTS)
-LANE_CTS_FLOW = flow/cov_lane$(G)/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl $(cov_lane_TREE_HOOKS)
-LANE_ROUTE_FLOW = flow/cov_lane$(G)/route.mk
-LANE_FINISH_FLOW = flow/cov_lane$(G)/finish.mk $(cov_lane_FINISH_HOOKS)
+LANE_CTS_FLOW = flow/cov_lane$(LG)/cts.mk flow/common/clock_wires.tcl flow/common/post_cts.tcl $(cov_lane_TREE_HOOKS)
+LANE_ROUTE_FLOW = flow/cov_lane$(LG)/route.mk
+LANE_FINISH_FLOW = flow/cov_lane$(LG)/finish.mk $(cov_lane_FINISH_HOOKS)
 LANE_CORNERS = slow fast
 
 # Detailed routing starts only within this much of setup (ps) at global route
@@ -481,61 +506,61 @@ LANE_GRT_LEAST_SETUP = -10
 
 .PHONY: cts-cov_lane grt-cov_lane route-cov_lane final-cov_lane
 cts-cov_lane: $(LANE_RESULTS)/4_cts.odb
-grt-cov_lane: $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane$(G)/timing/grt_$(mode)_$(corner).rpt))
+grt-cov_lane: $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane$(LG)/timing/grt_$(mode)_$(corner).rpt))
 route-cov_lane: $(LANE_RESULTS)/5_route.odb
-final-cov_lane: build/cov_lane$(G)/6_final.def build/cov_lane$(G)/6_final.gds build/cov_lane$(G)/final.png \
-                $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane$(G)/timing/final_$(mode)_$(corner).rpt))
+final-cov_lane: build/cov_lane$(LG)/6_final.def build/cov_lane$(LG)/6_final.gds build/cov_lane$(LG)/final.png \
+                $(foreach mode,func shift,$(foreach corner,$(LANE_CORNERS),build/cov_lane$(LG)/timing/final_$(mode)_$(corner).rpt))
 
-$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb constraints/cov_lane$(G).sdc $(LANE_CTS_FLOW)
-	$(call orfs,cov_lane$(G),do-cts)
+$(LANE_RESULTS)/4_cts.odb: $(LANE_RESULTS)/3_place.odb constraints/cov_lane$(LG).sdc $(LANE_CTS_FLOW)
+	$(call orfs,cov_lane$(LG),do-cts)
 
 $(LANE_RESULTS)/5_1_grt.odb: $(LANE_RESULTS)/4_cts.odb $(LANE_ROUTE_FLOW)
-	$(call orfs,cov_lane$(G),do-5_1_grt)
+	$(call orfs,cov_lane$(LG),do-5_1_grt)
 
-$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb build/cov_lane$(G)/timing/grt_func_slow.rpt
-	$(call orfs,cov_lane$(G),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(LANE_RESULTS)/5_route.odb: $(LANE_RESULTS)/5_1_grt.odb build/cov_lane$(LG)/timing/grt_func_slow.rpt
+	$(call orfs,cov_lane$(LG),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
 $(LANE_RESULTS)/6_final.odb: $(LANE_RESULTS)/5_route.odb $(LANE_FINISH_FLOW)
-	$(call orfs,cov_lane$(G),do-finish)
+	$(call orfs,cov_lane$(LG),do-finish)
 
 $(LANE_RESULTS)/6_final.gds: $(LANE_RESULTS)/6_final.odb
-	$(call orfs,cov_lane$(G),do-gds)
+	$(call orfs,cov_lane$(LG),do-gds)
 
 # The stream and the sign-off read the DEF that the final report wrote
-build/cov_lane$(G)/6_final.def: $(LANE_RESULTS)/6_final.odb
+build/cov_lane$(LG)/6_final.def: $(LANE_RESULTS)/6_final.odb
 	cp $(LANE_RESULTS)/6_final.def $@
-build/cov_lane$(G)/6_final.gds: $(LANE_RESULTS)/6_final.gds
+build/cov_lane$(LG)/6_final.gds: $(LANE_RESULTS)/6_final.gds
 	cp $< $@
 
 # Picture of the routed lane
-build/cov_lane$(G)/final.png: build/cov_lane$(G)/6_final.def flow/common/save_image.tcl
+build/cov_lane$(LG)/final.png: build/cov_lane$(LG)/6_final.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 
 # Timing of each mode and corner at global route and on the final extraction
-build/cov_lane$(G)/timing/grt_%.rpt: $(LANE_RESULTS)/5_1_grt.odb constraints/cov_lane$(G).sdc flow/common/report_corner_timing.tcl
+build/cov_lane$(LG)/timing/grt_%.rpt: $(LANE_RESULTS)/5_1_grt.odb constraints/cov_lane$(LG).sdc flow/common/report_corner_timing.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=global_routing \
-	  SDC=constraints/cov_lane$(G).sdc $(if $(filter func_slow,$*),LEAST_SETUP=$(LANE_GRT_LEAST_SETUP)) \
+	  SDC=constraints/cov_lane$(LG).sdc $(if $(filter func_slow,$*),LEAST_SETUP=$(LANE_GRT_LEAST_SETUP)) \
 	  $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
-build/cov_lane$(G)/timing/final_%.rpt: $(LANE_RESULTS)/6_final.odb constraints/cov_lane$(G).sdc flow/common/report_corner_timing.tcl
+build/cov_lane$(LG)/timing/final_%.rpt: $(LANE_RESULTS)/6_final.odb constraints/cov_lane$(LG).sdc flow/common/report_corner_timing.tcl
 	mkdir -p $(dir $@)
 	DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=$(LANE_RESULTS)/6_final.spef \
-	  SDC=constraints/cov_lane$(G).sdc $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
+	  SDC=constraints/cov_lane$(LG).sdc $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
 
 # Pictures of the placed levels for the run records
-build/cov_lane$(G)/place.png: build/cov_lane$(G)/3_place.def flow/common/save_image.tcl
+build/cov_lane$(LG)/place.png: build/cov_lane$(LG)/3_place.def flow/common/save_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(CURDIR)/$@ openroad -exit -no_splash -threads $(THREADS) flow/common/save_image.tcl
 runs/%_place.png: build/%/place.png
 	convert $< -resize 800x600 -colors 64 $@
 runs/%_final.png: build/%/final.png
 	convert $< -resize 800x600 -colors 64 $@
-pictures: runs/cov_lane$(G)_place.png runs/cov_engine$(G)_place.png runs/cov_lane$(G)_final.png runs/cov_engine$(G)_final.png \
-          runs/cov_lane$(G)_spares.png runs/cov_engine$(G)_spares.png
+pictures: runs/cov_lane$(LG)_place.png runs/cov_engine$(G)_place.png runs/cov_lane$(LG)_final.png runs/cov_engine$(G)_final.png \
+          runs/cov_lane$(LG)_spares.png runs/cov_engine$(G)_spares.png
 .PHONY: pictures
 
 # Routed levels with their spare groups and the REVISION cells highlighted
 CELL_LEFS = $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-build/cov_lane$(G)/spares.png: build/cov_lane$(G)/6_final.def scripts/spare_picture.py
+build/cov_lane$(LG)/spares.png: build/cov_lane$(LG)/6_final.def scripts/spare_picture.py
 	$(PYTHON_EXE) scripts/spare_picture.py $< $@ $(CELL_LEFS)
 build/cov_engine$(G)/spares.png: build/cov_engine$(G)/6_final.def scripts/spare_picture.py $(ENGINE_LEFS)
 	$(PYTHON_EXE) scripts/spare_picture.py $< $@ $(CELL_LEFS) $(ENGINE_LEFS)
@@ -567,7 +592,7 @@ ENGINE_GRT_LEAST_SETUP = -50
 
 # engine_libs CORNER: the macros' Liberty at a corner; the memories have only
 # a typical view
-engine_libs = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane$(G)/cov_lane_$(1).lib
+engine_libs = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) build/cov_lane$(LG)/cov_lane_$(1).lib
 
 .PHONY: cts-cov_engine grt-cov_engine route-cov_engine final-cov_engine
 cts-cov_engine: $(foreach report,$(ENGINE_REPORTS),build/cov_engine$(G)/timing/cts_$(report).rpt)
@@ -576,7 +601,7 @@ route-cov_engine: build/cov_engine$(G)/5_route.def
 final-cov_engine: build/cov_engine$(G)/6_final.def build/cov_engine$(G)/6_final.gds build/cov_engine$(G)/final.png \
                   $(foreach report,$(ENGINE_REPORTS),build/cov_engine$(G)/timing/final_$(report).rpt)
 
-$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb constraints/cov_engine$(G).sdc $(ENGINE_CTS_FLOW)
+$(ENGINE_RESULTS)/4_cts.odb: $(ENGINE_RESULTS)/3_place.odb $(ENGINE_SDC) $(ENGINE_CTS_FLOW)
 	$(call orfs,cov_engine$(G),do-cts)
 
 $(ENGINE_RESULTS)/5_1_grt.odb: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_ROUTE_FLOW)
@@ -590,7 +615,7 @@ $(ENGINE_RESULTS)/5_route.odb: $(ENGINE_RESULTS)/5_1_grt.odb build/cov_engine$(G
 $(ENGINE_RESULTS)/6_final.odb: $(ENGINE_RESULTS)/5_route.odb $(ENGINE_FINISH_FLOW)
 	$(call orfs,cov_engine$(G),do-finish)
 
-$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb build/cov_lane$(G)/6_final.gds
+$(ENGINE_RESULTS)/6_final.gds: $(ENGINE_RESULTS)/6_final.odb build/cov_lane$(LG)/6_final.gds
 	$(call orfs,cov_engine$(G),do-gds)
 
 # The stream and the sign-off read the DEF that the final report wrote
@@ -603,13 +628,13 @@ build/cov_engine$(G)/6_final.gds: $(ENGINE_RESULTS)/6_final.gds
 # final extraction
 engine_report = mkdir -p $(dir $@) && \
   DATABASE=$< MODE=$(word 1,$(subst _, ,$*)) CORNER_NAME=$(word 2,$(subst _, ,$*)) PARASITICS=$(1) \
-  EXTRA_LIBS='$(call engine_libs,$(word 2,$(subst _, ,$*)))' SDC=constraints/cov_engine$(G).sdc \
+  EXTRA_LIBS='$(call engine_libs,$(word 2,$(subst _, ,$*)))' SDC=$(ENGINE_SDC) \
   $(call pnr_script,flow/common/report_corner_timing.tcl) > $@
-build/cov_engine$(G)/timing/cts_%.rpt: $(ENGINE_RESULTS)/4_cts.odb constraints/cov_engine$(G).sdc flow/common/report_corner_timing.tcl
+build/cov_engine$(G)/timing/cts_%.rpt: $(ENGINE_RESULTS)/4_cts.odb $(ENGINE_SDC) flow/common/report_corner_timing.tcl
 	$(call engine_report,placement)
-build/cov_engine$(G)/timing/grt_%.rpt: $(ENGINE_RESULTS)/5_1_grt.odb constraints/cov_engine$(G).sdc flow/common/report_corner_timing.tcl
+build/cov_engine$(G)/timing/grt_%.rpt: $(ENGINE_RESULTS)/5_1_grt.odb $(ENGINE_SDC) flow/common/report_corner_timing.tcl
 	$(call engine_report,global_routing)
-build/cov_engine$(G)/timing/final_%.rpt: $(ENGINE_RESULTS)/6_final.odb constraints/cov_engine$(G).sdc flow/common/report_corner_timing.tcl
+build/cov_engine$(G)/timing/final_%.rpt: $(ENGINE_RESULTS)/6_final.odb $(ENGINE_SDC) flow/common/report_corner_timing.tcl
 	$(call engine_report,$(ENGINE_RESULTS)/6_final.spef)
 
 # Picture of the finished top
@@ -624,41 +649,41 @@ include signoff.mk
 # worst setup paths part, with the derate that their unshared parts cost
 CLOCK_PATH_COUNT = 100
 .PHONY: clock-paths check-clock-paths-fails
-clock-paths: build/cov_lane$(G)/timing/clock_paths.log build/cov_engine$(G)/timing/clock_paths.log
-build/cov_lane$(G)/timing/clock_paths.log: $(LANE_RESULTS)/6_final.odb build/signoff/cov_lane$(G)/report.json \
-                                         constraints/cov_lane$(G).sdc scripts/clock_paths.tcl
+clock-paths: build/cov_lane$(LG)/timing/clock_paths.log build/cov_engine$(G)/timing/clock_paths.log
+build/cov_lane$(LG)/timing/clock_paths.log: $(LANE_RESULTS)/6_final.odb build/signoff/cov_lane$(LG)/report.json \
+                                         constraints/cov_lane$(LG).sdc scripts/clock_paths.tcl
 	mkdir -p $(dir $@)
-	DATABASE=$< SPEF=build/signoff/cov_lane$(G)/parasitics/SS.spef SDC=constraints/cov_lane$(G).sdc \
+	DATABASE=$< SPEF=build/signoff/cov_lane$(LG)/parasitics/SS.spef SDC=constraints/cov_lane$(LG).sdc \
 	  COUNT=$(CLOCK_PATH_COUNT) $(call pnr_script,scripts/clock_paths.tcl) > $@
 	grep "^Insertion" $@
 build/cov_engine$(G)/timing/clock_paths.log: $(ENGINE_RESULTS)/6_final.odb build/signoff/cov_engine$(G)/report.json \
-                                           constraints/cov_engine$(G).sdc scripts/clock_paths.tcl
+                                           $(ENGINE_SDC) scripts/clock_paths.tcl
 	mkdir -p $(dir $@)
-	DATABASE=$< SPEF=build/signoff/cov_engine$(G)/parasitics/SS.spef SDC=constraints/cov_engine$(G).sdc \
+	DATABASE=$< SPEF=build/signoff/cov_engine$(G)/parasitics/SS.spef SDC=$(ENGINE_SDC) \
 	  EXTRA_LIBS='$(call engine_libs,slow)' COUNT=$(CLOCK_PATH_COUNT) $(call pnr_script,scripts/clock_paths.tcl) > $@
 	grep "^Insertion" $@
 
 # The clock path script must fail on the routed lane without its tree, and
 # with every path of the core clock cut
 check-clock-paths-fails: $(LANE_RESULTS)/6_final.odb
-	mkdir -p build/cov_lane$(G)/timing
-	! CASE=tests/cases/clock_paths/tree_removed.tcl DATABASE=$< SDC=constraints/cov_lane$(G).sdc \
-	  $(call pnr_script,scripts/clock_paths.tcl) > build/cov_lane$(G)/timing/clock_paths_no_tree.log
-	grep "clock_paths: .* has no clock tree" build/cov_lane$(G)/timing/clock_paths_no_tree.log
-	! CASE=tests/cases/clock_paths/paths_cut.tcl DATABASE=$< SDC=constraints/cov_lane$(G).sdc \
-	  $(call pnr_script,scripts/clock_paths.tcl) > build/cov_lane$(G)/timing/clock_paths_cut.log
-	grep "clock_paths: no constrained setup path" build/cov_lane$(G)/timing/clock_paths_cut.log
+	mkdir -p build/cov_lane$(LG)/timing
+	! CASE=tests/cases/clock_paths/tree_removed.tcl DATABASE=$< SDC=constraints/cov_lane$(LG).sdc \
+	  $(call pnr_script,scripts/clock_paths.tcl) > build/cov_lane$(LG)/timing/clock_paths_no_tree.log
+	grep "clock_paths: .* has no clock tree" build/cov_lane$(LG)/timing/clock_paths_no_tree.log
+	! CASE=tests/cases/clock_paths/paths_cut.tcl DATABASE=$< SDC=constraints/cov_lane$(LG).sdc \
+	  $(call pnr_script,scripts/clock_paths.tcl) > build/cov_lane$(LG)/timing/clock_paths_cut.log
+	grep "clock_paths: no constrained setup path" build/cov_lane$(LG)/timing/clock_paths_cut.log
 
 # Flat timing of the routed top with the routed lanes, each mode at the slow
 # and fast corners, with the lanes' own parasitics at each instance
 flat_timing = TOP=cov_engine NETLISTS='$(LANE_RESULTS)/6_final.v $(ENGINE_RESULTS)/6_final.v' \
   SPEF=$(ENGINE_RESULTS)/6_final.spef BLOCK_SPEFS='cov_lane $(LANE_RESULTS)/6_final.spef' \
-  EXTRA_LIBS='$(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)' SDC=constraints/cov_engine$(G).sdc \
+  EXTRA_LIBS='$(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)' SDC=$(ENGINE_SDC) \
   $(call pnr_script,scripts/flat_timing.tcl)
 
 .PHONY: flat-timing check-flat-timing-fails
 flat-timing: build/cov_engine$(G)/timing/flat_func.log build/cov_engine$(G)/timing/flat_shift.log
-build/cov_engine$(G)/timing/flat_%.log: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb constraints/cov_engine$(G).sdc \
+build/cov_engine$(G)/timing/flat_%.log: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.odb $(ENGINE_SDC) \
                                     scripts/flat_timing.tcl
 	mkdir -p $(dir $@)
 	MODE=$* $(flat_timing) > $@
@@ -669,16 +694,21 @@ check-flat-timing-fails: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.o
 	mkdir -p build/cov_engine$(G)/timing
 	! MODE=func EXTRA_SDC=tests/cases/flat_timing/short_period.sdc $(flat_timing) > build/cov_engine$(G)/timing/flat_short_period.log
 	grep "flat_timing: mode func fails setup" build/cov_engine$(G)/timing/flat_short_period.log
+include tall.mk
 include handoff.mk
 include eco.mk
 include power.mk
 include records.mk
 
 # Targets named after a level of the 1.25 GHz grade, such as
-# place-cov_lane_1250, are the level's targets made with GRADE=1250
-ifeq ($(GRADE),)
+# place-cov_lane_1250, are the level's targets made with GRADE=1250, and
+# those named after the tall outline's top, such as place-cov_engine_tall,
+# the top's targets made with OUTLINE=tall
+ifeq ($(GRADE)$(OUTLINE),)
 %-cov_lane_1250:
 	$(MAKE) --no-print-directory GRADE=1250 $*-cov_lane
 %-cov_engine_1250:
 	$(MAKE) --no-print-directory GRADE=1250 $*-cov_engine
+%-cov_engine_tall:
+	$(MAKE) --no-print-directory OUTLINE=tall $*-cov_engine
 endif

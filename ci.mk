@@ -4,9 +4,15 @@
 CI_OUT = build/ci$(G)
 CI_CASES = workload random review limits short window_checks bin_sets lane README.rst
 
-.PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own
+# The tall outline's checks run beside the grade's, each on eight threads, on
+# folders of their own; their log follows the grade's.
+.PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own ci-tall
 ci: ci-model ci-release check-release-inputs check-release-inputs-fails check-product-bit-fails check-mutant-proofs
-	$(MAKE) --no-print-directory GRADE=1250 ci-grade
+	mkdir -p build
+	{ $(MAKE) --no-print-directory OUTLINE=tall ci-tall > build/ci_tall.log 2>&1; } & tall=$$!; \
+	  $(MAKE) --no-print-directory GRADE=1250 ci-grade; grade=$$?; \
+	  wait $$tall; tall=$$?; cat build/ci_tall.log; \
+	  echo "ci: grade checks exit $$grade, tall outline checks exit $$tall"; test $$grade -eq 0 -a $$tall -eq 0
 	@echo "ci: every landing check passed"
 
 ci-release:
@@ -24,15 +30,15 @@ ci-model:
 
 # Benches on the RTL at both levels, with coverage and mutants
 ci-bench:
-	signoff run signoff/cov_lane$(G).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cov_lane
+	signoff run signoff/cov_lane$(LG).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cov_lane
 	signoff run signoff/cov_engine$(G).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/bench_cov_engine
 
 # The lane through placement, its flow checks and its equivalence with the RTL
 ci-flow: place-cov_lane flow-check-cov_lane equivalence-cov_lane
 
 # Constraints and taps of both levels against the locked limits
-ci-early: build/cov_lane$(G)/3_place.def build/cov_engine$(G)/synth/cov_engine.v $(LANE_VIEWS)
-	signoff run signoff/cov_lane$(G).toml --early build/cov_lane$(G)/3_place.def -j $(THREADS) --out $(CI_OUT)/early_cov_lane
+ci-early: build/cov_lane$(LG)/3_place.def build/cov_engine$(G)/synth/cov_engine.v $(LANE_VIEWS)
+	signoff run signoff/cov_lane$(LG).toml --early build/cov_lane$(LG)/3_place.def -j $(THREADS) --out $(CI_OUT)/early_cov_lane
 	signoff run signoff/cov_engine$(G).toml --early build/cov_engine$(G)/synth/cov_engine.v -j $(THREADS) --out $(CI_OUT)/early_cov_engine
 
 # The project's own checks, each also seen to fail on its bad input. The
@@ -149,7 +155,7 @@ check-balanced-window-fails: $(WINDOW)/rtl.f
 
 # The same run on the synthesized top and lane, on the kit's cell models. The
 # netlists keep the lane and bank instances, so the checks bind as in the RTL.
-WINDOW_NETLISTS = build/cov_lane$(G)/synth/cov_lane.v build/cov_engine$(G)/synth/cov_engine.v
+WINDOW_NETLISTS = build/cov_lane$(LG)/synth/cov_lane.v build/cov_engine$(G)/synth/cov_engine.v
 balanced-window-netlist: $(CELL_MODELS) $(MACRO_MODELS) $(WINDOW_NETLISTS) tb/cov_engine_tb.sv tb/balanced_window_checks.sv
 	mkdir -p $(WINDOW)
 	printf '%s\n' $^ +test=workload +case=workload > $(WINDOW)/netlist.f
@@ -169,3 +175,15 @@ check-grade-files-fails:
 	! $(call grade_files,tests/cases/grade_files/cov_engine_1250.json) > $(CI_OUT)/grade_files_merge.log
 	grep "^grade_files: tests/cases/grade_files/cov_engine_1250.json reads rtl/cov_merge.sv, while rtl_1250/cov_merge.sv is the grade's" \
 	  $(CI_OUT)/grade_files_merge.log
+
+# The tall outline: the bench through sign-off, the derivative through
+# placement with its floorplan and scan targets, and its early sign-off on
+# the placed layout; its netlist against the release top's and its lane views
+# against the release lane's, each check also on its bad inputs
+ci-tall:
+	signoff run signoff/cov_engine_tall.toml --only lock,design,bench -j $(THREADS) --out $(CI_OUT)/bench_cov_engine_tall
+	$(MAKE) --no-print-directory place-cov_engine
+	$(MAKE) --no-print-directory check-tall-pin-order check-tall-floorplan-fails check-tall-netlist check-tall-netlist-fails \
+	  check-tall-lane-views check-tall-lane-views-fails
+	signoff run signoff/cov_engine_tall.toml --early build/cov_engine_tall/3_place.def -j $(THREADS) \
+	  --out $(CI_OUT)/early_cov_engine_tall

@@ -2,7 +2,9 @@
 #
 # Both levels' GDS, abstract, Liberty of each corner, netlist, parasitics and
 # constraints of each mode, and the pin-order file, gathered in build/handoff,
-# and those of the 1.25 GHz grade in build/handoff_1250 under the same names.
+# those of the tall outline in build/handoff_tall and those of the 1.25 GHz
+# grade in build/handoff_1250 under the same names. The tall outline hands
+# off the lane's abstract that allows the mirrored orientation.
 # Each Liberty view is written in a session of its own, from constraints
 # without the clocks' driving cell. The constraints of each mode keep it, as
 # sign-off does. make handoff-readback times each level again from these
@@ -21,24 +23,25 @@ HANDOFF_FILES = \
   $(HANDOFF)/cov_engine.pins
 
 # Sign-off run of each level, whose extraction is handed off
-HANDOFF_SIGNOFF_cov_lane = build/signoff/cov_lane$(G)
+HANDOFF_SIGNOFF_cov_lane = build/signoff/cov_lane$(LG)
 HANDOFF_SIGNOFF_cov_engine = build/signoff/cov_engine$(G)
 
 .PHONY: handoff handoff-readback check-handoff-fails
 handoff: $(HANDOFF_FILES)
 	@echo "handoff: $(words $(HANDOFF_FILES)) views in $(HANDOFF)"
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(OUTLINE),)
+	$(MAKE) --no-print-directory OUTLINE=tall handoff
 	$(MAKE) --no-print-directory GRADE=1250 handoff
 endif
 
 # The lane's views are the ones that the top was built with
-$(HANDOFF)/cov_lane.lef: build/cov_lane$(G)/cov_lane.lef
+$(HANDOFF)/cov_lane.lef: $(if $(OUTLINE),$(TALL_LANE_ABSTRACT),build/cov_lane$(LG)/cov_lane.lef)
 	mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF)/cov_lane_%.lib: build/cov_lane$(G)/cov_lane_%.lib
+$(HANDOFF)/cov_lane_%.lib: build/cov_lane$(LG)/cov_lane_%.lib
 	mkdir -p $(dir $@)
 	cp $< $@
-$(HANDOFF)/cov_lane.gds: build/cov_lane$(G)/6_final.gds
+$(HANDOFF)/cov_lane.gds: build/cov_lane$(LG)/6_final.gds
 	mkdir -p $(dir $@)
 	cp $< $@
 
@@ -56,15 +59,15 @@ $(HANDOFF)/cov_lane_%.spef: $(HANDOFF_SIGNOFF_cov_lane)/report.json
 $(HANDOFF)/cov_engine_%.spef: $(HANDOFF_SIGNOFF_cov_engine)/report.json
 	mkdir -p $(dir $@)
 	cp $(HANDOFF_SIGNOFF_cov_engine)/parasitics/$(call corner_speed,$*).spef $@
-$(HANDOFF)/cov_engine.lef $(HANDOFF)/cov_engine_slow.lib &: $(ENGINE_FINAL)/6_final.odb constraints/cov_engine$(G).sdc flow/common/write_views.tcl
+$(HANDOFF)/cov_engine.lef $(HANDOFF)/cov_engine_slow.lib &: $(ENGINE_FINAL)/6_final.odb $(ENGINE_SDC) flow/common/write_views.tcl
 	mkdir -p $(dir $@)
 	ENGINE_VIEWS=1 BLOCK=cov_engine CORNER_NAME=slow DATABASE=$< SPEF=$(ENGINE_FINAL)/6_final.spef \
-	  EXTRA_LIBS='$(call engine_libs,slow)' SDC=constraints/cov_engine$(G).sdc \
+	  EXTRA_LIBS='$(call engine_libs,slow)' SDC=$(ENGINE_SDC) \
 	  LIB=$(HANDOFF)/cov_engine_slow.lib LEF=$(HANDOFF)/cov_engine.lef $(call pnr_script,flow/common/write_views.tcl)
-$(HANDOFF)/cov_engine_typical.lib $(HANDOFF)/cov_engine_fast.lib: $(HANDOFF)/cov_engine_%.lib: $(ENGINE_FINAL)/6_final.odb constraints/cov_engine$(G).sdc flow/common/write_views.tcl
+$(HANDOFF)/cov_engine_typical.lib $(HANDOFF)/cov_engine_fast.lib: $(HANDOFF)/cov_engine_%.lib: $(ENGINE_FINAL)/6_final.odb $(ENGINE_SDC) flow/common/write_views.tcl
 	mkdir -p $(dir $@)
 	ENGINE_VIEWS=1 BLOCK=cov_engine CORNER_NAME=$* DATABASE=$< SPEF=$(ENGINE_FINAL)/6_final.spef \
-	  EXTRA_LIBS='$(call engine_libs,$*)' SDC=constraints/cov_engine$(G).sdc \
+	  EXTRA_LIBS='$(call engine_libs,$*)' SDC=$(ENGINE_SDC) \
 	  LIB=$@ $(call pnr_script,flow/common/write_views.tcl)
 
 # Netlists of the final databases, without the physical cells
@@ -81,13 +84,13 @@ $(HANDOFF)/cov_engine.v: $(ENGINE_FINAL)/6_final.odb flow/common/write_netlist.t
 # cell, so they are cleared.
 # write_mode_sdc LEVEL,SPEF,MACRO_LIBS
 write_mode_sdc = mkdir -p $(dir $@) $(HANDOFF)/logs && \
-  env -u LANE_VIEWS -u ENGINE_VIEWS MODE=$* CORNER_NAME=slow DATABASE=$< SPEF=$(2) EXTRA_LIBS='$(3)' SDC=constraints/$(1)$(G).sdc \
+  env -u LANE_VIEWS -u ENGINE_VIEWS MODE=$* CORNER_NAME=slow DATABASE=$< SPEF=$(2) EXTRA_LIBS='$(3)' SDC=$(SDC_$(1)) \
   OUT=$@ $(call pnr_script,flow/common/write_mode_sdc.tcl) | tee $(HANDOFF)/logs/$(notdir $@).log | grep "^write_mode_sdc: "
 $(HANDOFF)/cov_lane_func.sdc $(HANDOFF)/cov_lane_shift.sdc: $(HANDOFF)/cov_lane_%.sdc: $(LANE_FINAL)/6_final.odb \
-    $(HANDOFF)/cov_lane_slow.spef constraints/cov_lane$(G).sdc flow/common/write_mode_sdc.tcl
+    $(HANDOFF)/cov_lane_slow.spef constraints/cov_lane$(LG).sdc flow/common/write_mode_sdc.tcl
 	$(call write_mode_sdc,cov_lane,$(HANDOFF)/cov_lane_slow.spef,)
 $(HANDOFF)/cov_engine_func.sdc $(HANDOFF)/cov_engine_shift.sdc: $(HANDOFF)/cov_engine_%.sdc: $(ENGINE_FINAL)/6_final.odb \
-    $(HANDOFF)/cov_engine_slow.spef constraints/cov_engine$(G).sdc build/cov_lane$(G)/cov_lane_slow.lib flow/common/write_mode_sdc.tcl
+    $(HANDOFF)/cov_engine_slow.spef $(ENGINE_SDC) build/cov_lane$(LG)/cov_lane_slow.lib flow/common/write_mode_sdc.tcl
 	$(call write_mode_sdc,cov_engine,$(HANDOFF)/cov_engine_slow.spef,$(call engine_libs,slow))
 
 # Checks on bad inputs
@@ -98,12 +101,12 @@ $(HANDOFF)/cov_engine_func.sdc $(HANDOFF)/cov_engine_shift.sdc: $(HANDOFF)/cov_e
 HANDOFF_CHECKS = $(HANDOFF)/checks
 check-handoff-fails: $(LANE_FINAL)/6_final.odb $(HANDOFF)/cov_lane.v $(HANDOFF)/cov_lane_slow.spef
 	mkdir -p $(HANDOFF_CHECKS)/no_signoff
-	! CHECK_ONLY=constraints/cov_lane$(G).sdc $(call pnr_script,flow/common/write_mode_sdc.tcl) > $(HANDOFF_CHECKS)/committed.log
+	! CHECK_ONLY=constraints/cov_lane$(LG).sdc $(call pnr_script,flow/common/write_mode_sdc.tcl) > $(HANDOFF_CHECKS)/committed.log
 	grep "write_mode_sdc: .* sources a script" $(HANDOFF_CHECKS)/committed.log
 	grep "write_mode_sdc: .* contains SIGNOFF_MODE" $(HANDOFF_CHECKS)/committed.log
 	! CHECK_ONLY=/dev/null $(call pnr_script,flow/common/write_mode_sdc.tcl) > $(HANDOFF_CHECKS)/empty.log
 	grep "write_mode_sdc: .* has no create_clock" $(HANDOFF_CHECKS)/empty.log
-	! LANE_VIEWS=1 MODE=func CORNER_NAME=slow DATABASE=$< SPEF=$(HANDOFF)/cov_lane_slow.spef SDC=constraints/cov_lane$(G).sdc \
+	! LANE_VIEWS=1 MODE=func CORNER_NAME=slow DATABASE=$< SPEF=$(HANDOFF)/cov_lane_slow.spef SDC=constraints/cov_lane$(LG).sdc \
 	  OUT=$(HANDOFF_CHECKS)/views.sdc $(call pnr_script,flow/common/write_mode_sdc.tcl) > $(HANDOFF_CHECKS)/views.log
 	grep "write_mode_sdc: .* has no driving cell on clock port clk" $(HANDOFF_CHECKS)/views.log
 	! LEVEL=cov_lane MODE=func CORNER_NAME=slow SIGNOFF=$(HANDOFF_CHECKS)/no_signoff \
@@ -114,7 +117,7 @@ check-handoff-fails: $(LANE_FINAL)/6_final.odb $(HANDOFF)/cov_lane.v $(HANDOFF)/
 	grep "read_back_sdc: .* no constrained path" $(HANDOFF_CHECKS)/no_clock.log
 
 # Pin order
-$(HANDOFF)/cov_engine.pins: constraints/cov_engine.pins
+$(HANDOFF)/cov_engine.pins: $(ENGINE_PINS)
 	mkdir -p $(dir $@)
 	cp $< $@
 

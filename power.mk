@@ -5,7 +5,7 @@
 POWER_SIGNOFF = build/signoff
 POWER_TABLES = build/power_tables$(G)
 POWER_TABLE_CHECKS = $(POWER_TABLES)/checks
-POWER_TABLE_LEVELS = cov_lane$(G) cov_engine$(G)
+POWER_TABLE_LEVELS = cov_lane$(LG) cov_engine$(G)
 POWER_TABLE_INPUTS = scripts/power_tables.py scripts/power_tables_reference.toml \
   $(foreach level,$(POWER_TABLE_LEVELS),$(POWER_SIGNOFF)/$(level)/report.json signoff/$(level).toml \
     signoff/$(level).limits.toml signoff/common/$(level).toml designs/$(level).json)
@@ -38,8 +38,8 @@ power_tables_case = python3 tests/cases/power_tables/bad_input.py $(1) $(POWER_S
 check-power-tables-fails: scripts/power_tables.py scripts/power_tables_reference.toml tests/cases/power_tables/bad_input.py
 	rm -rf $(POWER_TABLE_CHECKS) && mkdir -p $(POWER_TABLE_CHECKS)
 	$(call power_tables_case,power_table,cov_engine$(G),not comparable with release 1.2: \[power\] macro_mw.fakeregfile_128x64 of signoff/cov_engine$(G).toml and its includes is 2.0.*)
-	$(call power_tables_case,plusargs,cov_lane$(G),not comparable with release 1.2: the workload runs '+case=sustained +seed=2' in cov_lane$(G).json.*)
-	$(call power_tables_case,window,cov_lane$(G),not comparable with release 1.2: the window is 316.0 ns.*)
+	$(call power_tables_case,plusargs,cov_lane$(LG),not comparable with release 1.2: the workload runs '+case=sustained +seed=2' in cov_lane$(LG).json.*)
+	$(call power_tables_case,window,cov_lane$(LG),not comparable with release 1.2: the window is 316.0 ns.*)
 	$(call power_tables_case,sums,cov_engine$(G),the report's parts don't add up: own cells + lanes + memories [0-9.]* against power_mw [0-9.]*)
 	@echo "check-power-tables-fails: each bad input failed for its own reason"
 endif

@@ -14,7 +14,7 @@ records-always:
 
 worst-paths: $(foreach level,$(WORST_PATHS_LEVELS),$(WORST_PATHS)/$(level).txt)
 	@test -n "$(WORST_PATHS_LEVELS)" || \
-	  { echo "worst-paths: no sign-off folder of cov_lane$(G) or cov_engine$(G) in $(WORST_PATHS_SIGNOFF)"; exit 1; }
+	  { echo "worst-paths: no sign-off folder of cov_lane$(LG) or cov_engine$(G) in $(WORST_PATHS_SIGNOFF)"; exit 1; }
 
 $(WORST_PATHS)/%.txt: scripts/worst_paths.py records-always
 	mkdir -p $(dir $@)
@@ -26,7 +26,7 @@ $(WORST_PATHS)/%.txt: scripts/worst_paths.py records-always
 # without a mode or without one report, and on a report with a line broken in
 # two. Each bad folder links to the lane's own files but for the change.
 WORST_PATHS_CHECKS = $(WORST_PATHS)/checks$(G)
-WORST_PATHS_LANE = $(abspath $(WORST_PATHS_SIGNOFF)/cov_lane$(G))
+WORST_PATHS_LANE = $(abspath $(WORST_PATHS_SIGNOFF)/cov_lane$(LG))
 worst_paths_copy = mkdir -p $(WORST_PATHS_CHECKS)/$(1) && ln -s $(WORST_PATHS_LANE)/report.json $(WORST_PATHS_CHECKS)/$(1)/ && \
   cp -rs $(WORST_PATHS_LANE)/timing $(WORST_PATHS_CHECKS)/$(1)/timing
 worst_paths_fails = ! python3 scripts/worst_paths.py $(WORST_PATHS_CHECKS)/$(1) > $(WORST_PATHS_CHECKS)/$(1).log && \
@@ -36,10 +36,10 @@ check-worst-paths-fails:
 	rm -rf $(WORST_PATHS_CHECKS)
 	$(call worst_paths_copy,no_corner)
 	rm -r $(WORST_PATHS_CHECKS)/no_corner/timing/shift/FF
-	$(call worst_paths_fails,no_corner,^worst_paths: cov_lane$(G): corner FF of mode shift has no folder)
+	$(call worst_paths_fails,no_corner,^worst_paths: cov_lane$(LG): corner FF of mode shift has no folder)
 	$(call worst_paths_copy,no_mode)
 	rm -r $(WORST_PATHS_CHECKS)/no_mode/timing/shift
-	$(call worst_paths_fails,no_mode,^worst_paths: cov_lane$(G): mode shift has no folder)
+	$(call worst_paths_fails,no_mode,^worst_paths: cov_lane$(LG): mode shift has no folder)
 	$(call worst_paths_copy,no_report)
 	rm $(WORST_PATHS_CHECKS)/no_report/timing/func/TT/hold.rpt
 	$(call worst_paths_fails,no_report,^worst_paths: .*/timing/func/TT/hold.rpt: missing)
@@ -55,15 +55,15 @@ check-worst-paths-fails:
 SCAN_ENABLE_BUILD ?= build
 SCAN_ENABLE = build/scan_enable_paths
 SCAN_ENABLE_LIBS_cov_engine = $(foreach macro,$(ENGINE_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib) \
-                              $(SCAN_ENABLE_BUILD)/cov_lane$(G)/cov_lane_slow.lib
+                              $(SCAN_ENABLE_BUILD)/cov_lane$(LG)/cov_lane_slow.lib
 
 # scan_enable_paths LEVEL,MODE
-scan_enable_paths = MODE=$(2) LEVEL=$(1)$(G) DATABASE=$(SCAN_ENABLE_BUILD)/$(1)$(G)/results/asap7/$(1)$(G)/base/6_final.odb \
-  SPEF=$(SCAN_ENABLE_BUILD)/signoff/$(1)$(G)/parasitics/SS.spef SDC=constraints/$(1)$(G).sdc \
+scan_enable_paths = MODE=$(2) LEVEL=$(1)$(S_$(1)) DATABASE=$(SCAN_ENABLE_BUILD)/$(1)$(S_$(1))/results/asap7/$(1)$(S_$(1))/base/6_final.odb \
+  SPEF=$(SCAN_ENABLE_BUILD)/signoff/$(1)$(S_$(1))/parasitics/SS.spef SDC=$(SDC_$(1)) \
   $(if $(SCAN_ENABLE_LIBS_$(1)),EXTRA_LIBS='$(SCAN_ENABLE_LIBS_$(1))') $(call pnr_script,scripts/scan_enable_paths.tcl)
 
 .PHONY: scan-enable-paths check-scan-enable-paths-fails
-scan-enable-paths: $(SCAN_ENABLE)/cov_lane$(G).log $(SCAN_ENABLE)/cov_engine$(G).log
+scan-enable-paths: $(SCAN_ENABLE)/cov_lane$(LG).log $(SCAN_ENABLE)/cov_engine$(G).log
 
 $(SCAN_ENABLE)/%$(G).log: scripts/scan_enable_paths.tcl constraints/%$(G).sdc records-always
 	mkdir -p $(dir $@)
@@ -75,9 +75,9 @@ $(SCAN_ENABLE)/%$(G).log: scripts/scan_enable_paths.tcl constraints/%$(G).sdc re
 check-scan-enable-paths-fails:
 	mkdir -p $(SCAN_ENABLE)
 	! CASE=tests/cases/scan_enable_paths/scan_en_unconstrained.tcl $(call scan_enable_paths,cov_lane,func) \
-	  > $(SCAN_ENABLE)/cov_lane$(G)_unconstrained.log
-	grep "^scan_enable_paths: cov_lane$(G) func: scan_en has no timing" $(SCAN_ENABLE)/cov_lane$(G)_unconstrained.log
+	  > $(SCAN_ENABLE)/cov_lane$(LG)_unconstrained.log
+	grep "^scan_enable_paths: cov_lane$(LG) func: scan_en has no timing" $(SCAN_ENABLE)/cov_lane$(LG)_unconstrained.log
 	! CASE=tests/cases/scan_enable_paths/gates_disconnected.tcl $(call scan_enable_paths,cov_lane,shift) \
-	  > $(SCAN_ENABLE)/cov_lane$(G)_gates_disconnected.log
-	grep "^scan_enable_paths: cov_lane$(G) shift: [0-9]* SE pins of ICG cells on no net" \
-	  $(SCAN_ENABLE)/cov_lane$(G)_gates_disconnected.log
+	  > $(SCAN_ENABLE)/cov_lane$(LG)_gates_disconnected.log
+	grep "^scan_enable_paths: cov_lane$(LG) shift: [0-9]* SE pins of ICG cells on no net" \
+	  $(SCAN_ENABLE)/cov_lane$(LG)_gates_disconnected.log

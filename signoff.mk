@@ -14,22 +14,32 @@ SIGNOFF_FLAGS =
 
 signoff: signoff-cov_lane signoff-cov_engine flat-timing corner-power $(if $(GRADE),grade-targets check-grade-targets-fails)
 	@echo "signoff: both levels and flat timing done"
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(OUTLINE),)
+	$(MAKE) --no-print-directory OUTLINE=tall signoff
 	$(MAKE) --no-print-directory GRADE=1250 signoff
 endif
 
 # The release bars on a build that make signoff has judged
 .PHONY: release
 release:
-	signoff run signoff/cov_lane$(G).toml --release -j $(THREADS) --out build/release/cov_lane$(G)
+	$(if $(OUTLINE),,signoff run signoff/cov_lane$(LG).toml --release -j $(THREADS) --out build/release/cov_lane$(LG))
 	signoff run signoff/cov_engine$(G).toml --release -j $(THREADS) --out build/release/cov_engine$(G)
-ifeq ($(GRADE),)
+ifeq ($(GRADE)$(OUTLINE),)
+	$(MAKE) --no-print-directory OUTLINE=tall release
 	$(MAKE) --no-print-directory GRADE=1250 release
 endif
 
+# The tall outline's lane is the release's, which its own build signs off. It
+# is signed off here only where that run is missing or older than its stream.
+ifeq ($(OUTLINE),)
 signoff-cov_lane: final-cov_lane
-	signoff run signoff/cov_lane$(G).toml -j $(THREADS) $(SIGNOFF_FLAGS)
+	signoff run signoff/cov_lane$(LG).toml -j $(THREADS) $(SIGNOFF_FLAGS)
 	$(MAKE) --no-print-directory STAGE=final own-cov_lane
+else
+signoff-cov_lane: final-cov_lane
+	test build/signoff/cov_lane/report.json -nt build/cov_lane/6_final.gds || \
+	  { signoff run signoff/cov_lane.toml -j $(THREADS) $(SIGNOFF_FLAGS) && $(MAKE) --no-print-directory STAGE=final own-cov_lane; }
+endif
 
 # Routed-lane figures: stage balance, latency, fanout, SLVT, equivalence,
 # constraints, scan shift and four-state reset
@@ -45,11 +55,11 @@ signoff-cov_engine: signoff-cov_lane final-cov_engine
 # with the product-bit check of the 1.125 GHz RTL; for the grade the bin sets
 # case, the power tables, scan_en at the SE pins and the worst paths
 own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck-cov_engine balanced-window-netlist \
-                check-mutant-proofs \
+                $(if $(OUTLINE),,check-mutant-proofs) \
                 $(if $(GRADE),check-spare-reach-fails clock-paths check-clock-paths-fails bin-sets check-bin-sets-fails \
                   power-tables check-power-tables-fails scan-enable-paths check-scan-enable-paths-fails \
                   worst-paths check-worst-paths-fails, \
-                  check-product-bit-fails)
+                  $(if $(OUTLINE),tall-own,check-product-bit-fails))
 
 # Power of each level at the slow, typical and fast corners, from sign-off's
 # activity and extraction of that level. The top adds each lane's own power at
@@ -57,7 +67,7 @@ own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck
 # a typical view only, so their part is an estimate at every corner.
 CORNER_POWER = build/corner_power$(G)
 POWER_CORNERS = slow typical fast
-POWER_SIGNOFF_cov_lane = build/signoff/cov_lane$(G)
+POWER_SIGNOFF_cov_lane = build/signoff/cov_lane$(LG)
 POWER_SIGNOFF_cov_engine = build/signoff/cov_engine$(G)
 POWER_NETLIST_cov_lane = $(cov_lane_RESULTS)/6_final.v
 POWER_NETLIST_cov_engine = $(cov_engine_RESULTS)/6_final.v
@@ -74,13 +84,13 @@ $(CORNER_POWER)/corner_power.txt: $(POWER_LOGS)
 
 # corner_power LEVEL,EXTRA_LIBS,LIMITS,BLOCKS
 corner_power = mkdir -p $(dir $@) && \
-  LEVEL=$(1) CORNER_NAME=$* NETLIST=$(POWER_NETLIST_$(1)) SIGNOFF=$(POWER_SIGNOFF_$(1)) SDC=constraints/$(1)$(G).sdc \
+  LEVEL=$(1) CORNER_NAME=$* NETLIST=$(POWER_NETLIST_$(1)) SIGNOFF=$(POWER_SIGNOFF_$(1)) SDC=$(SDC_$(1)) \
   EXTRA_LIBS='$(2)' $(if $(3),LIMITS=$(3)) $(if $(4),BLOCKS='$(4)') \
   $(call pnr_script,scripts/corner_power.tcl) | tee $@ | grep "^corner_power: "
-$(CORNER_POWER)/cov_lane_%.log: $(POWER_NETLIST_cov_lane) constraints/cov_lane$(G).sdc scripts/corner_power.tcl \
+$(CORNER_POWER)/cov_lane_%.log: $(POWER_NETLIST_cov_lane) constraints/cov_lane$(LG).sdc scripts/corner_power.tcl \
                                 $(wildcard $(POWER_SIGNOFF_cov_lane)/report.json)
 	$(call corner_power,cov_lane)
-$(CORNER_POWER)/cov_engine_%.log: $(POWER_NETLIST_cov_engine) $(CORNER_POWER)/cov_lane_%.log constraints/cov_engine$(G).sdc \
+$(CORNER_POWER)/cov_engine_%.log: $(POWER_NETLIST_cov_engine) $(CORNER_POWER)/cov_lane_%.log $(ENGINE_SDC) \
                                   signoff/cov_engine$(G).limits.toml scripts/corner_power.tcl \
                                   $(wildcard $(POWER_SIGNOFF_cov_engine)/report.json)
 	$(call corner_power,cov_engine,$(call engine_libs,$*),signoff/cov_engine$(G).limits.toml,cov_lane $(CORNER_POWER)/cov_lane_$*.log)
@@ -91,13 +101,13 @@ POWER_CHECKS = $(CORNER_POWER)/checks
 check-corner-power-fails: $(POWER_NETLIST_cov_lane)
 	rm -rf $(POWER_CHECKS) && mkdir -p $(POWER_CHECKS)/no_activity $(POWER_CHECKS)/high_figure
 	ln -s $(abspath $(POWER_SIGNOFF_cov_lane))/parasitics $(abspath $(POWER_SIGNOFF_cov_lane))/report.json $(POWER_CHECKS)/no_activity/
-	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/no_activity SDC=constraints/cov_lane$(G).sdc \
+	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/no_activity SDC=constraints/cov_lane$(LG).sdc \
 	  $(call pnr_script,scripts/corner_power.tcl) > $(POWER_CHECKS)/no_activity.log
 	grep "corner_power: cov_lane typical: missing .*/activity/activity.tcl" $(POWER_CHECKS)/no_activity.log
 	ln -s $(abspath $(POWER_SIGNOFF_cov_lane))/parasitics $(abspath $(POWER_SIGNOFF_cov_lane))/activity $(POWER_CHECKS)/high_figure/
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.1; \
 	  json.dump(report, open(sys.argv[2], "w"), indent=1)' $(POWER_SIGNOFF_cov_lane)/report.json $(POWER_CHECKS)/high_figure/report.json
-	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/high_figure SDC=constraints/cov_lane$(G).sdc \
+	! LEVEL=cov_lane CORNER_NAME=typical NETLIST=$< SIGNOFF=$(POWER_CHECKS)/high_figure SDC=constraints/cov_lane$(LG).sdc \
 	  $(call pnr_script,scripts/corner_power.tcl) > $(POWER_CHECKS)/high_figure.log
 	grep "corner_power: cov_lane typical: .* by more than 5%" $(POWER_CHECKS)/high_figure.log
 

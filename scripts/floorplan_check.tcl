@@ -4,6 +4,9 @@
 set level $::env(LEVEL)
 set stage $::env(STAGE)
 set suffix [expr {[info exists ::env(GRADE_SUFFIX)] ? $::env(GRADE_SUFFIX) : ""}]
+set lane_suffix $suffix
+set outline [expr {[info exists ::env(OUTLINE_SUFFIX)] && $level eq "cov_engine" ? $::env(OUTLINE_SUFFIX) : ""}]
+append suffix $outline
 set platform $::env(FLOW_HOME)/platforms/asap7
 
 # Targets
@@ -29,6 +32,12 @@ set targets(cov_engine_1250) {
   min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
   lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0
   control_reach 30.0 control_registers {*_SDFF* *u_sync_* u_reset.*}
+}
+# The tall outline's top: 1:1.6 with the long edge west, two rows of lanes
+set targets(cov_engine_tall) {
+  utilization 53.0 aspect 1.6 aspect_tolerance 0.03 die_aspect {1.58 1.62} max_area 141500.0 chains 5
+  min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M4 M6} channel 10.0
+  lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0 mesh_pitch 10.8 band_depth 20.0
 }
 array set target $targets($level$suffix)
 
@@ -61,7 +70,7 @@ foreach vt {R L SL} {
 if {$level eq "cov_engine"} {
   read_lef $platform/lef/fakeram_256x128.lef
   read_lef $platform/lef/fakeregfile_128x64.lef
-  read_lef [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/cov_lane$suffix"}]/cov_lane.lef
+  read_lef [expr {[info exists ::env(LANE_VIEW_DIR)] ? $::env(LANE_VIEW_DIR) : "build/cov_lane$lane_suffix"}]/cov_lane.lef
 }
 read_def $::env(DEF)
 set block [ord::get_db_block]
@@ -107,6 +116,12 @@ if {[info exists target(max_area)]} {
   check [expr {[box_area $die] <= $target(max_area)}] \
     [format "die area %.1f um2, target at most %.1f um2" [box_area $die] $target(max_area)]
 }
+if {[info exists target(die_aspect)]} {
+  lassign $target(die_aspect) least most
+  set die_aspect [expr {double([$die dy]) / [$die dx]}]
+  check [expr {$die_aspect >= $least && $die_aspect <= $most}] \
+    [format "die height over width %.4f, target %.2f to %.2f" $die_aspect $least $most]
+}
 set aspect [expr {double([$core dy]) / [$core dx]}]
 check [expr {abs($aspect - $target(aspect)) <= $target(aspect_tolerance)}] \
   [format "core height over width %.3f, target %.3f" $aspect $target(aspect)]
@@ -133,7 +148,7 @@ if {$stage eq "floorplan"} {
 # Macros of the top: lanes in one row along the north edge, lane 0 at the
 # west, channels no wider than the target and free of cells, each pair's
 # SRAMs under it with their pin edges facing, banks under their own lanes
-if {$level eq "cov_engine"} {
+if {$level eq "cov_engine" && $outline eq ""} {
   proc instances_of {master_name pattern} {
     set found [dict create]
     foreach inst [[ord::get_db_block] getInsts] {
@@ -219,15 +234,173 @@ if {$level eq "cov_engine"} {
   check [expr {$short == 0}] "$short rows shorter than $target(min_row) um"
 }
 
+# Macros of the tall outline: column k holds lane 2k in the north row (R0,
+# pins south) and lane 2k+1 in the south row (FS, pins north), column 0 at
+# the west and the columns flush with the core's east edge. Channels within
+# a row are no wider than the target and free of cells, and the rows' middles
+# lie a whole number of mesh pitches apart, to within half an M6 track pitch.
+# The SRAMs stand in one row in the band, pair k in column k with its pin
+# edges facing, and each lane's bank between the SRAM row and its own lane,
+# leaving a register band of at least the target's depth along each lane's
+# pin edge. No two macros overlap.
+if {$level eq "cov_engine" && $outline eq "_tall"} {
+  proc instances_of {master_name pattern} {
+    set found [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+      if {[[$inst getMaster] getName] eq $master_name && [regexp $pattern [$inst getName] -> key]} {
+        dict set found $key $inst
+      }
+    }
+    return $found
+  }
+  set lanes [instances_of cov_lane {g_slice\\?\[(\d+)\\?\]\.u_lane}]
+  set srams [instances_of fakeram_256x128 {u_bin_([ab]\d)\.u_macro}]
+  set banks [instances_of fakeregfile_128x64 {g_slice\\?\[(\d+)\\?\]\.u_bank}]
+  check [expr {[dict size $lanes] == $target(lanes) && [dict size $srams] == 8 && [dict size $banks] == 8}] \
+    "[dict size $lanes] lanes, [dict size $srams] batch SRAMs, [dict size $banks] banks"
+
+  set row_faults {}
+  set channels {}
+  set rows [dict create north {} south {}]
+  for {set lane 0} {$lane < [dict size $lanes]} {incr lane} {
+    set inst [dict get $lanes $lane]
+    set box [$inst getBBox]
+    set column [expr {$lane / 2}]
+    set row [expr {$lane % 2 ? "south" : "north"}]
+    set orient [expr {$lane % 2 ? "MX" : "R0"}]
+    if {[$inst getOrient] ne $orient} {
+      lappend row_faults "lane $lane is [$inst getOrient], not $orient"
+    }
+    dict lappend rows $row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {$lane % 2 == 1} {
+      set north [[dict get $lanes [expr {$lane - 1}]] getBBox]
+      if {[$north xMin] != [$box xMin] || [$north yMin] <= [$box yMax]} {
+        lappend row_faults "lane $lane not under lane [expr {$lane - 1}] in column $column"
+      }
+    }
+  }
+  foreach row {north south} {
+    set boxes [dict get $rows $row]
+    if {[llength [lsort -unique [lmap box $boxes { lindex $box 1 }]]] != 1} {
+      lappend row_faults "the $row row is not level"
+    }
+    for {set column 1} {$column < [llength $boxes]} {incr column} {
+      lassign [lindex $boxes [expr {$column - 1}]] x1 y1 west_right y2
+      lassign [lindex $boxes $column] east_left
+      set gap [microns [expr {$east_left - $west_right}]]
+      if {$gap <= 0 || $gap > $target(channel)} {
+        lappend row_faults [format "%s channel %d is %.3f um" $row $column $gap]
+      }
+      lappend channels [list $west_right $y1 $east_left $y2]
+    }
+  }
+  if {[llength [dict get $rows north]] && [microns [expr {[$core xMax] - [lindex [dict get $rows north] end 2]}]] > 0.2} {
+    lappend row_faults "the columns end short of the core's east edge"
+  }
+  set north_middle [microns [expr {([lindex [dict get $rows north] 0 1] + [lindex [dict get $rows north] 0 3]) / 2}]]
+  set south_middle [microns [expr {([lindex [dict get $rows south] 0 1] + [lindex [dict get $rows south] 0 3]) / 2}]]
+  set pitches [expr {($north_middle - $south_middle) / $target(mesh_pitch)}]
+  if {abs($pitches - round($pitches)) * $target(mesh_pitch) > 0.032} {
+    lappend row_faults [format "row middles %.3f um apart, %.3f mesh pitches" [expr {$north_middle - $south_middle}] $pitches]
+  }
+  check [expr {[llength $row_faults] == 0}] \
+    "lanes in two rows of four at the east, south row mirrored, channels up to $target(channel) um, row middles [format %.3f [expr {$north_middle - $south_middle}]] um apart[expr {[llength $row_faults] ? ": [lrange $row_faults 0 4]" : ""}]"
+
+  set crowded 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach channel $channels {
+      lassign $channel x1 y1 x2 y2
+      if {[$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+        incr crowded
+      }
+    }
+  }
+  check [expr {$crowded == 0}] "$crowded cells in the lane channels"
+
+  # Pins of the memories are on their west edge in R0
+  set slice_faults {}
+  set band_bottom [lindex [dict get $rows south] 0 3]
+  set band_top [lindex [dict get $rows north] 0 1]
+  set sram_rows {}
+  set depth_north Inf
+  set depth_south Inf
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set sram_a [dict get $srams a$pair]
+    set sram_b [dict get $srams b$pair]
+    set lane_box [[dict get $lanes [expr {2 * $pair}]] getBBox]
+    lappend sram_rows [[$sram_a getBBox] yMin] [[$sram_b getBBox] yMin]
+    if {[$sram_a getOrient] ne "MY" || [$sram_b getOrient] ne "R0" ||
+        [[$sram_a getBBox] xMax] >= [[$sram_b getBBox] xMin]} {
+      lappend slice_faults "SRAMs of pair $pair do not face each other"
+    }
+    set reach [expr {round($target(channel) * $dbu)}]
+    if {[[$sram_a getBBox] xMin] < [$lane_box xMin] - $reach || [[$sram_b getBBox] xMax] > [$lane_box xMax]} {
+      lappend slice_faults "SRAMs of pair $pair outside column $pair"
+    }
+    foreach lane [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+      set bank [[dict get $banks $lane] getBBox]
+      if {[$bank xMin] < [$lane_box xMin] - $reach || [$bank xMax] > [$lane_box xMax]} {
+        lappend slice_faults "bank $lane outside column $pair"
+      }
+      if {$lane % 2 == 0} {
+        if {[$bank yMin] < [[$sram_a getBBox] yMax] || [$bank yMax] > $band_top} {
+          lappend slice_faults "bank $lane not between the SRAM row and lane $lane"
+        }
+        set depth_north [expr {min($depth_north, [microns [expr {$band_top - [$bank yMax]}]])}]
+      } else {
+        if {[$bank yMax] > [[$sram_a getBBox] yMin] || [$bank yMin] < $band_bottom} {
+          lappend slice_faults "bank $lane not between lane $lane and the SRAM row"
+        }
+        set depth_south [expr {min($depth_south, [microns [expr {[$bank yMin] - $band_bottom}]])}]
+      }
+    }
+  }
+  if {[llength [lsort -unique $sram_rows]] != 1} {
+    lappend slice_faults "the SRAMs are not in one row"
+  }
+  check [expr {[llength $slice_faults] == 0}] \
+    "SRAM pairs face each other in one row, each in its column, banks between the SRAM row and their own lanes[expr {[llength $slice_faults] ? ": [lrange $slice_faults 0 4]" : ""}]"
+  check [expr {min($depth_north, $depth_south) >= $target(band_depth)}] [format \
+    "register bands at the lanes' pin edges %.1f um (north) and %.1f um (south) deep, target at least %.1f um" \
+    $depth_north $depth_south $target(band_depth)]
+
+  set macro_boxes [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+  set overlaps 0
+  for {set i 0} {$i < [llength $macro_boxes]} {incr i} {
+    for {set j [expr {$i + 1}]} {$j < [llength $macro_boxes]} {incr j} {
+      set a [lindex $macro_boxes $i]
+      set b [lindex $macro_boxes $j]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        incr overlaps
+      }
+    }
+  }
+  check [expr {$overlaps == 0}] "$overlaps overlapping pairs of macros"
+
+  set short 0
+  foreach row [$block getRows] {
+    if {[microns [[$row getBBox] dx]] < $target(min_row)} {
+      incr short
+    }
+  }
+  check [expr {$short == 0}] "$short rows shorter than $target(min_row) um"
+}
+
 # Signal pins: lane pins on its south edge, top pins on the edges of the order file
 set pin_faults {}
 set pin_count 0
 if {$level eq "cov_engine"} {
   set sides [dict create]
-  set order [open constraints/cov_engine.pins]
+  set listed {}
+  set order [open constraints/cov_engine$outline.pins]
   foreach line [split [read $order] \n] {
     if {[llength $line] == 2} {
       dict set sides [lindex $line 0] [lindex $line 1]
+      lappend listed [lindex $line 0]
     }
   }
   close $order
@@ -248,6 +421,8 @@ foreach bterm [$block getBTerms] {
       switch $edge {
         south { set on_edge [expr {[$box yMin] == [$die yMin]}] }
         north { set on_edge [expr {[$box yMax] == [$die yMax]}] }
+        west { set on_edge [expr {[$box xMin] == [$die xMin]}] }
+        east { set on_edge [expr {[$box xMax] == [$die xMax]}] }
         default { set on_edge 0 }
       }
       if {!$on_edge || $layer ni $target(pin_layer)} {
@@ -258,6 +433,28 @@ foreach bterm [$block getBTerms] {
 }
 check [expr {[llength $pin_faults] == 0}] \
   "$pin_count signal pins on their edges and layers[expr {[llength $pin_faults] ? ": not [lrange $pin_faults 0 9]" : ""}]"
+
+# Pin order of the tall outline: along each edge from the north, every pin
+# lies below the one before it in the pin-order file
+if {$outline eq "_tall"} {
+  set order_faults {}
+  set previous [dict create]
+  foreach name $listed {
+    set edge [dict get $sides $name]
+    set bterm [$block findBTerm $name]
+    set box [$bterm getBBox]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {[dict exists $previous $edge]} {
+      lassign [dict get $previous $edge] last_name last_y
+      if {$y >= $last_y} {
+        lappend order_faults "$name not below $last_name"
+      }
+    }
+    dict set previous $edge [list $name $y]
+  }
+  check [expr {[llength $order_faults] == 0}] \
+    "[llength $listed] pins in the order of constraints/cov_engine$outline.pins from the north[expr {[llength $order_faults] ? ": [lrange $order_faults 0 4]" : ""}]"
+}
 
 # Supply pins on the supply layer, and nothing above it
 foreach net_name {VDD VSS} {

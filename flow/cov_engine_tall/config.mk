@@ -1,0 +1,105 @@
+# Coverage engine top in the portrait outline, with eight cov_lane partitions
+# and 16 memories, for a shading cluster on its west edge. The netlist,
+# constraints and lanes are those of the 1.125 GHz release.
+FLOW_DIR := $(realpath $(dir $(DESIGN_CONFIG))/..)
+PROJECT_DIR := $(realpath $(FLOW_DIR)/..)
+
+export DESIGN_NAME = cov_engine
+export DESIGN_NICKNAME = cov_engine_tall
+export PLATFORM = asap7
+
+# Netlist and constraints
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/cov_pkg.sv \
+                       $(filter-out $(PROJECT_DIR)/rtl/cov_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export SYNTH_NETLIST_FILES = $(PROJECT_DIR)/build/cov_engine_tall/synth/cov_engine.v
+export SDC_FILE = $(PROJECT_DIR)/constraints/cov_engine.sdc
+export LEVEL_SDC = $(SDC_FILE)
+
+# Macros: the kit's memories, and the released lane's timing views with an
+# abstract that also allows the mirrored orientation of the south row
+MEMORY_NAMES = fakeram_256x128 fakeregfile_128x64
+LANE_VIEWS = $(PROJECT_DIR)/build/cov_lane
+LANE_ABSTRACT = $(PROJECT_DIR)/build/cov_engine_tall/lane_views/cov_lane.lef
+export ADDITIONAL_LEFS = $(foreach memory,$(MEMORY_NAMES),$(PLATFORM_DIR)/lef/$(memory).lef) $(LANE_ABSTRACT)
+MEMORY_LIBS = $(foreach memory,$(MEMORY_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(memory).lib)
+export ADDITIONAL_LIBS = $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_slow.lib
+
+# Libraries: the slow corner sizes the netlist, both corners are repaired
+export ASAP7_USE_VT = RVT LVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_fast.lib
+
+# Floorplan
+# floorplan.tcl computes the outline from the netlist with its scan flops and
+# the macros' outlines, 1:1.6 with the long edge west. macros.tcl stands the
+# lanes in two rows of four at the east, the south row mirrored, with the
+# batch SRAMs in one row along the band between them. pins.tcl then places
+# the pins of the pin-order file on the west and east edges, and
+# port_bands.tcl fences the port registers along the west edge. The margins
+# keep the supply straps off the pin edges. Rows are cut by the release's
+# tapcell.tcl.
+export ENGINE_UTILIZATION = 53
+export ENGINE_ASPECT = 1.6
+export ENGINE_MARGIN_X = 2.16
+export ENGINE_MARGIN_Y = 1.08
+export ENGINE_CHANNEL = 9.99
+export ENGINE_MUX_WIDTH = 20.034
+export ENGINE_MESH_PITCH = 10.8
+export ENGINE_ROW_HALO = 2.16
+export ENGINE_ROW_MIN_WIDTH = 14
+export ENGINE_PORT_BAND = 2.7
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/cov_engine_tall/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/cov_engine/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/cov_engine_tall/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/cov_engine_tall/post_macro_place.tcl
+export TAPCELL_TCL = $(FLOW_DIR)/cov_engine/tapcell.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export IO_PLACER_H = M6
+export IO_PLACER_V = M5
+export PDN_TCL = $(FLOW_DIR)/cov_engine_tall/pdn.tcl
+export POST_PDN_TCL = $(FLOW_DIR)/cov_engine_tall/post_pdn.tcl
+
+# Scan: four chains on clk and one on pclk, stitched by location after global
+# placement, as in the release. Each chain starts and ends at the north end
+# of its share of the core, and a synchronizer's second stage always follows
+# its first.
+export SCAN_CHAINS = clk scan_in[16] scan_out[16] clk scan_in[17] scan_out[17] \
+                     clk scan_in[18] scan_out[18] clk scan_in[19] scan_out[19] \
+                     pclk scan_in[20] scan_out[20]
+export SCAN_PORT_EDGE = north
+export SCAN_SYNCHRONIZER_FIRST = *u_sync_*.stage1*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/cov_engine/post_global_place.tcl
+
+# Spare cells: the release's group on a grid of 7 x 12 over the core, about
+# 42 x 39 um. Grid points on the lanes and memories move to the nearest free
+# rows within half a pitch, or take no group.
+export SPARE_GRID = 7 11
+export SPARE_CLOCK = clk
+export SPARE_GROUP = INVx2_ASAP7_75t_R:3 INVx4_ASAP7_75t_R:1 BUFx4_ASAP7_75t_R:2 NAND2x2_ASAP7_75t_R:3 \
+                     NOR2x2_ASAP7_75t_R:3 AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 AO22x2_ASAP7_75t_R:2 \
+                     XOR2x2_ASAP7_75t_R:1 SDFHx1_ASAP7_75t_R:2
+
+# Placement
+# Placement and its repair time the functional mode. Read without a mode, the
+# constraints would time test_mode into the lanes' resets at the core clock.
+export REPAIR_MODE = func
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/common/repair_mode.tcl
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
+
+# Repair
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# Clock tree, routing and finishing, each in a file of its own so that a
+# change there restarts the build at that stage
+include $(FLOW_DIR)/cov_engine_tall/cts.mk
+include $(FLOW_DIR)/cov_engine_tall/route.mk
+include $(FLOW_DIR)/cov_engine_tall/finish.mk
