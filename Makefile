@@ -136,6 +136,7 @@ export LANE_VIEW_DIR = build/cov_lane$(LG)$(if $(LANE_TRIAL),/placed_views)
 LANE_VIEWS = $(LANE_VIEW_DIR)/cov_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEW_DIR)/cov_lane_$(corner).lib)
 cov_engine_ORFS_ARGS = $(if $(LANE_TRIAL),LANE_VIEWS=$(CURDIR)/$(LANE_VIEW_DIR))
 ENGINE_PINS = constraints/cov_engine$(OUTLINE_SUFFIX).pins
+TALL_LANE_ABSTRACT = build/cov_engine_tall/lane_views/cov_lane.lef
 $(eval $(call level,cov_engine,$(ENGINE_RTL),$(ENGINE_PINS) $(LANE_VIEWS) $(if $(OUTLINE),$(TALL_LANE_ABSTRACT))))
 
 # Cells by unit
@@ -694,11 +695,11 @@ check-flat-timing-fails: $(ENGINE_RESULTS)/6_final.odb $(LANE_RESULTS)/6_final.o
 	mkdir -p build/cov_engine$(G)/timing
 	! MODE=func EXTRA_SDC=tests/cases/flat_timing/short_period.sdc $(flat_timing) > build/cov_engine$(G)/timing/flat_short_period.log
 	grep "flat_timing: mode func fails setup" build/cov_engine$(G)/timing/flat_short_period.log
-include tall.mk
 include handoff.mk
 include eco.mk
 include power.mk
 include records.mk
+include tall.mk
 
 # Targets named after a level of the 1.25 GHz grade, such as
 # place-cov_lane_1250, are the level's targets made with GRADE=1250, and
