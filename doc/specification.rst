@@ -1280,3 +1280,147 @@ them within 4.8 um, where the 1.125 GHz plan reached 34.5 um. In the grade's
 top the 48 groups hold 131 flops (1,043 cells, 1.72% of the placed cells),
 eight of them within reach of the APB synchronizers. The lane keeps the
 1.125 GHz plan, whose flops are spread as evenly as its registers.
+
+Tall-outline derivative
+-----------------------
+
+A second accelerator floorplan puts each engine east of its shading cluster
+instead of north of it. The derivative ``cov_engine_tall`` is the 1.125 GHz
+engine of release 1.1 with the same function, RTL, top netlist, lanes and
+constraints, in a portrait outline whose long west edge abuts the cluster.
+Only the floorplan, pins, power grid, clock tree and closure are new, and no
+input of the 1.125 GHz build or of the 1.25 GHz grade changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivative
+   * - Netlist
+     - synthesized in its own folder from the release's sources and top
+       constraints, and equal to the release top's netlist byte for byte
+   * - Lanes
+     - eight instances of the released ``cov_lane``, read from the 1.125 GHz
+       build; the abstract is the released one with ``SYMMETRY X`` added, so
+       that the south row can be mirrored
+   * - Constraints
+     - the release's top SDC, with the same clocks, modes and port budgets
+   * - Outline
+     - 1:1.6 portrait, the long west edge against the cluster, 53% starting
+       utilization, die at most 141,500 um2, height over width 1.58 to 1.62
+   * - Pins
+     - both streams on the west edge on M4, the cluster's bit order with the
+       least significant bit first from the north, input bus then output;
+       APB, resets, clocks, scan and ``test_mode`` on the east edge on M6
+   * - Layers
+     - signals to M7, supply on M8 and M9; lanes M1 to M5 as released
+   * - Static IR
+     - 1.5% per rail at the top and 2.5% in all, read at each lane row's
+       middles
+   * - Spares and REVISION
+     - the release's spare plan; REVISION reads as released
+
+Outline and rows
+~~~~~~~~~~~~~~~~
+
+The outline follows from the netlist as for the release: 9,699 um2 of cells
+with every flop counted as its scan flop, and 63,744 um2 of macros with the
+lanes at their outline, at 53% give a core of 138,581 um2. With the height
+1.6 times the width, snapped to sites and rows, the core is 294.300 x
+470.880 um. Margins of 2.16 um on the pin edges (west and east) and 1.08 um
+on the others keep the supply straps off the pins, so the die is 298.620 x
+473.040 um, 141,259 um2, with a height over width of 1.584.
+
+Lanes can't be turned, because their layers have fixed preferred directions,
+so their 47.682 x 131.760 um outline allows two rows of four and no column.
+The rows stand at the east, flush with the core's east edge, four columns of
+47.682 um with channels of 9.99 um, 220.698 um in all. Column k holds lane
+2k in the north row, as released with its pins on its south edge, and lane
+2k+1 in the south row, mirrored (FS) with its pins on its north edge, so both
+rows face the band between them. That leaves a west strip of 73.548 um.
+
+The height of each row is set by the lanes' pins and the mesh:
+
+- A lane's M5 pins sit inside the lane's obstruction on M4 and M5, so the
+  router reaches them by V5 from an M6 track. In the release that track
+  crosses each pin 52 nm in from the lane's edge. The north row keeps the
+  release's pin-edge phase (0.156 um in the 0.192 um period of the M4 and M6
+  tracks), as high as the core allows: y = 340.188 um.
+- The drop analysis draws each lane's current at its middle, and the M8
+  pairs repeat every 10.8 um. The south row stands 31 mesh pitches lower, so
+  that both rows' middles sit on an M8 pair, and then 8 nm higher, so that an
+  M6 track again crosses its mirrored pins 52 nm inside: y = 5.396 um. With
+  the mesh pitch alone the track fell 44 nm inside and no pin of the mirrored
+  lanes had an access point.
+
+The band between the rows is 203.032 um high. Two slices of the released
+shape (a register band and an SRAM under each row) need 216 um, so the eight
+batch SRAMs stand in one row along the band's middle (y 196.56 to 280.56),
+pair k in column k with A mirrored to face B across the 20.034 um mux. A pair
+is 53.474 um wide, 5.8 um wider than a lane, so it ends flush with its
+lanes' east edge and reaches into the channel or the west strip. Each lane's
+bank stands between the SRAM row and its own lane, over or under SRAM A,
+mirrored so that its pins face the column's middle. That leaves register
+bands of 23.6 um (north) and 22.7 um (south) along the lanes' pin edges for
+the dispatch and merge registers. A bank's M4 pins have clean access only
+where its east edge lies 32 nm east of an M5 track, so the banks' origins sit
+at 0.324 um in the 0.432 um period of sites and M5 tracks.
+
+The strip of 4.3 um under the south row takes no cells: its rows are removed
+before the taps. The west strip holds the input registers in a fence beside
+the ``tri_data`` pins in the north, the output registers in a fence beside
+the ``cov_data`` pins in the south, and the binner, the bin manager's append
+side and the drain between them. Placement puts the drain's and bin
+manager's registers that face the band at the strip's east side on its own.
+No register is added on the hops between the strip and the band: the
+netlist is the release's, and the drain's read loop is sized by its seven
+credits, so one more stage would take a region's drain to about 293 cycles.
+
+Pins
+~~~~
+
+``scripts/pin_order_tall.tcl`` writes the pin-order file
+``constraints/cov_engine_tall.pins``. The west edge holds ``tri_data[0]`` at
+the north to ``tri_data[511]``, then ``tri_valid``, ``tri_ready``,
+``cov_data[0]`` to ``cov_data[255]``, ``cov_valid`` and ``cov_ready``, 772
+pins on M4 at a spacing of 0.488 um. The east edge holds, from the north,
+the resets, ``test_mode`` and ``pclk``, the scan pins of the north row's
+lanes, two of the top's chains, the APB inputs, ``clk`` at mid-edge, the APB
+outputs, ``scan_en``, the top's other chains and the scan pins of the south
+row's lanes, 129 pins on M6 above the lanes' layers. A lane's scan ports
+feed its pins with no register between, so their pins are drawn level with
+the lanes' pin edges as far as the order allows.
+
+Power grid
+~~~~~~~~~~
+
+The grid is the release's: M1 and M2 rails joined to M5 straps, M6 and M7 up
+to the M8 and M9 mesh, whose M9 straps are the supply pins, and macro grids
+over the lanes, SRAMs and banks. The M8 pairs start from one centred on the
+north row's middle, so a pair also lies on the south row's middle. The M7
+straps and their vias are cut out of a band from 2 um outside to 4 um inside
+each lane's pin edge, which is the south edge of a north-row lane and the
+north edge of a mirrored one. The lanes' own M6 stripes are laid from each
+lane's lower edge and end with a single stripe across its upper edge, which
+in a mirrored lane covered every pin, so M6 stripes and their vias inside
+that band go too.
+
+Clock and scan
+~~~~~~~~~~~~~~
+
+``clk`` enters at the middle of the east edge, beside the band. The tree and
+the memories' early clock follow the release's plan (skew bound 30 ps,
+memories 25 ps ahead of the registers' mean arrival), and the insertion is
+reported against the release's 451.8 ps. Scan is as released: four chains on
+``clk`` and one on ``pclk``, each starting and ending at the north end of its
+share of the core, with the scan ports on the east edge.
+
+Spares
+~~~~~~
+
+The release's group stands on a grid of 7 x 11 over the core (42.0 x
+42.8 um). Grid points on the lanes and memories take the nearest free rows
+within half a pitch, or no group: the 30 points over the lanes take none, so
+47 groups remain in the west strip and the band. A grid of 7 x 12 gave 54
+groups, 2.14% of the placed cells against at most 2%.
