@@ -47,7 +47,7 @@ ci-early: build/cov_lane$(LG)/3_place.def build/cov_engine$(G)/synth/cov_engine.
 ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-slack-fails check-lane-rules-fails \
         scan-sim-cov_lane check-scan-sim-fails xcheck-cov_lane xcheck-cov_engine check-xcheck-fails \
         balanced-window check-balanced-window-fails check-mutant-proofs \
-        $(if $(GRADE),bin-sets check-bin-sets-fails check-grade-files check-grade-files-fails,check-product-bit-fails)
+        $(if $(GRADE),bin-sets check-bin-sets-fails check-grade-files check-grade-files-fails check-split-s5-proof-fails,check-product-bit-fails)
 
 # Every input of the 1.125 GHz build is the file that release 1.1 was built
 # from, and no other file stands in the folders that its file lists read. The
@@ -77,6 +77,21 @@ check-release-inputs-fails:
 check-mutant-proofs:
 	python3 tests/cases/mutants/prove_mutant.py all --jobs 2 $(if $(GRADE),--grade $(GRADE) --rtl $(ENGINE_RTL)) \
 	  --out $(CI_OUT)/mutant_proofs
+
+# The grade lane's s5_area_zero mutant, proved unseen in parts cut at the
+# stage registers. Two parts (the products and the exactness of stage 4's D)
+# time out, so the proof ends undecided and is not a landing check; its bad
+# input, on which the proof must fail, is.
+SPLIT_PROOF = tests/cases/mutants/split_s5_area_zero/run.py
+.PHONY: split-s5-proof check-split-s5-proof-fails
+split-s5-proof:
+	python3 $(SPLIT_PROOF) --jobs 2 --rtl $(LANE_RTL) --out $(CI_OUT)/split_s5_area_zero
+
+check-split-s5-proof-fails:
+	mkdir -p $(CI_OUT)
+	! python3 $(SPLIT_PROOF) --bad --jobs 2 --rtl $(LANE_RTL) --out $(CI_OUT)/split_s5_area_zero_bad \
+	  > $(CI_OUT)/split_s5_area_zero_bad.log
+	grep -x "SPLIT PROOF FAIL.*" $(CI_OUT)/split_s5_area_zero_bad.log
 
 # The grade's bin manager closes a set early when bit 2 of a pair's fill count
 # reads 1 in its limit compare, which only shows as a stall. The bin sets case,
