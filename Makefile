@@ -555,8 +555,8 @@ runs/%_place.png: build/%/place.png
 	convert $< -resize 800x600 -colors 64 $@
 runs/%_final.png: build/%/final.png
 	convert $< -resize 800x600 -colors 64 $@
-pictures: runs/cov_lane$(LG)_place.png runs/cov_engine$(G)_place.png runs/cov_lane$(LG)_final.png runs/cov_engine$(G)_final.png \
-          runs/cov_lane$(LG)_spares.png runs/cov_engine$(G)_spares.png
+pictures: $(if $(OUTLINE),,runs/cov_lane$(LG)_place.png runs/cov_lane$(LG)_final.png runs/cov_lane$(LG)_spares.png) \
+          runs/cov_engine$(G)_place.png runs/cov_engine$(G)_final.png runs/cov_engine$(G)_spares.png
 .PHONY: pictures
 
 # Routed levels with their spare groups and the REVISION cells highlighted

@@ -37,13 +37,17 @@ check-tall-lane-views-fails: $(TALL_LANE_ABSTRACT)
 check-tall-pin-order:
 	tclsh scripts/pin_order_tall.tcl | diff - constraints/cov_engine_tall.pins
 
-# The derivative's synthesized top against the release top's
-check-tall-netlist: build/cov_engine_tall/synth/cov_engine.v build/cov_engine/synth/cov_engine.v
-	cmp $^
+# The derivative's synthesized top against the release top's, which the
+# released outline's own rules make
+release_netlist = $(MAKE) --no-print-directory OUTLINE= build/cov_engine/synth/cov_engine.v
+check-tall-netlist: build/cov_engine_tall/synth/cov_engine.v
+	$(release_netlist)
+	cmp $< build/cov_engine/synth/cov_engine.v
 	@echo "check-tall-netlist: $< equals build/cov_engine/synth/cov_engine.v"
 
 # The same comparison must fail on a copy with one gate changed
-check-tall-netlist-fails: build/cov_engine_tall/synth/cov_engine.v build/cov_engine/synth/cov_engine.v
+check-tall-netlist-fails: build/cov_engine_tall/synth/cov_engine.v
+	$(release_netlist)
 	mkdir -p $(TALL_CHECKS)
 	tclsh tests/cases/equivalence/swap_gate.tcl $< $(TALL_CHECKS)/swapped_gate.v
 	! cmp $(TALL_CHECKS)/swapped_gate.v build/cov_engine/synth/cov_engine.v
