@@ -518,3 +518,78 @@ sign-off's power measurement and the kit's memory models.
        flow folders. The check of the grade's file lists holds every list to
        the same set.
      - ``check-grade-files``, ``check-grade-files-fails``
+
+Review of release 1.3 and of the tall-outline plan
+--------------------------------------------------
+
+The first round read release 1.3's records, benches and open items, the
+second the plan of the tall-outline derivative against the requirements, the
+released floorplan, power grid and pin scripts, the top's constraints and the
+kit's memory abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - X1
+     - Sign-off's bench list of the grade's top doesn't run the ``bin_sets``
+       case, so its mutant draw still counts the bin manager's fill-count
+       mutant as a survivor although that case catches it.
+     - medium
+     - The grade's top runs ``bin_sets`` as an eleventh bench run. The draw
+       now counts the mutant caught there (100% of 30, 95% of 20 in
+       control), and the bench figures renewed with ``--record`` equal the
+       recorded ones.
+     - sign-off of ``cov_engine_1250`` (lock, design, bench, coverage,
+       mutants, ``--record``)
+   * - X2
+     - The proof that ``s5_area_zero`` stuck at 0 is unseen at the grade
+       lane's ports stayed undecided after an hour.
+     - medium
+     - See the bench README's section on mutants for the split proof at the
+       stage registers and its outcome.
+     - ``tests/cases/mutants/split_s5_area_zero``
+   * - X3
+     - The grade's top clocks its registers at 434.3 ps at SS against the
+       400 ps it aimed at, after three attempts.
+     - low
+     - Stays open for the grade. The derivative's port drives the tree's root
+       from 3.5 um away (125 um in the grade), and its insertion is
+       reported beside the release's.
+     - ``make OUTLINE=tall clock-paths``
+   * - D1
+     - In the portrait core the band between the two lane rows is about
+       207 um high, and two facing slices of the released shape need 216 um;
+       side by side they don't fit under a column of two lanes either.
+     - high
+     - The eight SRAMs stand in one row along the band's middle, pair k in
+       column k, with the banks and register bands on each side (203.0 um
+       band, register bands 23.6 and 22.7 um).
+     - the derivative's macro placement through global placement; the
+       floorplan check (overlaps, rows, register band depth, channels) and
+       its bad inputs
+   * - D2
+     - A pipeline register on a strip-to-band bus would change the release's
+       netlist and cost the drain's seven credits (about 293 cycles a
+       region against 256).
+     - high
+     - No register is added. Placed timing at SS was +55.1 ps (worst path
+       the release's own, input stage to binner), and the routed top signs
+       off with +56.4 ps.
+     - ``check-release-inputs``; ``check-tall-netlist``; sign-off's setup at
+       SS; the bench's drain and throughput on the derivative's netlists
+       (gatesim)
+   * - D3
+     - The mirrored row moves the lanes' pin edge under the M7 keep-out, and
+       a row off the M8 pitch raises the drop at its lane middles.
+     - high
+     - The keep-out follows each lane's pin edge, and takes the lanes' own M6
+       edge stripe too; the rows' middles are 31 mesh pitches apart, to
+       within 8 nm.
+     - detailed routing with no violation; ``make OUTLINE=tall lane-drop``
+       (0.52% VDD and 0.53% VSS at both rows' middles)

@@ -930,6 +930,104 @@ that it takes into the nearest scan chain (section ECOs). The 1.125 GHz
 engine keeps its spares as released, two flops to a group, because its base
 layers are frozen.
 
+The tall-outline derivative
+---------------------------
+
+``cov_engine_tall`` is the 1.125 GHz engine for an accelerator floorplan
+that puts each engine east of its shading cluster. It has the ports, their
+behaviour, the netlist, the constraints and the lanes of the 1.125 GHz
+engine, in a portrait outline of 298.620 x 473.040 um (141,259 um2) whose
+long west edge abuts the cluster. The figures below are those of run
+tall-pass-2, the derivative's recorded sign-off.
+
+Outline and pins
+~~~~~~~~~~~~~~~~
+
+Both streams leave on the west edge, on M4, in the cluster's bit order with
+the least significant bit first from the north: ``tri_data[0]`` at the north
+end to ``tri_data[511]``, then ``tri_valid``, ``tri_ready``, ``cov_data[0]``
+to ``cov_data[255]``, ``cov_valid`` and ``cov_ready``, 772 pins 0.488 um
+apart. The input bus takes the north two thirds of the edge and the output
+bus the south third. APB, ``clk``, ``pclk``, the resets, ``scan_en``,
+``test_mode`` and the 42 scan pins stand on the east edge on M6, above the
+lanes, with ``clk`` at the middle of the edge. The pin-order file
+``cov_engine.pins`` of the derivative's views lists every pin with its edge,
+each edge from the north. The chip's straps on M9 run north to south every
+21.6 um from 2.0 um east of the core's west edge (14 VDD and 14 VSS pin
+shapes).
+
+Telling the derivative apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views to ``build/handoff_tall`` under
+the same file names as the release's in ``build/handoff``. The cells keep
+their names (``cov_engine``, ``cov_lane``), so one chip takes the views of
+one outline only. The derivative's abstract and GDS are portrait and its
+pins lie on the west and east edges, its timing models and parasitics are
+its own, and its ``cov_lane.lef`` is the released one with ``SYMMETRY X``
+added, because the south row of lanes is mirrored. The lane's GDS and timing
+views are the release's own files. REVISION reads 0x0C0E0101, as released,
+so software cannot tell the outlines apart.
+
+Timing, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Derivative
+     - Release 1.1 top
+   * - Setup, func, SS / TT / FF
+     - +56.4 / +161.5 / +214.3 ps
+     - +63.6 / +177.9 / +233.1 ps
+   * - Hold, func, SS / TT / FF
+     - +35.6 / +21.1 / +10.7 ps
+     - +12.3 / +12.4 / +10.1 ps
+   * - Setup, shift, SS
+     - +604.9 ps
+     - +585.6 ps
+   * - Flat timing with the lanes, func setup SS / hold FF
+     - +27.0 / +10.5 ps
+     - +27.0 / +8.0 ps
+   * - Flat timing, shift setup SS / hold FF
+     - +595.5 / +10.5 ps
+     - +581.2 / +8.0 ps
+   * - Clock insertion at the registers, SS (sign-off's mean)
+     - 437.2 ps
+     - 451.8 ps
+   * - Power at TT with eight lanes and the memories' allowances
+     - 196.4 mW (estimate)
+     - 196.3 mW
+   * - Static drop, top, VDD / VSS
+     - 1.21% / 1.23% (estimates)
+     - 1.15% / 1.20%
+   * - Static drop at the lane rows' middles, VDD / VSS
+     - 0.52% / 0.53% in both rows; 0.75% in all with the lane's own
+     - 0.51% / 0.53%
+
+The worst setup path at SS is inside a merge (``head_pending`` to
+``count``), and the worst hold at FF is a scan input of the bin manager's SRAM
+data registers. The stream budgets are the release's, and port skew at SS is
+7.8 ps at most against 44.5 ps. ``clk`` drives the tree's root from 3.5 um
+away, and the memories are clocked 25 ps ahead of the registers' mean, as in
+the release.
+
+Spares and ECOs
+~~~~~~~~~~~~~~~
+
+The derivative carries the release's spare groups on a grid of 7 x 11
+(42.0 x 42.8 um): 47 groups, 987 cells, 1.28% of the 77,392 placed cells,
+every register within 29.6 um of a group. The points over the lanes take no
+group. The metal-only trial of the release (REVISION 1.2 and a third stage
+after each request synchronizer of the core side) was applied to the
+derivative's routed top: it took six spare cells, added none, rerouted 20
+nets on V1 to M7 (M7 on two of them) and stitched its three flops into the
+chains, which still shift. Its sign-off, frozen to the derivative's base
+layers, pins, pin order, outline and the M8 and M9 mesh, is in run
+tall-eco-trial.
+
 Not covered
 -----------
 

@@ -312,6 +312,26 @@ figure.
      - 0
      - 0
      - hand-off of both grades read back; stock OpenSTA within 2.60 ps on the grade
+   * - `tall-floorplan <tall-floorplan.rst>`_
+     - 09a05cb (four builds on the way)
+     - cov_engine_tall
+     - floorplan to routing: strip taps, spare share, mirrored lanes' pin access (856 pins), the banks' track phase (1,885 faults), then a clean route
+     - +55.1 placed, +49.0 final (flow)
+     - 0
+     - +24.7 placed, +10.5 final (FF, flow)
+     - 27 tracks (GR), 0 after routing
+     - 0
+     - 46,146 cells, 53.0% at the floorplan; 141,259 um2, 1.584 high over wide
+   * - `tall-pass <tall-pass.rst>`_
+     - d8e806f
+     - cov_engine_tall
+     - sign-off of the derivative (first run FAIL on record alone, then --record), flat timing, own checks
+     - +56.4
+     - 0
+     - +10.7 (FF)
+     - 0
+     - 0
+     - 196.4 mW; drop 1.21% / 1.23%, 0.52% / 0.53% at the lane middles; insertion 437.2 ps
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
@@ -323,3 +343,6 @@ with the spare groups and the REVISION cells highlighted
 ``cov_engine_1250_*`` are the same views of the 1.25 GHz grade's layouts of
 release 1.3, from the development build of its commit (``make GRADE=1250
 pictures``).
+The pictures named ``cov_engine_tall_*`` are the same views of the
+tall-outline derivative's top, from the development build of run tall-pass
+(``make OUTLINE=tall pictures``).

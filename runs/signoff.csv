@@ -62,6 +62,28 @@ cov_engine_1250,setup_slack_ns,0.028138
 cov_engine_1250,synth_cells,53341
 cov_engine_1250,timed_endpoints,91670
 cov_engine_1250,wire_length_um,770687
+cov_engine_tall,bench_cycles,4155
+cov_engine_tall,bench_pair_triangles_per_kcycle,4000
+cov_engine_tall,bench_random_triangles_per_kcycle,1926
+cov_engine_tall,bench_region_drain_cycles,256
+cov_engine_tall,bench_train_triangles_per_kcycle,3820
+cov_engine_tall,bench_triangles_per_kcycle,4000
+cov_engine_tall,bench_window_end_ns,452
+cov_engine_tall,bench_window_start_ns,111
+cov_engine_tall,cell_area_um2,12512.5
+cov_engine_tall,core_area_um2,137388
+cov_engine_tall,die_area_um2,141259
+cov_engine_tall,die_aspect,1.58409
+cov_engine_tall,excepted_endpoints,4100
+cov_engine_tall,exceptions,10
+cov_engine_tall,hold_slack_ns,0.010746
+cov_engine_tall,max_delays_ns,10.889
+cov_engine_tall,period_ns,0.889
+cov_engine_tall,power_mw,196.431
+cov_engine_tall,setup_slack_ns,0.056388
+cov_engine_tall,synth_cells,46146
+cov_engine_tall,timed_endpoints,85332
+cov_engine_tall,wire_length_um,741205
 cov_lane,bench_cycles,511
 cov_lane,bench_lane_latency,5
 cov_lane,bench_window_end_ns,390.715

@@ -9,7 +9,10 @@ which holds the input stage, binner, bin manager, dispatcher, merges, drain,
 APB block and 16 SRAM macros. A speed grade of the same engine for 1.25 GHz
 (800 ps), `cov_lane_1250` and `cov_engine_1250`, drops into the same place
 of the accelerator's floorplan with the same outline, pins and pin order;
-`make GRADE=1250` builds it. The specification is in
+`make GRADE=1250` builds it. A derivative of the 1.125 GHz engine,
+`cov_engine_tall`, puts the same netlist, lanes and constraints in a
+portrait outline for a cluster on the engine's west edge; `make
+OUTLINE=tall` builds it. The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
@@ -18,6 +21,16 @@ of the accelerator's floorplan with the same outline, pins and pin order;
 ![Routed top: eight lanes along the north edge, SRAM pairs and banks below them, spare groups in red and the REVISION cells in green](runs/cov_engine_spares.png)
 
 ## Status
+
+**Release 1.4 (in progress)** is the tall-outline derivative
+`cov_engine_tall`. Built level by level from commit `d8e806f` (run
+[tall-pass](runs/tall-pass.rst)), it gives SIGNOFF PASS with its released
+lanes (29 checks passed on the sign-off run that recorded its figures), flat
+timing with the lanes has no negative slack, and its own checks pass. The
+clean release run of all five levels has not been made yet. The grade's
+bench list now runs the `bin_sets` case, and the grade lane's
+`s5_area_zero` mutant got a proof split at the stage registers, which stays
+undecided.
 
 **Release 1.3** is the power recovery of the 1.25 GHz grade. A clean `make
 signoff SIGNOFF_FLAGS=--release` (run [release-1.3](runs/release-1.3.rst), a
@@ -49,6 +62,38 @@ changed since.
 Power, IR drop and the paths through the memories rest on the memories'
 typical-only models and the specification's allowances, so they are
 estimates at both grades.
+
+### Tall-outline derivative (release 1.4)
+
+![Routed derivative: lanes in two rows at the east, the south row mirrored, the SRAM row and banks in the band between them, spare groups in red and the REVISION cells in green](runs/cov_engine_tall_spares.png)
+
+Figures of sign-off unless a row says otherwise (run tall-pass), beside
+the 1.125 GHz top of release 1.1 (run release-1.3).
+
+| Target | Specification | Derivative | Release 1.1 top |
+|---|---|---|---|
+| Outline | 1:1.6 portrait, long west edge against the cluster; 53% starting utilization; die at most 141,500 um2, height over width 1.58 to 1.62 | 298.620 x 473.040 um, 141,259 um2, 1.584; 53.0% at the floorplan | 473.04 x 298.62 um landscape, 141,259 um2 |
+| Stream pins | west edge, cluster's bit order, LSB first from the north, input bus then output | 772 pins on M4, in the order of `constraints/cov_engine_tall.pins` on the routed layout (floorplan check) | south edge |
+| Other pins | APB, resets, clocks, scan, `test_mode` on the east edge | 129 pins on M6 | north edge |
+| Lanes | eight released `cov_lane`, views equal to the 1.125 GHz build's, not turned, channels at most 10 um without cells | two rows of four, south row mirrored on the released abstract with `SYMMETRY X`; other views the release's files (hash check); channels 9.99 um, no cells | one row of eight |
+| Netlist | the release's, proved equal | synthesized netlist equal to the release top's byte for byte; sign-off's equivalence passes | |
+| Setup, func, SS / TT / FF | 889 ps with 5% OCV, 27 ps uncertainty | +56.4 / +161.5 / +214.3 ps | +63.6 / +177.9 / +233.1 ps |
+| Hold, func, SS / TT / FF | 8 ps uncertainty | +35.6 / +21.1 / +10.7 ps | +12.3 / +12.4 / +10.1 ps |
+| Shift (10 ns) | no negative slack | +604.9 ps setup at SS; hold as func | +585.6 ps |
+| Flat timing with the lanes | no negative slack | func +27.0 ps setup (SS), +10.5 ps hold (FF); shift +595.5 / +10.5 ps | +27.0 / +8.0; +581.2 / +8.0 ps |
+| Static IR per rail | 1.5% at the top, 2.5% in all, at each lane row's middles | top 1.21% VDD, 1.23% VSS; 0.52% / 0.53% at both rows' lane middles, 0.75% in all with the lane's own (estimates) | 1.15%, 1.20%; 0.51% / 0.53% at the lane middles |
+| SLVT, layers | at most 32%; signal to M7, supply M8 and M9 | 0%; M2 to M7, M8 and M9 | 0% |
+| Throughput, drain | at least 4000 per kcycle, drain at most 256 cycles, on the derivative's netlists | 4000, 256 (the bench asserts both, and passes on the synthesized and final netlists in sign-off's gate-level runs) | 4000, 256 |
+| Spares, REVISION | 1% to 2%, every register within about 30 um of a group; REVISION as released | 987 cells in 47 groups, 1.28% of 77,392 placed cells, farthest register 29.6 um; REVISION 0x0C0E0101 | 1,008 (1.3%), 28.5 um |
+| Full scan, clock gating | as released, every chain shifting on the routed layout | 5 chains of the top (19,438 flops) and the lanes' 16 shift through (own scan check) | |
+| Power at TT | reported | 196.4 mW with eight lanes and the memories' allowances (estimate) | 196.3 mW |
+| Clock insertion at SS | reported | 437.2 ps mean at the registers; the port drives the root from 3.5 um | 451.8 ps |
+| Mutants | 26 of 30, 14 of 20 in control | 100% / 90% (the release's two survivors, proved unseen) | 100% / 90% |
+| DRC, LVS | sign-off | clean | clean |
+
+The metal-only ECO trial of the release's top, applied to the derivative's
+routed top, took six spares, added no cell and stitched its three flops into
+the chains (run [tall-pass](runs/tall-pass.rst)).
 
 ### 1.125 GHz engine (releases 1.1 to 1.3)
 
@@ -154,6 +199,12 @@ runs on top (unchanged for the memories: 82.85 mW of Liberty power and
 
 ## Closed and open
 
+Closed for release 1.4: the tall-outline derivative through sign-off, flat
+timing and its own checks (floorplan, pin order on the routed layout,
+netlist and lane views against the release's, drop at the lane rows'
+middles), its hand-off and its metal-only ECO trial; the grade's bench list
+with the `bin_sets` case (its draw now 100% / 95%).
+
 Closed in release 1.3: the power recovery of the 1.25 GHz grade, from the
 power tables of release 1.2 (run [power-1](runs/power-1.rst)) and the
 specification's power plan through trials of each measure (run
@@ -181,8 +232,10 @@ Open (`tb/pending`):
   ones, which hold 87% of the top's registers.
 - `s5_area_zero` stuck at 0 survives sign-off's mutant draw in the grade's
   lane. A zero-area record covers nothing by the fill rule alone, but the
-  proof at the lane's ports was not decided within an hour (its bound on each
-  D proves in seconds).
+  proof at the lane's ports was not decided within an hour. Split at the
+  stage registers (`make GRADE=1250 split-s5-proof`), 11 of its 13 parts
+  pass, the pipeline's register correspondence among them, and the
+  exactness of the products and of stage 4's D time out at 600 s each.
 
 Known weaknesses of the 1.25 GHz grade:
 
@@ -191,9 +244,6 @@ Known weaknesses of the 1.25 GHz grade:
 - The top's own power meets its target by 0.77 mW. The lane's Vt
   recovery spends setup down to the 20 ps that repair aims at, so the lane's
   setup at SS fell from +30.3 to +24.8 ps.
-- Sign-off's bench list does not run the `bin_sets` case, so its draw still
-  counts the bin manager's fill-count mutant as a survivor; the own check
-  `make GRADE=1250 bin-sets check-bin-sets-fails` shows it.
 - The proof that the bank read enable's reset is unseen at the engine's ports
   rests on `cov_engine.sv` wiring each merge's read outputs to the drain
   alone, which was read, not proved.
@@ -205,6 +255,22 @@ Known weaknesses of the 1.25 GHz grade:
   region's drain, outside the balanced window, and were left as they are.
 - The product-bit check names registers of the 1.125 GHz RTL, so it runs
   only for that RTL.
+
+Known weaknesses of the tall-outline derivative:
+
+- Global routing left 27 tracks of overflow on 27 edges, all where the west
+  strip's wires pass between SRAM A and its banks; detailed routing cleared
+  them with no violation.
+- The farthest register from a spare group is 29.6 um, against about 30 um.
+  The groups over the empty north and south parts of the west strip serve
+  only the input and output registers beside the pins.
+- The metal-only trial rerouted two nets on M7, so the trial's frozen
+  layers are the mesh alone (M8 and M9); held to M6, the router rerouted
+  every net with M7 wire.
+- A lane's scan ports reach the east edge across up to three columns of
+  lanes, on wires with no register; their worst path keeps +109 ps at SS.
+- Power, drop and the paths through the memories are estimates, as in the
+  release.
 
 Known weaknesses of the 1.125 GHz engine (release 1.1):
 
@@ -243,8 +309,7 @@ Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 17 min 14 s on a clean
-clone of `30cc768` with an empty home folder, beside the release run). It checks the model and
+The test command is `make ci` (what `.ci/run` calls). It checks the model and
 the generated cases, runs the lock, design and bench checks of the 1.125 GHz
 levels, holds every input of their build to release 1.1, runs that RTL's
 product-bit check and mutant proofs, and then, with `GRADE=1250`, runs every
@@ -254,9 +319,14 @@ with the RTL, the early sign-off of both levels, and the project's own
 checks, each also on a bad input (floorplan and spare targets, flow checks,
 equivalence, stage balance, lane rules, scan shift, four-state reset,
 balanced window, mutant proofs, the `bin_sets` case, the grade's file
-lists).
+lists, the split proof's bad input). Beside the grade, with `OUTLINE=tall`,
+it runs the derivative's bench through sign-off, builds it through placement
+with its floorplan and scan targets, its early sign-off on the placed
+layout, and checks its pin-order file, netlist and lane views, each also on
+its bad inputs.
 
-`make signoff` rebuilds both levels of the 1.125 GHz engine and then of the
+`make signoff` rebuilds both levels of the 1.125 GHz engine, then the
+tall-outline derivative over the same lane, then both levels of the
 1.25 GHz grade from the RTL to GDS, runs the sign-off of each, the project's own scripts on the routed layouts (stage balance,
 latency, fanout, SLVT share, equivalence, flow checks, scan shift, four-state
 reset, the balanced window on the synthesized netlists, the mutant proofs),
@@ -264,8 +334,14 @@ flat timing and the power of each corner; for the grade also the spare
 reach of the top, the clock paths (`make clock-paths`), the power tables
 (`make power-tables`), scan_en at the SE pins (`make scan-enable-paths`),
 the worst paths (`make worst-paths`) and release 1.3's own targets (`make
-grade-targets`), each with its bad inputs. It took 1 h 47 min for both grades
-from an empty `build/` (run release-1.3). `make GRADE=1250 TARGET` makes any target for the
+grade-targets`), each with its bad inputs; for the derivative the checks of
+`make OUTLINE=tall tall-own` (its netlist, lane views, pin order and
+floorplan on the routed layout with their bad inputs, the clock paths, the
+worst paths and the drop at the lane rows' middles). It took 1 h 47 min for
+both grades from an empty `build/` (run release-1.3), before the
+derivative. `make OUTLINE=tall TARGET` makes any target of the top for the
+derivative, in `build/cov_engine_tall`, and a target named after it, such as
+`make place-cov_engine_tall`, does the same. `make GRADE=1250 TARGET` makes any target for the
 grade, whose levels build in `build/cov_lane_1250` and
 `build/cov_engine_1250`, and a target named after a grade's level, such as
 `make place-cov_lane_1250`, does the same.
@@ -278,7 +354,9 @@ each level again from those files alone beside sign-off's figures, and
 `make handoff-sta` times them in the stock OpenSTA. `make eco` applies the
 metal-only changes in `eco/` to a copy of the routed databases as the
 variant `trial` of each level, and `make eco-signoff` signs the variants off
-with `signoff/cov_lane_trial.toml` and `signoff/cov_engine_trial.toml`. Other
+with `signoff/cov_lane_trial.toml` and `signoff/cov_engine_trial.toml`;
+`make OUTLINE=tall eco-tall eco-scan-sim-tall eco-signoff-tall` does the
+same for the derivative's top over the released lanes. Other
 targets: `make place-<level>`, `make final-<level>`, `make timing-<level>`,
 `make lane-views`, `make pin-order`, `make flat-timing`, `make corner-power`,
 `make cells-by-unit`, `make balanced-window`, `make stage-slack-cov_lane`,
@@ -299,6 +377,7 @@ step, with versions, is in [tools/README.rst](tools/README.rst).
 |---|---|
 | `rtl/`, `macros/` | RTL, one module per file; behavioural models of the two memory macros |
 | `rtl_1250/`, `grade_1250.mk` | the files of the 1.25 GHz grade that differ from the 1.125 GHz engine, and the grade's file lists |
+| `tall.mk`, `flow/cov_engine_tall/` | the tall-outline derivative's own checks and ECO trial, and its floorplan, pins, power grid and flow settings |
 | `tb/` | benches of the engine and the lane, scan and reset benches |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated bench cases and bad inputs of the project's checks |
