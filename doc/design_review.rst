@@ -551,9 +551,13 @@ kit's memory abstracts.
      - The proof that ``s5_area_zero`` stuck at 0 is unseen at the grade
        lane's ports stayed undecided after an hour.
      - medium
-     - See the bench README's section on mutants for the split proof at the
-       stage registers and its outcome.
-     - ``tests/cases/mutants/split_s5_area_zero``
+     - One attempt of another kind: the proof split at the stage registers,
+       each part bounded to 600 s. Eleven of its thirteen parts pass, the
+       pipeline's register correspondence among them; the exactness of the
+       products and of stage 4's D time out, so the mutant stays open in
+       ``tb/pending``.
+     - ``make GRADE=1250 split-s5-proof``; its bad input in CI
+       (``check-split-s5-proof-fails``)
    * - X3
      - The grade's top clocks its registers at 434.3 ps at SS against the
        400 ps it aimed at, after three attempts.
