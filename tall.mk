@@ -84,8 +84,9 @@ tall-own: check-tall-pin-order check-tall-netlist check-tall-netlist-fails check
           floorplan-final-cov_engine check-tall-floorplan-fails clock-paths worst-paths lane-drop check-lane-drop-fails
 
 # Metal-only ECO trial of the derivative's top: the top's change in eco/ on
-# the derivative's routed database, as the variant trial of cov_engine_tall,
-# over the released lanes. Its RTL is a copy of rtl/ and tb/ with the top's
+# the derivative's routed database, with a hold repair of its stitched scan
+# inputs (eco/cov_engine_tall_trial.tcl), as the variant trial of
+# cov_engine_tall, over the released lanes. Its RTL is a copy of rtl/ and tb/ with the top's
 # patch alone, which synthesis reads for the variant's equivalence.
 TALL_ECO_TREE = build/eco/tall_$(ECO)
 TALL_RESULTS = build/cov_engine_tall/results/asap7/cov_engine_tall/base
@@ -103,10 +104,11 @@ $(TALL_ECO)/synth/cov_engine.v: export SYNTH_EXTRA_LEFS = $(foreach macro,$(ENGI
 $(TALL_ECO)/synth/cov_engine.v: $(TALL_ECO_TREE)/patched constraints/cov_engine.sdc tools/synth.tcl
 	$(call synth_netlist,cov_engine,$@,constraints/cov_engine.sdc,$(patsubst rtl/%,$(TALL_ECO_TREE)/rtl/%,$(ENGINE_RTL)))
 
-$(TALL_ECO_RESULTS)/6_1_fill.odb: $(TALL_RESULTS)/6_1_fill.odb eco/cov_engine_$(ECO).tcl flow/common/eco.tcl flow/cov_engine_tall/config.mk
+$(TALL_ECO_RESULTS)/6_1_fill.odb: $(TALL_RESULTS)/6_1_fill.odb eco/cov_engine_tall_$(ECO).tcl eco/cov_engine_$(ECO).tcl flow/common/eco.tcl \
+    flow/cov_engine_tall/config.mk
 	mkdir -p $(dir $@)
 	cp $(TALL_RESULTS)/6_1_fill.sdc $(TALL_RESULTS)/6_final.sdc $(dir $@)
-	start=$$SECONDS; ECO_START=$< ECO_CHANGE=eco/cov_engine_$(ECO).tcl ECO_OUTPUT=$@ \
+	start=$$SECONDS; ECO_START=$< ECO_CHANGE=eco/cov_engine_tall_$(ECO).tcl ECO_OUTPUT=$@ \
 	  ECO_LAYERS='$(ECO_LAYERS_cov_engine)' ECO_SYNCHRONIZER_FIRST='$(call eco_synchronizer_first,cov_engine_tall)' \
 	  $(call pnr_script,flow/common/eco.tcl) > $(dir $@)eco.log 2>&1 || { tail -20 $(dir $@)eco.log; exit 1; }; \
 	  echo "eco cov_engine_tall: $$((SECONDS - start)) s" >> $(dir $@)eco.log
