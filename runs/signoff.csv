@@ -84,6 +84,28 @@ cov_engine_tall,setup_slack_ns,0.056388
 cov_engine_tall,synth_cells,46146
 cov_engine_tall,timed_endpoints,85332
 cov_engine_tall,wire_length_um,741205
+cov_engine_tall-trial,bench_cycles,4155
+cov_engine_tall-trial,bench_pair_triangles_per_kcycle,4000
+cov_engine_tall-trial,bench_random_triangles_per_kcycle,1926
+cov_engine_tall-trial,bench_region_drain_cycles,256
+cov_engine_tall-trial,bench_train_triangles_per_kcycle,3820
+cov_engine_tall-trial,bench_triangles_per_kcycle,4000
+cov_engine_tall-trial,bench_window_end_ns,453
+cov_engine_tall-trial,bench_window_start_ns,112
+cov_engine_tall-trial,cell_area_um2,12512.5
+cov_engine_tall-trial,core_area_um2,137388
+cov_engine_tall-trial,die_area_um2,141259
+cov_engine_tall-trial,die_aspect,1.58409
+cov_engine_tall-trial,excepted_endpoints,4104
+cov_engine_tall-trial,exceptions,10
+cov_engine_tall-trial,hold_slack_ns,0.010748
+cov_engine_tall-trial,max_delays_ns,10.889
+cov_engine_tall-trial,period_ns,0.889
+cov_engine_tall-trial,power_mw,196.574
+cov_engine_tall-trial,setup_slack_ns,0.056388
+cov_engine_tall-trial,synth_cells,46167
+cov_engine_tall-trial,timed_endpoints,85343
+cov_engine_tall-trial,wire_length_um,741347
 cov_lane,bench_cycles,511
 cov_lane,bench_lane_latency,5
 cov_lane,bench_window_end_ns,390.715
