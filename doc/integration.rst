@@ -1022,11 +1022,14 @@ The derivative carries the release's spare groups on a grid of 7 x 11
 every register within 29.6 um of a group. The points over the lanes take no
 group. The metal-only trial of the release (REVISION 1.2 and a third stage
 after each request synchronizer of the core side) was applied to the
-derivative's routed top: it took six spare cells, added none, rerouted 20
-nets on V1 to M7 (M7 on two of them) and stitched its three flops into the
-chains, which still shift. Its sign-off, frozen to the derivative's base
-layers, pins, pin order, outline and the M8 and M9 mesh, is in run
-tall-eco-trial.
+derivative's routed top. The stitch put its three flops under a micron after
+their chain flops, and the first missed hold at FF by 5.8 ps, so the
+derivative's change (``eco/cov_engine_tall_trial.tcl``) also puts a spare
+BUFx4 of the flop's own group ahead of each stitched scan input. The trial
+took nine spare cells, added none, rerouted 23 nets on V1 to M7 (M7 on two
+of them), and the chains still shift. Its sign-off, frozen to the
+derivative's base layers, pins, pin order, outline and the M8 and M9 mesh,
+passes (run tall-eco-trial).
 
 Not covered
 -----------

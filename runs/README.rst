@@ -332,6 +332,16 @@ figure.
      - 0
      - 0
      - 196.4 mW; drop 1.21% / 1.23%, 0.52% / 0.53% at the lane middles; insertion 437.2 ps
+   * - `tall-eco-trial <tall-eco-trial.rst>`_
+     - 8efd3b6, 87985a6
+     - cov_engine_tall-trial
+     - metal-only trial on the derivative's routed top: first change FAIL on hold (-5.8 ps at a stitched scan input), then a spare buffer ahead of each, SIGNOFF PASS frozen to the base layers
+     - +56.4
+     - 0
+     - -5.8, then +10.7 (FF)
+     - 0
+     - 0
+     - 9 spares taken, 0 cells added, 23 nets rerouted on V1 to M7
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final

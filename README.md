@@ -92,8 +92,10 @@ the 1.125 GHz top of release 1.1 (run release-1.3).
 | DRC, LVS | sign-off | clean | clean |
 
 The metal-only ECO trial of the release's top, applied to the derivative's
-routed top, took six spares, added no cell and stitched its three flops into
-the chains (run [tall-pass](runs/tall-pass.rst)).
+routed top with a spare buffer ahead of each stitched scan input, took nine
+spares, added no cell, stitched its three flops into the chains and gives
+SIGNOFF PASS frozen to the derivative's base layers (run
+[tall-eco-trial](runs/tall-eco-trial.rst)); it is not released.
 
 ### 1.125 GHz engine (releases 1.1 to 1.3)
 
@@ -266,7 +268,9 @@ Known weaknesses of the tall-outline derivative:
   only the input and output registers beside the pins.
 - The metal-only trial rerouted two nets on M7, so the trial's frozen
   layers are the mesh alone (M8 and M9); held to M6, the router rerouted
-  every net with M7 wire.
+  every net with M7 wire. The stitch joins a spare flop to a chain flop
+  under a micron away, which missed hold at FF by 5.8 ps until the trial
+  put a spare buffer ahead of each stitched scan input.
 - A lane's scan ports reach the east edge across up to three columns of
   lanes, on wires with no register; their worst path keeps +109 ps at SS.
 - Power, drop and the paths through the memories are estimates, as in the
