@@ -1007,6 +1007,12 @@ Timing, power and drop
      - 0.52% / 0.53% in both rows; 0.75% in all with the lane's own
      - 0.51% / 0.53%
 
+The hand-off views of ``build/handoff_tall`` time the top again in a fresh
+session within 1.1 ps of sign-off in ``func`` and 6.8 ps low in shift setup
+at SS (conservative, +598.1 against +604.9 ps), and in the stock OpenSTA
+(with the sequential libraries described above) within 2.4 ps at every level,
+mode and corner.
+
 The worst setup path at SS is inside a merge (``head_pending`` to
 ``count``), and the worst hold at FF is a scan input of the bin manager's SRAM
 data registers. The stream budgets are the release's, and port skew at SS is

@@ -120,3 +120,18 @@ The top's registers are clocked 14.7 ps earlier than the release's
 root buffer stands 3.5 um from its pin, where the release's port reached the
 root over 125 um of wire. The lanes' registers arrive 251.7 ps after their
 pins, at about 444 ps, within the top's own spread.
+
+Hand-off
+--------
+
+``make OUTLINE=tall handoff handoff-readback handoff-sta`` wrote 23 views to
+``build/handoff_tall`` (the lane's abstract with ``SYMMETRY X``, the
+derivative's pin-order file) and timed them again::
+
+    cov_engine func  slow  setup    56.34    56.39   -0.05  hold    35.60    35.58    0.02
+    cov_engine func  fast  setup   213.25   214.29   -1.04  hold    10.77    10.75    0.02
+    cov_engine shift slow  setup   598.09   604.90   -6.81  hold    35.60    35.58    0.02
+    handoff-sta: cov_engine func  fast setup   213.27   214.29   -1.02  hold  10.75  10.75   0.00
+
+The read-back came within 2.3 ps of sign-off everywhere but the top's shift
+setup (6.8 ps low at SS, 3.3 ps at FF), and the stock OpenSTA within 2.4 ps.
