@@ -938,7 +938,8 @@ that puts each engine east of its shading cluster. It has the ports, their
 behaviour, the netlist, the constraints and the lanes of the 1.125 GHz
 engine, in a portrait outline of 298.620 x 473.040 um (141,259 um2) whose
 long west edge abuts the cluster. The figures below are those of run
-tall-pass-2, the derivative's recorded sign-off.
+tall-pass, the derivative's recorded sign-off, which run release-1.4
+repeated.
 
 Outline and pins
 ~~~~~~~~~~~~~~~~

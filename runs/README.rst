@@ -332,6 +332,16 @@ figure.
      - 0
      - 0
      - 196.4 mW; drop 1.21% / 1.23%, 0.52% / 0.53% at the lane middles; insertion 437.2 ps
+   * - `release-1.4 <release-1.4.rst>`_
+     - 27db3ed
+     - all five
+     - clean make signoff of the 1.125 GHz levels, the tall derivative and the grade with the release bars: SIGNOFF PASS at all five levels, figures equal to the record (the first attempt ended by the out-of-memory killer)
+     - +33.1 / +63.6 / +56.4 / +24.8 / +28.1
+     - 0
+     - +13.4 / +10.1 / +10.7 / +10.5 / +12.0 (FF)
+     - 0
+     - 0
+     - 2 h 43 min; grade top's mutants 100% / 95% with the bin_sets run
    * - `tall-eco-trial <tall-eco-trial.rst>`_
      - 8efd3b6, 87985a6
      - cov_engine_tall-trial

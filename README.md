@@ -22,30 +22,29 @@ OUTLINE=tall` builds it. The specification is in
 
 ## Status
 
-**Release 1.4 (in progress)** is the tall-outline derivative
-`cov_engine_tall`. Built level by level from commit `d8e806f` (run
-[tall-pass](runs/tall-pass.rst)), it gives SIGNOFF PASS with its released
-lanes (29 checks passed on the sign-off run that recorded its figures), flat
-timing with the lanes has no negative slack, and its own checks pass. The
-clean release run of all five levels has not been made yet. The grade's
-bench list now runs the `bin_sets` case, and the grade lane's
-`s5_area_zero` mutant got a proof split at the stage registers, which stays
-undecided.
+**Release 1.4** is the tall-outline derivative `cov_engine_tall`, the
+1.125 GHz engine in a portrait outline for a cluster on its west edge. A
+clean `make signoff SIGNOFF_FLAGS=--release` (run
+[release-1.4](runs/release-1.4.rst), a clone of commit `27db3ed` with an
+empty `build/`, 2 h 43 min) rebuilt the 1.125 GHz levels, the derivative and
+the 1.25 GHz grade in series from the RTL to GDS and gave SIGNOFF PASS with
+the release bars at all five levels: `cov_lane` (28 checks passed),
+`cov_engine` (30), `cov_engine_tall` (30), `cov_lane_1250` (28) and
+`cov_engine_1250` (31). Flat timing across each product's hierarchy has no
+negative slack, and every one of the project's own scripts passed on the
+routed layouts. The 1.125 GHz figures equal release 1.1's and the grade's
+release 1.3's, but for the grade top's mutant draw, which its new `bin_sets`
+run took from 96.7% to 100%. The grade lane's `s5_area_zero` mutant got a
+proof split at the stage registers, which stays undecided. Later commits
+change the derivative's ECO trial variant, documents and run records only.
 
-**Release 1.3** is the power recovery of the 1.25 GHz grade. A clean `make
-signoff SIGNOFF_FLAGS=--release` (run [release-1.3](runs/release-1.3.rst), a
-clone of commit `30cc768` with an empty `build/`, 1 h 47 min) rebuilt
-both grades in series from the RTL to GDS and gave SIGNOFF PASS with the
-release bars at all four levels: `cov_lane` (28 checks passed),
-`cov_engine` (30), `cov_lane_1250` (28) and `cov_engine_1250`
-(31). Flat timing across each grade's hierarchy has no negative slack,
-and every one of the project's own scripts passed on the routed layouts. The
-1.125 GHz figures equal release 1.1's. The grade's lane draws 8.05 mW in its
-`sustained` case (8.81 mW in release 1.2) and the top's own cells
-26.56 mW in the balanced window (32.15 mW), against targets of 8.2 mW and
-27.33 mW (85%). Two items stand in `tb/pending`: the top's clock insertion,
-434.3 ps against a target of 400 ps, and the proof of one lane mutant. Later
-commits change documents and run records only.
+Release 1.3, the power recovery of the 1.25 GHz grade, is commit `30cc768`
+(run [release-1.3](runs/release-1.3.rst), SIGNOFF PASS at its four levels):
+the grade's lane draws 8.05 mW in its `sustained` case and the top's own
+cells 26.56 mW in the balanced window, against targets of 8.2 mW and
+27.33 mW. Two items stand in `tb/pending`, both of the grade: the top's
+clock insertion, 434.3 ps against a target of 400 ps, and the proof of one
+lane mutant.
 
 Every input of the 1.125 GHz build still hashes as at `d65aaba` (`make
 check-release-inputs`, in CI). The metal-only ECO trial of the 1.125 GHz
@@ -67,8 +66,9 @@ estimates at both grades.
 
 ![Routed derivative: lanes in two rows at the east, the south row mirrored, the SRAM row and banks in the band between them, spare groups in red and the REVISION cells in green](runs/cov_engine_tall_spares.png)
 
-Figures of sign-off unless a row says otherwise (run tall-pass), beside
-the 1.125 GHz top of release 1.1 (run release-1.3).
+Figures of sign-off unless a row says otherwise (runs tall-pass and
+release-1.4, which equal each other), beside the 1.125 GHz top of release
+1.1 (run release-1.3).
 
 | Target | Specification | Derivative | Release 1.1 top |
 |---|---|---|---|
@@ -164,7 +164,7 @@ grade-targets` holds them, and `make signoff` runs it.
 | Lane outline | at most 6,900 um2, near 58%, in the top's row with 10 um channels | 47.682 x 121.008 um, 57.7% | 47.682 x 116.400 um (5,550.2 um2), 58.0% at the floorplan; channels 9.99 um |
 | Cells | lane ceiling 52,000, top 96,000 | 20,506 and 54,032 | 20,001 and 53,341 (synthesis) |
 | Spare cells | 1% to 2% of each level, flops where the registers are | 1.71%, 1.72% | lane 378 (1.73% at placement), top 1,063 (1.78%) with 151 flops; farthest register 29.5 um |
-| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 96.7% / 100%, top 96.7% / 95% | lane 96.7% / 100%, top 96.7% / 95% |
+| Mutants | 26 of 30 drawn, 14 of 20 in control | lane 96.7% / 100%, top 96.7% / 95% | lane 96.7% / 100%, top 96.7% / 95%; top 100% / 95% in release 1.4 with the `bin_sets` run |
 | DRC, LVS | sign-off | clean | clean at both levels |
 
 Power by group at TT (mW; `make GRADE=1250 power-tables`, runs power-1 and
@@ -201,7 +201,7 @@ runs on top (unchanged for the memories: 82.85 mW of Liberty power and
 
 ## Closed and open
 
-Closed for release 1.4: the tall-outline derivative through sign-off, flat
+Closed in release 1.4: the tall-outline derivative through sign-off, flat
 timing and its own checks (floorplan, pin order on the routed layout,
 netlist and lane views against the release's, drop at the lane rows'
 middles), its hand-off and its metal-only ECO trial; the grade's bench list
