@@ -8,7 +8,8 @@ CI_CASES = workload random review limits short window_checks bin_sets lane READM
 # on eight threads, on folders of their own; their logs follow the grade's.
 .PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own ci-tall ci-m64
 ci: ci-model ci-release check-release-inputs check-release-inputs-fails check-release-1.4-inputs \
-    check-release-1.4-inputs-fails check-product-bit-fails check-mutant-proofs
+    check-release-1.4-inputs-fails check-release-1.5-inputs check-release-1.5-inputs-fails \
+    check-product-bit-fails check-mutant-proofs
 	mkdir -p build
 	{ $(MAKE) --no-print-directory OUTLINE=tall ci-tall > build/ci_tall.log 2>&1; echo $$? > build/ci_tall.exit; \
 	  $(MAKE) --no-print-directory MEMORY=m64 ci-m64 > build/ci_m64.log 2>&1; } & derivatives=$$!; \
@@ -91,6 +92,26 @@ check-release-1.4-inputs-fails:
 	! python3 scripts/release_inputs.py check --set grade-tall $(RELEASE_1_4_INPUTS) $(RELEASE_1_4_INPUTS_COPY) \
 	  > $(CI_OUT)/release_1.4_inputs_extra.log
 	grep "release_inputs: rtl_1250/cov_merge_extra.sv is not an input of the release" $(CI_OUT)/release_1.4_inputs_extra.log
+
+# Release 1.5's inputs of the 64-bit-memory derivative beyond the 1.125 GHz
+# build's, held the same way, and the same two bad inputs
+RELEASE_1_5_INPUTS = tests/cases/release_inputs/release-1.5.sha256
+RELEASE_1_5_INPUTS_COPY = $(CI_OUT)/release_1.5_inputs
+.PHONY: check-release-1.5-inputs check-release-1.5-inputs-fails
+check-release-1.5-inputs:
+	python3 scripts/release_inputs.py check --set m64 $(RELEASE_1_5_INPUTS)
+
+check-release-1.5-inputs-fails:
+	mkdir -p $(CI_OUT)
+	! python3 scripts/release_inputs.py check --set m64 tests/cases/release_inputs/altered_hash_1.5.sha256 \
+	  > $(CI_OUT)/release_1.5_inputs_altered.log
+	grep "release_inputs: rtl_m64/cov_bank.sv differs" $(CI_OUT)/release_1.5_inputs_altered.log
+	rm -rf $(RELEASE_1_5_INPUTS_COPY) && mkdir -p $(RELEASE_1_5_INPUTS_COPY)
+	awk '!/^#/ {print $$2}' $(RELEASE_1_5_INPUTS) | xargs cp --parents -t $(RELEASE_1_5_INPUTS_COPY)
+	touch $(RELEASE_1_5_INPUTS_COPY)/rtl_m64/cov_bank_extra.sv
+	! python3 scripts/release_inputs.py check --set m64 $(RELEASE_1_5_INPUTS) $(RELEASE_1_5_INPUTS_COPY) \
+	  > $(CI_OUT)/release_1.5_inputs_extra.log
+	grep "release_inputs: rtl_m64/cov_bank_extra.sv is not an input of the release" $(CI_OUT)/release_1.5_inputs_extra.log
 
 # Mutants that no port of the engine shows, each proved equal to the RTL at the
 # ports of its lane, merge or drain, and each proof seen to fail on its bad

@@ -1029,8 +1029,10 @@ manager on which ``bin_sets`` must fail (see its ``README.rst``).
 ``clock_paths`` holds the bad inputs of the clock path script and
 ``eco_scan`` that of the ECO stage's scan stitch. ``release_inputs`` holds
 the hashes of the 1.125 GHz build's inputs as release 1.1 was built from
-them, written by ``scripts/release_inputs.py``, and a copy with one hash
-altered as that check's bad input. ``power_tables`` builds the bad inputs
+them, of the grade's and the tall outline's as release 1.4 was and of the
+64-bit-memory derivative's as release 1.5 was, written by
+``scripts/release_inputs.py``, and for each a copy with one hash altered as
+that check's bad input. ``power_tables`` builds the bad inputs
 of the power tables from a sign-off folder, ``worst_paths`` and
 ``scan_enable_paths`` hold those of the worst path and scan enable scripts,
 and ``grade_files`` a top description that reads the release's merge, on

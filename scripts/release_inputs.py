@@ -12,9 +12,12 @@ manifest doesn't name, because the release's file lists take every file there.
 The ECO stage (flow/common/eco.tcl) serves variants only and is left out.
 
 NAME selects the inputs: engine (the default) for the 1.125 GHz build above,
-or grade-tall for the files that the 1.25 GHz grade and the tall outline read
-beyond those. grade_1250.mk is one, since the grade's flow configuration takes
-its RTL lists from there; make includes that hold only rules are not.
+grade-tall for the files that the 1.25 GHz grade and the tall outline read
+beyond those, or m64 for those that the 64-bit-memory derivative reads beyond
+the 1.125 GHz build. grade_1250.mk is one, since the grade's flow configuration
+takes its RTL lists from there, and m64.mk another, since synthesis takes the
+derivative's RTL list and memory models from there; make includes that hold
+only rules are not.
 """
 
 import hashlib
@@ -42,9 +45,16 @@ GRADE_TALL_FILES = [
     "signoff/cov_lane_1250.limits.toml", "signoff/cov_engine_1250.limits.toml", "signoff/cov_engine_tall.limits.toml",
 ]
 
+M64_FOLDERS = ["rtl_m64", "macros_m64", "flow/cov_engine_m64"]
+M64_FILES = [
+    "constraints/cov_engine_m64.sdc", "m64.mk", "designs/cov_engine_m64.json",
+    "signoff/cov_engine_m64.toml", "signoff/common/cov_engine_m64.toml", "signoff/cov_engine_m64.limits.toml",
+]
+
 SETS = {
     "engine": (FOLDERS, FILES, LEFT_OUT, "inputs of the 1.125 GHz build"),
     "grade-tall": (GRADE_TALL_FOLDERS, GRADE_TALL_FILES, set(), "inputs of the 1.25 GHz grade and the tall outline"),
+    "m64": (M64_FOLDERS, M64_FILES, set(), "inputs of the 64-bit-memory derivative"),
 }
 
 
