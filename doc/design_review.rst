@@ -631,8 +631,10 @@ and the kit's views of the four memories.
      - ``make signoff`` samples the memory in use on the machine every 5 s
        while each level's sign-off runs and writes its peak to
        ``build/memory``; the run table gives it, and the release run of 1.5
-       runs with nothing beside it.
-     - run release-1.5
+       ran with nothing beside it. Its peaks were 9.4 and 10.3 GB at the
+       lanes and 23.8 to 26.6 GB at the tops, the grade's top the highest,
+       of the machine's 47 GB.
+     - run release-1.5 (``build/memory`` and the run table)
    * - M1
      - The release's SDC applies the memories' 10% derate through
        ``get_lib_cells`` on the 128-wide macros, which match nothing in the

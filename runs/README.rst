@@ -410,6 +410,17 @@ dash means the stage did not produce the figure or it was not measured.
      - 0
      - 281.0 mW; drop 1.20% / 1.31%, 0.51% / 0.52% at the lane middles; insertion 467.5 ps
      - 27.9 (beside other runs), 27.8
+   * - `release-1.5 <release-1.5.rst>`_
+     - 4cf0cc5
+     - all six
+     - clean make signoff of the 1.125 GHz levels, both derivatives and the grade with the release bars, nothing beside it: SIGNOFF PASS at all six levels, figures equal to the record
+     - +33.1 / +63.6 / +56.4 / +52.7 / +24.8 / +28.1
+     - 0
+     - +13.4 / +10.1 / +10.7 / +9.2 / +10.5 / +12.0 (FF)
+     - 0
+     - 0
+     - 3 h 31 min
+     - 9.4 / 24.9 / 24.9 / 23.8 / 10.3 / 26.6
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final

@@ -25,21 +25,28 @@ MEMORY=m64` builds it. The specification is in
 
 ## Status
 
-**Release 1.5**, the 64-bit-memory derivative `cov_engine_m64`, is built and
-signed off in the development build but not yet released: its clean release
-run (`make signoff SIGNOFF_FLAGS=--release` from an empty `build/`, all six
-levels in series, about 3 h 40 min with nothing beside it) has not been run.
-The derivative rebuilds the 1.125 GHz engine over 16 `fakeram_256x64` and 16
-`fakeregfile_64x64` with the release's lanes, pins, pin order and
-constraints. Its sign-off gives SIGNOFF PASS with 29 checks passed (run
-[m64-pass](runs/m64-pass.rst), commit `861a11b`, figures recorded in
-`runs/signoff.csv`), flat timing across it and the released lanes has no
-negative slack, and every one of its own scripts passed on the routed
-layout. The first run of that sign-off failed on the static drop alone
-(1.521% on VDD at the banks' lower halves), which a denser grid over the
-banks mended. Every input of the 1.125 GHz build still hashes as release
-1.1's, and every input of the tall outline and the grade as release 1.4's
-(`make check-release-1.4-inputs`, in CI).
+**Release 1.5** is the 64-bit-memory derivative `cov_engine_m64`, the
+1.125 GHz engine with its lanes, pins, pin order and constraints over 16
+`fakeram_256x64` and 16 `fakeregfile_64x64`. A clean `make signoff
+SIGNOFF_FLAGS=--release` (run [release-1.5](runs/release-1.5.rst), a clone
+of commit `4cf0cc5` with an empty `build/` and nothing else on the machine,
+3 h 31 min) rebuilt the 1.125 GHz levels, both derivatives and the 1.25 GHz
+grade in series from the RTL to GDS and gave SIGNOFF PASS with the release
+bars at all six levels: `cov_lane` (28 checks passed), `cov_engine` (30),
+`cov_engine_tall` (30), `cov_engine_m64` (30), `cov_lane_1250` (28) and
+`cov_engine_1250` (31). Every figure equals the record: the derivative's
+those of its first passing sign-off (run [m64-pass](runs/m64-pass.rst),
+commit `861a11b`), the others release 1.4's. Flat timing across each
+product's hierarchy has no negative slack, every one of the project's own
+scripts passed on the routed layouts, and the peak memory in use during a
+level's sign-off was at most 26.6 GB (`cov_engine_1250`) of the machine's
+47 GB. The first run of the derivative's sign-off failed on the static drop
+alone (1.521% on VDD at the banks' lower halves), which a denser grid over
+the banks mended. Every input of the 1.125 GHz build still hashes as
+release 1.1's, every input of the tall outline and the grade as release
+1.4's, and every input of the derivative as release 1.5's (`make
+check-release-1.4-inputs check-release-1.5-inputs`, in CI). Later commits
+change documents, run records and that check only.
 
 **Release 1.4** is the tall-outline derivative `cov_engine_tall`, the
 1.125 GHz engine in a portrait outline for a cluster on its west edge. A
@@ -81,12 +88,13 @@ Power, IR drop and the paths through the memories rest on the memories'
 typical-only models and the specification's allowances, so they are
 estimates at both grades.
 
-### 64-bit-memory derivative (release 1.5, not yet released)
+### 64-bit-memory derivative (release 1.5)
 
 ![Routed derivative: the lane row along the north edge, each slice's SRAM halves and bank halves stacked below its lanes, spare groups in red and the REVISION cells in green](runs/cov_engine_m64_spares.png)
 
-Figures of sign-off unless a row says otherwise (run m64-pass), beside the
-1.125 GHz top of release 1.1 (run release-1.4).
+Figures of sign-off unless a row says otherwise (runs m64-pass and
+release-1.5, which equal each other), beside the 1.125 GHz top of release
+1.1 (run release-1.5).
 
 | Target | Specification | Derivative | Release 1.1 top |
 |---|---|---|---|
@@ -249,17 +257,16 @@ runs on top (unchanged for the memories: 82.85 mW of Liberty power and
 
 ## Closed and open
 
-Done for release 1.5 (development build, commit `861a11b` and the records
-after it): the 64-bit-memory derivative through sign-off, flat timing and
-its own checks (copies and file lists against the release's, lane views,
-wrapper proofs and bench, the bank mutant's proof, floorplan on the routed
-layout, balanced window on its netlists, drop at the lane middles, power
-tables beside the release top's), its hand-off with read-back and the stock
-OpenSTA; a manifest check of the tall outline's and the grade's inputs
-against release 1.4; the memory in use during each level's sign-off, for the
-run table. Open for release 1.5: its clean release run of all six levels
-with nothing beside it, and the peak memory of each level's sign-off in
-that run.
+Closed in release 1.5: the 64-bit-memory derivative through sign-off, flat
+timing and its own checks (copies and file lists against the release's, lane
+views, wrapper proofs and bench, the bank mutant's proof, floorplan on the
+routed layout, balanced window on its netlists, drop at the lane middles,
+power tables beside the release top's), its hand-off with read-back and the
+stock OpenSTA; a manifest check of the tall outline's and the grade's inputs
+against release 1.4, and of the derivative's against release 1.5; the memory
+in use during each level's sign-off, sampled by `make signoff` and given in
+the run table; the clean release run of all six levels with nothing beside
+it (run release-1.5).
 
 Closed in release 1.4: the tall-outline derivative through sign-off, flat
 timing and its own checks (floorplan, pin order on the routed layout,
@@ -414,7 +421,8 @@ checks, each also on a bad input (floorplan and spare targets, flow checks,
 equivalence, stage balance, lane rules, scan shift, four-state reset,
 balanced window, mutant proofs, the `bin_sets` case, the grade's file
 lists, the split proof's bad input). It also holds the grade's and the
-tall outline's inputs to release 1.4. Beside the grade, with `OUTLINE=tall`,
+tall outline's inputs to release 1.4 and the 64-bit-memory derivative's to
+release 1.5, each check also on its two bad inputs. Beside the grade, with `OUTLINE=tall`,
 it runs the tall derivative's bench through sign-off, builds it through
 placement with its floorplan and scan targets, its early sign-off on the
 placed layout, and checks its pin-order file, netlist and lane views, each
@@ -446,9 +454,9 @@ derivative the checks of `make MEMORY=m64 m64-own` (its copies, file lists
 and lane views, the wrappers' proofs, bench and mutant proof, the floorplan
 on the routed layout, the balanced window on its netlists, the clock paths,
 the worst paths, the drop at the lane middles and the power tables beside
-the release top's, each with its bad inputs). It took 2 h 43 min for the
-1.125 GHz levels, the tall derivative and the grade from an empty `build/`
-(run release-1.4), before the 64-bit-memory derivative. `make OUTLINE=tall
+the release top's, each with its bad inputs). It took 3 h 31 min for all
+six levels from an empty `build/` on 8 threads (run release-1.5), and the
+memory in use peaked at 26.6 GB during the grade top's sign-off. `make OUTLINE=tall
 TARGET` and `make MEMORY=m64 TARGET` make any target of the top for a
 derivative, in `build/cov_engine_tall` or `build/cov_engine_m64`, and a
 target named after it, such as `make place-cov_engine_m64`, does the same.
