@@ -1046,8 +1046,9 @@ offers single-port SRAMs at most 64 bits wide and two-port register files at
 most 64 words deep. It has the ports, their behaviour, the lanes, the
 constraints, the pin edges and the pin order of the 1.125 GHz engine, over 16
 ``fakeram_256x64`` and 16 ``fakeregfile_64x64`` in place of 8
-``fakeram_256x128`` and 8 ``fakeregfile_128x64``. The figures below are those
-of run m64-pass, the derivative's recorded sign-off.
+``fakeram_256x128`` and 8 ``fakeregfile_128x64``. It is release 1.5. The
+figures below are those of run m64-pass, the derivative's recorded sign-off,
+which the release run (run release-1.5) gave again.
 
 Outline, pins and memories
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1587,8 +1587,9 @@ A 64-word half draws both of its clock pins' charge and its allowance on
 28 um of height. With the released banks' grid (M6 pairs every 5.4 um, M7
 pairs every 3.0 um) the lower halves' drop reached 1.52% on VDD, so their
 M6 pairs repeat every 2.7 um and their M7 pairs every 1.5 um, which brought
-the top's drop to 1.20% on VDD and 1.31% on VSS. Gating the memories' clocks would cut a charge that a real memory with its
-enable low does not draw, so it is not done, as in the release.
+the top's drop to 1.20% on VDD and 1.31% on VSS. Gating the memories'
+clocks would cut a charge that a real memory with its enable low does not
+draw, so it is not done, as in the release.
 
 Clock and scan
 ~~~~~~~~~~~~~~

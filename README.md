@@ -29,7 +29,7 @@ MEMORY=m64` builds it. The specification is in
 1.125 GHz engine with its lanes, pins, pin order and constraints over 16
 `fakeram_256x64` and 16 `fakeregfile_64x64`. A clean `make signoff
 SIGNOFF_FLAGS=--release` (run [release-1.5](runs/release-1.5.rst), a clone
-of commit `4cf0cc5` with an empty `build/` and nothing else on the machine,
+of commit `4cf0cc5` with an empty `build/` and no other run beside it,
 3 h 31 min) rebuilt the 1.125 GHz levels, both derivatives and the 1.25 GHz
 grade in series from the RTL to GDS and gave SIGNOFF PASS with the release
 bars at all six levels: `cov_lane` (28 checks passed), `cov_engine` (30),
