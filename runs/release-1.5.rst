@@ -156,11 +156,21 @@ beside the release top's (281.0 against 196.3 mW: memories' Liberty power
 149.5 against 74.7, allowances 51.2 against 44.0, lanes 51.5 and 51.5, the
 top's own cells 28.8 against 26.1 mW) with their bad inputs; and the first
 look at the drop on the placed top with its bad input. The other levels'
-own scripts gave release 1.4's figures.
+own scripts passed too, and their flat timing gave release 1.4's figures.
 
-After the run, ``make MEMORY=m64 handoff handoff-readback`` in the same
-clone wrote the derivative's 23 hand-off views and timed both levels again
-from them alone. Against sign-off, the worst slack differs by
-at most 0.05 ps at the lane and 1.06 ps at the derivative's top in func at
-SS, and by up to 7.13 ps in shift at SS and 6.78 ps in func setup at FF,
-where the readback is on the same side of zero.
+After the run, ``make MEMORY=m64 handoff handoff-readback handoff-sta`` in
+the same clone (status 0) wrote the derivative's 23 hand-off views and timed
+both levels again from them alone. In the read-back, the worst slack differs
+from sign-off's by at most 0.05 ps at the lane and 1.06 ps at the top in func
+at SS, and by up to 7.13 ps in shift at SS and 6.78 ps in func setup at FF,
+on the same side of zero. In the stock OpenSTA it equals sign-off's to
+0.01 ps in every hold check and in the top's setup at SS, and differs by
+0.19 ps in the lane's shift setup at SS and by 2.4 ps (lane) and 6.8 ps (top,
+func) in setup at FF, within the check's tolerance of 10 ps::
+
+    handoff-sta: cov_lane   func  slow setup    33.11    33.11    0.00  hold  32.57  32.57   0.00
+    handoff-sta: cov_lane   func  fast setup   187.93   185.57    2.36  hold  13.45  13.45   0.00
+    handoff-sta: cov_engine func  slow setup    52.66    52.66    0.00  hold  23.43  23.44  -0.01
+    handoff-sta: cov_engine func  fast setup   235.84   229.06    6.78  hold   9.17   9.17   0.00
+    handoff-sta: cov_engine shift slow setup   604.47   604.47    0.00  hold  23.43  23.44  -0.01
+    handoff-sta: cov_engine shift fast setup   747.57   747.57    0.00  hold   9.17   9.17   0.00
