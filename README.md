@@ -408,8 +408,8 @@ Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 22 min 2 s on a clean
-clone of `6624d18` with an empty home folder, 20 min 39 s on `cae5827`). It
+The test command is `make ci` (what `.ci/run` calls; 20 min 1 s on a clean
+clone of `20c3498` with an empty home folder, 22 min 2 s on `6624d18`). It
 checks the model and
 the generated cases, runs the lock, design and bench checks of the 1.125 GHz
 levels, holds every input of their build to release 1.1, runs that RTL's
@@ -422,7 +422,8 @@ equivalence, stage balance, lane rules, scan shift, four-state reset,
 balanced window, mutant proofs, the `bin_sets` case, the grade's file
 lists, the split proof's bad input). It also holds the grade's and the
 tall outline's inputs to release 1.4 and the 64-bit-memory derivative's to
-release 1.5, each check also on its two bad inputs. Beside the grade, with `OUTLINE=tall`,
+release 1.5, each check also on its two bad inputs. Beside the grade, with
+`OUTLINE=tall`,
 it runs the tall derivative's bench through sign-off, builds it through
 placement with its floorplan and scan targets, its early sign-off on the
 placed layout, and checks its pin-order file, netlist and lane views, each
