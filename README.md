@@ -423,8 +423,7 @@ balanced window, mutant proofs, the `bin_sets` case, the grade's file
 lists, the split proof's bad input). It also holds the grade's and the
 tall outline's inputs to release 1.4 and the 64-bit-memory derivative's to
 release 1.5, each check also on its two bad inputs. Beside the grade, with
-`OUTLINE=tall`,
-it runs the tall derivative's bench through sign-off, builds it through
+`OUTLINE=tall`, it runs the tall derivative's bench through sign-off, builds it through
 placement with its floorplan and scan targets, its early sign-off on the
 placed layout, and checks its pin-order file, netlist and lane views, each
 also on its bad inputs. After the tall outline's checks, with `MEMORY=m64`,
