@@ -32,12 +32,12 @@ $(error unknown speed grade $(GRADE))
 endif
 
 # Outline: empty for the released outline, tall for the portrait derivative
-# of the 1.125 GHz engine. The derivative is a top of its own
-# (cov_engine_tall, build/cov_engine_tall) over the released lane, whose
-# build and views it shares, and reads the release's sources and top
-# constraints where they are.
+# of the 1.125 GHz engine, compact for its derivative in 85% of the released
+# die. Each derivative is a top of its own (cov_engine_tall,
+# build/cov_engine_tall) over the released lane, whose build and views it
+# shares, and reads the release's sources and top constraints where they are.
 OUTLINE ?=
-ifneq ($(filter-out tall,$(OUTLINE)),)
+ifneq ($(filter-out tall compact,$(OUTLINE)),)
 $(error unknown outline $(OUTLINE))
 endif
 ifneq ($(and $(GRADE),$(OUTLINE)),)
@@ -76,6 +76,14 @@ ENGINE_RTL ?= rtl/cov_pkg.sv $(filter-out rtl/cov_pkg.sv,$(sort $(wildcard rtl/*
 endif
 ifeq ($(MEMORY),m64)
 include m64.mk
+endif
+
+# The compact derivative's hooks of the clock tree and global route steps: its
+# own, and the grade's gate swap and scan order, which it reads where they
+# are. A change to one restarts the build at the tree.
+ifeq ($(OUTLINE),compact)
+COMPACT_TREE_HOOKS = flow/cov_engine_compact/memory_lead.tcl flow/cov_lane_1250/clock_gates.tcl flow/cov_engine_1250/scan_order.tcl \
+                     flow/cov_engine_compact/post_global_route.tcl flow/cov_engine_compact/hold_repair.tcl
 endif
 
 # The top takes the lane as a black box and the macros by their Liberty views
@@ -143,7 +151,7 @@ endef
 cov_lane_TREE_HOOKS = $(wildcard flow/cov_lane$(LG)/clock_gates.tcl)
 cov_lane_FINISH_HOOKS = $(wildcard flow/cov_lane$(LG)/power_recovery.tcl)
 cov_engine_TREE_HOOKS = $(if $(G),$(wildcard $(foreach hook,post_cts scan_order,flow/cov_engine$(G)/$(hook).tcl)) \
-                          flow/cov_engine/post_cts.tcl $(cov_lane_TREE_HOOKS))
+                          flow/cov_engine/post_cts.tcl $(cov_lane_TREE_HOOKS)) $(COMPACT_TREE_HOOKS)
 
 $(eval $(call level,cov_lane,$(LANE_RTL),))
 # The top's floorplan takes the pin order and the lane's views. A trial of
@@ -153,9 +161,9 @@ $(eval $(call level,cov_lane,$(LANE_RTL),))
 export LANE_VIEW_DIR = build/cov_lane$(LG)$(if $(LANE_TRIAL),/placed_views)
 LANE_VIEWS = $(LANE_VIEW_DIR)/cov_lane.lef $(foreach corner,slow typical fast,$(LANE_VIEW_DIR)/cov_lane_$(corner).lib)
 cov_engine_ORFS_ARGS = $(if $(LANE_TRIAL),LANE_VIEWS=$(CURDIR)/$(LANE_VIEW_DIR))
-ENGINE_PINS = constraints/cov_engine$(OUTLINE_SUFFIX).pins
+ENGINE_PINS = constraints/cov_engine$(if $(filter tall,$(OUTLINE)),_tall).pins
 TALL_LANE_ABSTRACT = build/cov_engine_tall/lane_views/cov_lane.lef
-$(eval $(call level,cov_engine,$(ENGINE_RTL),$(ENGINE_PINS) $(LANE_VIEWS) $(if $(OUTLINE),$(TALL_LANE_ABSTRACT))))
+$(eval $(call level,cov_engine,$(ENGINE_RTL),$(ENGINE_PINS) $(LANE_VIEWS) $(if $(filter tall,$(OUTLINE)),$(TALL_LANE_ABSTRACT))))
 
 # Cells by unit
 # Each unit is synthesized alone, as its own top, with the script, sources and
@@ -683,6 +691,31 @@ build/cov_engine$(G)/timing/clock_paths.log: $(ENGINE_RESULTS)/6_final.odb build
 	  EXTRA_LIBS='$(call engine_libs,slow)' COUNT=$(CLOCK_PATH_COUNT) $(call pnr_script,scripts/clock_paths.tcl) > $@
 	grep "^Insertion" $@
 
+# Memory clock lead of the routed top at the slow and fast corners on
+# sign-off's extraction, beside the lead that the tree hook aims at, with
+# hold and setup at the memories' inputs. A top without a lead of its own in
+# its tree settings takes the release's.
+MEMORY_LEAD_AIM = $(firstword $(shell sed -n 's/^export MEMORY_CLOCK_LEAD *= *//p' \
+                    flow/cov_engine$(G)/cts.mk flow/cov_engine/cts.mk))
+memory_lead = DATABASE=$< CORNER_NAME=$(1) SDC=$(ENGINE_SDC) AIM=$(MEMORY_LEAD_AIM) \
+  SPEF=build/signoff/cov_engine$(G)/parasitics/$(if $(filter slow,$(1)),SS,FF).spef \
+  EXTRA_LIBS='$(call engine_libs,$(1))' $(call pnr_script,scripts/memory_lead.tcl)
+
+.PHONY: memory-lead check-memory-lead-fails
+memory-lead: build/cov_engine$(G)/timing/memory_lead_slow.log build/cov_engine$(G)/timing/memory_lead_fast.log
+build/cov_engine$(G)/timing/memory_lead_%.log: $(ENGINE_RESULTS)/6_final.odb build/signoff/cov_engine$(G)/report.json \
+                                             $(ENGINE_SDC) scripts/memory_lead.tcl
+	mkdir -p $(dir $@)
+	$(call memory_lead,$*) | tee $@ | grep "^memory_lead: "
+
+# With every memory clocked from the tree's root, setup into the memories
+# must fail at the slow corner
+check-memory-lead-fails: $(ENGINE_RESULTS)/6_final.odb build/signoff/cov_engine$(G)/report.json
+	mkdir -p build/cov_engine$(G)/timing
+	! CASE=tests/cases/memory_lead/clock_at_root.tcl $(call memory_lead,slow) \
+	  > build/cov_engine$(G)/timing/memory_lead_clock_at_root.log
+	grep "memory_lead: FAIL: .*setup slack" build/cov_engine$(G)/timing/memory_lead_clock_at_root.log
+
 # The clock path script must fail on the routed lane without its tree, and
 # with every path of the core clock cut
 check-clock-paths-fails: $(LANE_RESULTS)/6_final.odb
@@ -719,11 +752,13 @@ include eco.mk
 include power.mk
 include records.mk
 include tall.mk
+include compact.mk
 
 # Targets named after a level of the 1.25 GHz grade, such as
 # place-cov_lane_1250, are the level's targets made with GRADE=1250, and
-# those named after a derivative's top, such as place-cov_engine_tall or
-# place-cov_engine_m64, the top's targets made with OUTLINE=tall or MEMORY=m64
+# those named after a derivative's top, such as place-cov_engine_tall,
+# place-cov_engine_compact or place-cov_engine_m64, the top's targets made
+# with OUTLINE=tall, OUTLINE=compact or MEMORY=m64
 ifeq ($(GRADE)$(OUTLINE)$(MEMORY),)
 %-cov_lane_1250:
 	$(MAKE) --no-print-directory GRADE=1250 $*-cov_lane
@@ -733,4 +768,6 @@ ifeq ($(GRADE)$(OUTLINE)$(MEMORY),)
 	$(MAKE) --no-print-directory OUTLINE=tall $*-cov_engine
 %-cov_engine_m64:
 	$(MAKE) --no-print-directory MEMORY=m64 $*-cov_engine
+%-cov_engine_compact:
+	$(MAKE) --no-print-directory OUTLINE=compact $*-cov_engine
 endif

@@ -6,17 +6,19 @@ CI_CASES = workload random review limits short window_checks bin_sets lane READM
 
 # The derivatives' checks run one after the other beside the grade's, each
 # on eight threads, on folders of their own; their logs follow the grade's.
-.PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own ci-tall ci-m64
+.PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own ci-tall ci-m64 ci-compact
 ci: ci-model ci-release check-release-inputs check-release-inputs-fails check-release-1.4-inputs \
     check-release-1.4-inputs-fails check-release-1.5-inputs check-release-1.5-inputs-fails \
     check-product-bit-fails check-mutant-proofs
 	mkdir -p build
 	{ $(MAKE) --no-print-directory OUTLINE=tall ci-tall > build/ci_tall.log 2>&1; echo $$? > build/ci_tall.exit; \
-	  $(MAKE) --no-print-directory MEMORY=m64 ci-m64 > build/ci_m64.log 2>&1; } & derivatives=$$!; \
+	  $(MAKE) --no-print-directory MEMORY=m64 ci-m64 > build/ci_m64.log 2>&1; echo $$? > build/ci_m64.exit; \
+	  $(MAKE) --no-print-directory OUTLINE=compact ci-compact > build/ci_compact.log 2>&1; } & derivatives=$$!; \
 	  $(MAKE) --no-print-directory GRADE=1250 ci-grade; grade=$$?; \
-	  wait $$derivatives; m64=$$?; tall=$$(cat build/ci_tall.exit); cat build/ci_tall.log build/ci_m64.log; \
-	  echo "ci: grade checks exit $$grade, tall outline checks exit $$tall, 64-bit-memory checks exit $$m64"; \
-	  test $$grade -eq 0 -a $$tall -eq 0 -a $$m64 -eq 0
+	  wait $$derivatives; compact=$$?; tall=$$(cat build/ci_tall.exit); m64=$$(cat build/ci_m64.exit); \
+	  cat build/ci_tall.log build/ci_m64.log build/ci_compact.log; \
+	  echo "ci: grade checks exit $$grade, tall outline checks exit $$tall, 64-bit-memory checks exit $$m64, compact checks exit $$compact"; \
+	  test $$grade -eq 0 -a $$tall -eq 0 -a $$m64 -eq 0 -a $$compact -eq 0
 	@echo "ci: every landing check passed"
 
 ci-release:
@@ -268,3 +270,16 @@ ci-m64:
 	$(MAKE) --no-print-directory place-cov_engine flow-check-cov_engine check-m64-floorplan-fails
 	signoff run signoff/cov_engine_m64.toml --early build/cov_engine_m64/3_place.def -j $(THREADS) \
 	  --out $(CI_OUT)/early_cov_engine_m64
+
+# The compact derivative: its configuration against the locked limits, the
+# top through placement with its floorplan, scan and flow checks, its netlist
+# against the release top's and its lane views against the release lane's,
+# each check also on its bad inputs, and its early sign-off on the placed
+# layout. Its RTL and bench are the release's, whose bench ci-release runs.
+ci-compact:
+	signoff run signoff/cov_engine_compact.toml --only lock,design -j $(THREADS) --out $(CI_OUT)/design_cov_engine_compact
+	$(MAKE) --no-print-directory place-cov_engine flow-check-cov_engine
+	$(MAKE) --no-print-directory check-compact-netlist check-compact-netlist-fails check-compact-lane-views \
+	  check-compact-lane-views-fails check-compact-floorplan-fails
+	signoff run signoff/cov_engine_compact.toml --early build/cov_engine_compact/3_place.def -j $(THREADS) \
+	  --out $(CI_OUT)/early_cov_engine_compact

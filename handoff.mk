@@ -2,9 +2,10 @@
 #
 # Both levels' GDS, abstract, Liberty of each corner, netlist, parasitics and
 # constraints of each mode, and the pin-order file, gathered in build/handoff,
-# those of the tall outline in build/handoff_tall and those of the 1.25 GHz
-# grade in build/handoff_1250 under the same names. The tall outline hands
-# off the lane's abstract that allows the mirrored orientation.
+# those of a derivative in its own folder (build/handoff_tall,
+# build/handoff_m64, build/handoff_compact) and those of the 1.25 GHz grade in
+# build/handoff_1250 under the same names. The tall outline hands off the
+# lane's abstract that allows the mirrored orientation.
 # Each Liberty view is written in a session of its own, from constraints
 # without the clocks' driving cell. The constraints of each mode keep it, as
 # sign-off does. make handoff-readback times each level again from these
@@ -32,11 +33,12 @@ handoff: $(HANDOFF_FILES)
 ifeq ($(GRADE)$(OUTLINE)$(MEMORY),)
 	$(MAKE) --no-print-directory OUTLINE=tall handoff
 	$(MAKE) --no-print-directory MEMORY=m64 handoff
+	$(MAKE) --no-print-directory OUTLINE=compact handoff
 	$(MAKE) --no-print-directory GRADE=1250 handoff
 endif
 
 # The lane's views are the ones that the top was built with
-$(HANDOFF)/cov_lane.lef: $(if $(OUTLINE),$(TALL_LANE_ABSTRACT),build/cov_lane$(LG)/cov_lane.lef)
+$(HANDOFF)/cov_lane.lef: $(if $(filter tall,$(OUTLINE)),$(TALL_LANE_ABSTRACT),build/cov_lane$(LG)/cov_lane.lef)
 	mkdir -p $(dir $@)
 	cp $< $@
 $(HANDOFF)/cov_lane_%.lib: build/cov_lane$(LG)/cov_lane_%.lib

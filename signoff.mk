@@ -17,6 +17,7 @@ signoff: signoff-cov_lane signoff-cov_engine flat-timing corner-power $(if $(GRA
 ifeq ($(GRADE)$(OUTLINE)$(MEMORY),)
 	$(MAKE) --no-print-directory OUTLINE=tall signoff
 	$(MAKE) --no-print-directory MEMORY=m64 signoff
+	$(MAKE) --no-print-directory OUTLINE=compact signoff
 	$(MAKE) --no-print-directory GRADE=1250 signoff
 endif
 
@@ -28,6 +29,7 @@ release:
 ifeq ($(GRADE)$(OUTLINE)$(MEMORY),)
 	$(MAKE) --no-print-directory OUTLINE=tall release
 	$(MAKE) --no-print-directory MEMORY=m64 release
+	$(MAKE) --no-print-directory OUTLINE=compact release
 	$(MAKE) --no-print-directory GRADE=1250 release
 endif
 
@@ -72,7 +74,7 @@ own-cov_engine: slvt-cov_engine flow-check-cov_engine scan-sim-cov_engine xcheck
                 $(if $(GRADE),check-spare-reach-fails clock-paths check-clock-paths-fails bin-sets check-bin-sets-fails \
                   power-tables check-power-tables-fails scan-enable-paths check-scan-enable-paths-fails \
                   worst-paths check-worst-paths-fails, \
-                  $(if $(OUTLINE),tall-own,$(if $(MEMORY),m64-own,check-product-bit-fails)))
+                  $(if $(filter tall,$(OUTLINE)),tall-own,$(if $(filter compact,$(OUTLINE)),compact-own,$(if $(MEMORY),m64-own,check-product-bit-fails))))
 
 # Power of each level at the slow, typical and fast corners, from sign-off's
 # activity and extraction of that level. The top adds each lane's own power at

@@ -6,7 +6,7 @@
 The cov_lane macro of SIGNOFF must name the released lane's abstract, stream,
 timing views and sign-off report and nothing else; no other string of SIGNOFF
 may name a file of a lane. The flow configuration, with every make variable
-expanded, may name no lane file but those views (RTL aside), and must name
+expanded, may name no lane file but those views (RTL and flow hooks aside), and must name
 its abstract, stream and slow and fast timing views.
 """
 import os
@@ -77,8 +77,11 @@ def flow_faults(path):
                          input=probe, capture_output=True, text=True, env=environment)
     if run.returncode != 0:
         return [f"{path}: make could not read it: {run.stderr.strip()}"]
+    # RTL and the flow's own hooks aside (the compact top reads the grade
+    # lane's clock gate swap)
     named = {word.removeprefix(f"{root}/") for word in run.stdout.split()
-             if "cov_lane" in word and not word.endswith((".sv", ".v"))}
+             if "cov_lane" in word and not word.endswith((".sv", ".v"))
+             and not (word.removeprefix(f"{root}/").startswith("flow/") and word.endswith(".tcl"))}
     faults = [f"{path} names {word}, not a view of the released lane" for word in sorted(named - ALLOWED)]
     faults += [f"{path} does not name {view}" for view in sorted(FLOW_VIEWS - named)]
     return faults

@@ -1,0 +1,20 @@
+# Compact top's hook after global routing: the stock repairs on the global
+# routes, with hold repair split off to take the hold delay cells, then the
+# release's test trees and port buffers. The stock step would repair hold
+# with BUFx2 and BUFx4 alone, and took about 2,200 of them here, two thirds
+# on the stream inputs and the merge queues.
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+repair_timing_helper -setup
+source [file join [file dirname [info script]] hold_repair.tcl]
+compact_hold_repair
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+source [file join [file dirname [info script]] .. cov_engine test_trees.tcl]
