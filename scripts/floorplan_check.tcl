@@ -48,6 +48,20 @@ set targets(cov_engine_m64) {
   min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} channel 10.0
   lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0 sram_seam 0.096 bank_pitch 28.08 track_pitch 0.048
 }
+# The compact top: the release's netlist, lanes, memories, pins and pin order
+# in a smaller fixed outline, 8,076 sites by 998 rows inside the release's
+# margins. Its utilization is reported, not held to a target. The lanes keep
+# x phase 0 in the 0.432 um period and their pin edge at 0.156 um in the
+# 0.192 um period of the M4 and M6 tracks, and each memory its released x
+# phase and its y origin on the memory grid.
+set targets(cov_engine_compact) {
+  die {438.264 273.780} max_area 120070.0 die_width_over_height {1.58 1.62} core_sites {8076 998} margins {1.08 2.16}
+  aspect 0.625 aspect_tolerance 0.03 scan_utilization 1 chains 5
+  min_layer {M1 M2} max_layer M7 supply_layer M9 pin_layer {M5 M7} pin_order constraints/cov_engine.pins channel 10.0
+  lanes 8 min_row 14.0 spare_share {1.0 2.0} spare_reach 30.0
+  lane_phase {0.432 0.0 0.192 0.156} memory_grid 2.16 track_pitch 0.048
+  memory_phase {0.432 sram_a 0.0 sram_b 0.054 west_bank 0.216 east_bank 0.0}
+}
 array set target $targets($level$suffix)
 
 set failures 0
@@ -139,6 +153,21 @@ if {[info exists target(die_width_over_height)]} {
   check [expr {$die_aspect >= $least && $die_aspect <= $most}] \
     [format "die width over height %.4f, target %.2f to %.2f" $die_aspect $least $most]
 }
+if {[info exists target(core_sites)]} {
+  lassign $target(core_sites) sites rows
+  lassign $target(margins) target_x target_y
+  set site [[lindex [$block getRows] 0] getSite]
+  set core_sites [expr {double([$core dx]) / [$site getWidth]}]
+  set core_rows [expr {double([$core dy]) / [$site getHeight]}]
+  set setting_x [expr {[dict exists $settings ENGINE_MARGIN_X] ? [dict get $settings ENGINE_MARGIN_X] : 0.0}]
+  set setting_y [expr {[dict exists $settings ENGINE_MARGIN_Y] ? [dict get $settings ENGINE_MARGIN_Y] : 0.0}]
+  check [expr {$core_sites == $sites && $core_rows == $rows &&
+               abs($setting_x - $target_x) < 0.0005 && abs($setting_y - $target_y) < 0.0005}] \
+    [format "core %s sites by %s rows inside margins of %.3f um (east, west) and %.3f um (north, south), target %d by %d inside %.3f and %.3f um" \
+      [expr {$core_sites == round($core_sites) ? int($core_sites) : [format %.2f $core_sites]}] \
+      [expr {$core_rows == round($core_rows) ? int($core_rows) : [format %.2f $core_rows]}] \
+      $setting_x $setting_y $sites $rows $target_x $target_y]
+}
 set aspect [expr {double([$core dy]) / [$core dx]}]
 check [expr {abs($aspect - $target(aspect)) <= $target(aspect_tolerance)}] \
   [format "core height over width %.3f, target %.3f" $aspect $target(aspect)]
@@ -146,17 +175,31 @@ check [expr {abs($aspect - $target(aspect)) <= $target(aspect_tolerance)}] \
 # Utilization at the floorplan: cells and macros over the core, taps aside
 if {$stage eq "floorplan"} {
   set used 0.0
+  set macro_used 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[string match TAPCELL* [$master getName]]} {
       continue
     }
-    set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    # Where the target says so, each flop counts as the scan flop that replaces it
+    if {[info exists target(scan_utilization)] && [regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [$master getName] -> drive vt] &&
+        [set scan_master [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]] ne "NULL"} {
+      set master $scan_master
+    }
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set used [expr {$used + $area}]
+    if {[$master isBlock]} {
+      set macro_used [expr {$macro_used + $area}]
+    }
   }
   set utilization [expr {100.0 * $used / [box_area $core]}]
   if {[info exists target(utilization)]} {
     check [expr {abs($utilization - $target(utilization)) <= 1.0}] \
       [format "utilization %.1f%%, target %.1f%%" $utilization $target(utilization)]
+  } elseif {[info exists target(scan_utilization)]} {
+    puts [format "utilization %.1f%% (cells with flops as scan flops %.1f um2, macros at their outline %.1f um2, core %.1f um2), cells %.1f%% of the core outside the macros" \
+      $utilization [expr {$used - $macro_used}] $macro_used [box_area $core] \
+      [expr {100.0 * ($used - $macro_used) / ([box_area $core] - $macro_used)}]]
   } else {
     puts [format "utilization %.1f%%" $utilization]
   }
@@ -244,24 +287,10 @@ proc short_rows {min_row} {
   return $short
 }
 
-# Macros of the top: lanes in one row along the north edge, lane 0 at the
-# west, channels no wider than the target and free of cells, each pair's
-# SRAMs under it with their pin edges facing, banks under their own lanes
-if {$level eq "cov_engine" && $outline eq "" && $memory eq ""} {
-  set lanes [instances_of cov_lane {g_slice\\?\[(\d+)\\?\]\.u_lane}]
-  set srams [instances_of fakeram_256x128 {u_bin_([ab]\d)\.u_macro}]
-  set banks [instances_of fakeregfile_128x64 {g_slice\\?\[(\d+)\\?\]\.u_bank}]
-  check [expr {[dict size $lanes] == $target(lanes) && [dict size $srams] == 8 && [dict size $banks] == 8}] \
-    "[dict size $lanes] lanes, [dict size $srams] batch SRAMs, [dict size $banks] banks"
-
-  lassign [lane_row $lanes $core $target(channel) 0] row_faults channels
-  check [expr {[llength $row_faults] == 0}] \
-    "lanes in one row on the north edge from lane 0 in the west, channels up to $target(channel) um[expr {[llength $row_faults] ? ": [lrange $row_faults 0 4]" : ""}]"
-
-  set crowded [cells_in_channels $channels]
-  check [expr {$crowded == 0}] "$crowded cells in the lane channels"
-
-  # Pins of the memories are on their west edge in R0
+# Faults of the release's slices: each pair's SRAMs under it with their pin
+# edges facing (A mirrored, B in R0), banks under their own lanes (the even
+# lane's in R0, the odd lane's mirrored)
+proc released_slice_faults {lanes srams banks} {
   set slice_faults {}
   for {set pair 0} {$pair < 4} {incr pair} {
     set sram_a [dict get $srams a$pair]
@@ -284,6 +313,28 @@ if {$level eq "cov_engine" && $outline eq "" && $memory eq ""} {
       }
     }
   }
+  return $slice_faults
+}
+
+# Macros of the top: lanes in one row along the north edge, lane 0 at the
+# west, channels no wider than the target and free of cells, each pair's
+# SRAMs under it with their pin edges facing, banks under their own lanes
+if {$level eq "cov_engine" && $outline eq "" && $memory eq ""} {
+  set lanes [instances_of cov_lane {g_slice\\?\[(\d+)\\?\]\.u_lane}]
+  set srams [instances_of fakeram_256x128 {u_bin_([ab]\d)\.u_macro}]
+  set banks [instances_of fakeregfile_128x64 {g_slice\\?\[(\d+)\\?\]\.u_bank}]
+  check [expr {[dict size $lanes] == $target(lanes) && [dict size $srams] == 8 && [dict size $banks] == 8}] \
+    "[dict size $lanes] lanes, [dict size $srams] batch SRAMs, [dict size $banks] banks"
+
+  lassign [lane_row $lanes $core $target(channel) 0] row_faults channels
+  check [expr {[llength $row_faults] == 0}] \
+    "lanes in one row on the north edge from lane 0 in the west, channels up to $target(channel) um[expr {[llength $row_faults] ? ": [lrange $row_faults 0 4]" : ""}]"
+
+  set crowded [cells_in_channels $channels]
+  check [expr {$crowded == 0}] "$crowded cells in the lane channels"
+
+  # Pins of the memories are on their west edge in R0
+  set slice_faults [released_slice_faults $lanes $srams $banks]
   check [expr {[llength $slice_faults] == 0}] \
     "SRAM pairs face each other under their lanes, banks under their own lanes[expr {[llength $slice_faults] ? ": [lrange $slice_faults 0 4]" : ""}]"
 
@@ -492,13 +543,114 @@ if {$level eq "cov_engine" && $outline eq "_tall"} {
   check [expr {$short == 0}] "$short rows shorter than $target(min_row) um"
 }
 
+# Macros of the compact top: the release's lane row along the north edge,
+# its top edge within one period of the M4 and M6 tracks under the core's
+# top, every lane at its x phase in the period of sites and M5 tracks and its
+# pin edge at its phase in the period of the M4 and M6 tracks; the release's
+# slices under the lane pairs, each bank outside its pair's SRAMs (the even
+# lane's west of SRAM A, the odd lane's east of SRAM B), every memory's y
+# origin on the memory grid and the M4 tracks and its x origin at its
+# released phase. No two macros overlap.
+if {$level eq "cov_engine" && $outline eq "_compact"} {
+  set lanes [instances_of cov_lane {g_slice\\?\[(\d+)\\?\]\.u_lane}]
+  set srams [instances_of fakeram_256x128 {u_bin_([ab]\d)\.u_macro}]
+  set banks [instances_of fakeregfile_128x64 {g_slice\\?\[(\d+)\\?\]\.u_bank}]
+  check [expr {[dict size $lanes] == $target(lanes) && [dict size $srams] == 8 && [dict size $banks] == 8}] \
+    "[dict size $lanes] lanes, [dict size $srams] batch SRAMs, [dict size $banks] banks"
+
+  lassign [lane_row $lanes $core $target(channel) [expr {round(0.192 * $dbu) - 1}]] row_faults channels
+  check [expr {[llength $row_faults] == 0}] \
+    "lanes in one row on the north edge from lane 0 in the west, channels up to $target(channel) um[expr {[llength $row_faults] ? ": [lrange $row_faults 0 4]" : ""}]"
+
+  set crowded [cells_in_channels $channels]
+  check [expr {$crowded == 0}] "$crowded cells in the lane channels"
+
+  # Lane phases in absolute DEF units: x of the origin, y of the south (pin) edge
+  lassign $target(lane_phase) x_period x_phase y_period y_phase
+  set phase_faults {}
+  for {set lane 0} {$lane < [dict size $lanes]} {incr lane} {
+    set inst [dict get $lanes $lane]
+    lassign [$inst getLocation] x y
+    set x_off [expr {($x - round($x_phase * $dbu)) % round($x_period * $dbu)}]
+    set y_off [expr {([[$inst getBBox] yMin] - round($y_phase * $dbu)) % round($y_period * $dbu)}]
+    if {$x_off != 0 || $y_off != 0} {
+      lappend phase_faults [format "lane %d at x phase %.3f um and y phase %.3f um" $lane \
+        [microns [expr {$x % round($x_period * $dbu)}]] [microns [expr {[[$inst getBBox] yMin] % round($y_period * $dbu)}]]]
+    }
+  }
+  check [expr {[llength $phase_faults] == 0}] [format \
+    "%d of %d lanes at x phase %.3f um in the %.3f um period with their pin edge at %.3f um in the %.3f um period%s" \
+    [expr {[dict size $lanes] - [llength $phase_faults]}] [dict size $lanes] $x_phase $x_period $y_phase $y_period \
+    [expr {[llength $phase_faults] ? ": not [lrange $phase_faults 0 4]" : ""}]]
+
+  # The release's slices, each bank outside its pair's SRAMs, all under the lane row
+  set slice_faults [released_slice_faults $lanes $srams $banks]
+  set lane_bottom [[[dict get $lanes 0] getBBox] yMin]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    set sram_a [[dict get $srams a$pair] getBBox]
+    set sram_b [[dict get $srams b$pair] getBBox]
+    if {[[[dict get $banks [expr {2 * $pair}]] getBBox] xMax] > [$sram_a xMin]} {
+      lappend slice_faults "bank [expr {2 * $pair}] not west of SRAM a$pair"
+    }
+    if {[[[dict get $banks [expr {2 * $pair + 1}]] getBBox] xMin] < [$sram_b xMax]} {
+      lappend slice_faults "bank [expr {2 * $pair + 1}] not east of SRAM b$pair"
+    }
+  }
+  foreach inst [concat [dict values $srams] [dict values $banks]] {
+    if {[[$inst getBBox] yMax] > $lane_bottom} {
+      lappend slice_faults "[string map {\\ ""} [$inst getName]] not under the lane row"
+    }
+  }
+  check [expr {[llength $slice_faults] == 0}] \
+    "SRAM pairs face each other under their lanes, banks under their own lanes west of SRAM A and east of SRAM B[expr {[llength $slice_faults] ? ": [lrange $slice_faults 0 4]" : ""}]"
+
+  # Memory origins: y on the memory grid and the M4 tracks, x at the released
+  # phase of each kind of memory
+  set grid [expr {round($target(memory_grid) * $dbu)}]
+  set track [expr {round($target(track_pitch) * $dbu)}]
+  set memories [dict create]
+  set phases [lassign $target(memory_phase) period]
+  set period [expr {round($period * $dbu)}]
+  for {set pair 0} {$pair < 4} {incr pair} {
+    dict set memories "SRAM a$pair" [list [dict get $srams a$pair] [dict get $phases sram_a]]
+    dict set memories "SRAM b$pair" [list [dict get $srams b$pair] [dict get $phases sram_b]]
+    dict set memories "bank [expr {2 * $pair}]" [list [dict get $banks [expr {2 * $pair}]] [dict get $phases west_bank]]
+    dict set memories "bank [expr {2 * $pair + 1}]" [list [dict get $banks [expr {2 * $pair + 1}]] [dict get $phases east_bank]]
+  }
+  set off_grid {}
+  set off_phase {}
+  dict for {name memory} $memories {
+    lassign $memory inst phase
+    lassign [$inst getLocation] x y
+    if {$y % $grid != 0 || $y % $track != 0} {
+      lappend off_grid [format "%s at y %.3f um" $name [microns $y]]
+    }
+    if {($x - round($phase * $dbu)) % $period != 0} {
+      lappend off_phase [format "%s at %.3f um, not %.3f um" $name [microns [expr {$x % $period}]] $phase]
+    }
+  }
+  check [expr {[llength $off_grid] == 0}] \
+    "[expr {16 - [llength $off_grid]}] of 16 memories with their y origin on the $target(memory_grid) um memory grid and the $target(track_pitch) um M4 tracks[expr {[llength $off_grid] ? ": not [lrange $off_grid 0 4]" : ""}]"
+  check [expr {[llength $off_phase] == 0}] [format \
+    "%d of 16 memories at their released x phases in the %.3f um period (SRAM A %.3f, SRAM B %.3f, west bank %.3f, east bank %.3f um)%s" \
+    [expr {16 - [llength $off_phase]}] [microns $period] [dict get $phases sram_a] [dict get $phases sram_b] \
+    [dict get $phases west_bank] [dict get $phases east_bank] [expr {[llength $off_phase] ? ": [join [lrange $off_phase 0 4] {; }]" : ""}]]
+
+  set overlaps [macro_overlaps]
+  check [expr {$overlaps == 0}] "$overlaps overlapping pairs of macros"
+
+  set short [short_rows $target(min_row)]
+  check [expr {$short == 0}] "$short rows shorter than $target(min_row) um"
+}
+
 # Signal pins: lane pins on its south edge, top pins on the edges of the order file
 set pin_faults {}
 set pin_count 0
 if {$level eq "cov_engine"} {
   set sides [dict create]
   set listed {}
-  set order [open constraints/cov_engine$outline.pins]
+  set pin_file [expr {[info exists target(pin_order)] ? $target(pin_order) : "constraints/cov_engine$outline.pins"}]
+  set order [open $pin_file]
   foreach line [split [read $order] \n] {
     if {[llength $line] == 2} {
       dict set sides [lindex $line 0] [lindex $line 1]
@@ -536,9 +688,9 @@ foreach bterm [$block getBTerms] {
 check [expr {[llength $pin_faults] == 0}] \
   "$pin_count signal pins on their edges and layers[expr {[llength $pin_faults] ? ": not [lrange $pin_faults 0 9]" : ""}]"
 
-# Pin order of the 64-bit-memory top: along each edge from the west, every
-# pin lies east of the one before it in the pin-order file
-if {$memory eq "_m64"} {
+# Pin order of the 64-bit-memory and compact tops: along each edge from the
+# west, every pin lies east of the one before it in the pin-order file
+if {$memory eq "_m64" || $outline eq "_compact"} {
   set order_faults {}
   set previous [dict create]
   foreach name $listed {
@@ -554,7 +706,7 @@ if {$memory eq "_m64"} {
     dict set previous $edge [list $name $x]
   }
   check [expr {[llength $order_faults] == 0}] \
-    "[llength $listed] pins in the order of constraints/cov_engine.pins from the west[expr {[llength $order_faults] ? ": [lrange $order_faults 0 4]" : ""}]"
+    "[llength $listed] pins in the order of $pin_file from the west[expr {[llength $order_faults] ? ": [lrange $order_faults 0 4]" : ""}]"
 }
 
 # Pin order of the tall outline: along each edge from the north, every pin
