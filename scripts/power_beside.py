@@ -1,6 +1,8 @@
 #!/usr/bin/env python3
 """Power of two tops side by side, from the text tables of power_tables.py.
 
+With the cell area tables of power_tables.py --area in both, their areas too.
+
 usage: power_beside.py TABLES TABLES [--rst]
 """
 
@@ -11,8 +13,9 @@ from pathlib import Path
 
 from power_tables import Failure, fail, mw, paragraph, render
 
-# Each part is rounded to 1 uW in the tables
+# Each part is rounded to 1 uW in the tables, and each area to 0.001 um2
 ROUNDING_MW = 0.0005
+ROUNDING_UM2 = 0.0005
 
 PARTS = [
     ("own cells", "top's own cells"),
@@ -21,6 +24,7 @@ PARTS = [
     ("lanes", "lanes, own runs"),
 ]
 OTHER_GROUPS = {group for _, group in PARTS} | {"total"}
+AREA_PARTS = ("own cells", "memories", "lanes")
 
 
 def table_rows(lines, title, path):
@@ -74,8 +78,19 @@ def read_tables(path):
         if len(row) != 7:
             fail(f"{path}: unparsed group row {row}")
         groups[row[0]] = (int(number(row[1], path)), number(row[5], path))
+
+    areas = None
+    title = f"Cell area of {level} by group (um2)"
+    if title in lines:
+        areas = {}
+        for row in table_rows(lines, title, path):
+            if len(row) != 4:
+                fail(f"{path}: unparsed area row {row}")
+            areas[row[0]] = (int(number(row[1], path)), number(row[2], path))
+        if "own cells" not in areas:
+            fail(f"{path}: table '{title}' has no row of the own cells")
     return {"level": level, "folder": source.group(1), "verdict": source.group(2), "run": source.group(3),
-            "figures": figures, "groups": groups, "path": path}
+            "figures": figures, "groups": groups, "areas": areas, "path": path}
 
 
 def check_sums(tables):
@@ -92,8 +107,24 @@ def check_sums(tables):
         listed = groups.get(group, (0, 0.0))[1]
         if abs(listed - figures[part][1]) > ROUNDING_MW:
             faults.append(f"its group '{group}' is {listed:.3f} mW, its figure {figures[part][1]:.3f}")
+    areas = tables["areas"]
+    if areas is not None:
+        own = [group for group in areas if group not in AREA_PARTS]
+        count = sum(areas[group][0] for group in own)
+        area = sum(areas[group][1] for group in own)
+        if count != areas["own cells"][0] or abs(area - areas["own cells"][1]) > len(own) * ROUNDING_UM2:
+            faults.append(f"its own groups add up to {count} cells and {area:.3f} um2, not to the own cells' "
+                          f"{areas['own cells'][0]} and {areas['own cells'][1]:.3f}")
+        if count != own_cells(tables):
+            faults.append(f"its area table has {count} own cells, its power table {own_cells(tables)}")
     if faults:
         fail(f"{tables['path']}: " + "; ".join(faults))
+
+
+def own_cells(tables):
+    # Registers stand in two groups, their clock pins and their other power
+    return sum(count for group, (count, _) in tables["groups"].items()
+               if group not in OTHER_GROUPS and group != "register clock pins (estimate)")
 
 
 def change(first, second):
@@ -113,11 +144,6 @@ def beside(first, second, rst):
         return [label, counts[0], mw(values[0]), counts[1], mw(values[1]), change(*values)]
 
     # Parts that add up to sign-off's total
-    def own_cells(tables):
-        # Registers stand in two groups, their clock pins and their other power
-        return sum(count for group, (count, _) in tables["groups"].items()
-                   if group not in OTHER_GROUPS and group != "register clock pins (estimate)")
-
     rows = []
     for part, group in PARTS:
         counts = [own_cells(tables) if part == "own cells" else tables["groups"].get(group, (0, 0.0))[0]
@@ -158,6 +184,32 @@ def beside(first, second, rst):
     headers[0] = "group"
     out += render(f"Own cells of {names[0]} and {names[1]} by group (mW)", headers, rows, rst)
     out += paragraph("Registers count in two groups, their clock pins (an estimate) and their other power.", rst)
+
+    # Cell area by group
+    missing = [tables["path"] for tables in (first, second) if tables["areas"] is None]
+    if len(missing) == 1:
+        fail(f"{missing[0]} has no cell area table, so it cannot stand beside the other's (power_tables.py --area)")
+    if not missing:
+        out += area_beside(first, second, names, rst)
+    return out
+
+
+def area_beside(first, second, names, rst):
+    groups = [group for group in first["areas"] if group not in AREA_PARTS]
+    groups += [group for group in second["areas"] if group not in AREA_PARTS and group not in groups]
+    groups += [part for part in AREA_PARTS if part in first["areas"] or part in second["areas"]]
+    rows = []
+    for group in groups:
+        counts, areas = zip(*(tables["areas"].get(group, (0, 0.0)) for tables in (first, second)))
+        rows.append([group, counts[0], f"{areas[0]:.3f}", counts[1], f"{areas[1]:.3f}", f"{counts[1] - counts[0]:+d}",
+                     change(*areas)])
+    headers = ["group", f"{names[0]} cells", f"{names[0]} um2", f"{names[1]} cells", f"{names[1]} um2",
+               "change cells", "change um2"]
+    out = render(f"Cell area of {names[0]} and {names[1]} by group (um2)", headers, rows, rst)
+    own = [tables["areas"]["own cells"][1] for tables in (first, second)]
+    out += paragraph(f"The own cells are sign-off's cell_area_um2 of each level, so those of {names[1]} take "
+                     f"{100 * own[1] / own[0]:.1f}% of the area of those of {names[0]}. Areas are the cells' LEF "
+                     f"sizes.", rst)
     return out
 
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Power of one level by group, unit and clock gate, from its sign-off folder.
 
-usage: power_tables.py SIGNOFF_FOLDER [--root DIR] [--reference FILE] [--rst]
+usage: power_tables.py SIGNOFF_FOLDER [--root DIR] [--reference FILE] [--rst] [--area]
 """
 
 import argparse
@@ -13,10 +13,14 @@ import sys
 import textwrap
 import tomllib
 from collections import defaultdict
+from fractions import Fraction
 from pathlib import Path
 
 # Sums of sign-off's figures and of instances.tsv must agree to this, in mW
 TOLERANCE_MW = 0.01
+
+# The cells' LEF sizes must add up to sign-off's areas to this, in um2
+TOLERANCE_UM2 = 0.1
 
 # The kit's clock pin tables change by under 2% between 13 and 29 ps, the leaf
 # slews that sign-off's typical timing reports show, so one slew serves.
@@ -111,6 +115,21 @@ def read_report(folder):
             block_notes[match.group(1)] = float(match.group(2))
     return {"name": report.get("name"), "top": report.get("top"), "verdict": report.get("verdict"),
             "figures": figures, "run": run, "block_notes": block_notes}
+
+
+def read_placement(folder):
+    report = read_json(folder / "report.json")
+    check = report.get("checks", {}).get("placement")
+    if not check:
+        fail(f"{folder}/report.json has no placement check, whose areas the area table needs")
+    figures = {}
+    for name in ("placed_cells", "cell_area_um2", "macro_area_um2"):
+        entry = check.get("figures", {}).get(name)
+        figures[name] = entry.get("value") if isinstance(entry, dict) else None
+    missing = [name for name, value in figures.items() if not isinstance(value, (int, float))]
+    if missing:
+        fail(f"{folder}/report.json: placement check lacks {', '.join(missing)}")
+    return figures
 
 
 # Configuration of the level
@@ -281,6 +300,45 @@ def read_activity(folder):
     if not activity:
         fail(f"{path} holds no activity")
     return activity
+
+
+# Cell sizes
+# Sign-off takes its areas from the layout's boxes, which are the LEF sizes.
+# Liberty gives the kit's cells the same areas, but the memories and lanes
+# smaller ones (cov_lane 3846.044 um2 against 6282.580 in its LEF), so the
+# LEF files are read.
+
+def read_lef_paths(folder):
+    path = need(folder / "layout" / "export.tcl")
+    match = re.search(r"^set ::so::lefs \[list (.*)\]$", path.read_text(), re.MULTILINE)
+    paths = re.findall(r'"([^"]+)"', match.group(1)) if match else []
+    if not paths:
+        fail(f"{path}: no list of LEF files")
+    return [need(lef) for lef in paths]
+
+
+LEF_MACRO = re.compile(r"^\s*MACRO\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", re.MULTILINE | re.DOTALL)
+LEF_NESTED = re.compile(r"^\s*(?:PIN\s+(\S+)\s*\n.*?^\s*END\s+\1|OBS\b.*?^\s*END)\s*$", re.MULTILINE | re.DOTALL)
+
+
+def read_sizes(paths):
+    """{macro: (class, area in um2)} from the LEF files, the area exact."""
+    sizes = {}
+    for path in paths:
+        text = re.sub(r"#[^\n]*", "", path.read_text())
+        text = re.sub(r"^\s*PROPERTYDEFINITIONS\b.*?^\s*END\s+PROPERTYDEFINITIONS\s*$", "", text,
+                      flags=re.MULTILINE | re.DOTALL)
+        for match in LEF_MACRO.finditer(text):
+            name, body = match.group(1), LEF_NESTED.sub("", match.group(2))
+            kind = re.search(r"^\s*CLASS\s+([^;]+?)\s*;", body, re.MULTILINE)
+            size = re.search(r"^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;", body, re.MULTILINE)
+            if not kind or not size:
+                fail(f"{path}: macro {name} has no CLASS or SIZE")
+            entry = (kind.group(1).split()[0], Fraction(size.group(1)) * Fraction(size.group(2)))
+            if sizes.get(name, entry) != entry:
+                fail(f"{path}: macro {name} differs from the one in an earlier LEF file")
+            sizes[name] = entry
+    return sizes
 
 
 # Flat netlist
@@ -872,6 +930,10 @@ def mw(value):
     return "-" if value is None else f"{value:.3f}"
 
 
+def um2(value):
+    return f"{value:.3f}"
+
+
 def percent(value):
     return f"{value:.1f}"
 
@@ -882,9 +944,12 @@ def main():
     parser.add_argument("--root", default=".", help="project root whose signoff/ and designs/ configure the level")
     parser.add_argument("--reference", default=str(Path(__file__).with_name("power_tables_reference.toml")))
     parser.add_argument("--rst", action="store_true", help="reStructuredText tables")
+    parser.add_argument("--area", action="store_true",
+                        help="cell area by group from the LEF sizes, checked against sign-off's cell_area_um2")
     arguments = parser.parse_args()
     try:
-        lines = tables(Path(arguments.signoff), Path(arguments.root), Path(arguments.reference), arguments.rst)
+        lines = tables(Path(arguments.signoff), Path(arguments.root), Path(arguments.reference), arguments.rst,
+                       arguments.area)
     except Failure as failure:
         print(f"power_tables: FAIL: {failure}")
         return 1
@@ -892,7 +957,7 @@ def main():
     return 0
 
 
-def tables(folder, root, reference, rst):
+def tables(folder, root, reference, rst, area=False):
     if not folder.is_dir():
         fail(f"missing {folder}")
     report = read_report(folder)
@@ -1006,25 +1071,27 @@ def tables(folder, root, reference, rst):
         entry[3] += row[3]
         entry[4] += (row[1] if internal is None else internal) + row[2] + row[3]
 
+    own_group = {}
     for name in own_names:
         row = instances[name]
         cell = cells[netlist.instances[name][0]]
         if SPARE.match(name):
-            add("spare cells", row)
+            group = "spare cells"
         elif name in tree:
-            add("clock tree buffers", row)
+            group = "clock tree buffers"
         elif cell.icg:
-            add("clock gates", row)
+            group = "clock gates"
         elif cell.register:
+            group = "registers"
+        else:
+            group = next((group for group, pattern in REPAIR_GROUPS if pattern.match(name)),
+                         "combinational, synthesis and flow")
+        own_group[name] = group
+        if group == "registers":
             add("register clock pins (estimate)", (None, 0.0, 0.0, 0.0), internal=clock_pin[name])
             add("registers, other power", row, internal=row[1] - clock_pin[name])
         else:
-            for group, pattern in REPAIR_GROUPS:
-                if pattern.match(name):
-                    add(group, row)
-                    break
-            else:
-                add("combinational, synthesis and flow", row)
+            add(group, row)
     for row in memory_rows:
         add("memories, Liberty", row)
     # An allowance has no parts, and a lane takes those of its own run
@@ -1226,6 +1293,9 @@ def tables(folder, root, reference, rst):
         note += f" Those nets also reach {len(stray)} pins that are not clock pins, such as {stray[0]}."
     out += paragraph(note, rst)
 
+    if area:
+        out += area_table(folder, level, netlist, own_group, memory_instances, block_instances, rst)
+
     unit_headers = ["stage" if top == "cov_lane" else "unit", "registers", "named", "attributed", "macros", "total",
                     "share %"]
     if not (block_instances or memory_instances):
@@ -1254,6 +1324,63 @@ def tables(folder, root, reference, rst):
                      "the transitions of its output over those of its clock. Edges are the registers' clock "
                      "transitions over those of the clock port at the root of their tree.", rst)
     return out
+
+
+def area_table(folder, level, netlist, own_group, memory_instances, block_instances, rst):
+    placement = read_placement(folder)
+    sizes = read_sizes(read_lef_paths(folder))
+    missing = sorted({cell for cell, _ in netlist.instances.values()} - set(sizes))
+    if missing:
+        fail(f"no LEF file of layout/export.tcl has {', '.join(missing)}")
+
+    def size(name):
+        return sizes[netlist.instances[name][0]]
+
+    # Sign-off counts the cells in rows that have signal pins
+    outside = [name for name in own_group if not size(name)[0].startswith("CORE")]
+    macros = {"memories": [name for found in memory_instances.values() for name in found],
+              "lanes": [name for found in block_instances.values() for name in found]}
+    outside += [name for found in macros.values() for name in found if size(name)[0] != "BLOCK"]
+    if outside:
+        fail(f"{len(outside)} instances, such as {outside[0]}, are not of the LEF class that sign-off counts them in")
+
+    areas = defaultdict(lambda: [0, Fraction(0)])
+    for name, group in own_group.items():
+        areas[group][0] += 1
+        areas[group][1] += size(name)[1]
+    own_count = sum(count for count, _ in areas.values())
+    own_area = float(sum(area for _, area in areas.values()))
+    macro_area = float(sum(size(name)[1] for found in macros.values() for name in found))
+    faults = []
+    if own_count != placement["placed_cells"]:
+        faults.append(f"{own_count} own cells against placed_cells {placement['placed_cells']}")
+    if abs(own_area - placement["cell_area_um2"]) > TOLERANCE_UM2:
+        faults.append(f"own cells {own_area:.3f} um2 against cell_area_um2 {placement['cell_area_um2']:.3f}")
+    if abs(macro_area - placement["macro_area_um2"]) > TOLERANCE_UM2:
+        faults.append(f"memories and lanes {macro_area:.3f} um2 against macro_area_um2 "
+                      f"{placement['macro_area_um2']:.3f}")
+    if faults:
+        fail("the LEF sizes don't add up to sign-off's areas: " + "; ".join(faults))
+
+    order = ["clock tree buffers", "clock gates", "registers", "combinational, synthesis and flow"] + \
+            [group for group, _ in REPAIR_GROUPS] + ["spare cells"]
+    rows = [[group, areas[group][0], um2(float(areas[group][1])), percent(100 * float(areas[group][1]) / own_area)]
+            for group in order if group in areas]
+    rows.append(["own cells", own_count, um2(own_area), percent(100.0)])
+    for part, found in macros.items():
+        if found:
+            rows.append([part, len(found), um2(float(sum(size(name)[1] for name in found))), "-"])
+    out = render(f"Cell area of {level} by group (um2)", ["group", "cells", "area", "own %"], rows, rst)
+    text = (f"Areas are the cells' LEF sizes, from the files that layout/export.tcl read. They are counted as "
+            f"sign-off counts cell_area_um2, over every own cell in the rows that has signal pins, so taps, fill "
+            f"and decap are left out. The own cells add up to {own_area:.3f} um2 in {own_count} cells, against "
+            f"sign-off's cell_area_um2 of {placement['cell_area_um2']:.3f} um2 in {placement['placed_cells']} "
+            f"placed cells.")
+    if any(macros.values()):
+        text += (f" The memories and lanes add up to {macro_area:.3f} um2, against its macro_area_um2 of "
+                 f"{placement['macro_area_um2']:.3f} um2.")
+    return out + paragraph(text, rst)
+
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -11,6 +11,7 @@ folder and to the other levels'. One file of the copies then changes:
     plusargs     the lane's workload run, with +seed=2 added
     window       the window (workload_ns) of the report, 8 ns longer
     sums         the report's power_mw, 1 mW up (and its energy with it)
+    area         the report's cell_area_um2, 1 um2 up
 """
 
 import json
@@ -20,9 +21,9 @@ import sys
 from pathlib import Path
 
 
-def patch_report(report, figure, step):
+def patch_report(report, figure, step, check="power"):
     data = json.loads(report.read_text())
-    data["checks"]["power"]["figures"][figure]["value"] += step
+    data["checks"][check]["figures"][figure]["value"] += step
     data["figures"][figure] += step
     report.write_text(json.dumps(data, indent=1))
 
@@ -33,7 +34,10 @@ def main():
     case, folder, out = sys.argv[1], Path(sys.argv[2]).resolve(), Path(sys.argv[3])
     if not (folder / "report.json").is_file():
         sys.exit(f"bad_input: missing {folder}/report.json")
-    level = folder.name
+    # The folder may be a link to a run kept elsewhere, such as a trial, so
+    # the level's name and the other levels are those beside the link
+    given = Path(sys.argv[2]).absolute()
+    level = given.name
     if out.exists():
         shutil.rmtree(out)
     for part in ("signoff", "designs"):
@@ -43,7 +47,7 @@ def main():
     for entry in folder.iterdir():
         if entry.name != "report.json":
             (copy / entry.name).symlink_to(entry)
-    for other in folder.parent.iterdir():
+    for other in given.parent.iterdir():
         if other.name != level:
             (out / "signoff" / other.name).symlink_to(other.resolve())
     report = copy / "report.json"
@@ -72,6 +76,8 @@ def main():
         window = json.loads(report.read_text())["checks"]["power"]["figures"]["workload_ns"]["value"]
         patch_report(report, "power_mw", 1.0)
         patch_report(report, "workload_energy_nj", window * 1e-3)
+    elif case == "area":
+        patch_report(report, "cell_area_um2", 1.0, check="placement")
     else:
         sys.exit(f"bad_input: unknown case {case}")
 
