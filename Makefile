@@ -82,7 +82,7 @@ endif
 # own, and the grade's gate swap and scan order, which it reads where they
 # are. A change to one restarts the build at the tree.
 ifeq ($(OUTLINE),compact)
-COMPACT_TREE_HOOKS = flow/cov_engine_compact/memory_lead.tcl flow/cov_lane_1250/clock_gates.tcl flow/cov_engine_1250/scan_order.tcl \
+COMPACT_TREE_HOOKS = flow/cov_engine_compact/memory_lead.tcl flow/cov_lane_1250/clock_gates.tcl \
                      flow/cov_engine_compact/post_global_route.tcl flow/cov_engine_compact/hold_repair.tcl
 endif
 

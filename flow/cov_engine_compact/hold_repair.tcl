@@ -1,7 +1,7 @@
 # Hold repair of the compact top, after the tree and on the global routes.
 # It may take the kit's hold delay cells (HB1xp67 to HB4xp67), which the
-# flow's list of barred cells keeps from every other repair: each gives two
-# to three times the delay of a BUFx2 for its area, and the stream inputs
+# flow's list of barred cells keeps from every other repair: HB4xp67 gives
+# 1.8 times the delay of a BUFx2 for its area, and the stream inputs
 # alone took about 2,700 BUFx2 and BUFx4 for hold. The port buffers and the
 # port nets stay as they are, so that every input keeps a BUF at its pin and
 # the delay cells go behind it.

@@ -5,7 +5,7 @@
 # are read last, because the next stages start from the constraints that
 # this step writes.
 set compact_flow [file dirname [info script]]
-source [file join $compact_flow .. cov_engine_1250 scan_order.tcl]
+source [file join $compact_flow scan_order.tcl]
 source [file join $compact_flow memory_lead.tcl]
 set ::clock_tree_built 1
 
