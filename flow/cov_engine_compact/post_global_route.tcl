@@ -3,6 +3,16 @@
 # release's test trees and port buffers. The stock step would repair hold
 # with BUFx2 and BUFx4 alone, and took about 2,200 of them here, two thirds
 # on the stream inputs and the merge queues.
+# The functional constraints again, so that the port budgets and the hold
+# repair's margin count from the tree on the global routes
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $::env(LEVEL_SDC)
+unset ::env(SIGNOFF_MODE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
 repair_design_helper
 global_route -start_incremental
 detailed_placement
