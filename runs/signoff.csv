@@ -62,6 +62,28 @@ cov_engine_1250,setup_slack_ns,0.028138
 cov_engine_1250,synth_cells,53341
 cov_engine_1250,timed_endpoints,91670
 cov_engine_1250,wire_length_um,770687
+cov_engine_compact,bench_cycles,4155
+cov_engine_compact,bench_pair_triangles_per_kcycle,4000
+cov_engine_compact,bench_random_triangles_per_kcycle,1926
+cov_engine_compact,bench_region_drain_cycles,256
+cov_engine_compact,bench_train_triangles_per_kcycle,3820
+cov_engine_compact,bench_triangles_per_kcycle,4000
+cov_engine_compact,bench_window_end_ns,452
+cov_engine_compact,bench_window_start_ns,111
+cov_engine_compact,cell_area_um2,11435.5
+cov_engine_compact,core_area_um2,58991.8
+cov_engine_compact,die_area_um2,119988
+cov_engine_compact,die_aspect,1.60079
+cov_engine_compact,excepted_endpoints,4100
+cov_engine_compact,exceptions,10
+cov_engine_compact,hold_slack_ns,0.01401
+cov_engine_compact,max_delays_ns,10.889
+cov_engine_compact,period_ns,0.889
+cov_engine_compact,power_mw,194.232
+cov_engine_compact,setup_slack_ns,0.022836
+cov_engine_compact,synth_cells,46146
+cov_engine_compact,timed_endpoints,85332
+cov_engine_compact,wire_length_um,700572
 cov_engine_m64,bench_cycles,4155
 cov_engine_m64,bench_pair_triangles_per_kcycle,4000
 cov_engine_m64,bench_random_triangles_per_kcycle,1926
