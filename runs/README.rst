@@ -421,6 +421,28 @@ dash means the stage did not produce the figure or it was not measured.
      - 0
      - 3 h 31 min
      - 9.4 / 24.9 / 24.9 / 23.8 / 10.3 / 26.6
+   * - `compact-floorplan <compact-floorplan.rst>`_
+     - d3a4837, 174a7cd
+     - cov_engine_compact
+     - five builds to GDS: bank pins off their released phase (2,655 router violations), then clean; drop fix in the south band, hold delay cells, leaf clusters within 40 um, scan order's chain ends
+     - +35.9 placed; +22.4 routed (flow)
+     - 0
+     - +4.0 (FF, flow)
+     - 2 (M4, global route)
+     - 2,655, 0, 0, 0, 0
+     - 119,988 um2 die, 1.601; 46,146 cells; 62.5%; own cells 11,523 to 11,354 um2
+     - \-
+   * - `compact-pass <compact-pass.rst>`_
+     - d3a4837, 174a7cd, 4a6db34
+     - cov_engine_compact
+     - sign-off: FAIL on equivalence (scan order moved functional loads), then SIGNOFF PASS with flat hold -15.1 ps at the inputs, then port budgets tighter in hold repair and SIGNOFF PASS with --record; flat timing, own checks
+     - +22.8
+     - 0
+     - +14.0 (FF); flat +13.7
+     - 0
+     - 0
+     - 11,435.5 um2 of own cells; 194.2 mW; drop 1.11% / 0.78%; memory lead 66.5 / 40.7 ps
+     - 22.0, 25.3
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
@@ -436,4 +458,7 @@ The pictures named ``cov_engine_tall_*`` are the same views of the
 tall-outline derivative's top, from the development build of run tall-pass
 (``make OUTLINE=tall pictures``), and those named ``cov_engine_m64_*`` of
 the 64-bit-memory derivative's top, from the development build of run
-m64-pass (``make MEMORY=m64 pictures``).
+m64-pass (``make MEMORY=m64 pictures``), and those named
+``cov_engine_compact_*`` of the compact derivative's top, from the
+development build of the sixth build of run compact-pass (``make
+OUTLINE=compact pictures``).
