@@ -686,3 +686,95 @@ and the kit's views of the four memories.
      - the floorplan check (stacks, seams, memory pins on the M4 tracks) and
        its six bad inputs; detailed routing with no violation (run
        m64-floorplan) and sign-off's routing check
+
+Review of release 1.5 and of the compact plan
+---------------------------------------------
+
+The first round read release 1.5's records and the clock-lead hook, the
+second the plan of the compact derivative against the requirements, the
+released floorplan, grid, clock and scan scripts, the grade's power-recovery
+flow and run records, and the kit's memory abstracts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - Z1
+     - The clock-lead hook reached 5 to 6 ps at SS on the tall and
+       64-bit-memory derivatives against its aim of 25 ps, and the run
+       records accepted that because hold passed.
+     - medium
+     - The hook took a move back whenever it overshot the aim by more than
+       10 ps, so a pin stopped anywhere from 10 ps early to a whole buffer
+       level (20 to 35 ps at SS) late, and a leaf shared with registers
+       stayed; the placed tree then had the memories 11 to 16 ps ahead
+       (release, tall, 64-bit), and the routed one 5 to 10 ps. The released
+       levels share it and hold buffers make up the rest (2,971 at the
+       release top's memory inputs). The compact top's own hook keeps a
+       move that leaves the pin nearer its aim, and the lead is read on the
+       routed top at SS and FF.
+     - ``make memory-lead`` and ``check-memory-lead-fails`` (its bad input
+       clocks every memory from the tree's root)
+   * - Z2
+     - The release run of 1.5 took 3 h 31 min for six levels.
+     - low
+     - Release 1.6's clean run builds and judges the lane and the compact
+       top (``make OUTLINE=compact signoff``); every other level's inputs
+       stay held by hash to their releases in CI. ``make signoff`` with no
+       selection still builds all seven levels.
+     - run release-1.6; ``check-release-inputs``,
+       ``check-release-1.4-inputs``, ``check-release-1.5-inputs``
+   * - C1
+     - A goal of 11,200 um2 of the top's own cells needs 1,251 um2 removed,
+       all 16,667 hold buffers of the release are about 1,215 um2, and the
+       tree doesn't shrink with the outline.
+     - high
+     - The goal is 11,500 um2 and the derivative takes the grade's whole
+       set (ICGx4 swap, scan order by clock net, memory lead, BUFx8 and
+       BUFx10 leaves). With it the first pass came to 11,523 um2. Hold
+       repair then took the kit's hold delay cells, behind the port buffers
+       (11,415 um2), also on the global routes (11,368 um2), and the tree's
+       leaves were bounded to a 40 um span, without which the builder made
+       1,359 leaves instead of 923 on one placement (136 um2). Port budgets
+       25 ps tighter in hold repair, which flat timing needs, cost 81 um2:
+       sign-off reads 11,435.5 um2 (5,552 hold cells, 399 um2).
+     - sign-off's ``cell_area_um2`` goal; ``make OUTLINE=compact
+       compact-power-tables`` (area and count by group beside the release's)
+       and its three bad inputs
+   * - C2
+     - Hold into a memory binds at FF, where about 38 ps of lead are needed
+       (about 70 ps at SS), and a lead read at SS alone hides the memory
+       inputs' hold buffers.
+     - high
+     - The derivative aims at 80 ps on placement estimates, and its hook
+       keeps the nearer move (Z1). The routed top has the memories 66.5 ps
+       ahead at SS and 40.7 ps at FF, hold at their inputs +25.5 ps at FF
+       with 234 hold buffers there alone (2,971 in the release), and setup
+       into them +184.1 ps at SS.
+     - ``make OUTLINE=compact memory-lead`` and its bad input
+   * - C3
+     - With the macros at their size, the area outside them falls to 72%,
+       the south band carries about twice the release's current density,
+       and the release's mesh scales to about 1.67%.
+     - high
+     - The grid starts from the grade's (M7 under every M9 strap), with the
+       M8 pairs from the new lane row's middle. Sign-off read 1.82% on VDD
+       at the input stage, in the lowest 18 um of the south band, which the
+       first M8 pair a pitch above the rule of the 64-bit-memory top left
+       without M6 or M8. With the lowest pair as low as M6 allows, sign-off
+       reads 1.11% on VDD and 0.78% on VSS, and 0.58% / 0.53% at the lane
+       middles (0.81% / 0.75% in all).
+     - sign-off's drop; ``make OUTLINE=compact lane-drop`` (lane middles)
+       and ``compact-place-drop`` (first look on the placed top)
+   * - C4
+     - The plan's 438 x 274 um is 120,012 um2, over its own cap.
+     - low
+     - One outline that fits: core 8,076 sites by 998 rows, die 438.264 x
+       273.780 um (119,988 um2, 1.601).
+     - sign-off's die-area and aspect goals; the floorplan check and its
+       five bad inputs

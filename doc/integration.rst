@@ -1155,6 +1155,128 @@ The derivative carries the release's spare groups on the release's grid of
 (1.17% of the 85,943 cells of the routed top), every register within 28.9 um
 of a group. No ECO trial was run on the derivative.
 
+The compact derivative
+----------------------
+
+``cov_engine_compact`` is the 1.125 GHz engine for an accelerator floorplan
+that gives each engine at most 85% of the released die. It has the ports,
+their behaviour, the netlist, the lanes, the memories, the constraints, the
+pin edges and the pin order of the 1.125 GHz engine, in a die of 438.264 x
+273.780 um (119,988 um2, width over height 1.601), and about 8% less cell
+area of its own. It is release 1.6. The figures below are those of run
+compact-pass, the derivative's recorded sign-off, which the release run
+(run release-1.6) gave again.
+
+Outline, pins and memories
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The die is 34.8 um narrower and 24.8 um shorter than the release's, with the
+same 1.08 um and 2.16 um margins. The 901 pins keep the release's edges,
+layers and order (streams on the south edge on M5, LSB first from the west,
+input bus then output; APB, clocks, resets, scan and ``test_mode`` on the
+north edge on M7), drawn by the release's pin script over the shorter edges,
+so pin positions differ from the release's: the 772 stream pins are 0.56 um
+apart. The chip's straps on M9 run north to south every 21.6 um from 2.0 um
+east of the core's west edge (20 VDD and 21 VSS pin shapes).
+
+The lanes stand in one row along the north edge with 7.614 um channels, the
+lanes' pin edge at y 139.740 um, and the release's 16 memories stand in the
+release's slices under them (SRAMs at y 30.240 to 114.240 um, banks at y
+79.920 to 113.520 um), each at the x phase that it has in the release's
+layout. Real memories that replace the stand-ins must fit the same outlines
+and pins.
+
+Telling the derivative apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make handoff`` writes the derivative's views to ``build/handoff_compact``
+under the same file names as the release's in ``build/handoff``, so one chip
+takes the views of one outline only. The derivative's netlist instantiates
+the same cells and macros as the release's but with its own repair and tree
+cells, among them the kit's hold delay cells (``HB1xp67`` to ``HB4xp67``),
+which the release top doesn't use. Its GDS and abstract have the smaller
+outline, and its timing models and parasitics are its own; its constraints
+are the release's file. The lane's views are the release's own files.
+REVISION reads 0x0C0E0101, as released, so software cannot tell the
+outlines apart.
+
+Timing, power and drop
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - Derivative
+     - Release 1.1 top
+   * - Setup, func, SS / TT / FF
+     - +22.8 / +150.7 / +208.7 ps
+     - +63.6 / +177.9 / +233.1 ps
+   * - Hold, func, SS / TT / FF
+     - +36.7 / +23.5 / +14.0 ps
+     - +12.3 / +12.4 / +10.1 ps
+   * - Setup, shift, SS
+     - +609.7 ps
+     - +585.6 ps
+   * - Flat timing with the lanes, func setup SS / hold FF
+     - +17.1 / +13.7 ps
+     - +27.0 / +8.0 ps
+   * - Flat timing, shift setup SS / hold FF
+     - +604.5 / +13.7 ps
+     - +581.2 / +8.0 ps
+   * - Clock insertion at the registers, SS
+     - 465.4 ps (memories 399 ps, lanes' pins 222.0 ps)
+     - 451.8 ps
+   * - Memories' lead on the registers' mean, SS / FF
+     - 66.5 / 40.7 ps
+     - 9.8 / 7.4 ps
+   * - Power at TT with eight lanes and the memories' allowances
+     - 194.2 mW (estimate)
+     - 196.3 mW
+   * - Top's own cells: area, count
+     - 11,435.5 um2, 64,269
+     - 12,451.2 um2, 76,245
+   * - Static drop, top, VDD / VSS
+     - 1.11% / 0.78% (estimates)
+     - 1.15% / 1.20%
+   * - Static drop at the lane middles, VDD / VSS
+     - 0.58% / 0.53%; 0.81% / 0.75% in all with the lane's own
+     - 0.51% / 0.53%
+
+The memories are clocked ahead of the registers' mean arrival by 66.5 ps at
+SS and 40.7 ps at FF on the routed tree (``make OUTLINE=compact
+memory-lead``), against about 38 ps that hold into them needs at FF; hold at
+their inputs keeps +25.5 ps at FF and setup +184.1 ps at SS, with
+234 hold buffers serving memory inputs alone. The released levels
+share the release's clock-lead hook, which stops a memory's leaf anywhere
+from 10 ps early to a whole buffer level late against its aim of 25 ps: the
+release top's memories are 9.8 ps ahead at SS and 7.4 ps at FF, and 2,971
+hold buffers serve its memory inputs. Its hold passes at every corner, so
+nothing changes there.
+
+The top's own cells draw 23.9 mW at TT against the release's 26.1 mW, and
+take 11,435.5 um2 against 12,451.2 um2 (``make OUTLINE=compact
+compact-power-tables``). Most of the difference is hold buffers: 5,552 cells
+and 399 um2 against 16,667 and 1,345 um2, because the scan chains follow
+the tree, the memories are clocked ahead and hold repair takes the kit's
+hold delay cells. The tree has 1,049 buffers against 1,604. The memories and
+lanes are the release's, with the same power. The worst setup path at SS is
+a lane's scan output to the top's scan output port, which passes the hold
+cells that the port's zero minimum delay asks for; the stream budgets are
+the release's, and port skew at SS is 17.2 ps at most against 44.5 ps.
+
+The hand-off views of ``build/handoff_compact`` are read back in run
+release-1.6.
+
+Spares and ECOs
+~~~~~~~~~~~~~~~
+
+The derivative carries the release's spare groups on the release's grid of
+12 x 7: 48 groups, 1,008 cells, 1.94% of the placed cells before the tree
+(1.57% of the routed top's cells), every register within 26.3 um of a
+group. No ECO trial was run on the derivative.
+
 Not covered
 -----------
 

@@ -1607,3 +1607,185 @@ Spares
 The release's group stands on the release's grid of 12 x 7 over the core
 (39.7 x 42.5 um), and the 36 grid points over the lanes take none, which
 leaves 48 groups, 1,008 cells.
+
+Compact derivative
+------------------
+
+The accelerator places sixteen engines, and the released top gives most of
+its core to white space: its 53% starting utilization counts the lanes and
+memories at their outlines, so its own 12,451 um2 of cells stand in about
+75,000 um2 of core outside them. The next accelerator floorplan asks for the
+engine in at most 85% of the released die. The derivative
+``cov_engine_compact`` is the 1.125 GHz engine of release 1.1 with the same
+function, RTL, synthesized netlist, lanes, memories, constraints, pins and
+pin order, in a smaller landscape outline with its own floorplan, power grid,
+clock tree, scan order, repair and closure. No input of the released levels,
+the grade or the other derivatives changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Derivative
+   * - Netlist
+     - synthesized in its own folder from the release's sources and top
+       constraints, and equal to the release top's netlist byte for byte
+   * - Lanes, memories
+     - eight instances of the released ``cov_lane``, read from the 1.125 GHz
+       build; the release's 16 memories and models in the release's slices
+   * - Constraints
+     - the release's top SDC, unchanged
+   * - Outline
+     - 1.6:1 landscape with the long south edge against the cluster, die at
+       most 120,070 um2 (85.0% of 141,259 um2), width over height 1.58 to
+       1.62, whole rows
+   * - Cell area
+     - the top's own cells (sign-off's ``cell_area_um2``, standard cells
+       without taps, fill and decap) at most 11,500 um2, 92.4% of the
+       release's 12,451 um2
+   * - Pins, layers
+     - the release's edges and pin-order file; signals to M7, supply on M8
+       and M9
+   * - Static IR
+     - 1.5% per rail at the top and 2.5% in all, read at the lane middles
+   * - Spares and REVISION
+     - the release's spare plan; REVISION reads as released
+
+Outline
+~~~~~~~
+
+The outline is fixed rather than derived from a utilization: the core is
+8,076 sites by 998 rows (436.104 x 269.460 um), and the release's margins
+(1.08 um east and west, 2.16 um north and south) make the die 438.264 x
+273.780 um, 119,988 um2, with a width over height of 1.601. Counted as the
+release counts it, with 9,699 um2 of cells (every flop as its scan flop) and
+63,744 um2 of macros at their outlines, the starting utilization is 62.5%.
+Outside the macros the core keeps 53,769 um2, 72% of the release's, and the
+cells cover 18.0% of it.
+
+The lanes' row needs 8 x 47.682 um and seven channels. The widest channel
+that keeps every lane at the release's phase is 7.614 um, because the lane
+pitch of 55.296 um is then 128 periods of 0.432 um; the row is 434.754 um,
+centred under the core's top edge from x 1.728 um. As in the 64-bit-memory
+derivative, the row starts at 0 um in the 0.432 um period of sites and M5
+tracks, and the lanes' pin edge lies at 0.156 um in the 0.192 um period of
+the M4 and M6 tracks, here y 139.740 um, 0.120 um under the core's top.
+
+Below each lane pair is the release's slice: SRAM A_k mirrored to face
+SRAM B_k across the 20.034 um mux, and each lane's bank outside them under
+its own lane, its pins turned away from the SRAMs. The SRAMs stand 24.03 um
+or more under the lanes' pins on the 2.16 um memory grid, which gives the
+bands below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Band
+     - Derivative (um)
+     - Release (um)
+   * - Lane row
+     - y 139.740 to 271.500
+     - y 164.700 to 296.460
+   * - Register band under the lanes
+     - 25.500 over the SRAMs, 26.220 over the banks
+     - 24.540, 25.260
+   * - SRAM columns
+     - y 30.240 to 114.240
+     - y 56.160 to 140.160
+   * - Banks
+     - y 79.920 to 113.520
+     - y 105.840 to 139.440
+   * - South band
+     - 28.080
+     - 54.000
+
+Each memory also keeps its x phase of the release's layout in the 0.432 um
+period: SRAM A at 0 um, SRAM B at 0.054 um, the even lane's bank at
+0.216 um and the odd lane's at 0 um. The release's rules with the narrower
+channel put every bank 0.162 um off its phase, and the first route then left
+2,655 violations, all on M4 at the banks' pin edges.
+
+Power grid
+~~~~~~~~~~
+
+The grid starts from the grade's: M1 and M2 rails joined to M5 straps every
+5.4 um, M6 pairs halfway between the M8 pairs, M7 under every M9 strap
+(10.8 um) rather than every other one, the M8 and M9 mesh with the M9
+straps as the supply pins, and the release's macro grids over the lanes,
+SRAMs and banks. The M8 pairs repeat every 10.8 um from one centred on the
+lane row's middle (y 205.620 um), and the lowest pair stands as low as the
+M6 pairs half a pitch below it allow, at y 9.620 um. The first placement had
+it a pitch higher, as the 64-bit-memory derivative's offset rule gives, and
+its lowest 18 um of the south band had neither M6 nor M8: sign-off read
+1.82% on VDD there, at the input stage's cells around x 155 um, and at most
+1.1% elsewhere.
+
+Clock, scan and hold
+~~~~~~~~~~~~~~~~~~~~
+
+The derivative takes the grade's measures in its own flow folder, reading the
+grade's hooks where they are:
+
+- Before the tree, each ``ICGx1`` is swapped for ``ICGx4``, which drives its
+  leaves without a buffer level of its own.
+- The tree takes LVT ``BUFx12f``, ``BUFx16f`` and ``BUFx24`` with ``BUFx8``
+  or ``BUFx10`` leaves of up to 30 registers, within a skew bound of 30 ps.
+  A leaf's registers span at most 40 um: left to the builder, the span gave
+  899 leaves on one placement and 1,359 leaves of about 12 registers on the
+  next, whose tree took 136 um2 more.
+- After the tree the scan chains are regrouped by the net that clocks each
+  register, within each chain, so that a hop leaves its clock net once per
+  group.
+- The memories are then clocked ahead of the registers' mean arrival.
+
+Hold into a memory binds at the fast corner. The memories' 55 ps of derated
+hold and 8 ps of uncertainty against a flop's 33 to 48 ps of clock to output
+ask for about 38 ps of lead at FF, and the tree's delays at FF are about 0.6
+of those at SS. The hook moves each memory's leaf buffer up the tree, one
+buffer at a time, and aims at 80 ps at SS on placement estimates. The
+release's hook took a move back whenever it overshot its aim by more than
+10 ps, so a pin stopped anywhere from 10 ps early to a whole buffer level
+(20 to 35 ps at SS) late. With its aim of 25 ps the memories came out 11 to
+16 ps ahead of the registers on the placed tree and about 5 to 10 ps on the
+routed one (``make memory-lead``). The derivative's hook keeps a move when
+it leaves the pin nearer the aim.
+
+Hold repair after the tree and on the global routes may take the kit's hold
+delay cells (``HB1xp67`` to ``HB4xp67``), which the flow's list of barred
+cells keeps from every other repair. ``HB4xp67`` gives 35 ps at FF for
+0.102 um2, 1.8 times the delay of a ``BUFx2`` (14 ps for 0.073 um2) for its
+area. Hold against the stream inputs binds at every input register: the
+input budget counts from a reference register's early arrival, and the
+capture register's late arrival lies about 40 ps later at FF, so each input
+bit needs three to five ``BUFx2`` or ``BUFx4``, about 2,700 cells in the
+release. The port buffers and the nets from the pins stay as they are during
+hold repair, so every input keeps a buffer at its pin and the delay cells go
+behind it. The global-route step's stock repair would fix hold with
+``BUFx2`` and ``BUFx4`` alone, so the derivative runs the same repairs in its
+hook after global routing, with hold split off.
+
+Flat timing across the hierarchy reads the same constraints on the whole
+design, so its port budgets count from the register nearest the mean of all
+registers, the lanes' own among them. At FF that register arrives 19 ps
+before the top's own reference, so the inputs timed on ``clk`` (the streams,
+``cov_ready`` and the scan inputs of that clock) are repaired for hold
+against a minimum delay 25 ps below their budget's 0. That also covers the
+global routes' estimate, which read one scan input's path 14 ps slower than
+its extraction.
+
+The scan chains are regrouped by the derivative's own copy of the grade's
+step. Walking back from a scan output through buffers to find a chain's end,
+the grade's step can pass a repair buffer that the last register's QN shares
+with its functional loads, and then moves those loads to the new last
+register. The copy reconnects the first pin back from the port whose net has
+other loads.
+
+Spares
+~~~~~~
+
+The release's group stands on the release's grid of 12 x 7 over the core
+(36.3 x 38.5 um). The 36 grid points over the lanes take none, which leaves
+48 groups, 1,008 cells, and every register lies within 26.3 um of a group at
+placement.

@@ -15,7 +15,10 @@ portrait outline for a cluster on the engine's west edge; `make
 OUTLINE=tall` builds it. A second derivative, `cov_engine_m64`, rebuilds the
 1.125 GHz engine with its lanes, pins and constraints over a memory set of
 64-bit SRAMs and 64-word register files (32 macros in place of 16); `make
-MEMORY=m64` builds it. The specification is in
+MEMORY=m64` builds it. A third derivative, `cov_engine_compact`, puts the
+same netlist, lanes, memories, constraints and pin order in 85% of the
+released die, with fewer cells of its own; `make OUTLINE=compact` builds it.
+The specification is in
 [doc/specification.rst](doc/specification.rst), the ports and registers in
 [doc/interface.rst](doc/interface.rst), the review table in
 [doc/design_review.rst](doc/design_review.rst) and the hand-off notes in
@@ -24,6 +27,21 @@ MEMORY=m64` builds it. The specification is in
 ![Routed top: eight lanes along the north edge, SRAM pairs and banks below them, spare groups in red and the REVISION cells in green](runs/cov_engine_spares.png)
 
 ## Status
+
+**Release 1.6** is the compact derivative `cov_engine_compact`, the
+1.125 GHz engine with its netlist, lanes, memories, pins, pin order and
+constraints in 85% of the released die (119,988 um2), with 11,435.5 um2 of
+cells of its own against the release top's 12,451.2 um2. Its development
+sign-off (run [compact-pass](runs/compact-pass.rst), commit `4a6db34`) gave
+SIGNOFF PASS with 29 checks and recorded its figures, flat timing across the
+hierarchy has no negative slack, and every one of the project's own scripts
+passed on the routed layout. Its clean release run of the lane and the derivative from an
+empty `build/` (`make OUTLINE=compact signoff SIGNOFF_FLAGS=--release`) is
+made from this commit; until its record is in, release 1.6 is not released. Every input of the 1.125 GHz
+build still hashes as release 1.1's, every input of the tall outline and the
+grade as release 1.4's, and every input of the 64-bit-memory derivative as
+release 1.5's (`make check-release-inputs check-release-1.4-inputs
+check-release-1.5-inputs`, in CI).
 
 **Release 1.5** is the 64-bit-memory derivative `cov_engine_m64`, the
 1.125 GHz engine with its lanes, pins, pin order and constraints over 16
@@ -87,6 +105,34 @@ changed since.
 Power, IR drop and the paths through the memories rest on the memories'
 typical-only models and the specification's allowances, so they are
 estimates at both grades.
+
+### Compact derivative (release 1.6)
+
+![Routed compact top: the lane row along the north edge, each slice's SRAMs and banks below it, spare groups in red and the REVISION cells in green](runs/cov_engine_compact_spares.png)
+
+Figures of sign-off unless a row says otherwise (run compact-pass), beside
+the 1.125 GHz top of release 1.1 (run release-1.5).
+
+| Target | Specification | Derivative | Release 1.1 top |
+|---|---|---|---|
+| Outline | 1.6:1 landscape, die at most 120,070 um2 (85.0% of the release's), width over height 1.58 to 1.62, whole rows | 438.264 x 273.780 um, 119,988 um2, 1.601; core 8,076 sites by 998 rows; 62.5% counted as in the release, cells 18.0% of the core outside the macros | 473.04 x 298.62 um, 141,259 um2, 53.0% |
+| Cell area | the top's own cells at most 11,500 um2 | 11,435.5 um2 in 64,269 cells; hold buffers 5,552 (399 um2), tree buffers 1,049, other repair buffers 10,630, spares 1,008 (power and area tables by group) | 12,451.2 um2, 76,245 cells; 16,667 hold buffers |
+| Function, netlist | the release's RTL and synthesized netlist; benches, coverage, mutants, equivalence; throughput at least 4000 per kcycle, drain at most 256 cycles | netlist equal to the release top's byte for byte; 4000, 256; gate-level runs pass; mutants 100% / 90% | 4000, 256; 100% / 90% |
+| Lanes | eight released `cov_lane` in one row along the north edge, views the release's files, channels at most 10 um without cells, on the release's phases | the release's files (hash check); channels 7.614 um, no cells; x phase 0 in 0.432 um, pin edge 0.156 um in 0.192 um | 9.99 um |
+| Memories | the release's 16 macros in the release's slices, every origin on the M4 tracks | as released, each also at its released x phase (floorplan check) | |
+| Constraints, pins | the release's top SDC and pin-order file | the release's files; 901 pins in their order, checked on the routed layout | |
+| Setup, func, SS / TT / FF | 889 ps with 5% OCV and the memories' derate, 27 ps uncertainty | +22.8 / +150.7 / +208.7 ps | +63.6 / +177.9 / +233.1 ps |
+| Hold, func, SS / TT / FF | 8 ps uncertainty | +36.7 / +23.5 / +14.0 ps | +12.3 / +12.4 / +10.1 ps |
+| Shift (10 ns) | no negative slack | +609.7 ps setup at SS; hold as func | +585.6 ps |
+| Flat timing with the lanes | no negative slack | func +17.1 ps setup (SS), +13.7 ps hold (FF); shift +604.5 / +13.7 ps | +27.0 / +8.0; +581.2 / +8.0 ps |
+| Memories' clock lead | set for hold into the memories at FF, read at SS and FF | 66.5 ps at SS, 40.7 ps at FF (aim 80 ps on placement estimates); memory inputs' hold +25.5 ps at FF, setup +184.1 ps at SS; 234 hold buffers at memory inputs alone | 9.8 / 7.4 ps (aim 25 ps); 2,971 |
+| Static IR per rail | 1.5% at the top, 2.5% in all, read at the lane middles | top 1.11% VDD, 0.78% VSS; 0.58% / 0.53% at the lane middles, 0.81% / 0.75% in all with the lane's own (estimates) | 1.15%, 1.20% |
+| SLVT, layers | at most 32%; signal to M7, supply M8 and M9 | 0%; M2 to M7, M8 and M9 | 0% |
+| Spares, REVISION | 1% to 2% of the level's cells, every register within about 30 um of a group; REVISION as released | 1,008 cells in 48 groups, 1.94% at placement (1.57% of the routed top), farthest register 26.3 um; REVISION 0x0C0E0101 | 1,008 (1.3%), 28.5 um |
+| Full scan, clock gating | as released, every chain shifting on the routed layout; memory clocks ungated | 5 chains of the top (19,438 flops, regrouped by clock net) and the lanes' 16 shift through (own scan check) | |
+| Balanced window | every bank writes every window cycle, no credit wait, on the synthesized netlists | 384 cycles, 3,072 bank writes, 0 idle | 384 cycles, 3,072 |
+| Power at TT, insertion at SS | reported beside the release's | 194.2 mW (own cells 23.9 mW against 26.1 mW; estimate); 465.4 ps at the registers | 196.3 mW; 451.8 ps |
+| DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; clean | |
 
 ### 64-bit-memory derivative (release 1.5)
 
@@ -257,6 +303,17 @@ runs on top (unchanged for the memories: 82.85 mW of Liberty power and
 
 ## Closed and open
 
+Closed in release 1.6: the compact derivative through sign-off, flat timing
+and its own checks (netlist and lane views against the release's, the
+floorplan on the routed layout with five bad inputs, the memories' lead at
+SS and FF, the drop at the lane middles and on the placed top, power and
+cell area tables by group beside the release top's); its scan order step,
+which finds each chain's end without moving functional loads; hold repair
+with the kit's hold delay cells and port budgets 25 ps tighter, so that flat
+timing holds; the cause of the released derivatives' small memory lead
+(design review Z1); the release run of the lane and the derivative alone
+(Z2).
+
 Closed in release 1.5: the 64-bit-memory derivative through sign-off, flat
 timing and its own checks (copies and file lists against the release's, lane
 views, wrapper proofs and bench, the bank mutant's proof, floorplan on the
@@ -305,6 +362,32 @@ Open (`tb/pending`):
   stage registers (`make GRADE=1250 split-s5-proof`), 11 of its 13 parts
   pass, the pipeline's register correspondence among them, and the
   exactness of the products and of stage 4's D time out at 600 s each.
+
+Known weaknesses of the compact derivative:
+
+- Setup at SS is +22.8 ps at the top and +17.1 ps flat, against +63.6 and
+  +27.0 ps in the release. The worst path is a lane's scan output to the
+  top's scan output port, through the hold cells that the port's zero
+  minimum delay asks for.
+- The cell area rests on the kit's hold delay cells, which the flow's list
+  of barred cells keeps from every other repair, and on a bound of 40 um on
+  the tree's leaf clusters: left to itself the tree builder made 1,359
+  leaves on one placement and 899 on another (136 um2 apart). The goal is met
+  by 64.5 um2.
+- The inputs timed on `clk` are repaired for hold against a minimum delay
+  25 ps below their budget, so that flat timing holds; that costs about
+  81 um2 of hold cells. Flat hold at FF is +13.7 ps.
+- The grade's scan order step, a release input read by the grade's top, has
+  the fault that the derivative's copy mends: it can move a chain end's
+  functional loads when a repair buffer there is shared. The grade's
+  layouts have no such shared buffer, and their sign-off passes equivalence,
+  so it stays as released.
+- The released levels' memory clock lead is 5 to 10 ps on the routed tree,
+  because the release's hook stops a move short of its aim; their hold
+  passes at every corner with hold buffers at the memory inputs, and they
+  stay as released.
+- Power, drop and the paths through the memories are estimates, as in the
+  release.
 
 Known weaknesses of the 64-bit-memory derivative:
 
@@ -433,7 +516,13 @@ views to the release's, proves and simulates its memory wrappers against the
 released ones, runs the balanced window on its RTL and synthesized
 netlists, and builds it through placement with its floorplan, scan and flow
 checks and its early sign-off, each also on its bad inputs. Its mutant draw
-(about 17 minutes) runs in `make signoff` only.
+(about 17 minutes) runs in `make signoff` only. After the 64-bit-memory
+derivative's checks, with `OUTLINE=compact`, it runs the compact derivative's
+lock and design checks, builds it through placement with its floorplan, scan
+and flow checks, checks its netlist against the release top's and its lane
+views against the release lane's, and runs its early sign-off on the placed
+layout, each also on its bad inputs; its RTL and bench are the release's,
+whose bench runs first.
 
 `make signoff` rebuilds both levels of the 1.125 GHz engine, then the
 tall-outline and 64-bit-memory derivatives over the same lane, then both
@@ -454,12 +543,22 @@ derivative the checks of `make MEMORY=m64 m64-own` (its copies, file lists
 and lane views, the wrappers' proofs, bench and mutant proof, the floorplan
 on the routed layout, the balanced window on its netlists, the clock paths,
 the worst paths, the drop at the lane middles and the power tables beside
-the release top's, each with its bad inputs). It took 3 h 31 min for all
-six levels from an empty `build/` on 8 threads (run release-1.5), and the
-memory in use peaked at 26.6 GB during the grade top's sign-off. `make OUTLINE=tall
-TARGET` and `make MEMORY=m64 TARGET` make any target of the top for a
-derivative, in `build/cov_engine_tall` or `build/cov_engine_m64`, and a
-target named after it, such as `make place-cov_engine_m64`, does the same.
+the release top's, each with its bad inputs); for the compact derivative
+the checks of `make OUTLINE=compact compact-own` (its netlist and lane
+views, the floorplan on the routed layout, the clock paths, the memories'
+lead at SS and FF (`make memory-lead`), the worst paths, the drop at the lane
+middles, the first look at the placed top's drop, and the power and cell
+area tables beside the release top's, each with its bad inputs). It took
+3 h 31 min for the first six levels from an empty `build/` on 8 threads (run
+release-1.5), and the memory in use peaked at 26.6 GB during the grade top's
+sign-off. `make OUTLINE=compact signoff` builds and judges the lane and the
+compact top alone. `make OUTLINE=tall TARGET`, `make MEMORY=m64 TARGET` and
+`make OUTLINE=compact TARGET` make any target of the top for a derivative, in
+`build/cov_engine_tall`, `build/cov_engine_m64` or `build/cov_engine_compact`,
+and a target named after it, such as `make place-cov_engine_m64`, does the
+same. The compact derivative's power and area tables read the release top's
+sign-off folder from `RELEASE_POWER_SIGNOFF` (by default
+`build/signoff/cov_engine`, which `make signoff` makes first).
 `make GRADE=1250 TARGET` makes any target for the
 grade, whose levels build in `build/cov_lane_1250` and
 `build/cov_engine_1250`, and a target named after a grade's level, such as
@@ -468,7 +567,8 @@ grade, whose levels build in `build/cov_lane_1250` and
 `SIGNOFF_FLAGS=--release` applies the release bars; `make release` applies
 them to a build that `make signoff` has judged. `make handoff` gathers the
 views for integration in `build/handoff`, those of the derivatives in
-`build/handoff_tall` and `build/handoff_m64` and those of the grade in
+`build/handoff_tall`, `build/handoff_m64` and `build/handoff_compact` and
+those of the grade in
 `build/handoff_1250`, `make handoff-readback` times
 each level again from those files alone beside sign-off's figures, and
 `make handoff-sta` times them in the stock OpenSTA. `make eco` applies the
@@ -499,6 +599,7 @@ step, with versions, is in [tools/README.rst](tools/README.rst).
 | `rtl_1250/`, `grade_1250.mk` | the files of the 1.25 GHz grade that differ from the 1.125 GHz engine, and the grade's file lists |
 | `tall.mk`, `flow/cov_engine_tall/` | the tall-outline derivative's own checks and ECO trial, and its floorplan, pins, power grid and flow settings |
 | `m64.mk`, `rtl_m64/`, `macros_m64/`, `tb_m64/`, `flow/cov_engine_m64/` | the 64-bit-memory derivative: its checks, memory wrappers, memory models, window checks and wrapper bench, and its floorplan, power grid and flow settings |
+| `compact.mk`, `flow/cov_engine_compact/` | the compact derivative's own checks, and its floorplan, power grid, clock, scan order, hold repair and flow settings |
 | `tb/` | benches of the engine and the lane, scan and reset benches |
 | `model/` | Python reference model and the case generator |
 | `tests/cases/` | generated bench cases and bad inputs of the project's checks |
