@@ -13,8 +13,9 @@ The ECO stage (flow/common/eco.tcl) serves variants only and is left out.
 
 NAME selects the inputs: engine (the default) for the 1.125 GHz build above,
 grade-tall for the files that the 1.25 GHz grade and the tall outline read
-beyond those, or m64 for those that the 64-bit-memory derivative reads beyond
-the 1.125 GHz build. grade_1250.mk is one, since the grade's flow configuration
+beyond those, m64 for those that the 64-bit-memory derivative reads beyond
+the 1.125 GHz build, or compact for those that the compact derivative reads
+beyond the 1.125 GHz build and the grade (whose clock gate swap it takes). grade_1250.mk is one, since the grade's flow configuration
 takes its RTL lists from there, and m64.mk another, since synthesis takes the
 derivative's RTL list and memory models from there; make includes that hold
 only rules are not.
@@ -51,10 +52,16 @@ M64_FILES = [
     "signoff/cov_engine_m64.toml", "signoff/common/cov_engine_m64.toml", "signoff/cov_engine_m64.limits.toml",
 ]
 
+COMPACT_FOLDERS = ["flow/cov_engine_compact"]
+COMPACT_FILES = [
+    "designs/cov_engine_compact.json", "signoff/cov_engine_compact.toml", "signoff/cov_engine_compact.limits.toml",
+]
+
 SETS = {
     "engine": (FOLDERS, FILES, LEFT_OUT, "inputs of the 1.125 GHz build"),
     "grade-tall": (GRADE_TALL_FOLDERS, GRADE_TALL_FILES, set(), "inputs of the 1.25 GHz grade and the tall outline"),
     "m64": (M64_FOLDERS, M64_FILES, set(), "inputs of the 64-bit-memory derivative"),
+    "compact": (COMPACT_FOLDERS, COMPACT_FILES, set(), "inputs of the compact derivative"),
 }
 
 
