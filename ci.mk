@@ -9,6 +9,7 @@ CI_CASES = workload random review limits short window_checks bin_sets lane READM
 .PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own ci-tall ci-m64 ci-compact
 ci: ci-model ci-release check-release-inputs check-release-inputs-fails check-release-1.4-inputs \
     check-release-1.4-inputs-fails check-release-1.5-inputs check-release-1.5-inputs-fails \
+    check-release-1.6-inputs check-release-1.6-inputs-fails \
     check-product-bit-fails check-mutant-proofs
 	mkdir -p build
 	{ $(MAKE) --no-print-directory OUTLINE=tall ci-tall > build/ci_tall.log 2>&1; echo $$? > build/ci_tall.exit; \
@@ -114,6 +115,26 @@ check-release-1.5-inputs-fails:
 	! python3 scripts/release_inputs.py check --set m64 $(RELEASE_1_5_INPUTS) $(RELEASE_1_5_INPUTS_COPY) \
 	  > $(CI_OUT)/release_1.5_inputs_extra.log
 	grep "release_inputs: rtl_m64/cov_bank_extra.sv is not an input of the release" $(CI_OUT)/release_1.5_inputs_extra.log
+
+# Release 1.6's inputs of the compact derivative beyond the 1.125 GHz build's
+# and the grade's, held the same way, and the same two bad inputs
+RELEASE_1_6_INPUTS = tests/cases/release_inputs/release-1.6.sha256
+RELEASE_1_6_INPUTS_COPY = $(CI_OUT)/release_1.6_inputs
+.PHONY: check-release-1.6-inputs check-release-1.6-inputs-fails
+check-release-1.6-inputs:
+	python3 scripts/release_inputs.py check --set compact $(RELEASE_1_6_INPUTS)
+
+check-release-1.6-inputs-fails:
+	mkdir -p $(CI_OUT)
+	! python3 scripts/release_inputs.py check --set compact tests/cases/release_inputs/altered_hash_1.6.sha256 \
+	  > $(CI_OUT)/release_1.6_inputs_altered.log
+	grep "release_inputs: flow/cov_engine_compact/hold_repair.tcl differs" $(CI_OUT)/release_1.6_inputs_altered.log
+	rm -rf $(RELEASE_1_6_INPUTS_COPY) && mkdir -p $(RELEASE_1_6_INPUTS_COPY)
+	awk '!/^#/ {print $$2}' $(RELEASE_1_6_INPUTS) | xargs cp --parents -t $(RELEASE_1_6_INPUTS_COPY)
+	touch $(RELEASE_1_6_INPUTS_COPY)/flow/cov_engine_compact/extra.tcl
+	! python3 scripts/release_inputs.py check --set compact $(RELEASE_1_6_INPUTS) $(RELEASE_1_6_INPUTS_COPY) \
+	  > $(CI_OUT)/release_1.6_inputs_extra.log
+	grep "release_inputs: flow/cov_engine_compact/extra.tcl is not an input of the release" $(CI_OUT)/release_1.6_inputs_extra.log
 
 # Mutants that no port of the engine shows, each proved equal to the RTL at the
 # ports of its lane, merge or drain, and each proof seen to fail on its bad
