@@ -1665,8 +1665,8 @@ Outside the macros the core keeps 53,769 um2, 72% of the release's, and the
 cells cover 18.0% of it.
 
 The lanes' row needs 8 x 47.682 um and seven channels. The widest channel
-that keeps every lane at the release's phase is 7.614 um, because the lane
-pitch of 55.296 um is then 128 periods of 0.432 um; the row is 434.754 um,
+that keeps every lane at 0 um in the 0.432 um period is 7.614 um, because the
+lane pitch of 55.296 um is then 128 periods. The row is 434.754 um long,
 centred under the core's top edge from x 1.728 um. As in the 64-bit-memory
 derivative, the row starts at 0 um in the 0.432 um period of sites and M5
 tracks, and the lanes' pin edge lies at 0.156 um in the 0.192 um period of
