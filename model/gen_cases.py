@@ -1026,11 +1026,14 @@ the workload with one change inside the balanced window. ``mutants`` is not
 generated either: it holds the equivalence proofs of sign-off's mutants that
 no port shows, each with its bad input, and makes the copy of the grade's bin
 manager on which ``bin_sets`` must fail (see its ``README.rst``).
-``clock_paths`` holds the bad inputs of the clock path script and
-``eco_scan`` that of the ECO stage's scan stitch. ``release_inputs`` holds
+``clock_paths`` holds the bad inputs of the clock path script,
+``memory_lead`` that of the memory clock lead report, ``lane_views`` a
+sign-off configuration of the compact top that names another lane's view,
+and ``eco_scan`` that of the ECO stage's scan stitch. ``release_inputs`` holds
 the hashes of the 1.125 GHz build's inputs as release 1.1 was built from
 them, of the grade's and the tall outline's as release 1.4 was and of the
-64-bit-memory derivative's as release 1.5 was, written by
+64-bit-memory derivative's as release 1.5 was and of the compact
+derivative's as release 1.6 was, written by
 ``scripts/release_inputs.py``, and for each a copy with one hash altered as
 that check's bad input. ``power_tables`` builds the bad inputs
 of the power tables from a sign-off folder, ``worst_paths`` and
