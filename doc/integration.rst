@@ -1266,8 +1266,12 @@ a lane's scan output to the top's scan output port, which passes the hold
 cells that the port's zero minimum delay asks for; the stream budgets are
 the release's, and port skew at SS is 17.2 ps at most against 44.5 ps.
 
-The hand-off views of ``build/handoff_compact`` are read back in run
-release-1.6.
+The hand-off views of ``build/handoff_compact`` time the top again in a
+fresh session within 0.03 ps of sign-off in hold at every corner, within
+2 ps in setup at FF and in shift, and 5.4 ps low in ``func`` setup at SS
+(+17.48 against +22.84 ps, conservative). In the stock OpenSTA (with the
+sequential libraries described above) they equal sign-off in every hold
+check and read setup within 2.4 ps (run release-1.6).
 
 Spares and ECOs
 ~~~~~~~~~~~~~~~

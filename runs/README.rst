@@ -443,6 +443,17 @@ dash means the stage did not produce the figure or it was not measured.
      - 0
      - 11,435.5 um2 of own cells; 194.2 mW; drop 1.11% / 0.78%; memory lead 66.5 / 40.7 ps
      - 22.0, 25.3
+   * - `release-1.6 <release-1.6.rst>`_
+     - 8dd740f
+     - cov_lane, cov_engine_compact
+     - clean make OUTLINE=compact signoff with the release bars, nothing beside it: SIGNOFF PASS at both levels, figures equal to the record; hand-off with read-back
+     - +33.1 / +22.8
+     - 0
+     - +13.4 / +14.0 (FF)
+     - 0
+     - 0
+     - 58 min 42 s
+     - 9.9 / 23.7
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final

@@ -35,9 +35,17 @@ cells of its own against the release top's 12,451.2 um2. Its development
 sign-off (run [compact-pass](runs/compact-pass.rst), commit `4a6db34`) gave
 SIGNOFF PASS with 29 checks and recorded its figures, flat timing across the
 hierarchy has no negative slack, and every one of the project's own scripts
-passed on the routed layout. Its clean release run of the lane and the derivative from an
-empty `build/` (`make OUTLINE=compact signoff SIGNOFF_FLAGS=--release`) is
-made from this commit; until its record is in, release 1.6 is not released. Every input of the 1.125 GHz
+passed on the routed layout. Release 1.6 is commit `8dd740f`: a clean `make
+OUTLINE=compact signoff SIGNOFF_FLAGS=--release` (run
+[release-1.6](runs/release-1.6.rst), a clone with an empty `build/` and no
+other run beside it, 58 min 42 s) rebuilt the lane and the derivative from
+the RTL to GDS and gave SIGNOFF PASS with the release bars at both,
+`cov_lane` (28 checks passed) and `cov_engine_compact` (30), with every
+figure equal to the record, flat timing without negative slack and every
+own script passing. Its hand-off (23 views in `build/handoff_compact`) reads
+back within 5.4 ps of sign-off, conservative. The other levels' clean runs
+are release 1.5's. Later commits add the hash check of the derivative's
+inputs (`make check-release-1.6-inputs`), documents and run records. Every input of the 1.125 GHz
 build still hashes as release 1.1's, every input of the tall outline and the
 grade as release 1.4's, and every input of the 64-bit-memory derivative as
 release 1.5's (`make check-release-inputs check-release-1.4-inputs
@@ -110,8 +118,9 @@ estimates at both grades.
 
 ![Routed compact top: the lane row along the north edge, each slice's SRAMs and banks below it, spare groups in red and the REVISION cells in green](runs/cov_engine_compact_spares.png)
 
-Figures of sign-off unless a row says otherwise (run compact-pass), beside
-the 1.125 GHz top of release 1.1 (run release-1.5).
+Figures of sign-off unless a row says otherwise (runs compact-pass and
+release-1.6, which equal each other), beside the 1.125 GHz top of release
+1.1 (run release-1.5).
 
 | Target | Specification | Derivative | Release 1.1 top |
 |---|---|---|---|
@@ -491,8 +500,8 @@ Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 20 min 1 s on a clean
-clone of `20c3498` with an empty home folder, 22 min 2 s on `6624d18`). It
+The test command is `make ci` (what `.ci/run` calls; 20 min 26 s on a clean
+clone of `b90b997` with an empty home folder). It
 checks the model and
 the generated cases, runs the lock, design and bench checks of the 1.125 GHz
 levels, holds every input of their build to release 1.1, runs that RTL's
@@ -504,8 +513,9 @@ checks, each also on a bad input (floorplan and spare targets, flow checks,
 equivalence, stage balance, lane rules, scan shift, four-state reset,
 balanced window, mutant proofs, the `bin_sets` case, the grade's file
 lists, the split proof's bad input). It also holds the grade's and the
-tall outline's inputs to release 1.4 and the 64-bit-memory derivative's to
-release 1.5, each check also on its two bad inputs. Beside the grade, with
+tall outline's inputs to release 1.4, the 64-bit-memory derivative's to
+release 1.5 and the compact derivative's to release 1.6, each check also on
+its two bad inputs. Beside the grade, with
 `OUTLINE=tall`, it runs the tall derivative's bench through sign-off, builds it through
 placement with its floorplan and scan targets, its early sign-off on the
 placed layout, and checks its pin-order file, netlist and lane views, each
