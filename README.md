@@ -44,12 +44,13 @@ the RTL to GDS and gave SIGNOFF PASS with the release bars at both,
 figure equal to the record, flat timing without negative slack and every
 own script passing. Its hand-off (23 views in `build/handoff_compact`) reads
 back within 5.4 ps of sign-off, conservative. The other levels' clean runs
-are release 1.5's. Later commits add the hash check of the derivative's
-inputs (`make check-release-1.6-inputs`), documents and run records. Every input of the 1.125 GHz
-build still hashes as release 1.1's, every input of the tall outline and the
-grade as release 1.4's, and every input of the 64-bit-memory derivative as
-release 1.5's (`make check-release-inputs check-release-1.4-inputs
-check-release-1.5-inputs`, in CI).
+are release 1.5's. Every input of the 1.125 GHz build still hashes as
+release 1.1's, every input of the tall outline and the grade as release
+1.4's, every input of the 64-bit-memory derivative as release 1.5's and
+every input of the compact derivative as release 1.6's (`make
+check-release-inputs check-release-1.4-inputs check-release-1.5-inputs
+check-release-1.6-inputs`, in CI). Later commits add that last check, the
+case generator's text, documents and run records.
 
 **Release 1.5** is the 64-bit-memory derivative `cov_engine_m64`, the
 1.125 GHz engine with its lanes, pins, pin order and constraints over 16
