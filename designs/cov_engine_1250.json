@@ -71,6 +71,7 @@
       "+test=reset_apb +case=short",
       "+test=reset_both +case=short +verilator+rand+reset+2 +verilator+seed+5",
       "+test=stall +case=short",
+      "+test=settings_idle +case=settings_idle",
       "+test=workload +case=bin_sets"
     ]
   },

@@ -70,7 +70,8 @@
       "+test=reset_core +case=short",
       "+test=reset_apb +case=short",
       "+test=reset_both +case=short +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=stall +case=short"
+      "+test=stall +case=short",
+      "+test=settings_idle +case=settings_idle"
     ]
   },
   "spec": "doc/specification.rst",

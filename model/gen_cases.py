@@ -14,7 +14,7 @@ from cov_model import (FULL_MASK, REG_BATCH_LIMIT, REG_BIN_LIMIT, REG_REGION, En
 
 ROOT = os.environ.get('CASES_DIR', os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), 'tests', 'cases'))
 
-OP_END, OP_BEAT, OP_APBW, OP_IDLE, OP_MARK, OP_REPEAT = 0, 1, 2, 3, 4, 5
+OP_END, OP_BEAT, OP_APBW, OP_IDLE, OP_MARK, OP_REPEAT, OP_APBW_IDLE, OP_PRESET = 0, 1, 2, 3, 4, 5, 6, 7
 LANE_RECORD, LANE_END, LANE_IDLE, LANE_MARK = 1, 2, 3, 4
 
 
@@ -129,6 +129,16 @@ class EngineCase:
         assert self.engine.apb_write(address, data)
         # Bits [63:32] carry the output beats expected before the write, for the bench's own check.
         self.command(OP_APBW, address, len(self.engine.output) << 32 | data)
+
+    def apb_idle(self, address, data):
+        """A write with the input idle for 64 cycles and no wait for earlier regions."""
+        assert self.engine.apb_write(address, data)
+        self.command(OP_APBW_IDLE, address, data)
+
+    def preset(self):
+        """presetn alone at the minimum length, with the input idle for 64 cycles."""
+        self.engine.apb_reset()
+        self.command(OP_PRESET)
 
     def idle(self, cycles):
         self.command(OP_IDLE, cycles)
@@ -574,6 +584,61 @@ def short():
                 prim += 1
                 records.append(record(random_triangle(rng, 0, 0), prim, last=int(b == 2 and r == 3)))
             case.beat(records)
+    return case
+
+
+def one_sample(tile_x, tile_y, i, j):
+    """Small triangle that covers sample (i, j) of the tile and no other sample."""
+    x, y = sample_x(tile_x, i), sample_x(tile_y, j)
+    vertices = (x - 3, y - 3, x + 4, y - 3, x - 3, y + 4)
+    assert lane_hit(pack_tri(vertices), tile_x, tile_y) == 1 << (8 * j + i)
+    return vertices
+
+
+def settings_idle():
+    """Whole one-beat batches taken before a setting changes with the input idle.
+
+    Each group offers eight beats of four records at BATCH_LIMIT 4, so that
+    every beat is a batch of its own; each record covers one sample of region
+    (5, 9). The regions drain slower than the beats come, so the input backs
+    up and the last beats wait in the input stage while the input then stays
+    idle for 64 cycles. A setting written then (command 0x06), or presetn
+    pulsed alone (command 0x07), must leave the waiting beats in the settings
+    held when they were taken; one beat with last then makes a batch at the
+    new settings.
+    """
+    case = EngineCase('settings_idle')
+    prim = [0x800000]
+    tiles = ((0, 0), (3, 0), (0, 5), (6, 7))
+
+    def rec(vertices, last=0):
+        prim[0] += 1
+        return record(vertices, prim[0], last=last)
+
+    def group(first_row):
+        case.apb(REG_BATCH_LIMIT, 4)
+        case.apb(REG_REGION, region_value(5, 9))
+        for b in range(8):
+            case.beat([rec(one_sample(8 * 5 + tx, 8 * 9 + ty, (b + r) % 8, (first_row + b) % 8))
+                       for r, (tx, ty) in enumerate(tiles)])
+        case.idle(64)
+
+    # REGION written behind eight one-beat batches
+    group(0)
+    case.apb_idle(REG_REGION, region_value(17, 3))
+    case.beat([rec(one_sample(8 * 17 + 2, 8 * 3 + 4, 1, 6), last=1)])
+
+    # BATCH_LIMIT written behind them: a waiting beat must still end its batch at record 3
+    group(2)
+    case.apb_idle(REG_BATCH_LIMIT, 65535)
+    case.beat([rec(one_sample(8 * 5 + 1, 8 * 9 + 1, 5, 2), last=1)])
+
+    # presetn alone behind them: REGION 0 and BATCH_LIMIT 65535 only for the beat after it
+    group(4)
+    case.preset()
+    case.beat([rec(one_sample(7, 2, 3, 3), last=1)])
+    assert case.engine.batch_regions == [(5, 9)] * 8 + [(17, 3)] + [(5, 9)] * 9 + [(5, 9)] * 8 + [(0, 0)]
+    assert case.engine.batch_sizes == [4] * 8 + [1] + [4] * 8 + [1] + [4] * 8 + [1]
     return case
 
 
@@ -1050,8 +1115,11 @@ Each engine case folder holds ``stim.hex``, ``expect.hex`` and
 ``lane/<case>.expect.hex``. An APB write command also carries, in payload
 bits [63:32], the number of output beats expected before the write. Command
 0x05 offers the previous beat again as many times as its argument says, which
-keeps the 16,384-beat batch of ``limits`` short. In a lane case, command 0x04
-marks the next record and takes no cycle.
+keeps the 16,384-beat batch of ``limits`` short. Command 0x06 writes a
+setting with the input idle for at least 64 cycles and waits for no earlier
+region, and command 0x07 pulses ``presetn`` alone at the minimum length with
+the input idle. In a lane case, command 0x04 marks the next record and takes
+no cycle.
 
 .. list-table::
    :header-rows: 1
@@ -1073,6 +1141,10 @@ def main():
         (limits, 'BATCH_LIMIT 1 and 3, BIN_LIMIT 1 and 16, triangles on all 64 tiles, a batch that reaches the default BATCH_LIMIT, '
                  'halves of the coordinate range at regions past their long edge'),
         (short, 'three small batches at reset settings'),
+        (settings_idle, 'eight one-beat batches at BATCH_LIMIT 4 in region (5, 9), which back the input up, then '
+                        'with the input idle for 64 cycles a REGION write (command 0x06) and a batch in the new '
+                        'region; the same behind a BATCH_LIMIT write of 65535 and behind presetn alone (command '
+                        '0x07), each followed by a one-record batch at the new settings'),
         (window_idle_bank, 'workload whose record 0 of beat 240 repeats the previous triangle of its tile and wins no '
                            'sample, so bank 0 idles in the balanced window'),
         (window_lane_runs, 'workload whose balanced batch sends beats 192 to 215 to the even lane of each pair and '

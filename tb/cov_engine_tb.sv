@@ -17,6 +17,8 @@ module cov_engine_tb;
   localparam logic [7:0] OP_IDLE = 8'h03;
   localparam logic [7:0] OP_MARK = 8'h04;
   localparam logic [7:0] OP_REPEAT = 8'h05;
+  localparam logic [7:0] OP_APBW_IDLE = 8'h06;
+  localparam logic [7:0] OP_PRESET = 8'h07;
 
   localparam logic [11:0] ADDR_CTRL = 12'h000;
   localparam logic [11:0] ADDR_REGION = 12'h004;
@@ -136,6 +138,7 @@ module cov_engine_tb;
   int open_records;
   int batch_limit;
   int open_limit;
+  longint last_taken_cycle;
   int triangles_after [MAX_BEATS + 64];
   int batches_after [MAX_BEATS + 64];
   logic [23:0] prim_after [4 * MAX_BEATS + 64];
@@ -408,6 +411,7 @@ module cov_engine_tb;
   task automatic account_beat(input logic [511:0] beat, input longint taken_cycle);
     bit after_last;
     logic [127:0] record;
+    last_taken_cycle = taken_cycle;
     for (int id = 0; id < 16; id++)
       if (mark_armed[id]) begin
         mark_armed[id] = 1'b0;
@@ -519,6 +523,25 @@ module cov_engine_tb;
           setting_write(command[523:512], payload[31:0]);
           wait_pclk(8);
         end
+        // A write as the interface's verifying bench makes it in traffic: the input idle for 64
+        // cycles, then the write and 8 pclk cycles, with no wait for earlier batches' regions.
+        OP_APBW_IDLE: begin
+          if (cycle - last_taken_cycle < 64)
+            fail($sformatf("line %0d: input idle %0d cycles before the write, 64 needed", line,
+                           cycle - last_taken_cycle));
+          setting_write(command[523:512], payload[31:0]);
+          wait_pclk(8);
+        end
+        // presetn alone at the minimum length, the input idle for 64 cycles: the settings return
+        // to their reset values, and the core keeps working on the batches that it holds
+        OP_PRESET: begin
+          if (cycle - last_taken_cycle < 64)
+            fail($sformatf("line %0d: input idle %0d cycles before presetn, 64 needed", line,
+                           cycle - last_taken_cycle));
+          pulse_reset(1'b0, 1'b1, reset_length);
+          batch_limit = int'(shadow_batch_limit);
+          wait_pclk(8);
+        end
         OP_IDLE:
           repeat (command[535:512]) step();
         OP_MARK: begin
@@ -613,6 +636,7 @@ module cov_engine_tb;
     last_prim = '0;
     open_records = 0;
     batch_limit = int'(shadow_batch_limit);
+    last_taken_cycle = cycle;
     triangles_after[0] = 0;
     prim_after[0] = '0;
     batches_after[0] = 0;
