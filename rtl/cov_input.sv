@@ -128,12 +128,55 @@ module cov_input (
   logic [1:0] start;
   logic batch_open;
   logic [13:0] batch_region;
+
+  // The settings that the core holds, and a copy of them in each port register,
+  // written with its beat: a batch takes the REGION and BATCH_LIMIT of the beat
+  // that holds its first record or its ending last, however long the beat waits.
+  logic [13:0] held_region;
+  logic [15:0] held_limit;
+  logic [12:0] held_upper_next;
+  logic [1:0][13:0] entry_region;
+  logic [1:0][15:0] entry_limit;
+  logic [1:0][12:0] entry_upper_next;
+
+  always_ff @(posedge clk) begin
+    held_region <= {cfg_region_y, cfg_region_x};
+    held_limit <= cfg_batch_limit;
+    held_upper_next <= cfg_batch_limit[15:3] - 13'd1;
+  end
+
+  for (genvar e = 0; e < 2; e++) begin : g_settings
+    always_ff @(posedge clk) begin
+      if (push && (write_select == e[0])) begin
+        entry_region[e] <= held_region;
+        entry_limit[e] <= held_limit;
+        entry_upper_next[e] <= held_upper_next;
+      end
+    end
+  end
+
+  // The counters load the settings of the beat at the head in the next cycle:
+  // the other port register's after a pop with two beats, the core's where the
+  // next head is written in this cycle or no beat waits, else the head's.
+  logic [13:0] head_region;
   logic [15:0] limit;
   logic [12:0] limit_upper_next;
 
-  always_ff @(posedge clk) begin
-    limit <= cfg_batch_limit;
-    limit_upper_next <= cfg_batch_limit[15:3] - 13'd1;
+  assign head_region = read_select ? entry_region[1] : entry_region[0];
+
+  always_comb begin
+    if (pop) begin
+      limit = (count == 2'd2) ? entry_limit[~read_select] : held_limit;
+      limit_upper_next = (count == 2'd2) ? entry_upper_next[~read_select] : held_upper_next;
+    end
+    else if (head_valid) begin
+      limit = entry_limit[read_select];
+      limit_upper_next = entry_upper_next[read_select];
+    end
+    else begin
+      limit = held_limit;
+      limit_upper_next = held_upper_next;
+    end
   end
 
   // Records left before BATCH_LIMIT, taken at each batch start, and the next
@@ -248,7 +291,7 @@ module cov_input (
   logic [13:0] region;
   logic [3:0][15:0] index;
 
-  assign region = batch_open ? batch_region : {cfg_region_y, cfg_region_x};
+  assign region = batch_open ? batch_region : head_region;
 
   always_comb begin
     for (int r = 0; r < 4; r++) begin
