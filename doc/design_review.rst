@@ -48,9 +48,9 @@ First round
      - At a region boundary the next batch waits for the 256-cycle drain, so
        back-to-back regions run at about 3.3 triangles a cycle.
      - medium
-     - None: the banks hold exactly one region. The requirement conditions the
-       rate on triangle shape alone, so it is read within a region; the
-       boundary cost is measured and reported.
+     - None: the banks hold exactly one region. The four triangles a cycle
+       hold within a region for beats whose four records lie in four
+       different lane pairs; the boundary cost is measured and reported.
      - ``workload`` (``train_triangles_per_kcycle``)
    * - R5
      - ``cov_ready`` held low across two short batches lets a later batch

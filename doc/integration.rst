@@ -403,10 +403,12 @@ document (Evia-COV interface, section Where requests meet).
        core, which keeps working on the batches it holds. ``tri_ready`` stays
        low from the synchronized reset until the settings arrive. The
        counters are not cleared. A pending access is abandoned.
-     - Any access in the first ``pclk`` cycle after ``presetn`` rises.
+     - An access whose setup phase is in the first ``pclk`` cycle after
+       ``presetn`` rises completes with one wait state; later accesses are
+       timed as the interface gives.
 
 After either reset ``tri_ready`` rises within 16 ``pclk`` periods once both
-resets have ended. The engine bench checks all of this with each reset held for
+resets have ended, when the input stage has room. The engine bench checks all of this with each reset held for
 exactly the minimum (its runs ``reset_core``, ``reset_apb`` and
 ``reset_both``), and each passed in sign-off's runs on the RTL and on the final
 netlist (run release-1.1). With ``test_mode`` at 1 both resets bypass their

@@ -200,9 +200,12 @@ APB timing
 ----------
 
 Accesses follow APB3. Settings (CTRL, REGION, BIN_LIMIT, BATCH_LIMIT) and
-REVISION complete with ``pready`` high in the access phase's first cycle.
+REVISION complete with ``pready`` high in the access phase's first cycle,
+except an access whose setup phase is in the first ``pclk`` cycle after
+``presetn`` rises, which completes with one wait state.
 Counter reads and CLEAR writes wait for the snapshot or clear handshake with
-the core and take about 4 to 8 ``pclk`` cycles; ``pready`` is low meanwhile.
+the core and take 4 to 8 ``pclk`` cycles at the nominal clocks; ``pready`` is
+low meanwhile.
 A read of a setting returns the value last written, even before the core holds
 it.
 
@@ -226,8 +229,8 @@ Where requests meet
    * - ``last`` and BATCH_LIMIT on one record
      - The batch ends once.
    * - BATCH_LIMIT reached inside a beat
-     - Later records of the beat belong to the next batch, with the same
-       REGION.
+     - Later records of the beat belong to the next batch, which takes the
+       settings held when the beat was taken.
    * - Valid record after ``last`` in one beat
      - Dropped, no index, PROTOCOL_ERRORS counts it.
    * - ``last`` on a record without ``valid``
@@ -239,17 +242,21 @@ Where requests meet
    * - Two triangles on one sample
      - The earlier in batch order owns it, whatever lane timing does.
    * - APB write of a setting during a batch
-     - REGION and BATCH_LIMIT take effect at the next batch start after the
-       core holds them. BIN_LIMIT takes effect at a cycle that depends on the
+     - A batch takes the REGION and BATCH_LIMIT that the core holds when the
+       beat with its first record, or its ending ``last``, is taken, however
+       long the beat then waits in the input stage. BIN_LIMIT takes effect at a cycle that depends on the
        handshake's timing, and never changes a result. A verifying bench
        writes a setting with the input idle for at least 64 cycles and waits
        8 ``pclk`` cycles for the handshake before the next beat.
    * - CTRL.ENABLE cleared during a batch
      - ``tri_ready`` falls within 8 ``pclk`` cycles; work already taken
-       finishes and its regions drain.
+       finishes and its regions drain. After ENABLE is set, ``tri_ready``
+       rises within 8 ``pclk`` cycles when the input stage has room.
    * - Counter read while it counts
      - Returns a value between the counts at the start and at the end of the
-       access; all counters of one read come from one snapshot.
+       access; all counters of one read come from one snapshot. TRIANGLES,
+       BATCHES, PROTOCOL_ERRORS and LAST_PRIM count when the input stage
+       numbers a beat, DROPPED in the binner and ENTRIES at the bin write.
    * - CLEAR while counting
      - Every counter restarts from 0 at one core cycle; events in that cycle
        are lost.
@@ -261,11 +268,14 @@ Where requests meet
    * - ``presetn`` during a transfer
      - Settings return to reset values and are sent again; a pending access
        is abandoned with the APB side's reset. Core work continues;
-       ``tri_ready`` stays low until the new settings arrive.
+       ``tri_ready`` falls at a ``clk`` edge three or four cycles after
+       ``presetn`` falls and stays low until the new settings arrive.
    * - ``presetn`` during a counter snapshot
      - The snapshot handshake clears on both sides; the next read starts a new
        snapshot and returns whole values.
    * - Access in the first cycle after a reset ends
-     - After ``presetn``: served normally. After ``rst_n``: a counter read or
+     - After ``presetn``: an access whose setup phase is in the first
+       ``pclk`` cycle after ``presetn`` rises completes with one wait state;
+       later accesses are timed as above. After ``rst_n``: a counter read or
        CLEAR completes with PSLVERR until the APB side's synchronizer has
        seen the reset end (two ``pclk`` edges), and normally afterwards.

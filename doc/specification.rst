@@ -120,11 +120,11 @@ any record that produced an entry (an empty batch) still returns a full region
 of 256 beats, all samples 0xFFFF.
 
 Index 0xFFFF means no triangle, so a batch holds at most 65,535 records and
-BATCH_LIMIT (1 to 65,535) caps it there. A batch's region origin and its
-BATCH_LIMIT are the values that the core holds when the batch's first record,
-or its ending ``last``, is numbered. A BATCH_LIMIT written during a batch
-therefore governs the next batch, and never lands below the count of the
-batch it applies to.
+BATCH_LIMIT (1 to 65,535) caps it there. A batch takes the REGION and
+BATCH_LIMIT that the core holds when the beat with its first record, or its
+ending ``last``, is taken. A BATCH_LIMIT written during a batch therefore
+governs a later batch, and never lands below the count of the batch it applies
+to.
 
 Sample positions
 ~~~~~~~~~~~~~~~~
@@ -341,8 +341,10 @@ Throughput
 
 Each resource runs at full rate at the stated limit. Four triangles a cycle of
 one tile each fill four SRAMs, and two covered pixels each fill eight bank
-write ports. The requirement conditions the four triangles a cycle on
-triangle shape alone, so it holds within a region. Between regions the banks,
+write ports. The four triangles a cycle hold within a region for beats whose
+four records lie in four different lane pairs, as in the balanced and pair
+workloads; records in uniformly random tiles meet on one SRAM and give the
+reported random figure. Between regions the banks,
 which hold exactly one region, are busy for the 256-cycle drain, and the input
 stalls for about that long once the free bin set is full. That cost is
 measured and reported, not hidden.
@@ -370,11 +372,12 @@ in every cycle of the window.
        ``cov_ready`` high
      - at most 256
    * - ``train_triangles_per_kcycle``
-     - the same measure over back-to-back balanced batches, boundaries
-       included
+     - the same measure over beats 0 to 512 of a train of three 256-beat
+       balanced batches right behind the 480-beat batch, boundaries included
      - reported
    * - ``random_triangles_per_kcycle``
-     - the same measure with uniformly random tiles
+     - the same measure over beats 16 to 240 of a 256-beat batch whose
+       records each touch one uniformly random tile
      - reported
    * - ``pair_triangles_per_kcycle``
      - the same measure when each record covers one pixel and all records of
@@ -437,16 +440,17 @@ again, and the core keeps ``tri_ready`` low until it holds them.
   settings are invalid until resent, APB settings keep their values, counters
   read 0. A pending counter read completes with PSLVERR.
 - ``presetn`` alone: APB registers return to their reset values and are sent
-  to the core, which keeps working on the batches it holds; ``tri_ready`` is
-  low from the synchronized reset until the new settings arrive. A core
-  counter is not cleared.
+  to the core, which keeps working on the batches it holds; ``tri_ready``
+  falls at a ``clk`` edge three or four cycles after ``presetn`` falls and
+  stays low until the new settings arrive. A core counter is not cleared.
 
 Each reset must be held low for at least 4 ``pclk`` periods and 8 ``clk``
 periods (40 ns at the nominal clocks). That covers the two-flop synchronizer
 in the other domain, the extra core cycle, and the clearing of every handshake
-half. The first APB access may come in the first ``pclk`` cycle after
-``presetn`` rises; ``tri_ready`` rises within 16 ``pclk`` periods after both
-resets have ended.
+half. An access whose setup phase is in the first ``pclk`` cycle after
+``presetn`` rises completes with one wait state; later accesses are timed as
+the interface gives. ``tri_ready`` rises within 16 ``pclk`` periods after both
+resets have ended, when the input stage has room.
 
 Scan
 ~~~~
@@ -478,8 +482,8 @@ read through a snapshot handshake.
      - CTRL
      - RW
      - 0x1
-     - [0] ENABLE: the input takes beats; [1] CLEAR: write 1 to clear every
-       counter, reads 0
+     - [0] ENABLE: the input takes beats; [1] CLEAR: write 1 to set every
+       counter and LAST_PRIM to 0, reads 0
    * - 0x004
      - REGION
      - RW
@@ -519,7 +523,9 @@ read through a snapshot handshake.
      - STALL_CYCLES
      - RO
      - 0
-     - cycles with ``tri_valid`` high and ``tri_ready`` low, outside reset
+     - cycles with ``tri_valid`` high and ``tri_ready`` low, counted from
+       the cycle after the core leaves its synchronized reset, three ``clk``
+       edges after ``rst_n`` rises
    * - 0x034
      - PROTOCOL_ERRORS
      - RO
@@ -536,11 +542,13 @@ read through a snapshot handshake.
      - 0x0C0E0101
      - [31:16] engine code 0x0C0E, [15:8] major, [7:0] minor revision
 
-Counters are 32 bits and wrap. A write of a value outside a setting's range, a
-write to a read-only register and any access to an unlisted address complete
-with PSLVERR and change nothing; reads then return 0. Counter reads and CLEAR
+Counters are 32 bits and wrap. BIN_LIMIT and BATCH_LIMIT compare the whole
+32-bit value with their range; CTRL and REGION ignore the bits outside their
+fields, which read as 0. A write of a value outside a setting's range, a write
+to a read-only register and any access to an unlisted address complete with
+PSLVERR and change nothing; reads then return 0. Counter reads and CLEAR
 writes are core-side accesses: they complete with PSLVERR while the core is in
-reset.
+reset, and reads then return 0.
 
 REVISION is held in tie cells in the APB block, not in registers, so a read
 returns it in the access phase's first cycle like a setting, also while the
