@@ -181,15 +181,20 @@ module cov_input (
   logic batch_open;
   logic [13:0] batch_region;
 
-  // The settings that the core holds, and a copy of them in each port register,
-  // written with its beat: a batch takes the REGION and BATCH_LIMIT of the beat
-  // that holds its first record or its ending last, however long the beat waits.
+  // The settings that the core holds, and those of the beats in the port
+  // registers: the head's and, with two beats, the second's. A free place
+  // follows the core's settings, so a beat keeps those held when it was taken,
+  // and a batch takes them from the beat with its first record or its ending
+  // last, however long the beat then waits.
   logic [13:0] held_region;
   logic [15:0] held_limit;
   logic [12:0] held_upper_next;
-  logic [1:0][13:0] entry_region;
-  logic [1:0][15:0] entry_limit;
-  logic [1:0][12:0] entry_upper_next;
+  logic [13:0] head_region;
+  logic [15:0] head_limit;
+  logic [12:0] head_upper_next;
+  logic [13:0] second_region;
+  logic [15:0] second_limit;
+  logic [12:0] second_upper_next;
 
   always_ff @(posedge clk) begin
     held_region <= {cfg_region_y, cfg_region_x};
@@ -197,37 +202,37 @@ module cov_input (
     held_upper_next <= cfg_batch_limit[15:3] - 13'd1;
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_settings
-    always_ff @(posedge clk) begin
-      if (tri_ready && (write_select == e[0])) begin
-        entry_region[e] <= held_region;
-        entry_limit[e] <= held_limit;
-        entry_upper_next[e] <= held_upper_next;
-      end
-    end
-  end
-
-  // The counters load the settings of the beat at the head in the next cycle:
-  // the other port register's after a pop with two beats, the core's where the
-  // next head is written in this cycle or no beat waits, else the head's.
-  logic [13:0] head_region;
+  // The counters load the settings of the next cycle's head
+  logic [13:0] next_region;
   logic [15:0] limit;
   logic [12:0] limit_upper_next;
 
-  assign head_region = read_select ? entry_region[1] : entry_region[0];
-
   always_comb begin
     if (pop) begin
-      limit = (count == 2'd2) ? entry_limit[~read_select] : held_limit;
-      limit_upper_next = (count == 2'd2) ? entry_upper_next[~read_select] : held_upper_next;
+      next_region = (count == 2'd2) ? second_region : held_region;
+      limit = (count == 2'd2) ? second_limit : held_limit;
+      limit_upper_next = (count == 2'd2) ? second_upper_next : held_upper_next;
     end
-    else if (head_valid) begin
-      limit = entry_limit[read_select];
-      limit_upper_next = entry_upper_next[read_select];
-    end
-    else begin
+    else if (count == 2'd0) begin
+      next_region = held_region;
       limit = held_limit;
       limit_upper_next = held_upper_next;
+    end
+    else begin
+      next_region = head_region;
+      limit = head_limit;
+      limit_upper_next = head_upper_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_region <= next_region;
+    head_limit <= limit;
+    head_upper_next <= limit_upper_next;
+    if (count != 2'd2) begin
+      second_region <= held_region;
+      second_limit <= held_limit;
+      second_upper_next <= held_upper_next;
     end
   end
 
