@@ -29,13 +29,14 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_la
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_fast.lib
 
 # Floorplan
-# The outline is computed in floorplan.tcl from the netlist with its scan
-# flops and the macros' outlines. Lanes, memories and banks are placed by
+# The outline is release 1.1's, which its netlist gave at 53% utilization
+# with a width 1.6 times the height; floorplan.tcl reports the utilization
+# that the netlist now gives in it. Lanes, memories and banks are placed by
 # macros.tcl, then the pins by pins.tcl, which draws the lanes' scan ports
 # over their lanes, and port_bands.tcl fences the port registers along the
 # south edge. Rows are cut by tapcell.tcl.
-export ENGINE_UTILIZATION = 53
-export ENGINE_ASPECT = 0.625
+export DIE_AREA = 0 0 473.040 298.620
+export CORE_AREA = 1.080 2.160 471.960 296.460
 export ENGINE_MARGIN_X = 1.08
 export ENGINE_MARGIN_Y = 2.16
 export ENGINE_CHANNEL = 9.99

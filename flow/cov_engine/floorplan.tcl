@@ -1,5 +1,5 @@
-# Top outline from the netlist's area with its scan flops and the macros at
-# their outlines (the lanes at their abstract's size)
+# Top floorplan: the cells' area with their scan flops and the macros' area in
+# the fixed outline (the lanes at their abstract's size)
 set block [ord::get_db_block]
 
 # The REVISION tie cells are dont_touch from here on. The flow's tie repair
@@ -33,22 +33,8 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Core of that area at the target utilization, 1.6:1 with the long edge
-# south, snapped to sites and rows
-set site_width 0.054
-set row_height 0.270
-set core_area [expr {($cell_area + $macro_area) / ($::env(ENGINE_UTILIZATION) / 100.0)}]
-set core_width [expr {sqrt($core_area / $::env(ENGINE_ASPECT))}]
-set core_width [expr {round($core_width / $site_width) * $site_width}]
-set core_height [expr {round($core_area / $core_width / $row_height) * $row_height}]
-
-# The margins keep the supply straps off the pin bands along the edges
-set margin_x $::env(ENGINE_MARGIN_X)
-set margin_y $::env(ENGINE_MARGIN_Y)
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin_x $margin_y \
-  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
-puts [format "Engine cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+# Utilization of the fixed core
+lassign $::env(CORE_AREA) x1 y1 x2 y2
+set core_area [expr {($x2 - $x1) * ($y2 - $y1)}]
+puts [format "Engine cells %.1f um2, macros %.1f um2, utilization %.1f%% of the fixed core" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]

@@ -32,16 +32,17 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_la
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_lane_fast.lib
 
 # Floorplan
-# floorplan.tcl computes the outline from the netlist with its scan flops and
-# the macros' outlines, 1:1.6 with the long edge west. macros.tcl stands the
+# The outline is release 1.4's, which its netlist gave at 53% utilization,
+# 1:1.6 with the long edge west; floorplan.tcl reports the utilization that
+# the netlist now gives in it. macros.tcl stands the
 # lanes in two rows of four at the east, the south row mirrored, with the
 # batch SRAMs in one row along the band between them. pins.tcl then places
 # the pins of the pin-order file on the west and east edges, and
 # port_bands.tcl fences the port registers along the west edge. The margins
 # keep the supply straps off the pin edges. Rows are cut by the release's
 # tapcell.tcl.
-export ENGINE_UTILIZATION = 53
-export ENGINE_ASPECT = 1.6
+export DIE_AREA = 0 0 298.620 473.040
+export CORE_AREA = 2.160 1.080 296.460 471.960
 export ENGINE_MARGIN_X = 2.16
 export ENGINE_MARGIN_Y = 1.08
 export ENGINE_CHANNEL = 9.99

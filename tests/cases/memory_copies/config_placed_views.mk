@@ -39,8 +39,8 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MEMORY_LIBS) $(LANE_VIEWS)/cov_la
 # flops and the macros' outlines. macros.tcl places the lanes as released and
 # stacks each memory's two halves in its slice. Pins, port bands, rows and the
 # lanes' edge keep-out are the release's.
-export ENGINE_UTILIZATION = 53
-export ENGINE_ASPECT = 0.625
+export DIE_AREA = 0 0 478.062 301.860
+export CORE_AREA = 1.080 2.160 476.982 299.700
 export ENGINE_MARGIN_X = 1.08
 export ENGINE_MARGIN_Y = 2.16
 export ENGINE_CHANNEL = 9.99
