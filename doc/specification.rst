@@ -817,9 +817,10 @@ Floorplan and power
 -------------------
 
 The top is a 1.6:1 rectangle with its long edge south, against the shading
-cluster. Its size follows from 53% starting utilization, counted as standard
-cell plus macro area (lanes at their outline) over core area; the lanes are
-sized from 58%. The eight lanes stand in one row along the north edge, lane 0
+cluster. Its size followed from 53% starting utilization, counted as standard
+cell plus macro area (lanes at their outline) over core area, on release 1.1's
+netlist, and the outline stays fixed at that size; the lanes are sized from
+58%. The eight lanes stand in one row along the north edge, lane 0
 at the west, with plain channels of at most 10 um between them. Below each
 lane pair is its slice: batch SRAMs A_k and B_k with their pins facing a
 shared write and read mux, and the two lanes' banks and merges. The south band
@@ -1332,7 +1333,8 @@ input of the 1.125 GHz build or of the 1.25 GHz grade changes.
 Outline and rows
 ~~~~~~~~~~~~~~~~
 
-The outline follows from the netlist as for the release: 9,699 um2 of cells
+The outline was sized from release 1.4's netlist as for the release, and
+stays fixed at that size: 9,699 um2 of cells
 with every flop counted as its scan flop, and 63,744 um2 of macros with the
 lanes at their outline, at 53% give a core of 138,581 um2. With the height
 1.6 times the width, snapped to sites and rows, the core is 294.300 x
@@ -1516,7 +1518,8 @@ those nets carry twice the load.
 Outline and slices
 ~~~~~~~~~~~~~~~~~~
 
-The release's outline script gives 9,773 um2 of cells, every flop counted
+The outline was sized by the release's outline script on release 1.5's
+netlist, and stays fixed at that size: 9,773 um2 of cells, every flop counted
 as its scan flop, and 65,242 um2 of macros with the lanes at their outline.
 The bank halves add 1,498 um2 of macro area against the release, and the
 read muxes about 74 um2 of cells. At 53% the core is 475.902 x 297.540 um,
