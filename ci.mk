@@ -2,14 +2,12 @@
 # levels, whose inputs are those of their release, keep their lock, design
 # and bench checks; the 1.25 GHz grade takes the whole set.
 CI_OUT = build/ci$(G)
-CI_CASES = workload random review limits short window_checks bin_sets lane README.rst
+CI_CASES = workload random review limits short settings_idle window_checks bin_sets lane README.rst
 
 # The derivatives' checks run one after the other beside the grade's, each
 # on eight threads, on folders of their own; their logs follow the grade's.
 .PHONY: ci ci-release ci-grade ci-model ci-bench ci-flow ci-early ci-own ci-tall ci-m64 ci-compact
-ci: ci-model ci-release check-release-inputs check-release-inputs-fails check-release-1.4-inputs \
-    check-release-1.4-inputs-fails check-release-1.5-inputs check-release-1.5-inputs-fails \
-    check-release-1.6-inputs check-release-1.6-inputs-fails \
+ci: ci-model ci-release check-release-inputs check-release-inputs-fails \
     check-product-bit-fails check-mutant-proofs
 	mkdir -p build
 	{ $(MAKE) --no-print-directory OUTLINE=tall ci-tall > build/ci_tall.log 2>&1; echo $$? > build/ci_tall.exit; \
@@ -56,85 +54,55 @@ ci-own: check-cases check-flow-check-fails check-equivalence-fails check-stage-s
         balanced-window check-balanced-window-fails check-mutant-proofs \
         $(if $(GRADE),bin-sets check-bin-sets-fails check-grade-files check-grade-files-fails check-split-s5-proof-fails,check-product-bit-fails)
 
-# Every input of the 1.125 GHz build is the file that release 1.1 was built
-# from, and no other file stands in the folders that its file lists read. The
-# check must fail on a manifest with one hash altered, and on a copy of the
-# tree with one more file in rtl/.
-RELEASE_INPUTS = tests/cases/release_inputs/release-1.1.sha256
+# Every input of each build is the file that release 1.7 was built from, and
+# no other file stands in the folders that its file lists read: the 1.125 GHz
+# build, the files that the grade and the tall outline read beyond it, and
+# those of the 64-bit-memory and compact derivatives. Each set's check must
+# fail on its manifest with one hash altered, and on a copy of the tree with
+# one more file in one of its folders.
+RELEASE = 1.7
+RELEASE_SETS = engine grade-tall m64 compact
+RELEASE_INPUTS_DIR = tests/cases/release_inputs
 RELEASE_INPUTS_COPY = $(CI_OUT)/release_inputs
+RELEASE_ALTERED_engine = rtl/cov_input.sv
+RELEASE_ALTERED_grade-tall = rtl_1250/cov_input.sv
+RELEASE_ALTERED_m64 = rtl_m64/cov_bank.sv
+RELEASE_ALTERED_compact = flow/cov_engine_compact/hold_repair.tcl
+RELEASE_EXTRA_engine = rtl/cov_lane_extra.sv
+RELEASE_EXTRA_grade-tall = rtl_1250/cov_merge_extra.sv
+RELEASE_EXTRA_m64 = rtl_m64/cov_bank_extra.sv
+RELEASE_EXTRA_compact = flow/cov_engine_compact/extra.tcl
+
 .PHONY: check-release-inputs check-release-inputs-fails
 check-release-inputs:
-	python3 scripts/release_inputs.py check $(RELEASE_INPUTS)
+	for set in $(RELEASE_SETS); do \
+	  python3 scripts/release_inputs.py check --set $$set $(RELEASE_INPUTS_DIR)/release-$(RELEASE)-$$set.sha256 || exit 1; \
+	done
 
-check-release-inputs-fails:
+check-release-inputs-fails: $(foreach set,$(RELEASE_SETS),check-release-inputs-fails-$(set))
+
+check-release-inputs-fails-%:
 	mkdir -p $(CI_OUT)
-	! python3 scripts/release_inputs.py check tests/cases/release_inputs/altered_hash.sha256 > $(CI_OUT)/release_inputs_altered.log
-	grep "release_inputs: rtl/cov_lane.sv differs" $(CI_OUT)/release_inputs_altered.log
-	rm -rf $(RELEASE_INPUTS_COPY) && mkdir -p $(RELEASE_INPUTS_COPY)
-	awk '!/^#/ {print $$2}' $(RELEASE_INPUTS) | xargs cp --parents -t $(RELEASE_INPUTS_COPY)
-	touch $(RELEASE_INPUTS_COPY)/rtl/cov_lane_extra.sv
-	! python3 scripts/release_inputs.py check $(RELEASE_INPUTS) $(RELEASE_INPUTS_COPY) > $(CI_OUT)/release_inputs_extra.log
-	grep "release_inputs: rtl/cov_lane_extra.sv is not an input of the release" $(CI_OUT)/release_inputs_extra.log
+	! python3 scripts/release_inputs.py check --set $* $(RELEASE_INPUTS_DIR)/altered_hash_$(RELEASE)-$*.sha256 \
+	  > $(CI_OUT)/release_inputs_altered_$*.log
+	grep "release_inputs: $(RELEASE_ALTERED_$*) differs" $(CI_OUT)/release_inputs_altered_$*.log
+	rm -rf $(RELEASE_INPUTS_COPY)_$* && mkdir -p $(RELEASE_INPUTS_COPY)_$*
+	awk '!/^#/ {print $$2}' $(RELEASE_INPUTS_DIR)/release-$(RELEASE)-$*.sha256 | xargs cp --parents -t $(RELEASE_INPUTS_COPY)_$*
+	touch $(RELEASE_INPUTS_COPY)_$*/$(RELEASE_EXTRA_$*)
+	! python3 scripts/release_inputs.py check --set $* $(RELEASE_INPUTS_DIR)/release-$(RELEASE)-$*.sha256 $(RELEASE_INPUTS_COPY)_$* \
+	  > $(CI_OUT)/release_inputs_extra_$*.log
+	grep "release_inputs: $(RELEASE_EXTRA_$*) is not an input of the release" $(CI_OUT)/release_inputs_extra_$*.log
 
-# Release 1.4's inputs of the 1.25 GHz grade and the tall outline beyond the
-# 1.125 GHz build's, held the same way, and the same two bad inputs
-RELEASE_1_4_INPUTS = tests/cases/release_inputs/release-1.4.sha256
-RELEASE_1_4_INPUTS_COPY = $(CI_OUT)/release_1.4_inputs
-.PHONY: check-release-1.4-inputs check-release-1.4-inputs-fails
-check-release-1.4-inputs:
-	python3 scripts/release_inputs.py check --set grade-tall $(RELEASE_1_4_INPUTS)
-
-check-release-1.4-inputs-fails:
-	mkdir -p $(CI_OUT)
-	! python3 scripts/release_inputs.py check --set grade-tall tests/cases/release_inputs/altered_hash_1.4.sha256 \
-	  > $(CI_OUT)/release_1.4_inputs_altered.log
-	grep "release_inputs: rtl_1250/cov_merge.sv differs" $(CI_OUT)/release_1.4_inputs_altered.log
-	rm -rf $(RELEASE_1_4_INPUTS_COPY) && mkdir -p $(RELEASE_1_4_INPUTS_COPY)
-	awk '!/^#/ {print $$2}' $(RELEASE_1_4_INPUTS) | xargs cp --parents -t $(RELEASE_1_4_INPUTS_COPY)
-	touch $(RELEASE_1_4_INPUTS_COPY)/rtl_1250/cov_merge_extra.sv
-	! python3 scripts/release_inputs.py check --set grade-tall $(RELEASE_1_4_INPUTS) $(RELEASE_1_4_INPUTS_COPY) \
-	  > $(CI_OUT)/release_1.4_inputs_extra.log
-	grep "release_inputs: rtl_1250/cov_merge_extra.sv is not an input of the release" $(CI_OUT)/release_1.4_inputs_extra.log
-
-# Release 1.5's inputs of the 64-bit-memory derivative beyond the 1.125 GHz
-# build's, held the same way, and the same two bad inputs
-RELEASE_1_5_INPUTS = tests/cases/release_inputs/release-1.5.sha256
-RELEASE_1_5_INPUTS_COPY = $(CI_OUT)/release_1.5_inputs
-.PHONY: check-release-1.5-inputs check-release-1.5-inputs-fails
-check-release-1.5-inputs:
-	python3 scripts/release_inputs.py check --set m64 $(RELEASE_1_5_INPUTS)
-
-check-release-1.5-inputs-fails:
-	mkdir -p $(CI_OUT)
-	! python3 scripts/release_inputs.py check --set m64 tests/cases/release_inputs/altered_hash_1.5.sha256 \
-	  > $(CI_OUT)/release_1.5_inputs_altered.log
-	grep "release_inputs: rtl_m64/cov_bank.sv differs" $(CI_OUT)/release_1.5_inputs_altered.log
-	rm -rf $(RELEASE_1_5_INPUTS_COPY) && mkdir -p $(RELEASE_1_5_INPUTS_COPY)
-	awk '!/^#/ {print $$2}' $(RELEASE_1_5_INPUTS) | xargs cp --parents -t $(RELEASE_1_5_INPUTS_COPY)
-	touch $(RELEASE_1_5_INPUTS_COPY)/rtl_m64/cov_bank_extra.sv
-	! python3 scripts/release_inputs.py check --set m64 $(RELEASE_1_5_INPUTS) $(RELEASE_1_5_INPUTS_COPY) \
-	  > $(CI_OUT)/release_1.5_inputs_extra.log
-	grep "release_inputs: rtl_m64/cov_bank_extra.sv is not an input of the release" $(CI_OUT)/release_1.5_inputs_extra.log
-
-# Release 1.6's inputs of the compact derivative beyond the 1.125 GHz build's
-# and the grade's, held the same way, and the same two bad inputs
-RELEASE_1_6_INPUTS = tests/cases/release_inputs/release-1.6.sha256
-RELEASE_1_6_INPUTS_COPY = $(CI_OUT)/release_1.6_inputs
-.PHONY: check-release-1.6-inputs check-release-1.6-inputs-fails
-check-release-1.6-inputs:
-	python3 scripts/release_inputs.py check --set compact $(RELEASE_1_6_INPUTS)
-
-check-release-1.6-inputs-fails:
-	mkdir -p $(CI_OUT)
-	! python3 scripts/release_inputs.py check --set compact tests/cases/release_inputs/altered_hash_1.6.sha256 \
-	  > $(CI_OUT)/release_1.6_inputs_altered.log
-	grep "release_inputs: flow/cov_engine_compact/hold_repair.tcl differs" $(CI_OUT)/release_1.6_inputs_altered.log
-	rm -rf $(RELEASE_1_6_INPUTS_COPY) && mkdir -p $(RELEASE_1_6_INPUTS_COPY)
-	awk '!/^#/ {print $$2}' $(RELEASE_1_6_INPUTS) | xargs cp --parents -t $(RELEASE_1_6_INPUTS_COPY)
-	touch $(RELEASE_1_6_INPUTS_COPY)/flow/cov_engine_compact/extra.tcl
-	! python3 scripts/release_inputs.py check --set compact $(RELEASE_1_6_INPUTS) $(RELEASE_1_6_INPUTS_COPY) \
-	  > $(CI_OUT)/release_1.6_inputs_extra.log
-	grep "release_inputs: flow/cov_engine_compact/extra.tcl is not an input of the release" $(CI_OUT)/release_1.6_inputs_extra.log
+# A manifest of each set from a commit, and its bad input with the hash of one
+# file altered in its last digit: make release-manifests RELEASE_COMMIT=...
+.PHONY: release-manifests
+release-manifests:
+	test -n "$(RELEASE_COMMIT)"
+	for set in $(RELEASE_SETS); do \
+	  python3 scripts/release_inputs.py write --set $$set $(RELEASE_COMMIT) $(RELEASE_INPUTS_DIR)/release-$(RELEASE)-$$set.sha256 || exit 1; \
+	done
+	$(foreach set,$(RELEASE_SETS),python3 scripts/release_inputs.py alter $(RELEASE_INPUTS_DIR)/release-$(RELEASE)-$(set).sha256 \
+	  $(RELEASE_ALTERED_$(set)) $(RELEASE_INPUTS_DIR)/altered_hash_$(RELEASE)-$(set).sha256 &&) true
 
 # Mutants that no port of the engine shows, each proved equal to the RTL at the
 # ports of its lane, merge or drain, and each proof seen to fail on its bad

@@ -1095,10 +1095,9 @@ manager on which ``bin_sets`` must fail (see its ``README.rst``).
 ``memory_lead`` that of the memory clock lead report, ``lane_views`` a
 sign-off configuration of the compact top that names another lane's view,
 and ``eco_scan`` that of the ECO stage's scan stitch. ``release_inputs`` holds
-the hashes of the 1.125 GHz build's inputs as release 1.1 was built from
-them, of the grade's and the tall outline's as release 1.4 was and of the
-64-bit-memory derivative's as release 1.5 was and of the compact
-derivative's as release 1.6 was, written by
+the hashes of the inputs as release 1.7 was built from them (the 1.125 GHz
+build's, the files that the grade and the tall outline read beyond them, and
+those of the 64-bit-memory and the compact derivatives), written by
 ``scripts/release_inputs.py``, and for each a copy with one hash altered as
 that check's bad input. ``power_tables`` builds the bad inputs
 of the power tables from a sign-off folder, ``worst_paths`` and

@@ -3,6 +3,7 @@
 
     release_inputs.py write [--set NAME] COMMIT MANIFEST    hash each input as COMMIT holds it
     release_inputs.py check [--set NAME] MANIFEST [ROOT]    the tree at ROOT must match
+    release_inputs.py alter MANIFEST PATH OUT                a copy with PATH's hash altered, a bad input
 
 The inputs are the RTL, the memory models, the constraints, the flow settings
 and hooks, the synthesis and equivalence scripts of the tools, the pin-order
@@ -112,6 +113,21 @@ def check(manifest, root, name="engine"):
     return 0
 
 
+def alter(manifest, path, out):
+    lines = Path(manifest).read_text().splitlines()
+    for number, line in enumerate(lines):
+        if line.endswith(f"  {path}"):
+            digest = line.split()[0]
+            digest = digest[:-1] + ("1" if digest[-1] == "0" else "0")
+            lines[number] = f"{digest}  {path}"
+            break
+    else:
+        sys.exit(f"release_inputs: {manifest} does not name {path}")
+    lines[0] = (f"# Bad input of the release inputs check, written by scripts/release_inputs.py alter: "
+                f"{Path(manifest).name} with the hash of {path} altered in its last digit")
+    Path(out).write_text("\n".join(lines) + "\n")
+
+
 if __name__ == "__main__":
     arguments = sys.argv[1:]
     name = "engine"
@@ -120,6 +136,8 @@ if __name__ == "__main__":
         del arguments[1:3]
     if len(arguments) == 3 and arguments[0] == "write":
         write(arguments[1], arguments[2], name)
+    elif len(arguments) == 4 and arguments[0] == "alter":
+        alter(arguments[1], arguments[2], arguments[3])
     elif len(arguments) in (2, 3) and arguments[0] == "check":
         sys.exit(check(arguments[1], arguments[2] if len(arguments) == 3 else ".", name))
     else:
