@@ -181,26 +181,24 @@ module cov_input (
   logic batch_open;
   logic [13:0] batch_region;
 
-  // The settings that the core holds, and those of the beats in the port
-  // registers: the head's and, with two beats, the second's. A free place
-  // follows the core's settings, so a beat keeps those held when it was taken,
-  // and a batch takes them from the beat with its first record or its ending
-  // last, however long the beat then waits.
-  logic [13:0] held_region;
-  logic [15:0] held_limit;
-  logic [12:0] held_upper_next;
+  // Settings of the beats in the port registers: the head's and, with two
+  // beats, the second's. A free place follows the core's settings, so a beat
+  // keeps those held when it was taken, and a batch takes them from the beat
+  // with its first record or its ending last, however long the beat waits.
   logic [13:0] head_region;
   logic [15:0] head_limit;
-  logic [12:0] head_upper_next;
   logic [13:0] second_region;
   logic [15:0] second_limit;
+
+  // Each source of BATCH_LIMIT has its own decrement of the upper bits, ahead
+  // of the late select by pop
+  logic [12:0] cfg_upper_next;
+  logic [12:0] head_upper_next;
   logic [12:0] second_upper_next;
 
-  always_ff @(posedge clk) begin
-    held_region <= {cfg_region_y, cfg_region_x};
-    held_limit <= cfg_batch_limit;
-    held_upper_next <= cfg_batch_limit[15:3] - 13'd1;
-  end
+  assign cfg_upper_next = cfg_batch_limit[15:3] - 13'd1;
+  assign head_upper_next = head_limit[15:3] - 13'd1;
+  assign second_upper_next = second_limit[15:3] - 13'd1;
 
   // The counters load the settings of the next cycle's head
   logic [13:0] next_region;
@@ -209,14 +207,14 @@ module cov_input (
 
   always_comb begin
     if (pop) begin
-      next_region = (count == 2'd2) ? second_region : held_region;
-      limit = (count == 2'd2) ? second_limit : held_limit;
-      limit_upper_next = (count == 2'd2) ? second_upper_next : held_upper_next;
+      next_region = (count == 2'd2) ? second_region : {cfg_region_y, cfg_region_x};
+      limit = (count == 2'd2) ? second_limit : cfg_batch_limit;
+      limit_upper_next = (count == 2'd2) ? second_upper_next : cfg_upper_next;
     end
     else if (count == 2'd0) begin
-      next_region = held_region;
-      limit = held_limit;
-      limit_upper_next = held_upper_next;
+      next_region = {cfg_region_y, cfg_region_x};
+      limit = cfg_batch_limit;
+      limit_upper_next = cfg_upper_next;
     end
     else begin
       next_region = head_region;
@@ -228,11 +226,9 @@ module cov_input (
   always_ff @(posedge clk) begin
     head_region <= next_region;
     head_limit <= limit;
-    head_upper_next <= limit_upper_next;
     if (count != 2'd2) begin
-      second_region <= held_region;
-      second_limit <= held_limit;
-      second_upper_next <= held_upper_next;
+      second_region <= {cfg_region_y, cfg_region_x};
+      second_limit <= cfg_batch_limit;
     end
   end
 
