@@ -87,7 +87,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_RESIZE_TCL = $(FLOW_DIR)/common/place_repair.tcl
 
 # Repair
-export HOLD_SLACK_MARGIN = 15
+# Hold is repaired to 10 ps past its limit, which sign-off reads as +11.4 ps
+# at FF; 15 ps took about 250 more hold cells (15 um2).
+export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

@@ -20,6 +20,10 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 
 repair_timing_helper -setup
+
+# Setup slack over 15 ps goes to area and power: cells on those paths are
+# sized down or moved to a higher threshold
+repair_timing -recover_power 100 -setup_margin 15 -verbose
 source [file join [file dirname [info script]] hold_repair.tcl]
 compact_hold_repair
 global_route -start_incremental
