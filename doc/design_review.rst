@@ -727,8 +727,7 @@ flow and run records, and the kit's memory abstracts.
        top (``make OUTLINE=compact signoff``); every other level's inputs
        stay held by hash to their releases in CI. ``make signoff`` with no
        selection still builds all seven levels.
-     - run release-1.6; ``check-release-inputs``,
-       ``check-release-1.4-inputs``, ``check-release-1.5-inputs``
+     - run release-1.6; ``check-release-inputs``
    * - C1
      - A goal of 11,200 um2 of the top's own cells needs 1,251 um2 removed,
        all 16,667 hold buffers of the release are about 1,215 um2, and the
@@ -778,3 +777,65 @@ flow and run records, and the kit's memory abstracts.
        273.780 um (119,988 um2, 1.601).
      - sign-off's die-area and aspect goals; the floorplan check and its
        five bad inputs
+
+Review of release 1.6
+---------------------
+
+This round read the input stage against the interface's rule for settings
+written during traffic, the reset and APB timing of the interface and the
+integration notes, and the outline scripts of the released levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - V1
+     - Six to nine one-beat batches at BATCH_LIMIT 4 back the input up while
+       the regions drain; with the input then idle for 64 cycles, a REGION
+       or BATCH_LIMIT write, or ``presetn`` alone, reaches the beats still
+       waiting in the port registers, because a beat took the core's
+       settings only when the input stage numbered it.
+     - high
+     - The input stage keeps the settings of the head beat and of the second
+       beat in registers of their own, which follow the core's settings
+       while their place is free, and a batch takes the REGION and
+       BATCH_LIMIT of the beat with its first record or its ending
+       ``last``. Both grades and every top level carry it.
+     - ``settings_idle`` at every engine level; the run fails on the
+       release's input stage (23 of 27 batches, both grades) and with the
+       second beat's settings left out
+   * - V2
+     - An APB access whose setup phase is in the first ``pclk`` cycle after
+       ``presetn`` rises waits one cycle, while the documents promised one
+       without wait states.
+     - low
+     - None in the design: the APB registers leave reset through their
+       synchronizer an edge later, and APB3 allows the wait state. The
+       specification, the interface and the integration notes say so.
+     - ``reset_apb`` reads BIN_LIMIT and REVISION right after ``presetn``
+       (data and PSLVERR); no run counts the wait state
+   * - V3
+     - The released tops sized their outline from the netlist at 53%
+       utilization, so the input stage's new registers grew the 1.125 GHz
+       die by 0.162 um, moved every macro two sites off its phase and left
+       2,606 router violations at the memories' pins.
+     - high
+     - Each top's outline is fixed at its release's (1.125 GHz top
+       473.040 x 298.620 um, tall outline 298.620 x 473.040 um,
+       64-bit-memory derivative 478.062 x 301.860 um); the floorplan reports
+       the utilization in it.
+     - sign-off's outline goals and DRC; the floorplan checks
+   * - V4
+     - The compact top's cell-area goal (11,500 um2) was met by 64.5 um2;
+       the input stage's repair adds 31 registers and their logic (about
+       34 um2), and hold and tree cells move with each new placement.
+     - high
+     - Hold repaired to 10 ps and setup slack over 15 ps given to area on
+       the global routes bring it to 11,532.9 um2; the goal stays missed and
+       listed with its attempts.
+     - sign-off's ``cell_area_um2`` goal, listed in ``tb/pending``

@@ -1627,8 +1627,7 @@ its core to white space: its 53% starting utilization counts the lanes and
 memories at their outlines, so its own 12,451 um2 of cells stand in about
 75,000 um2 of core outside them. The next accelerator floorplan asks for the
 engine in at most 85% of the released die. The derivative
-``cov_engine_compact`` is the 1.125 GHz engine of release 1.1 with the same
-function, RTL, synthesized netlist, lanes, memories, constraints, pins and
+``cov_engine_compact`` is the 1.125 GHz engine with the same function, RTL, synthesized netlist, lanes, memories, constraints, pins and
 pin order, in a smaller landscape outline with its own floorplan, power grid,
 clock tree, scan order, repair and closure. No input of the released levels,
 the grade or the other derivatives changes.
@@ -1670,10 +1669,10 @@ The outline is fixed rather than derived from a utilization: the core is
 8,076 sites by 998 rows (436.104 x 269.460 um), and the release's margins
 (1.08 um east and west, 2.16 um north and south) make the die 438.264 x
 273.780 um, 119,988 um2, with a width over height of 1.601. Counted as the
-release counts it, with 9,699 um2 of cells (every flop as its scan flop) and
+release counts it, with 9,736 um2 of cells (every flop as its scan flop) and
 63,744 um2 of macros at their outlines, the starting utilization is 62.5%.
 Outside the macros the core keeps 53,769 um2, 72% of the release's, and the
-cells cover 18.0% of it.
+cells cover 18.1% of it.
 
 The lanes' row needs 8 x 47.682 um and seven channels. The widest channel
 that keeps every lane at 0 um in the 0.432 um period is 7.614 um, because the
@@ -1775,7 +1774,10 @@ release. The port buffers and the nets from the pins stay as they are during
 hold repair, so every input keeps a buffer at its pin and the delay cells go
 behind it. The global-route step's stock repair would fix hold with
 ``BUFx2`` and ``BUFx4`` alone, so the derivative runs the same repairs in its
-hook after global routing, with hold split off.
+hook after global routing, with hold split off. Hold is repaired to 10 ps
+past its limit, and on the global routes the setup slack over 15 ps goes to
+area and power before hold repair: cells on those paths are sized down or
+take a higher threshold.
 
 Flat timing across the hierarchy reads the same constraints on the whole
 design, so its port budgets count from the register nearest the mean of all
