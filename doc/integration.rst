@@ -22,6 +22,12 @@ figure of the 1.125 GHz engine from release 1.1; run release-1.1 is that of
 release 1.1, and run make-signoff-1 that of release 1.0,
 whose figures are kept where no later run repeated them.
 
+Release 1.7 laid every top out again with the input stage's repair, in the
+same outlines, pins, pin order and constraints; the lanes are release 1.1's.
+Its sign-off figures are in run release-1.7. A figure below that names an
+earlier run describes that release's layout and was not measured again on
+release 1.7's.
+
 Views
 -----
 
@@ -70,9 +76,9 @@ layout.
 Placement
 ---------
 
-The block is a rectangle of 1.6:1 with its long edge south. Its size follows
-from 53% starting utilization, counting the lanes and memories at their
-outlines.
+The block is a rectangle of 1.6:1 with its long edge south. Its size followed
+from 53% starting utilization on release 1.1's netlist, counting the lanes
+and memories at their outlines, and stays fixed.
 
 .. list-table::
    :header-rows: 1
