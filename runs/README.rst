@@ -454,17 +454,29 @@ dash means the stage did not produce the figure or it was not measured.
      - 0
      - 58 min 42 s
      - 9.9 / 23.7
+   * - `input-stage <input-stage.rst>`_
+     - 06ef0f5, f5f890f, bf52371, 65f5257
+     - every top
+     - route and the flow's final report for three forms of the input stage's repair; sign-off's slack check on the second and third; eight builds of the compact top
+     - +41.3 / +30.5 / -15.1 to +15.1 (top, grade, compact; final report)
+     - 0
+     - +11.5 / +9.1 / +11.4 (FF)
+     - 0
+     - 2,606 (grown outline), then 0
+     - compact own cells 11,514.1 to 11,682.4 um2
+     - \-
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
-DEFs of run release-1.1, drawn by ``flow/common/save_image.tcl`` and
-reduced for the documents (``make pictures``, which needs ImageMagick).
-``cov_lane_spares.png`` and ``cov_engine_spares.png`` are the same final DEFs
-with the spare groups and the REVISION cells highlighted
-(``scripts/spare_picture.py``). The pictures named ``cov_lane_1250_*`` and
-``cov_engine_1250_*`` are the same views of the 1.25 GHz grade's layouts of
-release 1.3, from the development build of its commit (``make GRADE=1250
-pictures``).
+DEFs, drawn by ``flow/common/save_image.tcl`` and reduced for the documents
+(``make pictures``, which needs ImageMagick): the lane's of run release-1.1,
+the top's of run release-1.7. ``cov_lane_spares.png`` and
+``cov_engine_spares.png`` are the same final DEFs with the spare groups and
+the REVISION cells highlighted (``scripts/spare_picture.py``). The pictures
+named ``cov_lane_1250_*`` are the same views of the 1.25 GHz grade's lane
+of release 1.3, from the development build of its commit, and those named
+``cov_engine_1250_*`` of the grade's top of run release-1.7 (``make
+GRADE=1250 pictures``).
 The pictures named ``cov_engine_tall_*`` are the same views of the
 tall-outline derivative's top, from the development build of run tall-pass
 (``make OUTLINE=tall pictures``), and those named ``cov_engine_m64_*`` of
