@@ -837,5 +837,7 @@ integration notes, and the outline scripts of the released levels.
      - high
      - Hold repaired to 10 ps and setup slack over 15 ps given to area on
        the global routes bring it to 11,532.9 um2; the goal stays missed and
-       listed with its attempts.
-     - sign-off's ``cell_area_um2`` goal, listed in ``tb/pending``
+       listed with its attempts. Flat setup at SS on that layout is -1.0 ps
+       on a lane's scan output port through hold cells, also listed.
+     - sign-off's ``cell_area_um2`` goal and flat timing, listed in
+       ``tb/pending``

@@ -92,7 +92,8 @@ from synthesis 2,592.8 against 2,567.1, hold cells 507.5 against 399.3,
 tree 231.1 against 218.9. The tree builder made 1,327 leaves with the first
 form and 975 with the third, on the same settings. Each attempt below
 changes one thing against the row before it, on the third form unless
-marked (own cells by the LEF sizes, as sign-off counts them).
+marked (own cells by the LEF sizes, as sign-off counts them; hold cells
+are the cells that hold repair named, which the power tables count too).
 
 .. list-table::
    :header-rows: 1
