@@ -603,9 +603,10 @@ with all of its units as black boxes. The lane sets other parameters on
 ``cov_lane_csa`` than the module's defaults, so each of its two reductions is
 synthesized through a small wrapper with the parameters of its instance. The
 level rows come from each level's own synthesis. For the top, the synthesis
-log gives 46,170 cells, which include the eight lanes and the 16 macros. The
-46,146 standard cells are the figure that sign-off records. The figures are
-those of release 1.1, with the REVISION register.
+log gives 46,554 cells, which include the eight lanes and the 16 macros. The
+46,530 standard cells are the figure that sign-off records. The top's figures
+are those of release 1.7, with the input stage's repair; the lane's are
+release 1.1's.
 
 .. list-table::
    :header-rows: 1
@@ -620,9 +621,9 @@ those of release 1.1, with the REVISION register.
    * - top
      - input stage (``cov_input``)
      - 1
-     - 4,699
-     - 1,841
-     - 4,699
+     - 4,943
+     - 1,872
+     - 4,943
    * - top
      - binner (``cov_binner``)
      - 1
@@ -687,14 +688,14 @@ those of release 1.1, with the REVISION register.
      - units, summed
      -
      -
-     - 19,454 in all
-     - 47,517
+     - 19,485 in all
+     - 47,761
    * - top
      - synthesis of the top
      -
      -
-     - 19,438 in all
-     - 46,146
+     - 19,469 in all
+     - 46,530
    * - lane
      - partial products (``cov_lane_products``)
      - 3
@@ -733,14 +734,14 @@ those of release 1.1, with the REVISION register.
      - 22,926
 
 The top's own logic is five tie cells on ``scan_out[20:16]``. Summed over
-their instances, the units alone come to 3.0% more than the top's synthesis
-(47,517 against 46,146), because a unit alone keeps logic that synthesis of
+their instances, the units alone come to 2.6% more than the top's synthesis
+(47,761 against 46,530), because a unit alone keeps logic that synthesis of
 the whole top removes across the unit's ports. That part moves from one
 synthesis of the top to the next: release 1.0's came to 46,826 cells, 680
 more than release 1.1's, although only the APB block changed, by 92 cells. The same target counts the
 registers of each unit in the top's flat netlist by instance path, since
 register names keep it. They match the units alone except in the input
-stage, which has 1,841 registers alone and 1,825 in the top. The binner reads
+stage, which has 1,872 registers alone and 1,856 in the top. The binner reads
 only bits [15:2] of each upper bound, so the top drops the two low bits of
 the upper x and y bounds of the four records (16 registers).
 
