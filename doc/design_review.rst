@@ -652,8 +652,7 @@ and the kit's views of the four memories.
        cycles, 3,072 bank writes, none idle).
      - ``check-memory-copies`` and its four bad inputs; the flow check of
        the placed top in CI (no unmatched constraint); sign-off's ``sdc``
-       check (derates); ``check-release-inputs`` and
-       ``check-release-1.4-inputs``; the window checks on the derivative's
+       check (derates); ``check-release-inputs``; the window checks on the derivative's
        RTL and netlists, and ``check-balanced-window-netlist-fails``
    * - M2
      - The kit's memory views charge each clock edge whatever the macro's
