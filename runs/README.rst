@@ -465,6 +465,17 @@ dash means the stage did not produce the figure or it was not measured.
      - 2,606 (grown outline), then 0
      - compact own cells 11,514.1 to 11,682.4 um2
      - \-
+   * - `release-1.7 <release-1.7.rst>`_
+     - bf52371, 0364a9a, 287b3d0
+     - every level
+     - clean clone, make signoff --record level by level: SIGNOFF PASS at both lanes, the 1.125 GHz top, the grade's top and the tall top; SIGNOFF OPEN at the compact top (cell area); flat timing, own scripts; the 64-bit-memory top's sign-off not ended
+     - +48.8 / +33.9 / +33.1 / +29.9 (1.125 GHz, grade, tall, compact)
+     - 0
+     - +11.1 / +7.9 / +9.1 / +11.4 (FF)
+     - 0
+     - 0
+     - own cells 12,557.0 / 12,978.1 / 12,488.6 / 11,532.9 um2
+     - 12.2, 28.2, 12.2, 34.1, 31.1, 32.2
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final
@@ -478,7 +489,7 @@ of release 1.3, from the development build of its commit, and those named
 ``cov_engine_1250_*`` of the grade's top of run release-1.7 (``make
 GRADE=1250 pictures``).
 The pictures named ``cov_engine_tall_*`` are the same views of the
-tall-outline derivative's top, from the development build of run tall-pass
+tall-outline derivative's top, of run release-1.7
 (``make OUTLINE=tall pictures``), and those named ``cov_engine_m64_*`` of
 the 64-bit-memory derivative's top, from the development build of run
 m64-pass (``make MEMORY=m64 pictures``), and those named

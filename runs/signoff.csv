@@ -7,19 +7,19 @@ cov_engine,bench_train_triangles_per_kcycle,3820
 cov_engine,bench_triangles_per_kcycle,4000
 cov_engine,bench_window_end_ns,452
 cov_engine,bench_window_start_ns,111
-cov_engine,cell_area_um2,12451.2
+cov_engine,cell_area_um2,12557
 cov_engine,core_area_um2,75519.7
 cov_engine,die_area_um2,141259
-cov_engine,excepted_endpoints,4100
+cov_engine,excepted_endpoints,4104
 cov_engine,exceptions,10
-cov_engine,hold_slack_ns,0.010076
+cov_engine,hold_slack_ns,0.011065
 cov_engine,max_delays_ns,10.889
 cov_engine,period_ns,0.889
-cov_engine,power_mw,196.337
-cov_engine,setup_slack_ns,0.063567
-cov_engine,synth_cells,46146
-cov_engine,timed_endpoints,85332
-cov_engine,wire_length_um,703006
+cov_engine,power_mw,195.487
+cov_engine,setup_slack_ns,0.048777
+cov_engine,synth_cells,46530
+cov_engine,timed_endpoints,85458
+cov_engine,wire_length_um,711956
 cov_engine-trial,bench_cycles,4155
 cov_engine-trial,bench_pair_triangles_per_kcycle,4000
 cov_engine-trial,bench_random_triangles_per_kcycle,1926
@@ -49,19 +49,19 @@ cov_engine_1250,bench_train_triangles_per_kcycle,3813
 cov_engine_1250,bench_triangles_per_kcycle,4000
 cov_engine_1250,bench_window_end_ns,413
 cov_engine_1250,bench_window_start_ns,105
-cov_engine_1250,cell_area_um2,12909.2
+cov_engine_1250,cell_area_um2,12978.1
 cov_engine_1250,core_area_um2,82639.4
 cov_engine_1250,die_area_um2,141259
 cov_engine_1250,excepted_endpoints,4526
 cov_engine_1250,exceptions,10
-cov_engine_1250,hold_slack_ns,0.011956
+cov_engine_1250,hold_slack_ns,0.007899
 cov_engine_1250,max_delays_ns,10.8
 cov_engine_1250,period_ns,0.8
-cov_engine_1250,power_mw,217.776
-cov_engine_1250,setup_slack_ns,0.028138
-cov_engine_1250,synth_cells,53341
-cov_engine_1250,timed_endpoints,91670
-cov_engine_1250,wire_length_um,770687
+cov_engine_1250,power_mw,217.61
+cov_engine_1250,setup_slack_ns,0.033888
+cov_engine_1250,synth_cells,54297
+cov_engine_1250,timed_endpoints,91794
+cov_engine_1250,wire_length_um,779933
 cov_engine_compact,bench_cycles,4155
 cov_engine_compact,bench_pair_triangles_per_kcycle,4000
 cov_engine_compact,bench_random_triangles_per_kcycle,1926
@@ -70,20 +70,20 @@ cov_engine_compact,bench_train_triangles_per_kcycle,3820
 cov_engine_compact,bench_triangles_per_kcycle,4000
 cov_engine_compact,bench_window_end_ns,452
 cov_engine_compact,bench_window_start_ns,111
-cov_engine_compact,cell_area_um2,11435.5
+cov_engine_compact,cell_area_um2,11532.9
 cov_engine_compact,core_area_um2,58991.8
 cov_engine_compact,die_area_um2,119988
 cov_engine_compact,die_aspect,1.60079
-cov_engine_compact,excepted_endpoints,4100
+cov_engine_compact,excepted_endpoints,4104
 cov_engine_compact,exceptions,10
-cov_engine_compact,hold_slack_ns,0.01401
+cov_engine_compact,hold_slack_ns,0.011436
 cov_engine_compact,max_delays_ns,10.889
 cov_engine_compact,period_ns,0.889
-cov_engine_compact,power_mw,194.232
-cov_engine_compact,setup_slack_ns,0.022836
-cov_engine_compact,synth_cells,46146
-cov_engine_compact,timed_endpoints,85332
-cov_engine_compact,wire_length_um,700572
+cov_engine_compact,power_mw,194.561
+cov_engine_compact,setup_slack_ns,0.029901
+cov_engine_compact,synth_cells,46530
+cov_engine_compact,timed_endpoints,85458
+cov_engine_compact,wire_length_um,708737
 cov_engine_m64,bench_cycles,4155
 cov_engine_m64,bench_pair_triangles_per_kcycle,4000
 cov_engine_m64,bench_random_triangles_per_kcycle,1926
@@ -114,20 +114,20 @@ cov_engine_tall,bench_train_triangles_per_kcycle,3820
 cov_engine_tall,bench_triangles_per_kcycle,4000
 cov_engine_tall,bench_window_end_ns,452
 cov_engine_tall,bench_window_start_ns,111
-cov_engine_tall,cell_area_um2,12512.5
+cov_engine_tall,cell_area_um2,12488.6
 cov_engine_tall,core_area_um2,137388
 cov_engine_tall,die_area_um2,141259
 cov_engine_tall,die_aspect,1.58409
-cov_engine_tall,excepted_endpoints,4100
+cov_engine_tall,excepted_endpoints,4104
 cov_engine_tall,exceptions,10
-cov_engine_tall,hold_slack_ns,0.010746
+cov_engine_tall,hold_slack_ns,0.009128
 cov_engine_tall,max_delays_ns,10.889
 cov_engine_tall,period_ns,0.889
-cov_engine_tall,power_mw,196.431
-cov_engine_tall,setup_slack_ns,0.056388
-cov_engine_tall,synth_cells,46146
-cov_engine_tall,timed_endpoints,85332
-cov_engine_tall,wire_length_um,741205
+cov_engine_tall,power_mw,195.529
+cov_engine_tall,setup_slack_ns,0.033059
+cov_engine_tall,synth_cells,46530
+cov_engine_tall,timed_endpoints,85458
+cov_engine_tall,wire_length_um,733899
 cov_engine_tall-trial,bench_cycles,4155
 cov_engine_tall-trial,bench_pair_triangles_per_kcycle,4000
 cov_engine_tall-trial,bench_random_triangles_per_kcycle,1926

@@ -28,6 +28,50 @@ The specification is in
 
 ## Status
 
+**Release 1.7** repairs the input stage at every top level. A batch now
+takes the REGION and BATCH_LIMIT that the core held when the beat with its
+first record, or its ending `last`, was taken, however long the beat then
+waits in the input stage; before, it took them when the input stage numbered
+the beat, which a setting written after 64 idle input cycles, or `presetn`
+alone, could overtake (bench case `settings_idle`, run at every engine
+level). The lanes are unchanged. Every top was laid out again from the
+repaired RTL: the 1.125 GHz top, the tall, 64-bit-memory and compact
+derivatives, and the 1.25 GHz grade's top. The outlines of the 1.125 GHz
+top, the tall outline and the 64-bit-memory derivative are now fixed at
+their releases' sizes, because the outline script sized them from the
+netlist and the new registers grew the die. The compact top keeps hold
+repair to 10 ps and gives setup slack over 15 ps to area, and still misses
+its cell-area goal: 11,532.9 um2 against 11,500 um2 (open, in `tb/pending`).
+
+Release 1.7 is commit `287b3d0`, the last checkout of its run; its build
+inputs are those of commit `65f5257` (`make check-release-inputs`, in CI).
+The run, [release-1.7](runs/release-1.7.rst), recorded every level's
+figures with `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an
+empty `build/`, level by level: the 1.125 GHz lane and top at commit
+`bf52371` and the grade's and compact sign-offs at `0364a9a`, whose inputs of
+those levels hash as release 1.7's, the rest at `287b3d0`. Later commits add
+the compact top's flat timing row to `tb/pending`, documents and run
+records. The 1.125 GHz lane and top gave SIGNOFF PASS (26 and 28
+checks passed), with flat timing +27.0 ps of setup at SS and +11.5 ps of
+hold at FF and every own script passing. The grade's lane and top gave
+SIGNOFF PASS (27 and 30), every own script passed, and the grade's own
+targets are met but two, which stand in `tb/pending`: the top's flat hold at
+FF, +4.4 ps against +5 ps, and its mean clock insertion, 412.1 ps against
+400 ps. The compact top gave SIGNOFF OPEN (28 passed, the cell-area goal
+open) and its own scripts passed, while its flat timing misses setup by
+1.0 ps at SS on a lane's scan output port (listed); release 1.6 stays the
+compact derivative's last signed-off layout. The tall top gave SIGNOFF PASS
+(29), flat +26.2 / +10.8 ps, and every own script passed. The 64-bit-memory
+derivative's top was laid out again with the repair in the same run (the
+flow's final report: +34.8 ps of setup at SS, +11.4 ps of hold at FF, no
+router violation), and its sign-off had not ended when release 1.7 landed;
+release 1.5 stays its last signed-off layout. No run with the
+release bars (`SIGNOFF_FLAGS=--release`), which compares every figure with
+the record, has been made for release 1.7; the sign-off command refuses
+`--release` beside `--record`. The hand-offs of the 1.125 GHz levels and of
+the grade (23 views each) read back within 4.8 ps and 1.3 ps of sign-off, and
+the stock OpenSTA within 4.9 ps and 1.2 ps.
+
 **Release 1.6** is the compact derivative `cov_engine_compact`, the
 1.125 GHz engine with its netlist, lanes, memories, pins, pin order and
 constraints in 85% of the released die (119,988 um2), with 11,435.5 um2 of
@@ -44,13 +88,7 @@ the RTL to GDS and gave SIGNOFF PASS with the release bars at both,
 figure equal to the record, flat timing without negative slack and every
 own script passing. Its hand-off (23 views in `build/handoff_compact`) reads
 back within 5.4 ps of sign-off, conservative. The other levels' clean runs
-are release 1.5's. Every input of the 1.125 GHz build still hashes as
-release 1.1's, every input of the tall outline and the grade as release
-1.4's, every input of the 64-bit-memory derivative as release 1.5's and
-every input of the compact derivative as release 1.6's (`make
-check-release-inputs check-release-1.4-inputs check-release-1.5-inputs
-check-release-1.6-inputs`, in CI). Later commits add that last check, the
-case generator's text, documents and run records.
+were release 1.5's.
 
 **Release 1.5** is the 64-bit-memory derivative `cov_engine_m64`, the
 1.125 GHz engine with its lanes, pins, pin order and constraints over 16
@@ -69,11 +107,7 @@ scripts passed on the routed layouts, and the peak memory in use during a
 level's sign-off was at most 26.6 GB (`cov_engine_1250`) of the machine's
 47 GB. The first run of the derivative's sign-off failed on the static drop
 alone (1.521% on VDD at the banks' lower halves), which a denser grid over
-the banks mended. Every input of the 1.125 GHz build still hashes as
-release 1.1's, every input of the tall outline and the grade as release
-1.4's, and every input of the derivative as release 1.5's (`make
-check-release-1.4-inputs check-release-1.5-inputs`, in CI). Later commits
-change documents, run records and that check only.
+the banks mended.
 
 **Release 1.4** is the tall-outline derivative `cov_engine_tall`, the
 1.125 GHz engine in a portrait outline for a cluster on its west edge. A
@@ -99,23 +133,52 @@ cells 26.56 mW in the balanced window, against targets of 8.2 mW and
 clock insertion, 434.3 ps against a target of 400 ps, and the proof of one
 lane mutant.
 
-Every input of the 1.125 GHz build still hashes as at `d65aaba` (`make
-check-release-inputs`, in CI). The metal-only ECO trial of the 1.125 GHz
-levels (runs [eco-trial-1](runs/eco-trial-1.rst) and
-[eco-trial-2](runs/eco-trial-2.rst), `make eco eco-signoff`) gives SIGNOFF
-PASS for both variants with no cell added; it is not released.
+The metal-only ECO trial of the 1.125 GHz levels (runs
+[eco-trial-1](runs/eco-trial-1.rst) and [eco-trial-2](runs/eco-trial-2.rst),
+`make eco eco-signoff`) gave SIGNOFF PASS for both variants with no cell
+added on release 1.1's layouts; it is not released. Its scripts and patches
+stay in `eco/` and `eco.mk`, outside the build and CI, and run at commit
+`9eb85d2`; they were not run on release 1.7's layouts.
 
 Release 1.2 is commit `ee006b1`, run [release-1.2](runs/release-1.2.rst),
 release 1.1 is commit `d65aaba`, run [release-1.1](runs/release-1.1.rst), and
 release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst); each
-was built from its own clean checkout, and nothing any of them needs has
-changed since.
+was built from its own clean checkout, and each builds from its own commit.
 
 Power, IR drop and the paths through the memories rest on the memories'
 typical-only models and the specification's allowances, so they are
 estimates at both grades.
 
+### Release 1.7
+
+Sign-off's figures of run [release-1.7](runs/release-1.7.rst), beside each
+level's previous release. Setup is func at SS, hold at FF; flat timing is
+across the hierarchy with the lanes; the drop is static, per rail, at the
+top (an estimate, as the memories have typical-only models). The lanes are
+unchanged, and their sign-off repeated their recorded figures.
+
+| Level | Sign-off | Setup / hold (ps) | Flat setup / hold (ps) | Shift setup (ps) | Own cells | Power at TT (estimate) | Drop VDD / VSS | Mutants | Peak memory |
+|---|---|---|---|---|---|---|---|---|---|
+| `cov_engine` | PASS | +48.8 / +11.1 | +27.0 / +11.5 | +585.5 | 12,557.0 um2, 77,414 cells | 195.5 mW | 1.15% / 1.09% | 100% / 90% | 28.2 GB |
+| `cov_engine_1250` | PASS; two grade targets open | +33.9 / +7.9 | +20.0 / +4.4 | +527.9 | 12,978.1 um2, 75,366 cells | 217.6 mW | 1.23% / 1.12% | 100% / 95% | 34.1 GB |
+| `cov_engine_compact` | OPEN (cell area) | +29.9 / +11.4 | -1.0 / +11.4 | +520.2 | 11,532.9 um2, 66,393 cells | 194.6 mW | 1.09% / 0.82% | 100% / 90% | 31.1 GB |
+| `cov_engine_tall` | PASS | +33.1 / +9.1 | +26.2 / +10.8 | +583.9 | 12,488.6 um2, 76,780 cells | 195.5 mW | 1.25% / 1.16% | 100% / 90% | 32.2 GB |
+| `cov_engine_m64` | not ended | | | | | | | | |
+
+Against the previous releases: the 1.125 GHz top had +63.6 / +10.1 ps, flat +27.0 / +8.0 ps,
+12,451.2 um2 and 196.3 mW (release 1.1); the grade's top +28.1 / +12.0 ps,
+flat +20.0 / +10.5 ps, 12,909.2 um2 and 217.8 mW (release 1.3); the compact
+top +22.8 / +14.0 ps, flat +17.1 / +13.7 ps, 11,435.5 um2 and 194.2 mW
+(release 1.6). The repair adds 31 registers and their logic to the input
+stage: the 1.125 GHz netlist has 46,530 cells against 46,146. Throughput
+stays at 4000 triangles per kcycle in the balanced and pair workloads and
+the drain at 256 cycles at every level (3820 and 1926 for the train and
+random tiles at 1.125 GHz, 3813 and 1926 in the grade). The tall top had +56.4 / +10.7 ps,
+12,512.5 um2 and 196.4 mW (release 1.4).
+
 ### Compact derivative (release 1.6)
+
+These are the figures before the input stage's repair; release 1.7's are in the table above.
 
 ![Routed compact top: the lane row along the north edge, each slice's SRAMs and banks below it, spare groups in red and the REVISION cells in green](runs/cov_engine_compact_spares.png)
 
@@ -146,6 +209,8 @@ release-1.6, which equal each other), beside the 1.125 GHz top of release
 
 ### 64-bit-memory derivative (release 1.5)
 
+These are the figures before the input stage's repair; release 1.7's are in the table above.
+
 ![Routed derivative: the lane row along the north edge, each slice's SRAM halves and bank halves stacked below its lanes, spare groups in red and the REVISION cells in green](runs/cov_engine_m64_spares.png)
 
 Figures of sign-off unless a row says otherwise (runs m64-pass and
@@ -175,6 +240,8 @@ release-1.5, which equal each other), beside the 1.125 GHz top of release
 | DRC, LVS, sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed; clean | |
 
 ### Tall-outline derivative (release 1.4)
+
+These are the figures before the input stage's repair; release 1.7's are in the table above.
 
 ![Routed derivative: lanes in two rows at the east, the south row mirrored, the SRAM row and banks in the band between them, spare groups in red and the REVISION cells in green](runs/cov_engine_tall_spares.png)
 
@@ -211,6 +278,8 @@ SIGNOFF PASS frozen to the derivative's base layers (run
 
 ### 1.125 GHz engine (releases 1.1 to 1.3)
 
+These are the figures before the input stage's repair; release 1.7's are in the table above.
+
 | Target | Specification | Measured, release 1.1 | Release 1.0 |
 |---|---|---|---|
 | Core clock, setup | 889 ps at SS with 5% OCV and 27 ps uncertainty | lane +33.1 ps, top +63.6 ps (func, SS) | +24.8, +56.0 ps |
@@ -246,6 +315,8 @@ leakage and 0.049 mW (their flops' clock pins) in the lane, and 139.3 um2,
 0.15 uW and 0.13 mW at the top (run make-signoff-2).
 
 ### 1.25 GHz grade
+
+These are the figures before the input stage's repair; release 1.7's are in the table above.
 
 Figures of run release-1.3 beside release 1.2's; sign-off's unless a row
 says otherwise. This release's own targets (power, insertion and the setup
@@ -313,6 +384,18 @@ runs on top (unchanged for the memories: 82.85 mW of Liberty power and
 
 ## Closed and open
 
+Closed in release 1.7: the settings of a beat that waits in the input stage
+(a batch takes the REGION and BATCH_LIMIT held when the beat with its first
+record or ending `last` was taken), in both grades' RTL and every top's
+layout, with the bench case `settings_idle` at every engine level, which
+fails on the released input stage; the released outlines held fixed;
+documents on the first APB access after `presetn`, where a batch takes its
+settings, the bits outside a register's fields, CLEAR and LAST_PRIM, the
+duration of counter reads and CLEAR, `tri_ready` after `presetn` alone,
+after ENABLE and after both resets, refused counter reads, STALL_CYCLES
+after `rst_n`, the windows of the train and random rates, the placements
+that give four triangles a cycle, and where each counter counts.
+
 Closed in release 1.6: the compact derivative through sign-off, flat timing
 and its own checks (netlist and lane views against the release's, the
 floorplan on the routed layout with five bad inputs, the memories' lead at
@@ -360,12 +443,34 @@ before: everything of releases 1.0 to 1.2.
 
 Open (`tb/pending`):
 
-- The top's mean clock insertion at SS is 434.3 ps against 400 ps. Gates that
+- The compact top's own cells are 11,532.9 um2 against its goal of
+  11,500 um2. The input stage's repair adds 31 registers and their logic,
+  about 34 um2, to release 1.6's 11,435.5 um2, and the new placement and tree
+  took the hold cells from 399 to 518 um2. Hold repaired to 10 ps and
+  setup slack over 15 ps given to area took it from 11,563.4 to 11,532.9 um2;
+  leaves of BUFx10 alone, a tree without data-path timing, tighter port hold
+  budgets, shift hold to 5 ps and recovery down to 5 ps of setup did not
+  reach the goal (run [input-stage](runs/input-stage.rst)). It is 91.8% of
+  the repaired 1.125 GHz top's 12,557.0 um2, against the goal's 92.4% of
+  the release's. The compact top's sign-off is therefore SIGNOFF OPEN, and
+  release 1.6's layout stays its released one.
+- The grade top's flat hold at FF is +4.4 ps on release 1.7's layout
+  against the grade's +5 ps (release 1.3: +10.5 ps), from `scan_in[19]` to a
+  dispatch register's scan input through one buffer: flat timing counts the
+  input from the register nearest the mean of all registers, whose clock
+  arrives 35.4 ps before the capture register's at FF, while the top's own
+  sign-off reads +7.9 ps. It is not repaired; a hold cell on that input by an
+  ECO on the routed top is the step that stands.
+- The grade top's mean clock insertion at SS is 412.1 ps on release 1.7's
+  layout against 400 ps (434.3 ps in release 1.3's). Gates that
   drive their own leaves took release 1.2's 463.1 ps to 430 ps; larger sink
   clusters (455 ps) and a looser skew bound (410 ps, with -3.8 ps of setup)
   did not reach the target. The clock port's BUFx2 reaches the root over
   125 um of wire, and the tree builder pads ungated branches to the gated
   ones, which hold 87% of the top's registers.
+- The 64-bit-memory derivative's sign-off on release 1.7's layout had not
+  ended when the release landed; its layout, flat timing and own scripts
+  are unchecked with the repair, and release 1.5 stays its signed-off layout.
 - `s5_area_zero` stuck at 0 survives sign-off's mutant draw in the grade's
   lane. A zero-area record covers nothing by the fill rule alone, but the
   proof at the lane's ports was not decided within an hour. Split at the
@@ -375,18 +480,19 @@ Open (`tb/pending`):
 
 Known weaknesses of the compact derivative:
 
-- Setup at SS is +22.8 ps at the top and +17.1 ps flat, against +63.6 and
-  +27.0 ps in the release. The worst path is a lane's scan output to the
-  top's scan output port, through the hold cells that the port's zero
-  minimum delay asks for.
+- With the input stage's repair the top's own cells miss the goal by
+  32.9 um2, and flat setup at SS misses by 1.0 ps on a lane's scan output to
+  the top's scan output port, through the hold cells that the port's zero
+  minimum delay asks for; both are open. The top's own setup is +29.9 ps.
 - The cell area rests on the kit's hold delay cells, which the flow's list
   of barred cells keeps from every other repair, and on a bound of 40 um on
-  the tree's leaf clusters: left to itself the tree builder made 1,359
-  leaves on one placement and 899 on another (136 um2 apart). The goal is met
-  by 64.5 um2.
+  the tree's leaf clusters; the tree builder's clusters still move with the
+  placement (1,327 leaves against 975 on two builds of the repair). Hold is
+  repaired to 10 ps and setup slack over 15 ps goes to area, and sign-off
+  reads hold at FF as +11.4 ps.
 - The inputs timed on `clk` are repaired for hold against a minimum delay
-  25 ps below their budget, so that flat timing holds; that costs about
-  81 um2 of hold cells. Flat hold at FF is +13.7 ps.
+  25 ps below their budget, so that flat timing holds; that cost about
+  81 um2 of hold cells in release 1.6. Flat hold at FF is +11.4 ps.
 - The grade's scan order step, a release input read by the grade's top, has
   the fault that the derivative's copy mends: it can move a chain end's
   functional loads when a repair buffer there is shared. The grade's
@@ -429,8 +535,9 @@ Known weaknesses of the 64-bit-memory derivative:
 
 Known weaknesses of the 1.25 GHz grade:
 
-- Hold at FF remains the thinnest margin: lane +10.5 ps, top +12.0 ps,
-  flat +10.5 ps.
+- Hold at FF remains the thinnest margin: lane +10.5 ps, top +7.9 ps, flat
+  +4.4 ps on release 1.7's layout (+10.5, +12.0 and +10.5 ps in release
+  1.3's); the flat figure misses the grade's +5 ps and is listed.
 - The top's own power meets its target by 0.77 mW. The lane's Vt
   recovery spends setup down to the 20 ps that repair aims at, so the lane's
   setup at SS fell from +30.3 to +24.8 ps.
@@ -448,6 +555,8 @@ Known weaknesses of the 1.25 GHz grade:
 
 Known weaknesses of the tall-outline derivative:
 
+- Setup at SS is +33.1 ps on release 1.7's layout against +56.4 ps on
+  release 1.4's, and hold at FF +9.1 ps against +10.7 ps.
 - Global routing left 27 tracks of overflow on 27 edges, all where the west
   strip's wires pass between SRAM A and its banks; detailed routing cleared
   them with no violation.
@@ -464,9 +573,14 @@ Known weaknesses of the tall-outline derivative:
 - Power, drop and the paths through the memories are estimates, as in the
   release.
 
-Known weaknesses of the 1.125 GHz engine (release 1.1):
+Known weaknesses of the 1.125 GHz engine:
 
-- The top is 46,146 cells against a plan of 16,000; the eight merge queues
+- REVISION still reads 0x0C0E0101 with the input stage's repair, so software
+  cannot tell a release 1.7 engine from a release 1.1 engine by the register;
+  release 1.7 changes nothing but the repair.
+- The top's setup at SS is +48.8 ps on release 1.7's layout against +63.6 ps
+  on release 1.1's; flat setup is +27.0 ps in both.
+- The top is 46,530 cells (46,146 in release 1.1) against a plan of 16,000; the eight merge queues
   (sized for the credit loop) and the drain buffer take most of them, as the
   specification's Sizes section derives.
 - Two control mutants of the top survive sign-off's draw, both resets of
@@ -501,11 +615,12 @@ Known weaknesses of the 1.125 GHz engine (release 1.1):
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 20 min 26 s on a clean
-clone of `b90b997` with an empty home folder). It
+The test command is `make ci` (what `.ci/run` calls; 34 min 55 s on a clean
+clone of `0364a9a` with an empty home folder, with a sign-off running beside
+it; 20 min 26 s alone on `b90b997`). It
 checks the model and
 the generated cases, runs the lock, design and bench checks of the 1.125 GHz
-levels, holds every input of their build to release 1.1, runs that RTL's
+levels, holds every input of every build to release 1.7, runs that RTL's
 product-bit check and mutant proofs, and then, with `GRADE=1250`, runs every
 check of the grade: both benches through sign-off with coverage and mutants,
 the grade's lane through placement with its flow checks and its equivalence
@@ -513,10 +628,11 @@ with the RTL, the early sign-off of both levels, and the project's own
 checks, each also on a bad input (floorplan and spare targets, flow checks,
 equivalence, stage balance, lane rules, scan shift, four-state reset,
 balanced window, mutant proofs, the `bin_sets` case, the grade's file
-lists, the split proof's bad input). It also holds the grade's and the
-tall outline's inputs to release 1.4, the 64-bit-memory derivative's to
-release 1.5 and the compact derivative's to release 1.6, each check also on
-its two bad inputs. Beside the grade, with
+lists, the split proof's bad input). The release inputs check holds four
+sets of files by hash (the 1.125 GHz build, what the grade and the tall
+outline read beyond it, and what the 64-bit-memory and compact derivatives
+read beyond them), each set also on its two bad inputs. Beside the grade,
+with
 `OUTLINE=tall`, it runs the tall derivative's bench through sign-off, builds it through
 placement with its floorplan and scan targets, its early sign-off on the
 placed layout, and checks its pin-order file, netlist and lane views, each
