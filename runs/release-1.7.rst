@@ -38,6 +38,7 @@ Steps, from the run's log of steps (``HH:MM:SS``)::
     12:03:20 compact: SIGNOFF OPEN on the cell-area goal, own scripts passed,
              flat timing failed on setup (-1.0 ps at SS), exit 2
     12:44:43 tall: SIGNOFF PASS, own scripts, flat timing and corner power, exit 0
+    12:52:20 tall hand-off read-back, exit 0
     12:44:43 64-bit-memory derivative: sign-off started; it had not ended when
              the release landed
 
@@ -148,6 +149,7 @@ the hand-off files beside sign-off's, in ps::
     cov_engine shift slow  setup   581.33   585.50   -4.17  hold    31.03    31.05   -0.02
     cov_engine func  fast  setup   206.37   205.75    0.62  hold     6.67     7.90   -1.23   (grade)
 
+The tall top's read back within 3.6 ps (shift setup at SS, conservative).
 The 1.125 GHz hand-off reads FF setup 4.8 ps high on the top's port paths,
 as in earlier releases; the grade's reads FF hold 1.2 ps low (conservative).
 

@@ -70,7 +70,8 @@ release bars (`SIGNOFF_FLAGS=--release`), which compares every figure with
 the record, has been made for release 1.7; the sign-off command refuses
 `--release` beside `--record`. The hand-offs of the 1.125 GHz levels and of
 the grade (23 views each) read back within 4.8 ps and 1.3 ps of sign-off, and
-the stock OpenSTA within 4.9 ps and 1.2 ps.
+the stock OpenSTA within 4.9 ps and 1.2 ps; the tall top's timing views read
+back within 3.6 ps (conservative).
 
 **Release 1.6** is the compact derivative `cov_engine_compact`, the
 1.125 GHz engine with its netlist, lanes, memories, pins, pin order and
