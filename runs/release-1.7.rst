@@ -38,9 +38,9 @@ Steps, from the run's log of steps (``HH:MM:SS``)::
     12:03:20 compact: SIGNOFF OPEN on the cell-area goal, own scripts passed,
              flat timing failed on setup (-1.0 ps at SS), exit 2
     12:44:43 tall: SIGNOFF PASS, own scripts, flat timing and corner power, exit 0
-    12:52:20 tall hand-off read-back, exit 0
     12:44:43 64-bit-memory derivative: sign-off started; it had not ended when
              the release landed
+    12:52:20 tall hand-off read-back, exit 0
 
 The verdicts::
 
