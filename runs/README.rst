@@ -468,14 +468,14 @@ dash means the stage did not produce the figure or it was not measured.
    * - `release-1.7 <release-1.7.rst>`_
      - bf52371, 0364a9a, 287b3d0
      - every level
-     - clean clone, make signoff --record level by level: SIGNOFF PASS at both lanes, the 1.125 GHz top, the grade's top and the tall top; SIGNOFF OPEN at the compact top (cell area); flat timing, own scripts; the 64-bit-memory top's sign-off not ended
+     - clean clone, make signoff --record level by level: SIGNOFF PASS at both lanes, the 1.125 GHz top, the grade's top and the tall top; SIGNOFF OPEN at the compact top (cell area); SIGNOFF FAIL at the 64-bit-memory top (drop on VSS 1.547%); flat timing, own scripts
      - +48.8 / +33.9 / +33.1 / +29.9 (1.125 GHz, grade, tall, compact)
      - 0
      - +11.1 / +7.9 / +9.1 / +11.4 (FF)
      - 0
      - 0
      - own cells 12,557.0 / 12,978.1 / 12,488.6 / 11,532.9 um2
-     - 12.2, 28.2, 12.2, 34.1, 31.1, 32.2
+     - 12.2, 28.2, 12.2, 34.1, 31.1, 32.2, 29.5
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final

@@ -38,9 +38,9 @@ Steps, from the run's log of steps (``HH:MM:SS``)::
     12:03:20 compact: SIGNOFF OPEN on the cell-area goal, own scripts passed,
              flat timing failed on setup (-1.0 ps at SS), exit 2
     12:44:43 tall: SIGNOFF PASS, own scripts, flat timing and corner power, exit 0
-    12:44:43 64-bit-memory derivative: sign-off started; it had not ended when
-             the release landed
     12:52:20 tall hand-off read-back, exit 0
+    13:23:17 64-bit-memory derivative: SIGNOFF FAIL on the static drop, exit 2
+    13:23:21 end
 
 The verdicts::
 
@@ -50,6 +50,7 @@ The verdicts::
     SIGNOFF PASS cov_engine_1250: 30 passed; not applicable: antenna, rebuilt, faults, record
     SIGNOFF OPEN cov_engine_compact (not signed off): 28 passed; open: goals; not applicable: frozen, antenna, rebuilt, faults, record
     SIGNOFF PASS cov_engine_tall: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF FAIL cov_engine_m64 (not signed off): 28 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults, record
 
 The lanes repeated their recorded figures (setup +33.1 and +24.8 ps, hold
 +13.4 and +10.5 ps at FF).
@@ -103,6 +104,15 @@ The lanes repeated their recorded figures (setup +33.1 and +24.8 ps, hold
      - 195.5 mW
      - 1.25% / 1.16%
      - 32.2
+   * - ``cov_engine_m64``
+     - FAIL
+     - +47.5 / +12.0
+     - not run
+     - +579.0
+     - 14,210.5 um2
+     - 282.8 mW
+     - 1.36% / 1.55%
+     - 29.5
 
 Power is at TT with each lane's own run and the memories' allowances (an
 estimate); the drop is the top's own, static. Memory is the peak in use on
@@ -153,10 +163,15 @@ The tall top's read back within 3.6 ps (shift setup at SS, conservative).
 The 1.125 GHz hand-off reads FF setup 4.8 ps high on the top's port paths,
 as in earlier releases; the grade's reads FF hold 1.2 ps low (conservative).
 
-The 64-bit-memory derivative's top was built in this run (its flow's final
-report: setup +34.8 ps at SS, hold +11.4 ps at FF, no router violation), but
-its sign-off, own scripts and flat timing had not ended when the release
-landed, so nothing of it is signed off with the repair. The tall top's
+The 64-bit-memory derivative's sign-off failed on the static drop alone::
+
+    FAIL  ir           1 of 2 items passed, 1470 s
+            fail drop/VSS: 1.5473 % (at most 1.5), 10.8 mV at hold29152 (258.741, 137.16)
+
+Release 1.5 read 1.31% on VSS at a clock leaf beside a bank, its closest
+margin; the cause on the repaired layout was not read. Make stopped after
+the sign-off, so the derivative's own
+scripts, flat timing and hand-off did not run on this layout. The tall top's
 hand-off read-back ran after its sign-off. No level was run with the
 release bars (``--release``), which would compare these figures with the
 record that this run wrote.

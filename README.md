@@ -62,10 +62,10 @@ open) and its own scripts passed, while its flat timing misses setup by
 1.0 ps at SS on a lane's scan output port (listed); release 1.6 stays the
 compact derivative's last signed-off layout. The tall top gave SIGNOFF PASS
 (29), flat +26.2 / +10.8 ps, and every own script passed. The 64-bit-memory
-derivative's top was laid out again with the repair in the same run (the
-flow's final report: +34.8 ps of setup at SS, +11.4 ps of hold at FF, no
-router violation), and its sign-off had not ended when release 1.7 landed;
-release 1.5 stays its last signed-off layout. No run with the
+derivative's top gave SIGNOFF FAIL on the static drop alone (28 passed):
+1.547% on VSS against 1.5%, at a hold cell beside a bank at (258.7,
+137.2) um, where release 1.5 read 1.31%; its own scripts and flat timing did
+not run after that, and release 1.5 stays its last signed-off layout. No run with the
 release bars (`SIGNOFF_FLAGS=--release`), which compares every figure with
 the record, has been made for release 1.7; the sign-off command refuses
 `--release` beside `--record`. The hand-offs of the 1.125 GHz levels and of
@@ -164,7 +164,7 @@ unchanged, and their sign-off repeated their recorded figures.
 | `cov_engine_1250` | PASS; two grade targets open | +33.9 / +7.9 | +20.0 / +4.4 | +527.9 | 12,978.1 um2, 75,366 cells | 217.6 mW | 1.23% / 1.12% | 100% / 95% | 34.1 GB |
 | `cov_engine_compact` | OPEN (cell area) | +29.9 / +11.4 | -1.0 / +11.4 | +520.2 | 11,532.9 um2, 66,393 cells | 194.6 mW | 1.09% / 0.82% | 100% / 90% | 31.1 GB |
 | `cov_engine_tall` | PASS | +33.1 / +9.1 | +26.2 / +10.8 | +583.9 | 12,488.6 um2, 76,780 cells | 195.5 mW | 1.25% / 1.16% | 100% / 90% | 32.2 GB |
-| `cov_engine_m64` | not ended | | | | | | | | |
+| `cov_engine_m64` | FAIL (drop) | +47.5 / +12.0 | not run | +579.0 | 14,210.5 um2, 95,166 cells | 282.8 mW | 1.36% / 1.55% | 100% / 90% | 29.5 GB |
 
 Against the previous releases: the 1.125 GHz top had +63.6 / +10.1 ps, flat +27.0 / +8.0 ps,
 12,451.2 um2 and 196.3 mW (release 1.1); the grade's top +28.1 / +12.0 ps,
@@ -175,7 +175,8 @@ stage: the 1.125 GHz netlist has 46,530 cells against 46,146. Throughput
 stays at 4000 triangles per kcycle in the balanced and pair workloads and
 the drain at 256 cycles at every level (3820 and 1926 for the train and
 random tiles at 1.125 GHz, 3813 and 1926 in the grade). The tall top had +56.4 / +10.7 ps,
-12,512.5 um2 and 196.4 mW (release 1.4).
+12,512.5 um2 and 196.4 mW (release 1.4); the 64-bit-memory top +52.7 / +9.2 ps,
+13,451.4 um2, 281.0 mW and a drop of 1.31% on VSS (release 1.5).
 
 ### Compact derivative (release 1.6)
 
@@ -469,9 +470,12 @@ Open (`tb/pending`):
   did not reach the target. The clock port's BUFx2 reaches the root over
   125 um of wire, and the tree builder pads ungated branches to the gated
   ones, which hold 87% of the top's registers.
-- The 64-bit-memory derivative's sign-off on release 1.7's layout had not
-  ended when the release landed; its layout, flat timing and own scripts
-  are unchecked with the repair, and release 1.5 stays its signed-off layout.
+- The 64-bit-memory derivative's sign-off on release 1.7's layout fails on
+  the static drop: 1.547% on VSS against 1.5%, at a hold cell beside a bank
+  at (258.7, 137.2) um (release 1.5: 1.31% there, its closest margin). Its
+  flat timing and own scripts did not run on that layout, and release 1.5
+  stays its signed-off layout. It has no row in `tb/pending`, whose rows
+  name only the compact derivative's and the grade's levels.
 - `s5_area_zero` stuck at 0 survives sign-off's mutant draw in the grade's
   lane. A zero-area record covers nothing by the fill rule alone, but the
   proof at the lane's ports was not decided within an hour. Split at the
