@@ -551,8 +551,8 @@ writes are core-side accesses: they complete with PSLVERR while the core is in
 reset, and reads then return 0.
 
 REVISION is held in tie cells in the APB block, not in registers, so a read
-returns it in the access phase's first cycle like a setting, also while the
-core is in reset and right after either reset. It reads 0x0C0E0101 in release
+is timed like a setting's (interface, APB timing), also while the core is in
+reset and after either reset. It reads 0x0C0E0101 in release
 1.1. Each bit has a tie-high and a tie-low cell of its own, so a later mask
 revision changes it by metal and vias alone (see the integration notes,
 section ECOs).

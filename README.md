@@ -28,148 +28,156 @@ The specification is in
 
 ## Status
 
-**Release 1.8** brings the three tops that release 1.7 left short to
-sign-off with the input stage's repair. A timing ECO after detailed routing
-(`flow/common/route_eco.tcl`, a hook of each top that needs one) puts a hold
+Each level's signed-off layout, with the release, commit and run that made
+it. Each run rebuilt its levels from the RTL to GDS on a clean clone with an
+empty `build/`; the figures are those of the run's record
+(`runs/signoff.csv`).
+
+| Level | Signed-off layout | Commit | Run | Sign-off |
+|---|---|---|---|---|
+| `cov_lane` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 27 checks |
+| `cov_engine` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 29 checks |
+| `cov_lane_1250` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 27 checks |
+| `cov_engine_1250` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 30 checks; insertion target open |
+| `cov_engine_tall` | release 1.7 | `287b3d0` | [release-1.7](runs/release-1.7.rst) | SIGNOFF PASS, 29 checks |
+| `cov_engine_m64` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 29 checks |
+| `cov_engine_compact` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 29 checks |
+
+The tall top's flow reads none of the files that release 1.8 changed, and
+release 1.8's run did not lay it out again.
+
+**Release 1.8** (commit `af918b2`, run [release-1.8](runs/release-1.8.rst))
+brought the three tops that release 1.7 had left short to sign-off with the
+input stage's repair. A timing ECO after detailed routing
+(`flow/common/route_eco.tcl`, a hook of each top that needs one) put a hold
 cell before the grade top's scan input behind `scan_in[19]`, and on the
-compact top makes two lane scan outputs' port drivers BUFx4 and removes
-3,209 hold cells (218.4 um2) that the extracted wires show to be spare. The
-64-bit-memory top's grid takes an M7 pair and an M5 pair beside each bank
+compact top made two lane scan outputs' port drivers BUFx4 and removed 3,209
+hold cells (218.4 um2) that the extracted wires showed to be spare. The
+64-bit-memory top's grid took an M7 pair and an M5 pair beside each bank
 column's rows (design review W1 to W4; trials in run
 [route-eco](runs/route-eco.rst)). The lanes, the 1.125 GHz top and the tall
-top are release 1.7's layouts.
+top kept release 1.7's layouts.
 
-Release 1.8 is commit `af918b2`, the last checkout of its run; its build
-inputs are those of commit `5eed327`. Commit `f72bd3b` then changed a
-comment in `flow/common/route_eco.tcl`: the grade's and the compact tops,
-rebuilt from detailed routing with it, give DEFs equal byte for byte to the
-run's, and the release inputs check (`make check-release-inputs`, in CI)
-holds the tree to the manifests of `f72bd3b`.
-The run, [release-1.8](runs/release-1.8.rst), recorded the figures with
-`make signoff SIGNOFF_FLAGS=--record` on a clean clone with an empty
-`build/`, one sign-off at a time: the grade's lane and top at `5eed327`, the
-1.125 GHz lane and the compact top at `7c9f0a4`, the 64-bit-memory top, the
-1.125 GHz top and the grade's top again at `af918b2`. SIGNOFF PASS at
-`cov_lane_1250` (27 checks), `cov_lane` (27), `cov_engine_compact` (29),
-`cov_engine_m64` (29), `cov_engine` (29, repeating release 1.7's figures)
-and `cov_engine_1250` (30; its first run failed on its `frozen` check alone,
-which reads the 1.125 GHz top's layout, not yet built in the clone), and
-every own script of those levels passed. The compact top's own cells
-are 11,314.6 um2 against its goal of 11,500 um2, and its flat timing +23.8 ps
-of setup at SS and +7.2 ps of hold at FF. The 64-bit-memory top's drop is
-1.06% on VDD and 1.14% on VSS, on the banks themselves, and its flat timing
-+27.0 / +5.1 ps. The grade's top has +34.0 ps of setup and +14.1 ps of hold,
-flat +20.0 / +11.2 ps, and meets every grade target but its clock insertion
-(412.1 ps against 400 ps, listed). The hand-offs of the grade, compact and
-64-bit-memory tops read back within 1.9 ps, 8.4 ps and 2.3 ps of sign-off
-(the compact top's FF setup reads high, by 8.4 ps on over 200 ps). No run with the release bars was made; the sign-off command
-refuses `--release` beside `--record`.
+Commit `af918b2` was the last checkout of the run; its build inputs are
+those of commit `5eed327`. Commit `f72bd3b` then changed a comment in
+`flow/common/route_eco.tcl`: the grade's and the compact tops, rebuilt from
+detailed routing with it, gave DEFs equal byte for byte to the run's, and
+the release inputs check (`make check-release-inputs`, in CI) holds the tree
+to the manifests of `f72bd3b`. The run recorded the figures with `make
+signoff SIGNOFF_FLAGS=--record`, one sign-off at a time: the grade's lane
+and top at `5eed327`, the 1.125 GHz lane and the compact top at `7c9f0a4`,
+the 64-bit-memory top, the 1.125 GHz top and the grade's top again at
+`af918b2`. It gave SIGNOFF PASS at `cov_lane_1250` (27 checks), `cov_lane`
+(27), `cov_engine_compact` (29), `cov_engine_m64` (29), `cov_engine` (29,
+with release 1.7's figures) and `cov_engine_1250` (30; its first run failed
+on its `frozen` check alone, which reads the 1.125 GHz top's layout, not yet
+built in the clone), and every own script of those levels passed. It
+measured the compact top's own cells at 11,314.6 um2 against its goal of
+11,500 um2 and its flat timing at +23.8 ps of setup at SS and +7.2 ps of
+hold at FF; the 64-bit-memory top's drop at 1.06% on VDD and 1.14% on VSS,
+on the banks themselves, and its flat timing at +27.0 / +5.1 ps; the grade's
+top at +34.0 ps of setup and +14.1 ps of hold, flat +20.0 / +11.2 ps, with
+every grade target met but its clock insertion (412.1 ps against 400 ps,
+listed). The hand-offs of the grade, compact and 64-bit-memory tops read
+back within 1.9 ps, 8.4 ps and 2.3 ps of sign-off (the compact top's FF
+setup read high, by 8.4 ps on over 200 ps). No run with the release bars was
+made; the sign-off command refuses `--release` beside `--record`.
 
-**Release 1.7** repairs the input stage at every top level. A batch now
-takes the REGION and BATCH_LIMIT that the core held when the beat with its
-first record, or its ending `last`, was taken, however long the beat then
-waits in the input stage; before, it took them when the input stage numbered
-the beat, which a setting written after 64 idle input cycles, or `presetn`
-alone, could overtake (bench case `settings_idle`, run at every engine
-level). The lanes are unchanged. Every top was laid out again from the
-repaired RTL: the 1.125 GHz top, the tall, 64-bit-memory and compact
-derivatives, and the 1.25 GHz grade's top. The outlines of the 1.125 GHz
-top, the tall outline and the 64-bit-memory derivative are now fixed at
-their releases' sizes, because the outline script sized them from the
-netlist and the new registers grew the die. The compact top keeps hold
-repair to 10 ps and gives setup slack over 15 ps to area, and still misses
-its cell-area goal: 11,532.9 um2 against 11,500 um2 (open, in `tb/pending`).
+**Release 1.7** (commit `287b3d0`, run [release-1.7](runs/release-1.7.rst))
+repaired the input stage at every top level. A batch takes the REGION and
+BATCH_LIMIT that the core held when the beat with its first record, or its
+ending `last`, was taken, however long the beat then waits in the input
+stage; before, it took them when the input stage numbered the beat, which a
+setting written after 64 idle input cycles, or `presetn` alone, could
+overtake (bench case `settings_idle`, run at every engine level). The lanes
+were unchanged. Every top was laid out again from the repaired RTL, and the
+outlines of the 1.125 GHz top, the tall outline and the 64-bit-memory
+derivative were fixed at their releases' sizes, because the outline script
+sized them from the netlist and the new registers grew the die. The compact
+top's flow took hold repair to 10 ps and gave setup slack over 15 ps to
+area.
 
-Release 1.7 is commit `287b3d0`, the last checkout of its run; its build
-inputs are those of commit `65f5257` (`make check-release-inputs`, in CI).
-The run, [release-1.7](runs/release-1.7.rst), recorded every level's
-figures with `make signoff SIGNOFF_FLAGS=--record` on a clean clone with an
-empty `build/`, level by level: the 1.125 GHz lane and top at commit
-`bf52371` and the grade's and compact sign-offs at `0364a9a`, whose inputs of
-those levels hash as release 1.7's, the rest at `287b3d0`. Later commits add
-the compact top's flat timing row to `tb/pending`, documents and run
-records. The 1.125 GHz lane and top gave SIGNOFF PASS (26 and 28
-checks passed), with flat timing +27.0 ps of setup at SS and +11.5 ps of
-hold at FF and every own script passing. The grade's lane and top gave
-SIGNOFF PASS (27 and 30), every own script passed, and the grade's own
-targets are met but two, which stand in `tb/pending`: the top's flat hold at
-FF, +4.4 ps against +5 ps, and its mean clock insertion, 412.1 ps against
-400 ps. The compact top gave SIGNOFF OPEN (28 passed, the cell-area goal
-open) and its own scripts passed, while its flat timing misses setup by
-1.0 ps at SS on a lane's scan output port (listed); release 1.6 stays the
-compact derivative's last signed-off layout. The tall top gave SIGNOFF PASS
-(29), flat +26.2 / +10.8 ps, and every own script passed. The 64-bit-memory
-derivative's top gave SIGNOFF FAIL on the static drop alone (28 passed):
-1.547% on VSS against 1.5%, at a hold cell beside a bank at (258.7,
-137.2) um, where release 1.5 read 1.31%; its own scripts and flat timing did
-not run after that, and release 1.5 stays its last signed-off layout. No run with the
-release bars (`SIGNOFF_FLAGS=--release`), which compares every figure with
-the record, has been made for release 1.7; the sign-off command refuses
-`--release` beside `--record`. The hand-offs of the 1.125 GHz levels and of
-the grade (23 views each) read back within 4.8 ps and 1.3 ps of sign-off, and
-the stock OpenSTA within 4.9 ps and 1.2 ps; the tall top's timing views read
-back within 3.6 ps (conservative).
+Commit `287b3d0` was the last checkout of the run; its build inputs are
+those of commit `65f5257`. The run recorded every level's figures with
+`make signoff SIGNOFF_FLAGS=--record` on a clean clone, level by level: the
+1.125 GHz lane and top at commit `bf52371` and the grade's and compact
+sign-offs at `0364a9a`, whose inputs of those levels hash as release 1.7's,
+the rest at `287b3d0`. It gave SIGNOFF PASS at the 1.125 GHz lane and top
+(26 and 28 checks), with flat timing +27.0 ps of setup at SS and +11.5 ps of
+hold at FF; at the grade's lane and top (27 and 30), whose flat hold at FF
+was +4.4 ps against the grade's +5 ps and mean clock insertion 412.1 ps
+against 400 ps; and at the tall top (29), flat +26.2 / +10.8 ps. Every own
+script of those levels passed. The compact top gave SIGNOFF OPEN (28 passed):
+its own cells were 11,532.9 um2 against 11,500 um2, and flat timing missed
+setup by 1.0 ps at SS on a lane's scan output port. The 64-bit-memory top
+gave SIGNOFF FAIL on the static drop alone (28 passed): 1.547% on VSS
+against 1.5%, at a hold cell beside a bank at (258.7, 137.2) um; its own
+scripts and flat timing did not run. The hand-offs of the 1.125 GHz levels
+and of the grade (23 views each) read back within 4.8 ps and 1.3 ps of
+sign-off, and the stock OpenSTA within 4.9 ps and 1.2 ps; the tall top's
+timing views read back within 3.6 ps (conservative). No run with the release
+bars was made.
 
-**Release 1.6** is the compact derivative `cov_engine_compact`, the
-1.125 GHz engine with its netlist, lanes, memories, pins, pin order and
-constraints in 85% of the released die (119,988 um2), with 11,435.5 um2 of
-cells of its own against the release top's 12,451.2 um2. Its development
-sign-off (run [compact-pass](runs/compact-pass.rst), commit `4a6db34`) gave
-SIGNOFF PASS with 29 checks and recorded its figures, flat timing across the
-hierarchy has no negative slack, and every one of the project's own scripts
-passed on the routed layout. Release 1.6 is commit `8dd740f`: a clean `make
-OUTLINE=compact signoff SIGNOFF_FLAGS=--release` (run
-[release-1.6](runs/release-1.6.rst), a clone with an empty `build/` and no
-other run beside it, 58 min 42 s) rebuilt the lane and the derivative from
-the RTL to GDS and gave SIGNOFF PASS with the release bars at both,
-`cov_lane` (28 checks passed) and `cov_engine_compact` (30), with every
-figure equal to the record, flat timing without negative slack and every
-own script passing. Its hand-off (23 views in `build/handoff_compact`) reads
-back within 5.4 ps of sign-off, conservative. The other levels' clean runs
-were release 1.5's.
+**Release 1.6** (commit `8dd740f`, run [release-1.6](runs/release-1.6.rst))
+was the compact derivative `cov_engine_compact`, the 1.125 GHz engine with
+its netlist, lanes, memories, pins, pin order and constraints in 85% of the
+released die (119,988 um2), with 11,435.5 um2 of cells of its own against
+the release top's 12,451.2 um2. Its development sign-off (run
+[compact-pass](runs/compact-pass.rst), commit `4a6db34`) gave SIGNOFF PASS
+with 29 checks and recorded its figures. The release run, a clean `make
+OUTLINE=compact signoff SIGNOFF_FLAGS=--release` on a clone with an empty
+`build/` and no other run beside it (58 min 42 s), rebuilt the lane and the
+derivative from the RTL to GDS and gave SIGNOFF PASS with the release bars
+at both, `cov_lane` (28 checks passed) and `cov_engine_compact` (30), with
+every figure equal to the record, flat timing without negative slack and
+every own script passing. Its hand-off (23 views) read back within 5.4 ps of
+sign-off, conservative. The other levels' clean runs were release 1.5's.
 
-**Release 1.5** is the 64-bit-memory derivative `cov_engine_m64`, the
-1.125 GHz engine with its lanes, pins, pin order and constraints over 16
-`fakeram_256x64` and 16 `fakeregfile_64x64`. A clean `make signoff
-SIGNOFF_FLAGS=--release` (run [release-1.5](runs/release-1.5.rst), a clone
-of commit `4cf0cc5` with an empty `build/` and no other run beside it,
-3 h 31 min) rebuilt the 1.125 GHz levels, both derivatives and the 1.25 GHz
-grade in series from the RTL to GDS and gave SIGNOFF PASS with the release
-bars at all six levels: `cov_lane` (28 checks passed), `cov_engine` (30),
-`cov_engine_tall` (30), `cov_engine_m64` (30), `cov_lane_1250` (28) and
-`cov_engine_1250` (31). Every figure equals the record: the derivative's
-those of its first passing sign-off (run [m64-pass](runs/m64-pass.rst),
-commit `861a11b`), the others release 1.4's. Flat timing across each
-product's hierarchy has no negative slack, every one of the project's own
-scripts passed on the routed layouts, and the peak memory in use during a
-level's sign-off was at most 26.6 GB (`cov_engine_1250`) of the machine's
-47 GB. The first run of the derivative's sign-off failed on the static drop
-alone (1.521% on VDD at the banks' lower halves), which a denser grid over
-the banks mended.
+**Release 1.5** (commit `4cf0cc5`, run [release-1.5](runs/release-1.5.rst))
+was the 64-bit-memory derivative `cov_engine_m64`, the 1.125 GHz engine with
+its lanes, pins, pin order and constraints over 16 `fakeram_256x64` and 16
+`fakeregfile_64x64`. A clean `make signoff SIGNOFF_FLAGS=--release` on a
+clone with an empty `build/` and no other run beside it (3 h 31 min) rebuilt
+the 1.125 GHz levels, both derivatives and the 1.25 GHz grade in series from
+the RTL to GDS and gave SIGNOFF PASS with the release bars at all six
+levels: `cov_lane` (28 checks passed), `cov_engine` (30), `cov_engine_tall`
+(30), `cov_engine_m64` (30), `cov_lane_1250` (28) and `cov_engine_1250`
+(31). Every figure equalled the record: the derivative's those of its first
+passing sign-off (run [m64-pass](runs/m64-pass.rst), commit `861a11b`), the
+others release 1.4's. Flat timing across each product's hierarchy had no
+negative slack, every own script passed on the routed layouts, and the peak
+memory in use during a level's sign-off was at most 26.6 GB
+(`cov_engine_1250`) of the machine's 47 GB. The first run of the
+derivative's sign-off failed on the static drop alone (1.521% on VDD at the
+banks' lower halves), which a denser grid over the banks mended.
 
-**Release 1.4** is the tall-outline derivative `cov_engine_tall`, the
-1.125 GHz engine in a portrait outline for a cluster on its west edge. A
-clean `make signoff SIGNOFF_FLAGS=--release` (run
-[release-1.4](runs/release-1.4.rst), a clone of commit `27db3ed` with an
-empty `build/`, 2 h 43 min) rebuilt the 1.125 GHz levels, the derivative and
-the 1.25 GHz grade in series from the RTL to GDS and gave SIGNOFF PASS with
-the release bars at all five levels: `cov_lane` (28 checks passed),
-`cov_engine` (30), `cov_engine_tall` (30), `cov_lane_1250` (28) and
-`cov_engine_1250` (31). Flat timing across each product's hierarchy has no
-negative slack, and every one of the project's own scripts passed on the
-routed layouts. The 1.125 GHz figures equal release 1.1's and the grade's
-release 1.3's, but for the grade top's mutant draw, which its new `bin_sets`
-run took from 96.7% to 100%. The grade lane's `s5_area_zero` mutant got a
-proof split at the stage registers, which stays undecided. Later commits
-change the derivative's ECO trial variant, documents and run records only.
+**Release 1.4** (commit `27db3ed`, run [release-1.4](runs/release-1.4.rst))
+was the tall-outline derivative `cov_engine_tall`, the 1.125 GHz engine in a
+portrait outline for a cluster on its west edge. A clean `make signoff
+SIGNOFF_FLAGS=--release` on a clone with an empty `build/` (2 h 43 min)
+rebuilt the 1.125 GHz levels, the derivative and the 1.25 GHz grade in
+series from the RTL to GDS and gave SIGNOFF PASS with the release bars at
+all five levels: `cov_lane` (28 checks passed), `cov_engine` (30),
+`cov_engine_tall` (30), `cov_lane_1250` (28) and `cov_engine_1250` (31).
+Flat timing across each product's hierarchy had no negative slack, and every
+own script passed on the routed layouts. The 1.125 GHz figures equalled
+release 1.1's and the grade's release 1.3's, but for the grade top's mutant
+draw, which its new `bin_sets` run took from 96.7% to 100%. The grade lane's
+`s5_area_zero` mutant got a proof split at the stage registers, which was
+not decided. Later commits of that release changed the derivative's ECO
+trial variant, documents and run records only.
 
-Release 1.3, the power recovery of the 1.25 GHz grade, is commit `30cc768`
-(run [release-1.3](runs/release-1.3.rst), SIGNOFF PASS at its four levels):
-the grade's lane draws 8.05 mW in its `sustained` case and the top's own
-cells 26.56 mW in the balanced window, against targets of 8.2 mW and
-27.33 mW. Two items stand in `tb/pending`, both of the grade: the top's
-clock insertion, 434.3 ps against a target of 400 ps, and the proof of one
-lane mutant.
+**Release 1.3** (commit `30cc768`, run [release-1.3](runs/release-1.3.rst))
+was the power recovery of the 1.25 GHz grade, SIGNOFF PASS at its four
+levels: the grade's lane drew 8.05 mW in its `sustained` case and the top's
+own cells 26.56 mW in the balanced window, against targets of 8.2 mW and
+27.33 mW. The top's clock insertion, 434.3 ps against a target of 400 ps,
+and the proof of one lane mutant were listed open.
+
+Release 1.2 is commit `ee006b1`, run [release-1.2](runs/release-1.2.rst),
+release 1.1 is commit `d65aaba`, run [release-1.1](runs/release-1.1.rst), and
+release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst); each
+was built from its own clean checkout, and each builds from its own commit.
 
 The metal-only ECO trial of the 1.125 GHz levels (runs
 [eco-trial-1](runs/eco-trial-1.rst) and [eco-trial-2](runs/eco-trial-2.rst),
@@ -179,11 +187,6 @@ stay in `eco/` and `eco.mk`, outside the build and CI, and run at commit
 `9eb85d2`; they were not run on release 1.7's or 1.8's layouts. The timing ECO
 of release 1.8 (`flow/common/route_eco.tcl`) is a step of the grade's and
 the compact top's own flows, not a variant.
-
-Release 1.2 is commit `ee006b1`, run [release-1.2](runs/release-1.2.rst),
-release 1.1 is commit `d65aaba`, run [release-1.1](runs/release-1.1.rst), and
-release 1.0 is commit `f542c40`, run [release-1](runs/release-1.rst); each
-was built from its own clean checkout, and each builds from its own commit.
 
 Power, IR drop and the paths through the memories rest on the memories'
 typical-only models and the specification's allowances, so they are
@@ -210,7 +213,7 @@ Release 1.7's run had, for the same tops: the grade's +33.9 / +7.9 ps, flat
 The compact top's hold at FF fell from +11.4 to +9.7 ps with the hold cells
 that went, and its flat hold from +11.4 to +7.2 ps on a path from
 `cov_ready` through logic to a drain register; the 64-bit-memory top's flat
-hold is +5.1 ps (release 1.5: +9.7 ps). The lanes' sign-off repeated their
+hold was +5.1 ps (release 1.5: +9.7 ps). The lanes' sign-off repeated their
 recorded figures, and the 1.125 GHz top's, signed off again in the same
 clone because the grade's frozen check and the derivatives' power tables
 read it, repeated release 1.7's (+48.8 / +11.1 ps, flat +27.0 / +11.5 ps,
@@ -222,7 +225,7 @@ lock compared this time).
 Sign-off's figures of run [release-1.7](runs/release-1.7.rst), beside each
 level's previous release. Setup is func at SS, hold at FF; flat timing is
 across the hierarchy with the lanes; the drop is static, per rail, at the
-top (an estimate, as the memories have typical-only models). The lanes are
+top (an estimate, as the memories have typical-only models). The lanes were
 unchanged, and their sign-off repeated their recorded figures.
 
 | Level | Sign-off | Setup / hold (ps) | Flat setup / hold (ps) | Shift setup (ps) | Own cells | Power at TT (estimate) | Drop VDD / VSS | Mutants | Peak memory |
@@ -239,7 +242,7 @@ flat +20.0 / +10.5 ps, 12,909.2 um2 and 217.8 mW (release 1.3); the compact
 top +22.8 / +14.0 ps, flat +17.1 / +13.7 ps, 11,435.5 um2 and 194.2 mW
 (release 1.6). The repair adds 31 registers and their logic to the input
 stage: the 1.125 GHz netlist has 46,530 cells against 46,146. Throughput
-stays at 4000 triangles per kcycle in the balanced and pair workloads and
+stayed at 4000 triangles per kcycle in the balanced and pair workloads and
 the drain at 256 cycles at every level (3820 and 1926 for the train and
 random tiles at 1.125 GHz, 3813 and 1926 in the grade). The tall top had +56.4 / +10.7 ps,
 12,512.5 um2 and 196.4 mW (release 1.4); the 64-bit-memory top +52.7 / +9.2 ps,
@@ -310,7 +313,7 @@ release-1.5, which equal each other), beside the 1.125 GHz top of release
 
 ### Tall-outline derivative (release 1.4)
 
-These are the figures before the input stage's repair; releases 1.7's and 1.8's are in the tables above.
+These are the figures before the input stage's repair; release 1.7's are in the table of release 1.7 above.
 
 ![Routed derivative: lanes in two rows at the east, the south row mirrored, the SRAM row and banks in the band between them, spare groups in red and the REVISION cells in green](runs/cov_engine_tall_spares.png)
 
@@ -347,7 +350,7 @@ SIGNOFF PASS frozen to the derivative's base layers (run
 
 ### 1.125 GHz engine (releases 1.1 to 1.3)
 
-These are the figures before the input stage's repair; releases 1.7's and 1.8's are in the tables above.
+These are the figures before the input stage's repair; release 1.7's are in the table of release 1.7 above, and release 1.8's run repeated them.
 
 | Target | Specification | Measured, release 1.1 | Release 1.0 |
 |---|---|---|---|
@@ -650,10 +653,10 @@ Known weaknesses of the tall-outline derivative:
 
 Known weaknesses of the 1.125 GHz engine:
 
-- REVISION still reads 0x0C0E0101 with the input stage's repair, so software
-  cannot tell a release 1.7 engine from a release 1.1 engine by the register;
-  release 1.7 changes nothing but the repair.
-- The top's setup at SS is +48.8 ps on release 1.7's layout against +63.6 ps
+- REVISION reads 0x0C0E0101 from release 1.1 on, the input stage's repair
+  included, so software cannot tell a repaired engine from a release 1.1
+  engine by the register.
+- The top's setup at SS is +48.8 ps on release 1.8's layout against +63.6 ps
   on release 1.1's; flat setup is +27.0 ps in both.
 - The top is 46,530 cells (46,146 in release 1.1) against a plan of 16,000; the eight merge queues
   (sized for the credit loop) and the drain buffer take most of them, as the
@@ -727,8 +730,8 @@ layout, each also on its bad inputs; its RTL and bench are the release's,
 whose bench runs first.
 
 `make signoff` rebuilds both levels of the 1.125 GHz engine, then the
-tall-outline and 64-bit-memory derivatives over the same lane, then both
-levels of the 1.25 GHz grade from the RTL to GDS, runs the sign-off of each
+tall-outline, 64-bit-memory and compact derivatives over the same lane, then
+both levels of the 1.25 GHz grade from the RTL to GDS, runs the sign-off of each
 (sampling the memory in use on the machine meanwhile, into `build/memory`),
 the project's own scripts on the routed layouts (stage balance,
 latency, fanout, SLVT share, equivalence, flow checks, scan shift, four-state
