@@ -28,9 +28,14 @@ Its sign-off figures are in run release-1.7. Release 1.8 laid the grade's,
 the compact and the 64-bit-memory tops out again with a timing ECO after
 detailed routing (the grade's and the compact top's) and a denser grid
 beside the banks (the 64-bit-memory top's); their sign-off figures are in
-run release-1.8, and the compact and 64-bit-memory tables below give them. A
-figure below that names an earlier run describes that release's layout and
-was not measured again on the later ones.
+run release-1.8, and the compact and 64-bit-memory tables below give them.
+Release 1.9 changed documents alone; its run, release-1.9, rebuilt every
+level and gave SIGNOFF PASS with the release bars at each, with every figure
+equal to the record and the DEFs of both lanes and of the 1.125 GHz, grade,
+64-bit-memory and compact tops equal byte for byte to run release-1.8's. A
+figure below that names an earlier run describes that release's layout;
+unless it is one of sign-off's recorded figures, the later runs did not
+measure it again.
 
 Views
 -----

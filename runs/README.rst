@@ -498,6 +498,17 @@ dash means the stage did not produce the figure or it was not measured.
      - 0
      - own cells 12,557.0 / 12,978.2 / 11,314.6 / 13,559.1 um2
      - 13.0, 31.4, 12.1, 30.5, 30.6, 33.2
+   * - `release-1.9 <release-1.9.rst>`_
+     - d48a628
+     - every level
+     - clean clone, flows on 8 threads, then make signoff --release on 14: SIGNOFF PASS with the release bars at all seven levels, every figure equal to the record; DEFs of six levels equal to release-1.8's; flat timing, own scripts, grade targets, hand-offs
+     - +48.8 / +33.1 / +41.7 / +31.0 / +34.0 (1.125 GHz, tall, 64-bit, compact, grade)
+     - 0
+     - +11.1 / +9.1 / +12.0 / +9.7 / +14.1 (FF)
+     - 0
+     - 0
+     - 2 h 50 min
+     - 11.2, 34.2, 32.9, 29.4, 29.0, 11.4, 29.8
 
 The pictures ``cov_lane_place.png`` and ``cov_engine_place.png`` are the
 placed DEFs, and ``cov_lane_final.png`` and ``cov_engine_final.png`` the final

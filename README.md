@@ -29,22 +29,40 @@ The specification is in
 ## Status
 
 Each level's signed-off layout, with the release, commit and run that made
-it. Each run rebuilt its levels from the RTL to GDS on a clean clone with an
-empty `build/`; the figures are those of the run's record
-(`runs/signoff.csv`).
+it. The run rebuilt every level from the RTL to GDS on a clean clone with an
+empty `build/`; the figures are those of the record (`runs/signoff.csv`),
+which the run's release bars compared.
 
 | Level | Signed-off layout | Commit | Run | Sign-off |
 |---|---|---|---|---|
-| `cov_lane` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 27 checks |
-| `cov_engine` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 29 checks |
-| `cov_lane_1250` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 27 checks |
-| `cov_engine_1250` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 30 checks; insertion target open |
-| `cov_engine_tall` | release 1.7 | `287b3d0` | [release-1.7](runs/release-1.7.rst) | SIGNOFF PASS, 29 checks |
-| `cov_engine_m64` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 29 checks |
-| `cov_engine_compact` | release 1.8 | `af918b2` | [release-1.8](runs/release-1.8.rst) | SIGNOFF PASS, 29 checks |
+| `cov_lane` | release 1.9 | `f69fe56` | [release-1.9](runs/release-1.9.rst) | SIGNOFF PASS with the release bars, 28 checks |
+| `cov_engine` | release 1.9 | `f69fe56` | [release-1.9](runs/release-1.9.rst) | SIGNOFF PASS with the release bars, 30 checks |
+| `cov_engine_tall` | release 1.9 | `f69fe56` | [release-1.9](runs/release-1.9.rst) | SIGNOFF PASS with the release bars, 30 checks |
+| `cov_engine_m64` | release 1.9 | `f69fe56` | [release-1.9](runs/release-1.9.rst) | SIGNOFF PASS with the release bars, 30 checks |
+| `cov_engine_compact` | release 1.9 | `f69fe56` | [release-1.9](runs/release-1.9.rst) | SIGNOFF PASS with the release bars, 30 checks |
+| `cov_lane_1250` | release 1.9 | `f69fe56` | [release-1.9](runs/release-1.9.rst) | SIGNOFF PASS with the release bars, 28 checks |
+| `cov_engine_1250` | release 1.9 | `f69fe56` | [release-1.9](runs/release-1.9.rst) | SIGNOFF PASS with the release bars, 31 checks; insertion target open |
 
-The tall top's flow reads none of the files that release 1.8 changed, and
-release 1.8's run did not lay it out again.
+**Release 1.9** (commit `f69fe56`, run [release-1.9](runs/release-1.9.rst))
+changed documents alone: the specification gives a REVISION read the timing
+of a setting's, with the wait state after `presetn` that the interface
+gives, and this README gives each release's results as its run measured
+them. Its build inputs are release 1.8's (`make check-release-inputs`, in
+CI). The run, `make signoff SIGNOFF_FLAGS=--release` on a clean clone of
+`d48a628` (release 1.8's build inputs; the next commit, `f69fe56`, changes
+documents only), rebuilt all seven levels from the RTL to GDS in 2 h 50 min
+and gave SIGNOFF PASS with the release bars at each: `cov_lane` (28 checks
+passed), `cov_engine` (30), `cov_engine_tall` (30), `cov_engine_m64` (30),
+`cov_engine_compact` (30), `cov_lane_1250` (28) and `cov_engine_1250` (31).
+Every figure equalled the record: release 1.7's for the tall top, release
+1.8's for the others. The routed DEFs of the lanes and of the 1.125 GHz,
+grade, 64-bit-memory and compact tops are equal byte for byte to run
+release-1.8's. Flat timing, corner power, the grade's targets (all met but
+the top's clock insertion, 412.1 ps against 400 ps, listed) and every own
+script passed, and the five tops' hand-offs read back within 4.8, 3.6, 2.3,
+8.4 and 1.9 ps of sign-off (1.125 GHz, tall, 64-bit-memory, compact,
+grade). The peak memory in use during a level's sign-off was 34.2 GB
+(`cov_engine`).
 
 **Release 1.8** (commit `af918b2`, run [release-1.8](runs/release-1.8.rst))
 brought the three tops that release 1.7 had left short to sign-off with the
@@ -456,6 +474,13 @@ runs on top (unchanged for the memories: 82.85 mW of Liberty power and
 
 ## Closed and open
 
+Closed in release 1.9: the specification's REVISION paragraph, which now
+gives a REVISION read the timing of a setting's (with one wait state when
+its setup phase is in the first `pclk` cycle after `presetn` rises), and
+this README's statements of release 1.7's results that release 1.8 had made
+untrue; a run with the release bars of every level (run release-1.9), which
+releases 1.7 and 1.8 had not made.
+
 Closed in release 1.8: the input stage's repair signed off at every top. The
 grade top's flat hold at FF (+11.2 ps against its +5 ps) with a hold cell
 before the scan input behind `scan_in[19]`; the compact top's flat setup
@@ -753,10 +778,12 @@ the checks of `make OUTLINE=compact compact-own` (its netlist and lane
 views, the floorplan on the routed layout, the clock paths, the memories'
 lead at SS and FF (`make memory-lead`), the worst paths, the drop at the lane
 middles, the first look at the placed top's drop, and the power and cell
-area tables beside the release top's, each with its bad inputs). It took
-3 h 31 min for the first six levels from an empty `build/` on 8 threads (run
-release-1.5), and the memory in use peaked at 26.6 GB during the grade top's
-sign-off. `make OUTLINE=compact signoff` builds and judges the lane and the
+area tables beside the release top's, each with its bad inputs). Run
+release-1.9 built every level's flow first at the default 8 threads, two
+flows side by side, at which the flows repeated release 1.8's DEFs byte for
+byte, and then ran `make THREADS=14 SIGNOFF_FLAGS=--release signoff`: 2 h
+50 min in all for the seven levels from an empty `build/`, with the memory
+in use peaking at 34.2 GB during the 1.125 GHz top's sign-off. `make OUTLINE=compact signoff` builds and judges the lane and the
 compact top alone. `make OUTLINE=tall TARGET`, `make MEMORY=m64 TARGET` and
 `make OUTLINE=compact TARGET` make any target of the top for a derivative, in
 `build/cov_engine_tall`, `build/cov_engine_m64` or `build/cov_engine_compact`,
