@@ -718,8 +718,8 @@ Known weaknesses of the 1.125 GHz engine:
 
 ## Building and testing
 
-The test command is `make ci` (what `.ci/run` calls; 17 min 40 s alone on a
-clean clone of `5029e45` with an empty home folder, and 25 min 36 s on
+The test command is `make ci` (what `.ci/run` calls; 20 min 45 s alone on a
+clean clone of `0ef576d` with an empty home folder, and 25 min 36 s on
 `2bd7ed9` with a sign-off running beside it). It
 checks the model and
 the generated cases, runs the lock, design and bench checks of the 1.125 GHz
